@@ -1,0 +1,418 @@
+Gemmiform-DEMOD specification
+=============================
+
+Gemmiform-DEMOD is the gateway demodulator of the concentrator ASIC. It receives 24 channels of Bluetooth LE
+Coded (S=2 and S=8) and IEEE 802.15.4 O-QPSK from the channelizer as time-multiplexed complex samples, finds
+and decodes packets on every channel, and delivers them to the SoC's DMA over a 32-bit AXI4-Stream. It is built
+on IHP SG13G2 at 120 MHz in two levels. The top ``demod_top`` holds the shared units, four SRAMs and the PLL.
+The hardened partition ``demod_part`` is built once and placed four times as ``u_part0`` to ``u_part3``, and
+each partition demodulates six channels. The ports, buses and registers are given in the interface document
+(Gemmiform-DEMOD interface), and the review of this plan in the design review document.
+
+Size
+----
+
+The plan is 18,000 cells in each partition and 12,000 in the top, 84,000 in all, with 16 SRAMs. The correlator
+lane count ``LANES`` (6 to 12) is the sizing parameter. It is set after the first synthesis to bring the
+partition nearest 18,000 cells. The counts measured at each synthesis are recorded in the run records.
+
+Data flow
+---------
+
+The channelizer delivers one sample per transfer at up to one a cycle, 96 Msps in all (0.8 a cycle). Tag ``c``
+goes to partition ``c mod 4`` as slot ``c div 4``, so each partition receives 24 Msps, one sample every five
+cycles, and each slot one sample every 30 cycles. A partition's datapath is shared by its six slots in turn,
+and each slot's state is held in the context memory and in per-slot registers.
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``smp_in``
+     - core
+     - Input registers at the west edge, tag check, two-entry skid buffer, registered ``smp_ready``
+   * - ``smp_router``
+     - core
+     - Shared sample bus to the four partitions, a credit count of eight for each
+   * - ``drift_tracker``
+     - core
+     - Combines up to four frequency estimates a cycle into the common correction, sent on its own lines
+   * - ``aa_lookup``
+     - core
+     - Access-address hash and four-way compare over ``u_aa0`` and ``u_aa1``, round-robin over the
+       partitions, table writes in cycles without a lookup, table sweep after each core reset
+   * - ``down_bus``
+     - core
+     - Down-bus register, lookup responses ahead of configuration beats
+   * - ``pkt_buffer``
+     - core
+     - Packet assembly in 32-word pages over ``u_pkt0`` and ``u_pkt1``, completion queue, AXI4-Stream drain
+   * - ``apb_regs``
+     - APB
+     - APB3 slave, register file, pending flags and resend of the configuration
+   * - ``core_regs``
+     - core
+     - Core side of the register handshake, configuration of the core units and partitions
+   * - ``pll_ctrl``
+     - ref
+     - EN, BYPASS and DIV registers driving the PLL, loaded together on one ``ref_clk`` edge
+   * - ``rst_ctrl``
+     - all
+     - Reset synchronizers, lock synchronizer, core reset causes, test bypass muxes
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``derotator``, ``discriminator``
+     - Phase of each sample, the slot's phase step less its own and the common correction, the 4-bit soft
+       value, and a frequency estimate every 64 samples of a slot
+   * - ``correlator_bank``
+     - ``LANES`` lanes, each a 32-term correlation a cycle, over a window register file of the newest 32 soft
+       values of each slot and older values at chip stride from ``u_hist``
+   * - ``viterbi``
+     - 8-state soft-decision decoder of the rate-1/2 code, path metrics in ``u_ctx``, survivors in ``u_surv``
+   * - ``framer``
+     - Per-slot synchronization and framing for both protocols, dewhitening, CRC-24 and FCS, lookup requests,
+       packet data and end messages
+   * - ``part_ctrl``
+     - Input FIFO with credit return, sample schedule, memory port arbitration, up-bus arbiter, down-bus decode,
+       pin-zone registers
+
+Correlator tests
+----------------
+
+A lane runs one 32-term test a cycle, so a partition runs ``5 x LANES`` tests per sample. The 21 protocol tests
+(the sixteen 802.15.4 chip sequences, the LE Coded preamble, the two S=8 and the two S=2 coded-bit pairs) run
+on every sample. The remaining tests are hard-decision tests of the two preambles with a threshold ``h``, run
+only while the slot searches. A frequency offset shifts every soft value by the same amount, which a soft test
+of a balanced pattern does not see until the values saturate at the 4-bit limit. A hard test whose threshold
+sits at the shifted centre still sees the full pattern, so each pair of hypotheses widens the capture range by
+one soft-value step (1024 phase units, 62.5 kHz at 4 Msps).
+
+.. list-table:: Tests per sample
+   :header-rows: 1
+
+   * - ``LANES``
+     - Tests
+     - Hypotheses
+     - LE thresholds
+     - 802.15.4 thresholds
+   * - 6
+     - 30
+     - 9
+     - +-1, +-2, +3
+     - +-1, +-2
+   * - 8
+     - 40
+     - 19
+     - +-1 to +-5
+     - +-1 to +-4, +5
+   * - 10
+     - 50
+     - 29
+     - +-1 to +-7, then +7 again
+     - +-1 to +-7
+   * - 12
+     - 60
+     - 39
+     - +-1 to +-7, then +7 and -8 repeated
+     - +-1 to +-7, then +7 and -8 repeated
+
+Thresholds are clamped to the 4-bit range, so lanes beyond ten add no new hypothesis. A threshold of -8 gives the
+constant sum of the weights (0 for ``le_pre``, 3 for ``zb[0]``) and detects nothing. One threshold step is 1024
+phase units, 62.5 kHz at 4 Msps, so at ``LANES`` = 8 the LE thresholds reach 312 kHz.
+
+Sample schedule
+---------------
+
+Each sample of a partition takes one period of five cycles, phases 0 to 4, counted by a free-running counter in
+``part_ctrl``. A sample starts only in phase 0. The SRAM wrappers register read data beside the macro, so a
+read issued in cycle ``t`` is usable from cycle ``t+2``.
+
+.. list-table:: ``u_ctx`` port table
+   :header-rows: 1
+
+   * - Phase
+     - Access
+   * - 0
+     - front end reads word 0 of the slot starting now
+   * - 1
+     - decoder reads word 1 (path metrics) of the slot of its step
+   * - 2
+     - decoder writes word 1 of the step read in the previous period
+   * - 3
+     - free
+   * - 4
+     - front end writes word 0 of the sample of the previous period
+
+The phase of a sample comes from an 8-step CORDIC, two steps a cycle, which ends in phase 3 of the sample's own
+period, so its word 0 is written in phase 4 of the next period. Two samples of one slot may start in consecutive
+periods, and the second then reads a word 0 that is one sample old. A bypass register in the discriminator
+holds the newer word and replaces the read data in that case. A decoder step of one slot follows the previous
+one by at least eight samples of that slot (240 cycles), and a bypass in the decoder covers two steps in
+consecutive periods, which only a test of the decoder alone produces.
+
+.. list-table:: ``u_hist`` port table
+   :header-rows: 1
+
+   * - Cycle from the sample's start
+     - Access
+   * - 1 to 3
+     - three reads of older soft values at chip stride, eight values to a word
+   * - 5 (phase 0 of the next period)
+     - write of the new soft value, with bit mask
+   * - 4
+     - free
+
+Each slot keeps two rings of 32 soft values, one for each sample parity, in eight words of its 85-word region
+(slot ``s`` at word ``85 s`` rounded up to a multiple of eight, word ``4p + w`` for parity ``p``). Entry
+``j = (n mod 64) / 2`` of a ring is nibble ``j mod 8`` of word ``j / 8``. A stride-2 view needs the 16 values of
+one parity older than the window, which lie in at most three of the four words of that ring. The other 77 words
+of each region are not used.
+
+Decoder
+-------
+
+The decoder keeps path metrics as costs, 0 for the best state, in eight unsigned 8-bit fields of word 1. Branch
+metrics keep bits 9 to 2 of the correlator's values. After each step the smallest cost is subtracted and
+results saturate at 255. A block starts from cost 0 in state 0 and 255 elsewhere. Survivor bits of slot ``s``
+fill words ``32 s`` to ``32 s + 31`` of ``u_surv``, a ring of 128 steps at four steps a word. When a slot has 32
+undecided steps, the decoder traces back 32 steps from the best state (the lowest on a tie) and releases the
+oldest eight bits. At the last step of a block it traces back from state 0 and releases every remaining bit. A
+bit is therefore released at most 31 steps after its own step, and a slot's next step is held until the bits
+that its traceback releases have left, so the framer has them before that step. The 16 header bits of block 2
+are all released by step 41, and block 2 has at least 43 steps.
+
+Round trips
+-----------
+
+Cycles count clock edges from the launching register to the capturing register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Estimate to correction
+     - Lookup
+   * - partition output register launches
+     - 0
+     - 0 (beat 0), 1 (beat 1)
+   * - top input register
+     - 1
+     - 2
+   * - top processing
+     - tracker 2 and 3
+     - arbitration, hash and SRAM address 3, read data registered 4
+   * - correction or down-bus register
+     - 4
+     - 5 (compare, result into the down-bus register)
+   * - partition input register
+     - 5
+     - 6
+   * - derotator applies
+     - 6
+     -
+
+An estimate waits at most two cycles behind a lookup on its partition's up bus, 8 cycles in all. A lookup waits
+at most three cycles for the other partitions, 9 cycles in all, because a partition sends at most one lookup in
+any five cycles. Earlier plans allowed one outstanding lookup per partition, which made a second channel of the
+same partition wait for the first response and gave up to 14 cycles. Each slot may now have one lookup
+outstanding, and responses carry the slot. Configuration beats never delay a response.
+
+Resets
+------
+
+What a reset of one domain alone does is given in the interface document (Clocks and resets). The core reset has
+three causes (``rst_n``, loss of lock, ``CTRL.CORE_HOLD``), and all three also hold ``stream_reset_n`` low, so
+the DMA's stream port sees every core reset. The reference-domain registers that drive the PLL are reset
+synchronously by ``rst_n`` alone, so their outputs change only on a ``ref_clk`` edge and meet the PLL's setup and
+hold.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Mode
+     - Period
+   * - ``clk_core``
+     - generated on ``u_pll/CLKOUT``, 3 x ``clk_ref``
+     - func
+     - 8.333 ns
+   * - ``clk_ref``
+     - port ``ref_clk``
+     - func
+     - 25 ns
+   * - ``clk_apb``
+     - port ``pclk``
+     - func
+     - 20 ns, asynchronous to the others
+   * - ``clk_scan``
+     - port ``ref_clk``, through the PLL bypass
+     - shift
+     - 40 ns
+
+In ``shift`` mode ``test_mode`` is 1 and ``scan_en`` is a timed input. ``test_mode`` forces the PLL's BYPASS pin
+to 1, so ``clk_scan`` reaches the whole core tree through the PLL, and a test clock mux gives the APB domain the
+same clock. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by ``scan_en``.
+``sample_clk`` and ``stream_clk`` are copies of ``clk_core`` for the channelizer and the DMA, taken from the tree
+so that their edges stand near the mean arrival at the registers, against which the port budgets count.
+
+Setup closes at slow_1p08V_125C with 5% OCV and 250 ps of uncertainty, hold at fast_1p32V_m40C with 50 ps. The
+clock tree from ``u_pll/CLKOUT`` to every core register, inside the partitions too, has at most 5.1 ns of
+insertion delay and 0.8 ns of skew, measured flat by the project's own script.
+
+Partition port budgets
+----------------------
+
+The top gets 60% of the period for the path from a top register to a partition port and from a partition port
+to a top register, 0.6 x 8.333 = 5.0 ns, which covers the register's clock-to-output, the wire across the
+channel and its buffers. The partition gets the remaining 3.33 ns for the path from its port to its pin-zone
+register (or from that register to its port), less the setup time and uncertainty. Every partition input
+therefore has an input delay of 5.0 ns and every output an output delay of 5.0 ns in the partition's
+constraints, counted from the mean clock arrival at its registers.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition core is 1209.60 x 805.14 um (1.50:1), 2,520 Metal2 pitches (0.48 um) by 213 rows (3.78 um), so
+that mirrored copies stay on the track grid. ``u_hist`` and ``u_surv`` sit flush with the north edge in R0,
+their pins (all on the south edge of the macro) facing the logic, ``u_surv`` at the inner end nearest the
+vertical channel. ``u_ctx`` sits flush with the south edge at the outer end, mirrored (MX) so its pins face
+north. The pin zone takes the south edge at the inner end.
+
+.. list-table:: Partition area
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Area (um2)
+   * - core
+     - 1209.60 x 805.14
+     - 973,897
+   * - ``u_hist`` with 10 um halos on its two inner sides
+     - 426.64 x 201.34
+     - 85,900
+   * - ``u_surv`` with halos
+     - 712.83 x 146.97
+     - 104,764
+   * - ``u_ctx`` with halos
+     - 794.48 x 74.36
+     - 59,077
+   * - free for standard cells
+     -
+     - 724,156
+   * - at 56% utilization
+     -
+     - 405,527
+
+Utilization is the standard-cell area (without fill, decap and taps) over the core area less the macro
+footprints and halos, measured by the project's own script after the clock tree. The free area holds about
+405,000 um2 at 56%, which allows 15 to 20% growth from the clock tree and repair over a synthesized area of
+about 350,000 um2. The outline is recomputed from the measured area at RTL freeze. Signals use Metal1 to Metal5.
+The grid uses Metal5 stripes, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes, which are
+the partition's supply pins.
+
+Top
+~~~
+
+The die is about 2660 x 2050 um (1.30:1). The partitions form a 2 x 2 array above a south strip 370 um tall,
+``u_part0`` (south-west) and ``u_part2`` (north-west) in R0, ``u_part1`` (south-east) and ``u_part3``
+(north-east) in MY, so all four pin zones face the vertical channel. The vertical channel is 39.84 um wide and
+the horizontal channel 37.80 um. An east column of about 190 um holds ``apb_regs`` and the stream output stage.
+The strip holds, from west to east, the PLL with its 30 um keep-out ring and the sample input stage above it,
+``u_pkt0`` and ``u_pkt1`` side by side on the south edge (MX), the hub under the channel, ``u_aa0`` on the south
+edge (MX) and ``u_aa1`` at the top of the strip (R0), face to face with a 40 um band for the read registers and
+compare, and the stream output and APB logic at the east end.
+
+.. list-table:: Vertical channel tracks (39.84 um)
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks
+   * - Metal2
+     - 0.48
+     - 83
+   * - Metal4
+     - 0.48
+     - 83
+   * - TopMetal1
+     - 2.28
+     - 17
+   * - total
+     -
+     - 183
+
+The two north partitions reach the hub through the vertical channel. Each has 29 signals of its own (the up bus
+of 23, ``smp_credit``, ``up_credit`` and four scan signals) and they share 66 (the sample bus of 22, the
+correction of 17, the down bus of 24, and ``clk``, ``rst_n`` and ``scan_en``), 124 in all against 183 tracks.
+``part_id`` is tied beside each partition. The south partitions' pins open straight into the hub.
+
+The PLL's signal pins and VDDA/VSSA are on its north edge on TopMetal1 and are reached across the ring on
+TopMetal1 only. VDDA and VSSA each run on their own TopMetal2 strap to a feed point on the west edge, never
+touching the digital grid, which is blocked over the PLL, its ring and those straps. The top's grid is TopMetal1
+and TopMetal2. TopMetal2 stripes join the partitions' TopMetal1 pins and, by via stacks, the top SRAMs' Metal4
+pins. VDD and VSS are fed at the ends of the TopMetal2 stripes on the west and east edges and at the south ends
+of the strip's TopMetal1 stripes.
+
+Power
+-----
+
+The static IR-drop limit of 3% of 1.2 V per rail is shared between the levels, since their drops add: 1.5%
+(18 mV) inside the partition from its TopMetal1 pins, and 1.5% (18 mV) in the top from its feed points to the
+partitions' pins and its own cells.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Level
+     - Use
+   * - ``u_hist``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - partition
+     - older soft values at chip stride, a region of 85 words per slot
+   * - ``u_surv``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - partition
+     - survivor bits, port A writes, port B reads traceback
+   * - ``u_ctx``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - partition
+     - per-slot front-end state (word 0) and path metrics (word 1)
+   * - ``u_aa0``, ``u_aa1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - top
+     - access-address table, ways 0 and 1 in bank 0, ways 2 and 3 in bank 1, same row
+   * - ``u_pkt0``, ``u_pkt1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - top
+     - packet buffer, 1,024 words in 32 pages
+
+Every SRAM sits behind a wrapper with the BIST pins inactive and A_DLY (and B_DLY) tied to 1. Read data is
+registered beside the macro before any logic, because the slow-corner clock-to-output is 5.2 ns for the 256x64
+and 6.5 ns for the 512x32. Every schedule counts that extra cycle. A read of an address written in the same
+cycle is avoided by design and covered by an assertion in the two-port wrapper.
+
+Verification
+------------
+
+The reference model reads a sample stream and a register script and gives the packets on the stream and the
+register behaviour. The stimulus generator writes LE Coded S=2 and S=8 and 802.15.4 packets with frequency
+offset, drift and noise into the test cases. The self-checking testbench drives ``demod_top`` at its ports and
+compares every packet with the model.
