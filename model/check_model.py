@@ -1,0 +1,169 @@
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cases  # noqa: E402
+from demod_model import run, wrap16  # noqa: E402
+from stimulus import HZ_PER_UNIT, SAMPLE_RATE, CHIPS, frequency_signs_formula, modulate_signs  # noqa: E402
+
+TOLERANCE_UNITS = 400
+
+
+def expected_packets(scenario):
+    sent = {}
+    for record in scenario.truth():
+        if not record["dropped"]:
+            sent.setdefault(record["channel"], []).append(record)
+    return sent
+
+
+def compare(scenario, model, tolerance=TOLERANCE_UNITS):
+    """Returns a list of faults, each a line of text."""
+    faults = []
+    decoded = {}
+    for record in model.completed:
+        decoded.setdefault(record["channel"], []).append(record)
+    sent = expected_packets(scenario)
+    dropped = model.counters["pkt_drops"]
+    for channel in sorted(set(sent) | set(decoded)):
+        want = sent.get(channel, [])
+        got = decoded.get(channel, [])
+        if scenario.stall:
+            # overflow drops whole packets, so every delivered one must equal a sent one in order
+            position = 0
+            for record in got:
+                while position < len(want) and want[position]["payload"] != record["payload"]:
+                    position += 1
+                if position == len(want):
+                    faults.append(f"channel {channel}: delivered packet not among those sent")
+                    break
+                faults += field_faults(channel, want[position], record, tolerance)
+                position += 1
+            continue
+        if len(want) != len(got):
+            faults.append(f"channel {channel}: sent {len(want)} packets, decoded {len(got)}")
+        for expected, record in zip(want, got):
+            faults += field_faults(channel, expected, record, tolerance)
+    if scenario.stall:
+        total = sum(len(v) for v in sent.values())
+        if dropped + len(model.completed) != total:
+            faults.append(f"{total} packets sent, {len(model.completed)} delivered and {dropped} dropped")
+        if dropped == 0:
+            faults.append("no packet was dropped")
+    misses = sum(1 for c in scenario.channels for p in c.packets
+                 if p.protocol != 0 and p.access_address not in scenario.table.values())
+    if model.counters["lookup_misses"] < misses:
+        faults.append(f"lookup misses {model.counters['lookup_misses']}, at least {misses} expected")
+    invalid = len(scenario.invalid)
+    if model.counters["tag_drops"] != min(invalid, 0xFFFF):
+        faults.append(f"tag drops {model.counters['tag_drops']}, {invalid} invalid tags sent")
+    return faults
+
+
+def offset_units(expected, record):
+    seconds = record["sync_time"] / (24 * SAMPLE_RATE)
+    hz = expected["offset_hz"] + expected["drift_hz_per_ms"] * 1e3 * seconds
+    return hz / HZ_PER_UNIT
+
+
+def field_faults(channel, expected, record, tolerance):
+    faults = []
+    for key in ("protocol", "crc", "hit", "index", "payload"):
+        if expected[key] != record[key]:
+            faults.append(f"channel {channel}: {key} sent {expected[key]!r}, decoded {record[key]!r}")
+    error = wrap16(record["words"][1][0]) - offset_units(expected, record)
+    record["offset_error"] = error
+    if abs(error) > tolerance:
+        faults.append(f"channel {channel}: offset estimate {wrap16(record['words'][1][0])} is {error:+.0f} "
+                      f"units from the channel's offset")
+    return faults
+
+
+def self_test(scenario, model):
+    """The comparison must catch a wrong expectation, else it proves nothing."""
+    sent = scenario.truth()
+    good = [r for r in sent if not r["crc"] and not r["dropped"]]
+    if not good:
+        good = [r for r in sent if not r["dropped"]]
+        victim = good[0]
+        original = victim["payload"]
+        victim["payload"] = bytes([original[0] ^ 1]) + original[1:] if original else b"\x00"
+        restore = ("payload", original)
+    else:
+        victim = good[0]
+        victim["crc"] = True
+        restore = ("crc", False)
+
+    class Altered:
+        def __init__(self):
+            self.stall = scenario.stall
+            self.channels = scenario.channels
+            self.table = scenario.table
+            self.invalid = scenario.invalid
+
+        def truth(self):
+            return sent
+
+    faults = compare(Altered(), model)
+    victim[restore[0]] = restore[1]
+    return faults
+
+
+def frequency_sign_table():
+    measured = modulate_signs()
+    formula = frequency_signs_formula()
+    lines = []
+    for symbol in range(16):
+        text = "".join("+" if s > 0 else "-" if s < 0 else "0" for s in measured[symbol])
+        same = measured[symbol][1:] == formula[symbol][1:]
+        chips = "".join(str(c) for c in CHIPS[symbol])
+        lines.append(f"{symbol:2d} {chips} {text} {'equal' if same else 'DIFFERENT'}")
+    differ = sum(1 for s in range(16) if measured[s][1:] != formula[s][1:])
+    return lines, differ
+
+
+def main():
+    parser = argparse.ArgumentParser(description="decode every case and compare with the packets sent")
+    parser.add_argument("names", nargs="*", default=cases.CASES)
+    parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--estimate-at", choices=["sync", "preamble_end"], default="sync")
+    parser.add_argument("--tracker", choices=["doc", "accumulator"], default="doc")
+    parser.add_argument("--tolerance", type=int, default=TOLERANCE_UNITS)
+    parser.add_argument("--wrong", action="store_true", help="alter one expectation: the check must fail")
+    args = parser.parse_args()
+
+    lines, differ = frequency_sign_table()
+    print("802.15.4 frequency signs of chips 0 to 31, modulator against the formula")
+    for line in lines:
+        print("  " + line)
+    failed = differ > 0
+
+    for name in args.names:
+        scenario = cases.build(name)
+        model, registers, transfers = run(os.path.join(args.cases, name), stall=scenario.stall,
+                                          estimate_at=args.estimate_at, tracker=args.tracker)
+        if args.wrong:
+            faults = self_test(scenario, model)
+        else:
+            faults = compare(scenario, model, args.tolerance)
+            caught = self_test(scenario, model)
+            if not caught:
+                faults.append("an altered expectation was not caught")
+        errors = [abs(r["offset_error"]) for r in model.completed if "offset_error" in r]
+        worst = max(errors) if errors else 0
+        air = transfers / (24 * SAMPLE_RATE) * 1e3
+        print(f"{name}: {transfers} transfers, {air:.3f} ms, {len(model.completed)} packets, "
+              f"lookup misses {model.counters['lookup_misses']}, tag drops {model.counters['tag_drops']}, "
+              f"packet drops {model.counters['pkt_drops']}, worst offset error {worst:.0f} units "
+              f"({worst * HZ_PER_UNIT / 1e3:.1f} kHz)")
+        for fault in faults:
+            print("  FAIL " + fault)
+        failed |= bool(faults)
+    print("MODEL CHECK " + ("FAIL" if failed else "PASS"))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
