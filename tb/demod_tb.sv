@@ -1,0 +1,886 @@
+`timescale 1ns/1ps
+
+module demod_tb;
+
+  // register map
+  localparam [11:0] REG_ID            = 12'h000;
+  localparam [11:0] REG_CTRL          = 12'h004;
+  localparam [11:0] REG_STATUS        = 12'h008;
+  localparam [11:0] REG_PLL           = 12'h00C;
+  localparam [11:0] REG_TRACK         = 12'h010;
+  localparam [11:0] REG_FC            = 12'h014;
+  localparam [11:0] REG_TAG_DROPS     = 12'h018;
+  localparam [11:0] REG_PKT_DROPS     = 12'h01C;
+  localparam [11:0] REG_PKT_COUNT     = 12'h020;
+  localparam [11:0] REG_LOOKUP_MISSES = 12'h024;
+  localparam [11:0] REG_THRESH_SOFT   = 12'h030;
+  localparam [11:0] REG_THRESH_HARD   = 12'h034;
+  localparam [11:0] REG_CRC_INIT      = 12'h038;
+  localparam [11:0] REG_AA_INDEX      = 12'h040;
+  localparam [11:0] REG_AA_DATA       = 12'h044;
+  localparam [11:0] REG_CHAN_CFG      = 12'h100;
+
+  localparam integer STATUS_LOCK        = 0;
+  localparam integer STATUS_LOCK_LOST   = 1;
+  localparam integer STATUS_CORE_RESET  = 2;
+  localparam integer STATUS_SWEEP_BUSY  = 3;
+  localparam integer STATUS_CONFIG_BUSY = 4;
+  localparam integer STATUS_CORE_READY  = 5;
+
+  // largest difference of the offset estimate from the model's
+  localparam integer OFFSET_TOLERANCE = 1024;
+
+  localparam integer MAX_SAMPLES = 131072;
+  localparam integer MAX_WORDS   = 65536;
+  localparam integer MAX_CONFIG  = 4096;
+  localparam integer MAX_PACKETS = 1024;
+
+  // clocks
+  real    ref_half_ns = 12.5;
+  real    pclk_half_ns = 10.0;
+  reg     ref_clk = 1'b0;
+  reg     pclk = 1'b0;
+
+  always #(ref_half_ns) ref_clk = ~ref_clk;
+  always #(pclk_half_ns) pclk = ~pclk;
+
+  // dut ports
+  reg         rst_n = 1'b0;
+  reg         presetn = 1'b0;
+  reg         test_mode = 1'b0;
+  reg         scan_en = 1'b0;
+  reg  [9:0]  scan_in = 10'd0;
+  wire [9:0]  scan_out;
+
+  reg         smp_valid = 1'b0;
+  reg  [7:0]  smp_i = 8'd0;
+  reg  [7:0]  smp_q = 8'd0;
+  reg  [4:0]  smp_tag = 5'd0;
+  wire        smp_ready;
+  wire        sample_clk;
+
+  wire [31:0] m_axis_tdata;
+  wire [3:0]  m_axis_tkeep;
+  wire        m_axis_tlast;
+  wire        m_axis_tvalid;
+  reg         m_axis_tready = 1'b1;
+  wire        stream_clk;
+  wire        stream_reset_n;
+
+  reg  [11:0] s_apb_paddr = 12'd0;
+  reg         s_apb_psel = 1'b0;
+  reg         s_apb_penable = 1'b0;
+  reg         s_apb_pwrite = 1'b0;
+  reg  [31:0] s_apb_pwdata = 32'd0;
+  wire [31:0] s_apb_prdata;
+  wire        s_apb_pready;
+  wire        s_apb_pslverr;
+
+  demod_top dut (
+    .smp_valid      (smp_valid),
+    .smp_i          (smp_i),
+    .smp_q          (smp_q),
+    .smp_tag        (smp_tag),
+    .smp_ready      (smp_ready),
+    .sample_clk     (sample_clk),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .stream_clk     (stream_clk),
+    .stream_reset_n (stream_reset_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .s_apb_paddr    (s_apb_paddr),
+    .s_apb_psel     (s_apb_psel),
+    .s_apb_penable  (s_apb_penable),
+    .s_apb_pwrite   (s_apb_pwrite),
+    .s_apb_pwdata   (s_apb_pwdata),
+    .s_apb_prdata   (s_apb_prdata),
+    .s_apb_pready   (s_apb_pready),
+    .s_apb_pslverr  (s_apb_pslverr),
+    .ref_clk        (ref_clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // test selection
+  string  test_name;
+  integer seed = 1;
+  integer errors = 0;
+  integer stall_percent = 0;
+  reg     hold_check_enable = 1'b1;
+
+  task automatic fail(input string message);
+    begin
+      errors = errors + 1;
+      $display("BENCH FAIL %0t: %s", $realtime, message);
+    end
+  endtask
+
+  // watchdog
+  real watchdog_ns = 3000000.0;
+
+  initial begin
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog at %0t in test %s", $realtime, test_name);
+    $finish;
+  end
+
+  // apb master
+  task automatic apb_access(input bit write, input [11:0] addr, input [31:0] wdata,
+                            output [31:0] rdata, output bit error);
+    integer waits;
+    begin
+      @(posedge pclk);
+      s_apb_paddr <= addr;
+      s_apb_pwrite <= write;
+      s_apb_pwdata <= wdata;
+      s_apb_psel <= 1'b1;
+      s_apb_penable <= 1'b0;
+      @(posedge pclk);
+      s_apb_penable <= 1'b1;
+      waits = 0;
+      @(posedge pclk);
+      while (!s_apb_pready) begin
+        waits = waits + 1;
+        if (waits > 20000) begin
+          fail($sformatf("apb access to %h never completed", addr));
+          break;
+        end
+        @(posedge pclk);
+      end
+      rdata = s_apb_prdata;
+      error = s_apb_pslverr;
+      s_apb_psel <= 1'b0;
+      s_apb_penable <= 1'b0;
+    end
+  endtask
+
+  task automatic apb_write(input [11:0] addr, input [31:0] data);
+    reg [31:0] unused;
+    bit        error;
+    begin
+      apb_access(1'b1, addr, data, unused, error);
+      if (error)
+        fail($sformatf("write of %h to %h gave pslverr", data, addr));
+    end
+  endtask
+
+  task automatic apb_read(input [11:0] addr, output [31:0] data);
+    bit error;
+    begin
+      apb_access(1'b0, addr, 32'd0, data, error);
+      if (error)
+        fail($sformatf("read of %h gave pslverr", addr));
+    end
+  endtask
+
+  task automatic apb_expect(input [11:0] addr, input [31:0] mask, input [31:0] value, input string what);
+    reg [31:0] data;
+    begin
+      apb_read(addr, data);
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+    end
+  endtask
+
+  task automatic wait_status(input integer bit_index, input bit value, input integer limit_us);
+    reg [31:0] data;
+    real       start;
+    begin
+      start = $realtime;
+      apb_read(REG_STATUS, data);
+      while (data[bit_index] !== value) begin
+        if ($realtime - start > limit_us * 1000.0) begin
+          fail($sformatf("STATUS bit %0d did not become %0b within %0d us", bit_index, value, limit_us));
+          break;
+        end
+        apb_read(REG_STATUS, data);
+      end
+    end
+  endtask
+
+  // case files
+  reg [23:0] samples [0:MAX_SAMPLES-1];
+  reg [47:0] config_writes [0:MAX_CONFIG-1];
+  reg [39:0] expected_words [0:MAX_WORDS-1];
+  integer    sample_count = 0;
+  integer    config_count = 0;
+  integer    expected_word_count = 0;
+
+  integer expected_start [0:MAX_PACKETS-1];
+  integer expected_length [0:MAX_PACKETS-1];
+  bit     expected_seen [0:MAX_PACKETS-1];
+  integer expected_count = 0;
+
+  task automatic load_case(input string name);
+    integer index;
+    begin
+      for (index = 0; index < MAX_SAMPLES; index = index + 1)
+        samples[index] = 24'hffffff;
+      for (index = 0; index < MAX_CONFIG; index = index + 1)
+        config_writes[index] = 48'hffffffffffff;
+      for (index = 0; index < MAX_WORDS; index = index + 1)
+        expected_words[index] = 40'hffffffffff;
+      $readmemh({"tests/cases/", name, ".smp"}, samples);
+      $readmemh({"tests/cases/", name, ".cfg"}, config_writes);
+      $readmemh({"tests/cases/", name, ".exp"}, expected_words);
+      sample_count = 0;
+      while (sample_count < MAX_SAMPLES && samples[sample_count] !== 24'hffffff)
+        sample_count = sample_count + 1;
+      config_count = 0;
+      while (config_count < MAX_CONFIG && config_writes[config_count] !== 48'hffffffffffff)
+        config_count = config_count + 1;
+      expected_word_count = 0;
+      while (expected_word_count < MAX_WORDS && expected_words[expected_word_count] !== 40'hffffffffff)
+        expected_word_count = expected_word_count + 1;
+
+      // split the expected words into packets at tlast
+      expected_count = 0;
+      index = 0;
+      while (index < expected_word_count) begin
+        expected_start[expected_count] = index;
+        while (index < expected_word_count && !expected_words[index][36])
+          index = index + 1;
+        expected_length[expected_count] = index - expected_start[expected_count] + 1;
+        expected_seen[expected_count] = 1'b0;
+        expected_count = expected_count + 1;
+        index = index + 1;
+      end
+      if (sample_count == 0)
+        fail({"case ", name, " has no samples"});
+      $display("case %s: %0d samples, %0d register writes, %0d expected packets", name, sample_count,
+               config_count, expected_count);
+    end
+  endtask
+
+  task automatic apply_config;
+    integer index;
+    begin
+      for (index = 0; index < config_count; index = index + 1)
+        apb_write(config_writes[index][43:32], config_writes[index][31:0]);
+    end
+  endtask
+
+  // access-address entries of the case, reloaded after a core reset
+  task automatic reload_table;
+    integer index;
+    begin
+      for (index = 0; index < config_count; index = index + 1)
+        if (config_writes[index][43:32] == REG_AA_INDEX || config_writes[index][43:32] == REG_AA_DATA)
+          apb_write(config_writes[index][43:32], config_writes[index][31:0]);
+    end
+  endtask
+
+  // sample driver on the forwarded core clock, four transfers offered in five cycles
+  integer sent = 0;
+  integer invalid_tags_sent = 0;
+  real    first_transfer_ns = 0.0;
+  real    last_transfer_ns = 0.0;
+  bit     driving = 1'b0;
+
+  task automatic drive_samples(input integer first, input integer count);
+    integer index;
+    integer phase;
+    begin
+      index = first;
+      phase = 0;
+      driving = 1'b1;
+      while (index < first + count) begin
+        @(posedge sample_clk);
+        if (smp_valid && smp_ready) begin
+          if (sent == 0)
+            first_transfer_ns = $realtime;
+          last_transfer_ns = $realtime;
+          sent = sent + 1;
+          if (smp_tag >= 5'd24)
+            invalid_tags_sent = invalid_tags_sent + 1;
+          index = index + 1;
+        end
+        if (!(smp_valid && !smp_ready)) begin
+          if (phase == 4 || index >= first + count) begin
+            smp_valid <= 1'b0;
+          end else begin
+            smp_valid <= 1'b1;
+            smp_tag <= samples[index][20:16];
+            smp_i <= samples[index][15:8];
+            smp_q <= samples[index][7:0];
+          end
+          phase = (phase == 4) ? 0 : phase + 1;
+        end
+      end
+      @(posedge sample_clk);
+      smp_valid <= 1'b0;
+      driving = 1'b0;
+    end
+  endtask
+
+  // core clock period, seen on the forwarded clock
+  real core_period_ns = 8.333;
+  real last_edge_ns = 0.0;
+
+  always @(posedge sample_clk) begin
+    if (last_edge_ns > 0.0)
+      core_period_ns = $realtime - last_edge_ns;
+    last_edge_ns = $realtime;
+  end
+
+  // stream sink with the DMA's behaviour: a partial packet is dropped on stream_reset_n
+  reg [39:0] received [0:4095];
+  integer    received_length = 0;
+  integer    packets_received = 0;
+  integer    packets_matched = 0;
+  integer    packets_cut = 0;
+  reg [31:0] held_data;
+  reg [3:0]  held_keep;
+  reg        held_last;
+  reg        held_valid = 1'b0;
+
+  always @(posedge stream_clk or negedge stream_reset_n) begin
+    if (!stream_reset_n) begin
+      if (received_length != 0)
+        packets_cut = packets_cut + 1;
+      received_length = 0;
+      held_valid <= 1'b0;
+    end else begin
+      if (hold_check_enable && held_valid && m_axis_tvalid !== 1'b1)
+        fail("m_axis_tvalid fell before the beat was taken");
+      if (hold_check_enable && held_valid &&
+          (m_axis_tdata !== held_data || m_axis_tkeep !== held_keep || m_axis_tlast !== held_last))
+        fail("stream beat changed while m_axis_tready was low");
+      held_valid <= m_axis_tvalid && !m_axis_tready;
+      held_data <= m_axis_tdata;
+      held_keep <= m_axis_tkeep;
+      held_last <= m_axis_tlast;
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (received_length < 4096)
+          received[received_length] = {3'b000, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+        received_length = received_length + 1;
+        if (m_axis_tlast) begin
+          check_packet();
+          received_length = 0;
+        end
+      end
+    end
+  end
+
+  always @(posedge stream_clk)
+    if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1 && stream_reset_n === 1'b1)
+      fail("m_axis_tvalid is unknown out of reset");
+
+  always @(posedge stream_clk)
+    if (!stream_reset_n && m_axis_tvalid === 1'b1)
+      fail("m_axis_tvalid high during a core reset");
+
+  always @(posedge sample_clk)
+    if (!stream_reset_n && smp_ready === 1'b1)
+      fail("smp_ready high during a core reset");
+
+  // random stalls
+  always @(posedge stream_clk)
+    if (stall_percent > 0)
+      m_axis_tready <= (($urandom % 100) >= stall_percent);
+
+  function automatic bit packet_equal(input integer packet);
+    integer index;
+    integer start;
+    reg signed [15:0] offset_got;
+    reg signed [15:0] offset_want;
+    integer difference;
+    begin
+      start = expected_start[packet];
+      packet_equal = 1'b1;
+      if (expected_length[packet] != received_length)
+        packet_equal = 1'b0;
+      else if (received[0] !== expected_words[start])
+        packet_equal = 1'b0;
+      else begin
+        offset_got = received[1][15:0];
+        offset_want = expected_words[start + 1][15:0];
+        difference = offset_got - offset_want;
+        if (difference > OFFSET_TOLERANCE || difference < -OFFSET_TOLERANCE)
+          packet_equal = 1'b0;
+        if (received[1][39:16] !== expected_words[start + 1][39:16])
+          packet_equal = 1'b0;
+        for (index = 2; index < received_length; index = index + 1)
+          if (received[index] !== expected_words[start + index])
+            packet_equal = 1'b0;
+      end
+    end
+  endfunction
+
+  // a packet is matched to the first unseen expected packet of its channel that it equals
+  task automatic check_packet;
+    integer packet;
+    integer candidate;
+    integer same_channel;
+    begin
+      packets_received = packets_received + 1;
+      candidate = -1;
+      same_channel = -1;
+      for (packet = 0; packet < expected_count && candidate < 0; packet = packet + 1)
+        if (!expected_seen[packet] && expected_words[expected_start[packet]][31:27] == received[0][31:27]) begin
+          if (same_channel < 0)
+            same_channel = packet;
+          if (packet_equal(packet))
+            candidate = packet;
+        end
+      if (same_channel < 0)
+        fail($sformatf("unexpected packet on channel %0d, header %h", received[0][31:27], received[0][31:0]));
+      else if (candidate < 0)
+        fail($sformatf("packet on channel %0d differs from the model: header %h (expected %h), %0d words (expected %0d)",
+                       received[0][31:27], received[0][31:0], expected_words[expected_start[same_channel]][31:0],
+                       received_length, expected_length[same_channel]));
+      else begin
+        expected_seen[candidate] = 1'b1;
+        packets_matched = packets_matched + 1;
+      end
+    end
+  endtask
+
+  task automatic clear_matches;
+    integer packet;
+    begin
+      for (packet = 0; packet < expected_count; packet = packet + 1)
+        expected_seen[packet] = 1'b0;
+      packets_matched = 0;
+      packets_received = 0;
+    end
+  endtask
+
+  task automatic wait_packets(input integer count, input integer limit_us);
+    real start;
+    begin
+      start = $realtime;
+      while (packets_matched < count && $realtime - start < limit_us * 1000.0)
+        #100;
+      if (packets_matched < count)
+        fail($sformatf("%0d of %0d expected packets arrived", packets_matched, count));
+    end
+  endtask
+
+  // reset and bring-up
+  task automatic start_up;
+    begin
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #200;
+      presetn = 1'b1;
+      #100;
+      rst_n = 1'b1;
+      wait_status(STATUS_CORE_READY, 1'b1, 50);
+      wait_status(STATUS_SWEEP_BUSY, 1'b0, 50);
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+    end
+  endtask
+
+  task automatic run_case(input string name);
+    begin
+      load_case(name);
+      start_up();
+      apply_config();
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+      drive_samples(0, sample_count);
+      wait_packets(expected_count, 200);
+    end
+  endtask
+
+  task automatic check_counter(input [11:0] addr, input integer value, input string what);
+    reg [31:0] data;
+    begin
+      apb_read(addr, data);
+      if (data[15:0] != value[15:0])
+        fail($sformatf("%s is %0d, expected %0d", what, data[15:0], value));
+    end
+  endtask
+
+  integer lookup_misses_expected = 0;
+  integer tag_drops_expected = 0;
+
+  // tests
+  task automatic test_workload;
+    real       rate;
+    reg [31:0] misses;
+    begin
+      run_case("workload");
+      rate = sent * 1000.0 / (last_transfer_ns - first_transfer_ns + 2.0 * core_period_ns);
+      $display("FIGURE sample_rate_msps %0.3f", rate);
+      if (rate < 96.0)
+        fail($sformatf("sample rate %0.3f Msps is below 96", rate));
+      check_counter(REG_TAG_DROPS, 0, "TAG_DROPS");
+      check_counter(REG_PKT_DROPS, 0, "PKT_DROPS");
+      check_counter(REG_PKT_COUNT, expected_count, "PKT_COUNT");
+      apb_read(REG_LOOKUP_MISSES, misses);
+      if (misses[15:0] == 16'd0)
+        fail("the packet whose access address is not in the table was not counted as a miss");
+      if (packets_received != packets_matched)
+        fail("a packet differs from the model");
+    end
+  endtask
+
+  task automatic test_stalls;
+    begin
+      stall_percent = 30;
+      run_case("workload");
+      check_counter(REG_PKT_DROPS, 0, "PKT_DROPS");
+    end
+  endtask
+
+  task automatic test_tags;
+    begin
+      run_case("tags");
+      check_counter(REG_TAG_DROPS, invalid_tags_sent, "TAG_DROPS");
+      if (invalid_tags_sent == 0)
+        fail("the tags case sent no invalid tag");
+    end
+  endtask
+
+  task automatic test_offset;
+    begin
+      run_case("offset");
+    end
+  endtask
+
+  task automatic test_contention;
+    begin
+      run_case("contention");
+    end
+  endtask
+
+  task automatic test_overflow;
+    integer dropped;
+    reg [31:0] data;
+    begin
+      load_case("overflow");
+      start_up();
+      apply_config();
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+      m_axis_tready = 1'b0;
+      drive_samples(0, sample_count);
+      #20000;
+      m_axis_tready = 1'b1;
+      #200000;
+      apb_read(REG_PKT_DROPS, data);
+      dropped = data[15:0];
+      if (dropped == 0)
+        fail("no packet was dropped although the stream was stalled");
+      if (packets_matched + dropped != expected_count)
+        fail($sformatf("%0d delivered and %0d dropped of %0d packets", packets_matched, dropped, expected_count));
+      if (packets_received != packets_matched)
+        fail("a delivered packet was damaged");
+    end
+  endtask
+
+  task automatic test_reset_core;
+    reg [31:0] data;
+    bit        error;
+    begin
+      load_case("contention");
+      start_up();
+      apply_config();
+      apb_write(REG_THRESH_HARD, 32'h001A001C);
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+      apb_write(REG_STATUS, 32'h0000_0006);
+      fork
+        drive_samples(0, sample_count);
+      join_none
+      wait (sent >= sample_count / 2);
+      // reset in mid-traffic
+      rst_n = 1'b0;
+      #50;
+      if (smp_ready !== 1'b0)
+        fail("smp_ready is high during rst_n");
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid is high during rst_n");
+      if (stream_reset_n !== 1'b0)
+        fail("stream_reset_n is high during rst_n");
+      #300;
+      // an access in the first cycle after the reset ends
+      @(posedge pclk);
+      rst_n = 1'b1;
+      apb_access(1'b0, REG_THRESH_HARD, 32'd0, data, error);
+      if (error || data[21:0] !== 22'h1A001C)
+        fail($sformatf("register read right after rst_n gave %h, pslverr %0b", data, error));
+      wait_status(STATUS_CORE_READY, 1'b1, 50);
+      wait_status(STATUS_SWEEP_BUSY, 1'b0, 50);
+      apb_expect(REG_STATUS, 32'h4, 32'h4, "CORE_RESET after rst_n");
+      apb_expect(REG_PKT_COUNT, 32'hFFFF, 32'h0, "PKT_COUNT cleared by rst_n");
+      // the table was cleared, so software loads it again
+      reload_table();
+      apb_write(REG_STATUS, 32'h4);
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+      wait (driving == 1'b0);
+      #100000;
+      // a second pass must give every packet, decoded with the configuration that was resent
+      clear_matches();
+      drive_samples(0, sample_count);
+      wait_packets(expected_count, 200);
+      if (packets_received != packets_matched)
+        fail("a packet after the reset differs from the model");
+    end
+  endtask
+
+  task automatic test_reset_apb;
+    reg [31:0] data;
+    bit        error;
+    begin
+      load_case("contention");
+      start_up();
+      apply_config();
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+      fork
+        drive_samples(0, sample_count);
+        begin
+          #100000;
+          apb_write(REG_TRACK, 32'h0000_0000);
+          apb_write(REG_CHAN_CFG + 12'd4 * 12'd23, 32'h0000_0000);
+          // reset of the apb domain alone while traffic goes on
+          @(posedge pclk);
+          presetn = 1'b0;
+          #200;
+          if (s_apb_pready !== 1'b0)
+            fail("s_apb_pready is high during presetn");
+          @(posedge pclk);
+          presetn = 1'b1;
+          apb_access(1'b0, REG_ID, 32'd0, data, error);
+          if (error || data !== 32'h44454D31)
+            fail($sformatf("ID read in the first cycle after presetn gave %h", data));
+          apb_expect(REG_TRACK, 32'hFFF, 32'h801, "TRACK back to reset value");
+          apb_expect(REG_CHAN_CFG + 12'd4 * 12'd23, 32'hFF, 32'hC0, "CHAN_CFG back to reset value");
+          apb_expect(REG_STATUS, 32'h4, 32'h0, "CORE_RESET not set by presetn");
+        end
+      join
+      wait_packets(expected_count, 200);
+    end
+  endtask
+
+  function automatic bit index_used(input [9:0] index);
+    integer entry;
+    begin
+      index_used = 1'b0;
+      for (entry = 0; entry < config_count; entry = entry + 1)
+        if (config_writes[entry][43:32] == REG_AA_INDEX && config_writes[entry][9:0] == index)
+          index_used = 1'b1;
+    end
+  endfunction
+
+  task automatic test_table;
+    reg [31:0] data;
+    bit        error;
+    integer    index;
+    integer    way;
+    reg [31:0] address;
+    reg [7:0]  bucket;
+    begin
+      load_case("contention");
+      start_up();
+      apply_config();
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+      // read back every entry the case wrote
+      for (index = 0; index + 1 < config_count; index = index + 1)
+        if (config_writes[index][43:32] == REG_AA_INDEX && config_writes[index + 1][43:32] == REG_AA_DATA) begin
+          apb_write(REG_AA_INDEX, config_writes[index][31:0]);
+          apb_expect(REG_AA_DATA, 32'hFFFFFFFF, config_writes[index + 1][31:0], "AA_DATA read-back");
+        end
+      // writes to the other ways of each bucket while the packets are looked up
+      fork
+        drive_samples(0, sample_count);
+        begin
+          while (driving || sent == 0) begin
+            for (index = 0; index + 1 < config_count; index = index + 1)
+              if (config_writes[index][43:32] == REG_AA_INDEX) begin
+                address = config_writes[index + 1][31:0];
+                bucket = address[7:0] ^ address[15:8] ^ address[23:16] ^ address[31:24];
+                for (way = 0; way < 4; way = way + 1)
+                  if (!index_used({bucket, way[1:0]})) begin
+                    apb_write(REG_AA_INDEX, {22'd0, bucket, way[1:0]});
+                    apb_write(REG_AA_DATA, address ^ 32'h0100_0000 ^ way);
+                  end
+              end
+          end
+        end
+      join
+      wait_packets(expected_count, 200);
+      // the sweep after a core reset clears the table
+      apb_write(REG_CTRL, 32'h1);
+      apb_write(REG_CTRL, 32'h0);
+      wait_status(STATUS_CORE_READY, 1'b1, 50);
+      wait_status(STATUS_SWEEP_BUSY, 1'b0, 50);
+      for (index = 0; index < config_count; index = index + 1)
+        if (config_writes[index][43:32] == REG_AA_INDEX) begin
+          apb_write(REG_AA_INDEX, config_writes[index][31:0]);
+          apb_expect(REG_AA_DATA, 32'hFFFFFFFF, 32'h0, "entry after the sweep");
+        end
+    end
+  endtask
+
+  task automatic test_pll;
+    reg [31:0] data;
+    bit        error;
+    begin
+      load_case("contention");
+      start_up();
+      apply_config();
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+      // refused while the core runs
+      apb_access(1'b1, REG_PLL, 32'h0000_0041, data, error);
+      if (!error)
+        fail("PLL write with the core running gave no pslverr");
+      apb_expect(REG_PLL, 32'hF3, 32'h31, "PLL unchanged after a refused write");
+      // hold the core in mid-traffic, change the divider and back
+      fork
+        drive_samples(0, sample_count / 4);
+        begin
+          #20000;
+          apb_write(REG_CTRL, 32'h1);
+          #100;
+          if (stream_reset_n !== 1'b0)
+            fail("stream_reset_n is high while CORE_HOLD holds the core");
+          if (smp_ready !== 1'b0)
+            fail("smp_ready is high while the core is held");
+          apb_access(1'b0, REG_FC, 32'd0, data, error);
+          if (!error)
+            fail("core register read while the core is held gave no pslverr");
+          apb_write(REG_PLL, 32'h0000_0041);
+          apb_expect(REG_PLL, 32'hF3, 32'h41, "PLL after a write under CORE_HOLD");
+          apb_write(REG_PLL, 32'h0000_0031);
+          apb_expect(REG_PLL, 32'hF3, 32'h31, "PLL restored");
+          apb_write(REG_CTRL, 32'h0);
+        end
+      join
+      wait_status(STATUS_LOCK, 1'b1, 50);
+      wait_status(STATUS_CORE_READY, 1'b1, 50);
+      wait_status(STATUS_SWEEP_BUSY, 1'b0, 50);
+      reload_table();
+      apb_write(REG_STATUS, 32'h6);
+      // loss of lock
+      pll_test_pkg::unlock_request = 1'b1;
+      #2000;
+      if (stream_reset_n !== 1'b0)
+        fail("stream_reset_n is high after loss of lock");
+      pll_test_pkg::unlock_request = 1'b0;
+      wait_status(STATUS_CORE_READY, 1'b1, 50);
+      apb_expect(REG_STATUS, 32'h6, 32'h6, "LOCK_LOST and CORE_RESET after loss of lock");
+      apb_write(REG_STATUS, 32'h2);
+      apb_expect(REG_STATUS, 32'h2, 32'h0, "LOCK_LOST cleared by writing 1");
+      wait_status(STATUS_SWEEP_BUSY, 1'b0, 50);
+      reload_table();
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+      clear_matches();
+      drive_samples(0, sample_count);
+      wait_packets(expected_count, 200);
+    end
+  endtask
+
+  task automatic test_registers;
+    reg [31:0] data;
+    bit        error;
+    integer    channel;
+    begin
+      start_up();
+      apb_expect(REG_ID, 32'hFFFFFFFF, 32'h44454D31, "ID");
+      apb_expect(REG_CTRL, 32'hFFFFFFFF, 32'h0, "CTRL reset value");
+      apb_expect(REG_PLL, 32'hFFFFFFFF, 32'h31, "PLL reset value");
+      apb_expect(REG_TRACK, 32'hFFFFFFFF, 32'h801, "TRACK reset value");
+      apb_expect(REG_FC, 32'hFFFF0000, 32'h0, "FC upper bits");
+      apb_expect(REG_TAG_DROPS, 32'hFFFFFFFF, 32'h0, "TAG_DROPS reset value");
+      apb_expect(REG_PKT_DROPS, 32'hFFFFFFFF, 32'h0, "PKT_DROPS reset value");
+      apb_expect(REG_PKT_COUNT, 32'hFFFFFFFF, 32'h0, "PKT_COUNT reset value");
+      apb_expect(REG_LOOKUP_MISSES, 32'hFFFFFFFF, 32'h0, "LOOKUP_MISSES reset value");
+      apb_expect(REG_THRESH_SOFT, 32'hFFFFFFFF, 32'h00780050, "THRESH_SOFT reset value");
+      apb_expect(REG_THRESH_HARD, 32'hFFFFFFFF, 32'h001A001C, "THRESH_HARD reset value");
+      apb_expect(REG_CRC_INIT, 32'hFFFFFFFF, 32'h00555555, "CRC_INIT reset value");
+      apb_expect(REG_AA_INDEX, 32'hFFFFFFFF, 32'h0, "AA_INDEX reset value");
+      apb_expect(REG_AA_DATA, 32'hFFFFFFFF, 32'h0, "AA_DATA after the sweep");
+      for (channel = 0; channel < 24; channel = channel + 1)
+        apb_expect(REG_CHAN_CFG + 4 * channel, 32'hFFFFFFFF, 32'hC0, "CHAN_CFG reset value");
+      apb_expect(REG_STATUS, 32'h3D, 32'h25, "STATUS after start-up");
+
+      // read and write, reserved bits
+      apb_write(REG_THRESH_SOFT, 32'hFFFFFFFF);
+      apb_expect(REG_THRESH_SOFT, 32'hFFFFFFFF, 32'h03FF03FF, "THRESH_SOFT fields");
+      apb_write(REG_THRESH_HARD, 32'hFFFFFFFF);
+      apb_expect(REG_THRESH_HARD, 32'hFFFFFFFF, 32'h003F003F, "THRESH_HARD fields");
+      apb_write(REG_CRC_INIT, 32'hFFFFFFFF);
+      apb_expect(REG_CRC_INIT, 32'hFFFFFFFF, 32'h00FFFFFF, "CRC_INIT fields");
+      apb_write(REG_TRACK, 32'hFFFFFFFF);
+      apb_expect(REG_TRACK, 32'hFFFFFFFF, 32'h00000F01, "TRACK fields");
+      apb_write(REG_AA_INDEX, 32'hFFFFFFFF);
+      apb_expect(REG_AA_INDEX, 32'hFFFFFFFF, 32'h000003FF, "AA_INDEX fields");
+      apb_write(REG_CHAN_CFG + 12'd20, 32'hFFFFFFFF);
+      apb_expect(REG_CHAN_CFG + 12'd20, 32'hFFFFFFFF, 32'h000000FF, "CHAN_CFG fields");
+      apb_write(REG_AA_DATA, 32'hA5A5_5A5A);
+      apb_expect(REG_AA_DATA, 32'hFFFFFFFF, 32'hA5A5_5A5A, "AA_DATA write and read");
+      apb_write(REG_AA_INDEX, 32'h0);
+      apb_expect(REG_AA_DATA, 32'hFFFFFFFF, 32'h0, "AA_DATA of another entry");
+
+      // read-only registers ignore writes
+      apb_write(REG_ID, 32'h0);
+      apb_expect(REG_ID, 32'hFFFFFFFF, 32'h44454D31, "ID after a write");
+
+      // unmapped addresses
+      apb_access(1'b0, 12'h050, 32'd0, data, error);
+      if (!error || data !== 32'd0)
+        fail("unmapped read did not give pslverr and 0");
+      apb_access(1'b1, 12'hFFC, 32'h1234, data, error);
+      if (!error)
+        fail("unmapped write did not give pslverr");
+
+      // core registers while the core is held in reset
+      apb_write(REG_CTRL, 32'h1);
+      #200;
+      apb_expect(REG_STATUS, 32'h20, 32'h0, "CORE_READY low while held");
+      apb_access(1'b0, REG_PKT_COUNT, 32'd0, data, error);
+      if (!error)
+        fail("PKT_COUNT read with the core held gave no pslverr");
+      apb_access(1'b1, REG_AA_DATA, 32'h1, data, error);
+      if (!error)
+        fail("AA_DATA write with the core held gave no pslverr");
+      // configuration written while held is sent once the core runs
+      apb_write(REG_THRESH_SOFT, 32'h00780050);
+      apb_write(REG_CTRL, 32'h0);
+      wait_status(STATUS_CORE_READY, 1'b1, 50);
+      apb_expect(REG_STATUS, 32'h4, 32'h4, "CORE_RESET after the hold");
+      apb_write(REG_STATUS, 32'h4);
+      apb_expect(REG_STATUS, 32'h4, 32'h0, "CORE_RESET cleared by writing 1");
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+    end
+  endtask
+
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ref_half_ns = period_ns / 2.0;
+    $display("test %s", test_name);
+    case (test_name)
+      "workload":   test_workload();
+      "stalls":     test_stalls();
+      "tags":       test_tags();
+      "offset":     test_offset();
+      "contention": test_contention();
+      "overflow":   test_overflow();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "table":      test_table();
+      "pll":        test_pll();
+      "registers":  test_registers();
+      default:      fail({"no test named ", test_name});
+    endcase
+    #1000;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
