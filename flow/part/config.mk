@@ -1,0 +1,64 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PART_DIR := $(PROJECT_DIR)/flow/part
+include $(PART_DIR)/files.mk
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = demod_part
+export DESIGN_NICKNAME = demod_part
+
+export VERILOG_FILES = $(PART_VERILOG)
+export SDC_FILE = $(PART_DIR)/flow.sdc
+export PART_SDC_FILE = $(PROJECT_DIR)/constraints/demod_part.func.sdc
+export PLATFORM_TCL = $(PART_DIR)/strict.tcl
+export SKIP_REPORT_METRICS = 1
+
+# srams
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PART_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(PART_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(PART_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(PART_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+# the memories have no -40 C view, so their -55 C one stands in at the fast corner
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(PART_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(PART_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast typ
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_HDL_FRONTEND = slang
+
+# floorplan
+export DIE_AREA = 0 0 1209.60 805.14
+export CORE_AREA = 0 0 1209.60 805.14
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(PART_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(PART_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PART_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PART_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(PART_DIR)/rows.tcl
+export PDN_TCL = $(PART_DIR)/pdn.tcl
+export POST_PDN_TCL = $(PART_DIR)/supplies.tcl
+export PRE_IO_PLACEMENT_TCL = $(PART_DIR)/pins.tcl
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.3
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_DIR)/scan.tcl
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.03
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PART_DIR)/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,12 @@
+# port budgets count from the mean arrival of the built tree, so the constraints are read again before repair
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,22 @@
+TOP_RTL_DIR ?= $(PROJECT_DIR)/rtl
+TOP_VERILOG ?= $(addprefix $(TOP_RTL_DIR)/, \
+	demod_top.v \
+	demod_pll.v \
+	clock_mux.v \
+	clock_out.v \
+	rst_ctrl.v \
+	reset_mux.v \
+	sync_2ff.v \
+	apb_regs.v \
+	core_regs.v \
+	pll_ctrl.v \
+	smp_in.v \
+	smp_router.v \
+	up_bus_in.v \
+	drift_tracker.v \
+	aa_lookup.v \
+	sram_1p_256x64.v \
+	down_bus.v \
+	pkt_buffer.v \
+	beat_fifo.v \
+	sram_1p_512x32.v)

@@ -1,0 +1,3 @@
+# the placed database as DEF for the layout picture
+read_db $::env(IMAGE_ODB)
+write_def $::env(IMAGE_DEF)

@@ -1,0 +1,53 @@
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+
+include $(PROJECT_DIR)/flow/top/files.mk
+
+TOP_CONFIG = $(PROJECT_DIR)/flow/top/config.mk
+PART_LEF ?= $(PROJECT_DIR)/build/part/results/ihp-sg13g2/demod_part/base/demod_part.lef
+TOP_SRAM_LEFS = $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+TOP_WORK = $(PROJECT_DIR)/build/flow_top
+TOP_VARIANT ?= base
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/demod_top/$(TOP_VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/demod_top/$(TOP_VARIANT)
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(NUM_CORES)
+
+TOP_SETTINGS = $(TOP_CONFIG) $(PROJECT_DIR)/flow/top/files.mk $(wildcard $(PROJECT_DIR)/constraints/demod_top.*.sdc)
+TOP_VIEWS = $(wildcard $(PROJECT_DIR)/views/pll/*)
+TOP_FLOORPLAN = $(addprefix $(PROJECT_DIR)/flow/top/, floorplan_util.tcl macros.tcl rows.tcl pdn.tcl post_pdn.tcl \
+	tracks.tcl fastroute.tcl)
+
+# views of the PLL
+$(PROJECT_DIR)/views/pll/demod_pll.lef: $(PROJECT_DIR)/scripts/make_pll_views.tcl
+	cd $(PROJECT_DIR) && tclsh scripts/make_pll_views.tcl views/pll
+
+# stages
+$(TOP_RESULTS)/1_synth.odb: $(TOP_VERILOG) $(TOP_SETTINGS) $(TOP_VIEWS)
+	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/clock_period.txt
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN)
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PROJECT_DIR)/flow/top/pins.tcl
+	$(TOP_ORFS) do-place
+
+.PHONY: top-synth top-floorplan top-place top-report top-early
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# timing at the slow corner, channel tracks and the layout picture of the placed top
+top-report: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top/report.tcl RUN_LOG_NAME_STEM=3_report_slow CORNERS=slow
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top/image.tcl RUN_LOG_NAME_STEM=3_image \
+		IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_DEF=$(TOP_RESULTS)/3_place.def
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/top/image.py $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/3_place.png \
+		$(PROJECT_DIR)/views/pll/demod_pll.lef $(PART_LEF) $(TOP_SRAM_LEFS)
+
+top-early: $(TOP_RESULTS)/3_place.odb
+	cd $(PROJECT_DIR) && signoff run signoff/demod_top.toml --early $(TOP_RESULTS)/3_place.odb

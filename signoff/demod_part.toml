@@ -1,0 +1,38 @@
+include = "signoff/demod_part.limits.toml"
+design = "designs/demod_part.json"
+
+[files]
+synth = "build/part/results/ihp-sg13g2/demod_part/base/1_2_yosys.v"
+odb = "build/part/results/ihp-sg13g2/demod_part/base/6_final.odb"
+gds = "build/part/results/ihp-sg13g2/demod_part/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demod_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demod_part.shift.sdc"]
+
+# the top takes 60% of the period for the wire between its register and the partition's
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flip-flop by a scan flip-flop and stitches the two chains after placement"

@@ -1,0 +1,139 @@
+include = "signoff/demod_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+part_views = "build/part/results/ihp-sg13g2/demod_part/base"
+
+[files]
+synth = "build/flow_top/results/ihp-sg13g2/demod_top/base/1_2_yosys.v"
+odb = "build/flow_top/results/ihp-sg13g2/demod_top/base/6_final.odb"
+gds = "build/flow_top/results/ihp-sg13g2/demod_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demod_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demod_top.shift.sdc"]
+
+# budgets of the ports in scan shift, and of the scan outputs in functional use, which the specification
+# leaves to the implementation: a quarter of the shift period, and the stream's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "s_apb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# the PLL is a black box: abstract and timing views written from the requirements, and the behavioural
+# model of the top's testbench
+[[macro]]
+name = "demod_pll"
+lef = "views/pll/demod_pll.lef"
+lib = { slow = "views/pll/demod_pll_slow_1p08V_125C.lib", typical = "views/pll/demod_pll_typ_1p20V_25C.lib", fast = "views/pll/demod_pll_fast_1p32V_m40C.lib" }
+model = ["model/pll_test_pkg.sv", "model/demod_pll_model.v"]
+
+# the hardened partition, from the partition flow
+[[macro]]
+name = "demod_part"
+lef = "$part_views/demod_part.lef"
+gds = "$part_views/6_final.gds"
+lib = { slow = "$part_views/demod_part_slow.lib", typical = "$part_views/demod_part_typ.lib", fast = "$part_views/demod_part_fast.lib" }
+
+# SRAMs, inside the partition and at the top
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# feed points: the west and east ends of the TopMetal2 stripes (the strip's lower stripes start east of the
+# PLL's ring) and the south ends of the TopMetal1 stripes in the strip and the east column
+[power]
+sources.VDD = [
+  ["TopMetal1", 1006.80, 1.00], ["TopMetal1", 1066.80, 1.00], ["TopMetal1", 1126.80, 1.00], ["TopMetal1", 1186.80, 1.00],
+  ["TopMetal1", 1246.80, 1.00], ["TopMetal1", 1306.80, 1.00], ["TopMetal1", 1366.80, 1.00], ["TopMetal1", 1426.80, 1.00],
+  ["TopMetal1", 1486.80, 1.00], ["TopMetal1", 1546.80, 1.00], ["TopMetal1", 1606.80, 1.00], ["TopMetal1", 1666.80, 1.00],
+  ["TopMetal1", 1726.80, 1.00], ["TopMetal1", 1786.80, 1.00], ["TopMetal1", 1846.80, 1.00], ["TopMetal1", 1906.80, 1.00],
+  ["TopMetal1", 1966.80, 1.00], ["TopMetal1", 2026.80, 1.00], ["TopMetal1", 2086.80, 1.00], ["TopMetal1", 2146.80, 1.00],
+  ["TopMetal1", 2206.80, 1.00], ["TopMetal1", 2266.80, 1.00], ["TopMetal1", 2326.80, 1.00], ["TopMetal1", 2386.80, 1.00],
+  ["TopMetal1", 2446.80, 1.00], ["TopMetal1", 2506.80, 1.00], ["TopMetal1", 2566.80, 1.00], ["TopMetal1", 2626.80, 1.00],
+  ["TopMetal1", 406.80, 1.00], ["TopMetal1", 466.80, 1.00], ["TopMetal1", 526.80, 1.00], ["TopMetal1", 586.80, 1.00],
+  ["TopMetal1", 646.80, 1.00], ["TopMetal1", 706.80, 1.00], ["TopMetal1", 766.80, 1.00], ["TopMetal1", 826.80, 1.00],
+  ["TopMetal1", 886.80, 1.00], ["TopMetal1", 946.80, 1.00], ["TopMetal2", 1.00, 1017.12], ["TopMetal2", 1.00, 1077.12],
+  ["TopMetal2", 1.00, 1137.12], ["TopMetal2", 1.00, 1197.12], ["TopMetal2", 1.00, 1257.12], ["TopMetal2", 1.00, 1317.12],
+  ["TopMetal2", 1.00, 1377.12], ["TopMetal2", 1.00, 1437.12], ["TopMetal2", 1.00, 1497.12], ["TopMetal2", 1.00, 1557.12],
+  ["TopMetal2", 1.00, 1617.12], ["TopMetal2", 1.00, 1677.12], ["TopMetal2", 1.00, 1737.12], ["TopMetal2", 1.00, 1797.12],
+  ["TopMetal2", 1.00, 1857.12], ["TopMetal2", 1.00, 1917.12], ["TopMetal2", 1.00, 1977.12], ["TopMetal2", 1.00, 357.12],
+  ["TopMetal2", 1.00, 417.12], ["TopMetal2", 1.00, 477.12], ["TopMetal2", 1.00, 537.12], ["TopMetal2", 1.00, 597.12],
+  ["TopMetal2", 1.00, 657.12], ["TopMetal2", 1.00, 717.12], ["TopMetal2", 1.00, 777.12], ["TopMetal2", 1.00, 837.12],
+  ["TopMetal2", 1.00, 897.12], ["TopMetal2", 1.00, 957.12], ["TopMetal2", 2659.16, 1017.12], ["TopMetal2", 2659.16, 1077.12],
+  ["TopMetal2", 2659.16, 1137.12], ["TopMetal2", 2659.16, 117.12], ["TopMetal2", 2659.16, 1197.12], ["TopMetal2", 2659.16, 1257.12],
+  ["TopMetal2", 2659.16, 1317.12], ["TopMetal2", 2659.16, 1377.12], ["TopMetal2", 2659.16, 1437.12], ["TopMetal2", 2659.16, 1497.12],
+  ["TopMetal2", 2659.16, 1557.12], ["TopMetal2", 2659.16, 1617.12], ["TopMetal2", 2659.16, 1677.12], ["TopMetal2", 2659.16, 1737.12],
+  ["TopMetal2", 2659.16, 177.12], ["TopMetal2", 2659.16, 1797.12], ["TopMetal2", 2659.16, 1857.12], ["TopMetal2", 2659.16, 1917.12],
+  ["TopMetal2", 2659.16, 1977.12], ["TopMetal2", 2659.16, 237.12], ["TopMetal2", 2659.16, 297.12], ["TopMetal2", 2659.16, 357.12],
+  ["TopMetal2", 2659.16, 417.12], ["TopMetal2", 2659.16, 477.12], ["TopMetal2", 2659.16, 537.12], ["TopMetal2", 2659.16, 57.12],
+  ["TopMetal2", 2659.16, 597.12], ["TopMetal2", 2659.16, 657.12], ["TopMetal2", 2659.16, 717.12], ["TopMetal2", 2659.16, 777.12],
+  ["TopMetal2", 2659.16, 837.12], ["TopMetal2", 2659.16, 897.12], ["TopMetal2", 2659.16, 957.12],
+]
+sources.VSS = [
+  ["TopMetal1", 1036.80, 1.00], ["TopMetal1", 1096.80, 1.00], ["TopMetal1", 1156.80, 1.00], ["TopMetal1", 1216.80, 1.00],
+  ["TopMetal1", 1276.80, 1.00], ["TopMetal1", 1336.80, 1.00], ["TopMetal1", 1396.80, 1.00], ["TopMetal1", 1456.80, 1.00],
+  ["TopMetal1", 1516.80, 1.00], ["TopMetal1", 1576.80, 1.00], ["TopMetal1", 1636.80, 1.00], ["TopMetal1", 1696.80, 1.00],
+  ["TopMetal1", 1756.80, 1.00], ["TopMetal1", 1816.80, 1.00], ["TopMetal1", 1876.80, 1.00], ["TopMetal1", 1936.80, 1.00],
+  ["TopMetal1", 1996.80, 1.00], ["TopMetal1", 2056.80, 1.00], ["TopMetal1", 2116.80, 1.00], ["TopMetal1", 2176.80, 1.00],
+  ["TopMetal1", 2236.80, 1.00], ["TopMetal1", 2296.80, 1.00], ["TopMetal1", 2356.80, 1.00], ["TopMetal1", 2416.80, 1.00],
+  ["TopMetal1", 2476.80, 1.00], ["TopMetal1", 2536.80, 1.00], ["TopMetal1", 2596.80, 1.00], ["TopMetal1", 376.80, 1.00],
+  ["TopMetal1", 436.80, 1.00], ["TopMetal1", 496.80, 1.00], ["TopMetal1", 556.80, 1.00], ["TopMetal1", 616.80, 1.00],
+  ["TopMetal1", 676.80, 1.00], ["TopMetal1", 736.80, 1.00], ["TopMetal1", 796.80, 1.00], ["TopMetal1", 856.80, 1.00],
+  ["TopMetal1", 916.80, 1.00], ["TopMetal1", 976.80, 1.00], ["TopMetal2", 1.00, 1047.12], ["TopMetal2", 1.00, 1107.12],
+  ["TopMetal2", 1.00, 1167.12], ["TopMetal2", 1.00, 1227.12], ["TopMetal2", 1.00, 1287.12], ["TopMetal2", 1.00, 1347.12],
+  ["TopMetal2", 1.00, 1407.12], ["TopMetal2", 1.00, 1467.12], ["TopMetal2", 1.00, 1527.12], ["TopMetal2", 1.00, 1587.12],
+  ["TopMetal2", 1.00, 1647.12], ["TopMetal2", 1.00, 1707.12], ["TopMetal2", 1.00, 1767.12], ["TopMetal2", 1.00, 1827.12],
+  ["TopMetal2", 1.00, 1887.12], ["TopMetal2", 1.00, 1947.12], ["TopMetal2", 1.00, 2007.12], ["TopMetal2", 1.00, 327.12],
+  ["TopMetal2", 1.00, 387.12], ["TopMetal2", 1.00, 447.12], ["TopMetal2", 1.00, 507.12], ["TopMetal2", 1.00, 567.12],
+  ["TopMetal2", 1.00, 627.12], ["TopMetal2", 1.00, 687.12], ["TopMetal2", 1.00, 747.12], ["TopMetal2", 1.00, 807.12],
+  ["TopMetal2", 1.00, 867.12], ["TopMetal2", 1.00, 927.12], ["TopMetal2", 1.00, 987.12], ["TopMetal2", 2659.16, 1047.12],
+  ["TopMetal2", 2659.16, 1107.12], ["TopMetal2", 2659.16, 1167.12], ["TopMetal2", 2659.16, 1227.12], ["TopMetal2", 2659.16, 1287.12],
+  ["TopMetal2", 2659.16, 1347.12], ["TopMetal2", 2659.16, 1407.12], ["TopMetal2", 2659.16, 1467.12], ["TopMetal2", 2659.16, 147.12],
+  ["TopMetal2", 2659.16, 1527.12], ["TopMetal2", 2659.16, 1587.12], ["TopMetal2", 2659.16, 1647.12], ["TopMetal2", 2659.16, 1707.12],
+  ["TopMetal2", 2659.16, 1767.12], ["TopMetal2", 2659.16, 1827.12], ["TopMetal2", 2659.16, 1887.12], ["TopMetal2", 2659.16, 1947.12],
+  ["TopMetal2", 2659.16, 2007.12], ["TopMetal2", 2659.16, 207.12], ["TopMetal2", 2659.16, 267.12], ["TopMetal2", 2659.16, 27.12],
+  ["TopMetal2", 2659.16, 327.12], ["TopMetal2", 2659.16, 387.12], ["TopMetal2", 2659.16, 447.12], ["TopMetal2", 2659.16, 507.12],
+  ["TopMetal2", 2659.16, 567.12], ["TopMetal2", 2659.16, 627.12], ["TopMetal2", 2659.16, 687.12], ["TopMetal2", 2659.16, 747.12],
+  ["TopMetal2", 2659.16, 807.12], ["TopMetal2", 2659.16, 867.12], ["TopMetal2", 2659.16, 87.12], ["TopMetal2", 2659.16, 927.12],
+  ["TopMetal2", 2659.16, 987.12],
+]
+sources.VDDA = [["TopMetal2", 1.0, 275.36]]
+sources.VSSA = [["TopMetal2", 1.0, 285.36]]
