@@ -1,0 +1,40 @@
+SHELL := /bin/bash
+NUM_CORES ?= 8
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+include flow/flow.mk
+-include flow/top/top.mk
+
+.PHONY: help ci lock bench bench-part early model-check cases clean
+
+help:
+	@echo "make ci            what CI runs: lock, design and bench at both levels, the partition to placement,"
+	@echo "                   the floorplan check and the early sign-off of both levels"
+	@echo "make bench         signoff's design and bench groups at both levels"
+	@echo "make cases         regenerate tests/cases from the stimulus generator"
+	@echo "make model-check   the reference model against the generator's packets"
+	@echo "make part-place    the partition through placement (also part-synth, part-floorplan, part-cts)"
+	@echo "make top-place     the top through placement"
+
+lock:
+	$(SIGNOFF) lock
+
+# function
+bench:
+	$(SIGNOFF) run signoff/demod_top.toml --only lock,design,bench --out build/signoff/ci-top-bench
+	$(SIGNOFF) run signoff/demod_part.toml --only lock,design,bench --out build/signoff/ci-part-bench
+
+cases:
+	$(PYTHON) model/cases.py --out tests/cases
+
+model-check:
+	$(PYTHON) model/check_model.py tests/cases
+
+# constraints before routing
+early: part-early top-early
+
+ci: lock bench part-place part-check early
+
+clean:
+	rm -rf build/part build/top build/signoff
