@@ -6,7 +6,7 @@ module beat_fifo #(
   input              push,
   input  [WIDTH-1:0] push_data,
   input              pop,
-  output             not_empty,
+  output reg         not_empty,
   output [WIDTH-1:0] head
 );
 
@@ -15,7 +15,8 @@ module beat_fifo #(
   reg [1:0]       read_pointer;
   reg [2:0]       count;
 
-  assign not_empty = count != 3'd0;
+  wire [2:0] count_next = count + {2'd0, push} - {2'd0, pop};
+
   assign head = entry[read_pointer];
 
   always @(posedge clk)
@@ -27,12 +28,14 @@ module beat_fifo #(
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       count <= 3'd0;
+      not_empty <= 1'b0;
     end else begin
       if (push)
         write_pointer <= write_pointer + 2'd1;
       if (pop)
         read_pointer <= read_pointer + 2'd1;
-      count <= count + {2'd0, push} - {2'd0, pop};
+      count <= count_next;
+      not_empty <= count_next != 3'd0;
     end
 
   always @(posedge clk) begin

@@ -22,8 +22,10 @@ module drift_tracker (
     end
   endgenerate
 
+  // two pair sums here and their total with the gain in the next stage, to keep the adders apart
   reg               sum_valid;
-  reg signed [17:0] sum;
+  reg signed [17:0] sum_low;
+  reg signed [17:0] sum_high;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -31,8 +33,10 @@ module drift_tracker (
     else
       sum_valid <= |estimate;
 
-  always @(posedge clk)
-    sum <= (term[0] + term[1]) + (term[2] + term[3]);
+  always @(posedge clk) begin
+    sum_low <= term[0] + term[1];
+    sum_high <= term[2] + term[3];
+  end
 
   // loop gain
   reg               step_valid;
@@ -43,6 +47,8 @@ module drift_tracker (
       step_valid <= 1'b0;
     else
       step_valid <= sum_valid;
+
+  wire signed [17:0] sum = sum_low + sum_high;
 
   always @(posedge clk)
     step <= track_en ? sum >>> track_shift : 18'sd0;

@@ -52,25 +52,24 @@ module pkt_buffer (
     else
       up_credit <= queue_pop;
 
-  // one beat a cycle, round robin over the queues
-  reg [1:0] last_taken;
-  reg [1:0] chosen;
-  reg [1:0] candidate;
-  reg       found;
-  integer   k;
+  // one beat a cycle, round robin over the queues, from the queue after the last one taken
+  reg  [3:0] after_last;
+  wire [3:0] later = queued & after_last;
+  wire [3:0] pool = later != 4'd0 ? later : queued;
+  wire [3:0] grant = pool & ~{pool[2:0], 1'b0} & ~{pool[1:0], 2'b0} & ~{pool[0], 3'b0};
+  wire [1:0] chosen = {grant[3] | grant[2], grant[3] | grant[1]};
+  wire       found = queued != 4'd0;
 
-  always @* begin
-    found = 1'b0;
-    chosen = last_taken;
-    for (k = 4; k >= 1; k = k - 1) begin
-      candidate = last_taken + k[1:0];
-      if (queued[candidate]) begin
-        found = 1'b1;
-        chosen = candidate;
-      end
-    end
-  end
-
+  // picked beat, whose context is read here
+  // The held beat decides in one cycle and never stalls. Its results are registered and written in the next
+  // cycle, so only registers drive the tables. A beat of the same channel as the held one waits a cycle, and
+  // no beat moves up while a drop walk runs or may start.
+  reg        picked;
+  reg        picked_end;
+  reg [1:0]  picked_number;
+  reg [1:0]  picked_part;
+  reg [2:0]  picked_slot;
+  reg [15:0] picked_data;
   reg        held;
   reg        held_end;
   reg [1:0]  held_number;
@@ -78,26 +77,35 @@ module pkt_buffer (
   reg [2:0]  held_slot;
   reg [15:0] held_data;
   reg        walk_busy;
+  reg        may_walk;
+  reg        same_channel;
   reg [1:0]  end_number [0:3];
 
-  wire        serve = held & ~walk_busy;
-  wire        take = found & (~held | serve);
-  wire [19:0] taken = queue_head[chosen];
+  wire [4:0]  tag = {held_slot, held_part};
+  wire [4:0]  picked_tag = {picked_slot, picked_part};
+  wire        advance = picked & ~walk_busy & ~may_walk & ~same_channel;
+  wire        take = found & (~picked | advance);
+  wire [19:0] taken = (grant[0] ? queue_head[0] : 20'd0) | (grant[1] ? queue_head[1] : 20'd0) |
+                      (grant[2] ? queue_head[2] : 20'd0) | (grant[3] ? queue_head[3] : 20'd0);
 
-  assign queue_pop = take ? 4'b0001 << chosen : 4'b0000;
+  assign queue_pop = take ? grant : 4'b0000;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      last_taken <= 2'd3;
+      after_last <= 4'b0000;
+      picked <= 1'b0;
       held <= 1'b0;
+      same_channel <= 1'b0;
       end_number[0] <= 2'd0;
       end_number[1] <= 2'd0;
       end_number[2] <= 2'd0;
       end_number[3] <= 2'd0;
     end else begin
-      held <= take | (held & ~serve);
+      picked <= take | (picked & ~advance);
+      held <= advance;
+      same_channel <= take & advance & {taken[18:16], chosen} == picked_tag;
       if (take) begin
-        last_taken <= chosen;
+        after_last <= ~(grant | {1'b0, grant[3:1]} | {2'b0, grant[3:2]} | {3'b0, grant[3]});
         if (taken[19])
           end_number[chosen] <= end_number[chosen] == 2'd2 ? 2'd0 : end_number[chosen] + 2'd1;
       end
@@ -105,75 +113,147 @@ module pkt_buffer (
 
   always @(posedge clk)
     if (take) begin
-      held_end <= taken[19];
-      held_number <= end_number[chosen];
-      held_part <= chosen;
-      held_slot <= taken[18:16];
-      held_data <= taken[15:0];
+      picked_end <= taken[19];
+      picked_number <= end_number[chosen];
+      picked_part <= chosen;
+      picked_slot <= taken[18:16];
+      picked_data <= taken[15:0];
     end
 
-  // packet context of each channel
+  // packet context of each channel, with the result of the last held beat not yet written
   reg [1:0] context_state [0:23];
   reg [4:0] context_first [0:23];
   reg [4:0] context_page [0:23];
   reg [5:0] context_position [0:23];
+  reg       commit_valid;
+  reg [4:0] commit_tag;
+  reg [1:0] commit_state;
+  reg [4:0] commit_first;
+  reg [4:0] commit_page;
+  reg [5:0] commit_position;
+  integer   n;
 
-  wire [4:0] tag = {held_slot, held_part};
-  wire [1:0] state = context_state[tag];
-  wire [4:0] first = context_first[tag];
-  wire [4:0] page = context_page[tag];
-  wire [5:0] position = context_position[tag];
-  wire       idle = state == IDLE;
-  wire       open = state == OPEN;
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (n = 0; n < 24; n = n + 1)
+        context_state[n] <= IDLE;
+    end else if (commit_valid) begin
+      context_state[commit_tag] <= commit_state;
+    end
+
+  always @(posedge clk)
+    if (commit_valid) begin
+      context_first[commit_tag] <= commit_first;
+      context_page[commit_tag] <= commit_page;
+      context_position[commit_tag] <= commit_position;
+    end
+
+  wire       recent = commit_valid & commit_tag == picked_tag;
+  wire [1:0] read_state = recent ? commit_state : context_state[picked_tag];
+  wire [4:0] read_first = recent ? commit_first : context_first[picked_tag];
+  wire [4:0] read_page = recent ? commit_page : context_page[picked_tag];
+  wire [5:0] read_position = recent ? commit_position : context_position[picked_tag];
+
+  // held beat and its context
+  reg       idle;
+  reg       open;
+  reg [1:0] state;
+  reg [4:0] first;
+  reg [4:0] page;
+  reg [5:0] position;
+  reg       position_zero;
+
+  always @(posedge clk)
+    if (advance) begin
+      held_end <= picked_end;
+      held_number <= picked_number;
+      held_part <= picked_part;
+      held_slot <= picked_slot;
+      held_data <= picked_data;
+      state <= read_state;
+      idle <= read_state == IDLE;
+      open <= read_state == OPEN;
+      first <= read_first;
+      page <= read_page;
+      position <= read_position;
+      position_zero <= read_position == 6'd0;
+    end
 
   always @(posedge clk)
     if (held)
       assert (held_slot < 3'd6) else $error("pkt_buffer: beat for slot %0d", held_slot);
 
   // free pages, lowest first
+  // The page to allocate is chosen a cycle ahead, from the registered map without the page allocated in the
+  // last cycle (not yet cleared in the map) and the one allocated in this cycle. A released page can
+  // therefore be allocated two cycles after its release.
   reg [31:0] free_map;
   reg [4:0]  free_page;
-  integer    n;
+  reg        page_free;
+  reg        allocated_valid;
+  reg [4:0]  allocated_page;
+  reg [4:0]  lowest_free;
+  reg [4:0]  lowest_after;
+
+  wire [31:0] allocated = allocated_valid ? 32'd1 << allocated_page : 32'd0;
+  wire [31:0] free_now = free_map & ~allocated;
+  wire [31:0] free_after = free_now & ~(32'd1 << free_page);
 
   always @* begin
-    free_page = 5'd0;
-    for (n = 31; n >= 0; n = n - 1)
-      if (free_map[n])
-        free_page = n[4:0];
+    lowest_free = 5'd0;
+    lowest_after = 5'd0;
+    for (n = 31; n >= 0; n = n - 1) begin
+      if (free_now[n])
+        lowest_free = n[4:0];
+      if (free_after[n])
+        lowest_after = n[4:0];
+    end
   end
 
-  wire page_free = |free_map;
-  wire data_needs_page = ~held_end & (idle | (open & position == 6'd0));
+  // decisions of the held beat
+  wire data_needs_page = ~held_end & (idle | (open & position_zero));
   wire end_needs_page = held_end & held_number == 2'd0 & idle;
-  wire need_page = serve & (data_needs_page | end_needs_page);
+  wire need_page = held & (data_needs_page | end_needs_page);
   wire allocate = need_page & page_free;
   wire drop = need_page & ~page_free;
-  wire complete = serve & held_end & held_number == 2'd2 & open;
-  wire write = serve & ~drop & (open | allocate);
+  wire complete = held & held_end & held_number == 2'd2 & open;
+  wire write = held & ~drop & (open | allocate);
 
-  // context update
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      for (n = 0; n < 24; n = n + 1)
-        context_state[n] <= IDLE;
-    end else if (serve) begin
-      if (drop)
-        context_state[tag] <= DROPPED;
-      else if (allocate && idle)
-        context_state[tag] <= OPEN;
-      else if (held_end && held_number == 2'd2)
-        context_state[tag] <= IDLE;
+      free_page <= 5'd0;
+      page_free <= 1'b1;
+      allocated_valid <= 1'b0;
+    end else begin
+      free_page <= allocate ? lowest_after : lowest_free;
+      page_free <= allocate ? |free_after : |free_now;
+      allocated_valid <= allocate;
     end
 
   always @(posedge clk)
-    if (allocate) begin
-      context_page[tag] <= free_page;
-      context_position[tag] <= idle ? 6'd5 : 6'd1;
-      if (idle)
-        context_first[tag] <= free_page;
-    end else if (serve && !held_end && open) begin
-      context_position[tag] <= position + 6'd1;
-    end
+    allocated_page <= free_page;
+
+  // a beat that may need a new page for an open packet waits while it could start a second walk
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      may_walk <= 1'b0;
+    else
+      may_walk <= advance & read_state == OPEN & ~picked_end & read_position == 6'd0;
+
+  // context result
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      commit_valid <= 1'b0;
+    else
+      commit_valid <= held;
+
+  always @(posedge clk) begin
+    commit_tag <= tag;
+    commit_state <= drop ? DROPPED : allocate && idle ? OPEN : held_end && held_number == 2'd2 ? IDLE : state;
+    commit_first <= allocate && idle ? free_page : first;
+    commit_page <= allocate ? free_page : page;
+    commit_position <= allocate ? (idle ? 6'd5 : 6'd1) : !held_end && open ? position + 6'd1 : position;
+  end
 
   // write request, one cycle later at the banks
   reg        write_valid;
@@ -207,6 +287,13 @@ module pkt_buffer (
   // complete packets are chained through the page table, from the last page of one to the first of the next.
   // the pages of a dropped packet are freed one a cycle along the chain while new beats wait.
   reg [4:0]  next_page [0:31];
+  reg        link_valid;
+  reg [4:0]  link_page;
+  reg [4:0]  link_next;
+  reg        completed;
+  reg        dropped;
+  reg [4:0]  completed_first;
+  reg [4:0]  completed_last;
   reg [4:0]  walk_page;
   reg [4:0]  walk_last;
   reg [5:0]  done_count;
@@ -214,11 +301,29 @@ module pkt_buffer (
   reg [4:0]  done_tail;
   reg        drain_busy;
 
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+      completed <= 1'b0;
+      dropped <= 1'b0;
+    end else begin
+      link_valid <= allocate & open;
+      completed <= complete;
+      dropped <= drop;
+    end
+
+  always @(posedge clk) begin
+    link_page <= page;
+    link_next <= free_page;
+    completed_first <= first;
+    completed_last <= page;
+  end
+
   always @(posedge clk)
-    if (allocate && open)
-      next_page[page] <= free_page;
-    else if (complete && (done_count != 6'd0 || drain_busy))
-      next_page[done_tail] <= first;
+    if (link_valid)
+      next_page[link_page] <= link_next;
+    else if (completed && (done_count != 6'd0 || drain_busy))
+      next_page[done_tail] <= completed_first;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -242,9 +347,9 @@ module pkt_buffer (
       pkt_drops <= 16'd0;
       pkt_count <= 16'd0;
     end else begin
-      if (drop && pkt_drops != 16'hffff)
+      if (dropped && pkt_drops != 16'hffff)
         pkt_drops <= pkt_drops + 16'd1;
-      if (complete)
+      if (completed)
         pkt_count <= pkt_count + 16'd1;
     end
 
@@ -282,7 +387,7 @@ module pkt_buffer (
       done_count <= 6'd0;
       drain_busy <= 1'b0;
     end else begin
-      done_count <= done_count + {5'd0, complete} - {5'd0, drain_start | drain_next};
+      done_count <= done_count + {5'd0, completed} - {5'd0, drain_start | drain_next};
       if (drain_start)
         drain_busy <= 1'b1;
       else if (drain_finish && !drain_next)
@@ -290,16 +395,27 @@ module pkt_buffer (
     end
 
   always @(posedge clk)
-    if (complete) begin
-      done_tail <= page;
+    if (completed) begin
+      done_tail <= completed_last;
       if (done_count == 6'd0)
-        done_head <= first;
+        done_head <= completed_first;
     end
 
   // free map
   // a page is freed once its last word has been read, at most four words ahead of the stream.
-  wire [31:0] allocated = allocate ? 32'd1 << free_page : 32'd0;
-  wire [31:0] released = (drain_release ? 32'd1 << drain_page : 32'd0) | (walk_busy ? 32'd1 << walk_page : 32'd0);
+  reg       release_valid;
+  reg [4:0] release_page;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      release_valid <= 1'b0;
+    else
+      release_valid <= drain_release;
+
+  always @(posedge clk)
+    release_page <= drain_page;
+
+  wire [31:0] released = (release_valid ? 32'd1 << release_page : 32'd0) | (walk_busy ? 32'd1 << walk_page : 32'd0);
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -372,8 +488,12 @@ module pkt_buffer (
                             32'h007fe000;
   wire        write0 = write_valid & ~write_page[0];
   wire        write1 = write_valid & write_page[0];
-  wire        read0 = drain_issue & ~drain_page[0];
-  wire        read1 = drain_issue & drain_page[0];
+  // A bank is read in every cycle that the drain may issue, whether or not it does, so that the macro pins
+  // do not wait for the issue decision. Data of a read that was not issued is never used. Reads stop once
+  // the skid register and both hold registers are full.
+  wire        read_idle = ~drain_busy | (skid_valid & hold_count[1]);
+  wire        read0 = ~read_idle & ~drain_page[0];
+  wire        read1 = ~read_idle & drain_page[0];
   wire [8:0]  write_addr = {write_page[4:1], write_word};
   wire [8:0]  read_addr = {drain_page[4:1], drain_word[4:0]};
 
@@ -398,25 +518,40 @@ module pkt_buffer (
   );
 
   // two-entry hold ahead of the stream stage, passed through when empty
+  // The 37-bit registers take their selects from a one-hot copy of hold_count with its own next-state
+  // logic, so that the drain issue does not wait for their fanout.
   reg [36:0] hold0;
   reg [36:0] hold1;
+  reg        hold_empty;
+  reg        hold_one;
 
-  wire [36:0] offer_word = hold_count != 2'd0 ? hold0 : arrival_word;
+  wire        hold_two = ~hold_empty & ~hold_one;
+  wire        hold_accept = (~hold_empty | arrival) & ~skid_valid;
+  wire [36:0] offer_word = hold_empty ? arrival_word : hold0;
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       hold_count <= 2'd0;
-    else
+      hold_empty <= 1'b1;
+      hold_one <= 1'b0;
+    end else begin
       hold_count <= hold_count + {1'b0, arrival} - {1'b0, accept};
+      hold_empty <= hold_empty ? ~arrival | hold_accept : hold_one & ~arrival & hold_accept;
+      hold_one <= hold_empty ? arrival & ~hold_accept : hold_one ? arrival == hold_accept : hold_accept & ~arrival;
+    end
 
   always @(posedge clk) begin
-    if (accept)
-      hold0 <= hold_count[1] ? hold1 : arrival_word;
-    else if (hold_count == 2'd0)
+    if (hold_accept)
+      hold0 <= hold_two ? hold1 : arrival_word;
+    else if (hold_empty)
       hold0 <= arrival_word;
-    if (accept || hold_count == 2'd1)
+    if (hold_accept || hold_one)
       hold1 <= arrival_word;
   end
+
+  always @(posedge clk)
+    if (rst_n)
+      assert (hold_empty == (hold_count == 2'd0) && hold_one == (hold_count == 2'd1)) else $error("pkt_buffer: hold state copies differ");
 
   // stream output and skid registers, the only loads of m_axis_tready
   reg  [36:0] skid_word;
