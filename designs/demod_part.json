@@ -67,11 +67,9 @@
       "+test=reset_apb",
       "+test=contention",
       "+test=overflow",
-      "+test=tags",
       "+test=table",
       "+test=pll",
-      "+test=registers",
-      "+test=offset"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,7 +42,8 @@ flow runs by their record in runs/.
      - medium
      - 32-word pages with a page table, whole-packet drop counted in ``PKT_DROPS``, limit stated in the
        interface document.
-     - ``test=overflow``
+     - ``test=overflow``, with at least 48 short packets against 32 pages and the stream stalled. Maximum-length
+       packets on all 24 slots take 4.7 ms of traffic, beyond the bench's time budget, and are not run.
    * - R5
      - In shift mode the reset synchronizers are scan flops whose outputs clear the chains, the core waited for
        lock, and EN and DIV took chain data while the PLL carried the scan clock.

@@ -206,10 +206,10 @@ the PHR's frame length less 2. ``m_axis_tkeep`` is ``4'b1111`` on every word but
 valid bytes from bit 0 (``0001``, ``0011``, ``0111`` or ``1111``). A packet without payload is its two header
 words, with ``m_axis_tlast`` on word 1.
 
-The offset estimate is the common correction plus the channel's latest 64-sample estimate at the end of the
-four-sample window in which the packet's symbol timing was taken (see Signal processing). The channel's own
-correction is 0 while it searches, so that estimate holds the whole offset not removed by the common
-correction.
+The offset estimate is the sum of the common correction, the channel's own correction and the channel's
+latest 64-sample estimate at the last passing preamble test (LE), or at the last preamble symbol decided
+(802.15.4, less 1024, the mean frequency step of the 802.15.4 preamble itself). A window that ends at such a
+test lies within the preamble (see Signal processing).
 
 The buffer holds 32 pages of 32 words. A packet of ``W`` words takes ``ceil(W/32)`` pages from its first
 payload beat (or its end, when it has no payload) until its last word has been read for the stream, at most
@@ -535,12 +535,14 @@ Discriminator
 
 The derotated phase step of sample ``n`` of a slot is ``d[n] = wrap16(phi[n] - phi[n-1] - f_slot - fc)``, where
 ``phi`` is the sample's phase in units of 2 pi / 65536, ``f_slot`` is the slot's own correction and ``fc`` the
-common correction from the tracker. The soft value is ``v[n] = clamp(round(d[n] / 1024), -8, 7)``. At the
+common correction from the tracker. The soft value is ``v[n] = clamp((d[n] + 512) >>> 10, -8, 7)``. At the
 nominal deviation LE Coded gives about +-4 (250 kHz) and 802.15.4 saturates (+-500 kHz). Every 64 samples of a
-slot, its estimate ``e = (sum of d over those 64 samples) / 64`` is sent to the tracker.
+slot, counted from its first sample after the core reset, its estimate ``e = (sum of d over those 64 samples)
+>>> 6`` is sent to the tracker.
 
-The tracker adds ``(sum of the estimates that arrive in one cycle) >>> TRACK.SHIFT`` to ``fc`` when
-``TRACK.EN`` is 1 (saturating at 16 bits), and broadcasts ``fc`` to all four partitions three cycles after
+The tracker keeps the running sum ``A`` of the estimates that arrive while ``TRACK.EN`` is 1, in 31 bits,
+saturating, and ``fc = A >>> TRACK.SHIFT``, saturating at 16 bits. Shifting the sum rather than each estimate
+keeps rounding from biasing ``fc``. It broadcasts ``fc`` to all four partitions three cycles after
 those estimates reach it, whether or not ``fc`` changed. All partitions apply a new ``fc`` from the same cycle,
 within 8 cycles of the cycle in which the estimate was ready.
 
@@ -587,8 +589,8 @@ the LE soft threshold or an LE hypothesis reaches the LE hard threshold, and 802
 802.15.4 hypothesis does so. The saturated chips of an 802.15.4 preamble can raise ``le_pre`` above the LE
 threshold, so a slot enabled for both protocols goes on testing 802.15.4 from an LE detection until block 1
 starts, and an 802.15.4 detection in that time takes the slot over. When both are found in one sample,
-802.15.4 is taken. It then takes the sample with the largest value of that test among the next four
-samples (the first one on a tie) as its symbol timing. When a hypothesis triggered and the soft test did not,
+802.15.4 is taken. It then takes the sample with the largest value of that test among the triggering sample
+and the three after it (the first one on a tie) as its symbol timing. When a hypothesis triggered and the soft test did not,
 ``f_slot`` becomes ``1024 h`` of the largest such hypothesis. ``f_slot`` returns to 0 whenever the slot
 returns to searching.
 
@@ -602,15 +604,21 @@ code has rate 1/2 and constraint length 4, ``a0 = b[n] ^ b[n-1] ^ b[n-2] ^ b[n-3
 At S=8 each coded bit 0 becomes symbols 0011 and 1 becomes 1100. At S=2 each coded bit is one symbol. Bits are
 sent least significant first within each field.
 
-From the symbol timing, a slot tests every 32 samples. While ``s8[1]`` is at least half the soft threshold and
-exceeds ``|s8[0]|`` the preamble goes on. Block 1 starts at the first such sample where it does not, after at
-least two preamble periods, and the search starts again if that happens earlier or if the preamble lasts more
-than 12 periods. The decoder then takes one step every 32 samples with the branch metrics
+From the symbol timing, a slot tests the preamble every 32 samples. Each test looks at the five samples from
+two before to two after the expected one and takes the one with the largest ``s8[1]``. The preamble goes on
+while that ``s8[1]`` is at least three quarters of the LE soft threshold and exceeds ``|s8[0]|``, and the
+sample taken becomes the new timing. This corrects a timing that a trigger on noise or on a half-filled window
+put one symbol early. When the test fails, the values of the expected sample are used. Block 1 starts at the
+first failing test after at least four passing ones, and the search starts again if the test fails earlier or
+if the preamble lasts more than 12 periods. The slot's latest 64-sample estimate at the last passing test is
+added to ``f_slot`` when block 1 starts, which removes the residual offset that the unbalanced S=2 pattern
+``s2[0]`` would otherwise turn into a bias of the branch metrics. The decoder then takes one step every 32
+samples with the branch metrics
 ``s8[0]`` for 00, ``-s8[0]`` for 11, ``s8[1]`` for 01 and ``-s8[1]`` for 10 (at S=2, every 8 samples with
 ``s2``). Block 1 is 37 steps and block 2 is ``16 + 8 L + 24 + 3`` steps for a PDU length field ``L``.
 
-The access address is looked up in the table when block 1 is decoded. On a miss the slot searches again and no
-packet is emitted. Block 2 is dewhitened with the 7-bit whitening register ``w``, which starts with ``w[0]`` = 1
+The access address is looked up in the table when block 1 is decoded, whatever the CI. On a miss, or on a CI
+other than 00 and 01, the slot searches again and no packet is emitted. Block 2 is dewhitened with the 7-bit whitening register ``w``, which starts with ``w[0]`` = 1
 and ``w[6:1]`` the whitening channel index from ``CHAN_CFG`` (``w[1]`` the most significant bit). For each bit
 ``d``, the output is ``d ^ w[6]``, then ``w`` shifts up by one with ``w[0] = w[6]`` and ``w[4] = w[3] ^ w[6]``.
 The CRC register ``r`` starts at ``CRC_INIT``. For each PDU bit ``d``, ``f = r[23] ^ d``, ``r`` shifts up by

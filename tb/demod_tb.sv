@@ -28,7 +28,7 @@ module demod_tb;
   localparam integer STATUS_CORE_READY  = 5;
 
   // largest difference of the offset estimate from the model's
-  localparam integer OFFSET_TOLERANCE = 1024;
+  localparam integer OFFSET_TOLERANCE = 64;
 
   localparam integer MAX_SAMPLES = 131072;
   localparam integer MAX_WORDS   = 65536;
@@ -147,6 +147,9 @@ module demod_tb;
       waits = 0;
       @(posedge pclk);
       while (!s_apb_pready) begin
+        // the bus master shares presetn, so a reset ends its transfer
+        if (!presetn)
+          break;
         waits = waits + 1;
         if (waits > 20000) begin
           fail($sformatf("apb access to %h never completed", addr));
@@ -155,7 +158,7 @@ module demod_tb;
         @(posedge pclk);
       end
       rdata = s_apb_prdata;
-      error = s_apb_pslverr;
+      error = s_apb_pslverr || !presetn;
       s_apb_psel <= 1'b0;
       s_apb_penable <= 1'b0;
     end
@@ -209,6 +212,8 @@ module demod_tb;
   reg [23:0] samples [0:MAX_SAMPLES-1];
   reg [47:0] config_writes [0:MAX_CONFIG-1];
   reg [39:0] expected_words [0:MAX_WORDS-1];
+  reg [47:0] expected_registers [0:63];
+  integer    expected_register_count = 0;
   integer    sample_count = 0;
   integer    config_count = 0;
   integer    expected_word_count = 0;
@@ -230,6 +235,12 @@ module demod_tb;
       $readmemh({"tests/cases/", name, ".smp"}, samples);
       $readmemh({"tests/cases/", name, ".cfg"}, config_writes);
       $readmemh({"tests/cases/", name, ".exp"}, expected_words);
+      for (index = 0; index < 64; index = index + 1)
+        expected_registers[index] = 48'hffffffffffff;
+      $readmemh({"tests/cases/", name, ".reg"}, expected_registers);
+      expected_register_count = 0;
+      while (expected_register_count < 64 && expected_registers[expected_register_count] !== 48'hffffffffffff)
+        expected_register_count = expected_register_count + 1;
       sample_count = 0;
       while (sample_count < MAX_SAMPLES && samples[sample_count] !== 24'hffffff)
         sample_count = sample_count + 1;
@@ -264,6 +275,16 @@ module demod_tb;
     begin
       for (index = 0; index < config_count; index = index + 1)
         apb_write(config_writes[index][43:32], config_writes[index][31:0]);
+    end
+  endtask
+
+  // the case's register writes other than the table
+  task automatic apply_settings;
+    integer index;
+    begin
+      for (index = 0; index < config_count; index = index + 1)
+        if (config_writes[index][43:32] != REG_AA_INDEX && config_writes[index][43:32] != REG_AA_DATA)
+          apb_write(config_writes[index][43:32], config_writes[index][31:0]);
     end
   endtask
 
@@ -414,6 +435,15 @@ module demod_tb;
     end
   endfunction
 
+  task automatic show_difference(input integer packet);
+    integer index;
+    begin
+      for (index = 0; index < received_length && index < expected_length[packet]; index = index + 1)
+        if (received[index] !== expected_words[expected_start[packet] + index])
+          $display("  word %0d: %h, model %h", index, received[index], expected_words[expected_start[packet] + index]);
+    end
+  endtask
+
   // a packet is matched to the first unseen expected packet of its channel that it equals
   task automatic check_packet;
     integer packet;
@@ -432,10 +462,12 @@ module demod_tb;
         end
       if (same_channel < 0)
         fail($sformatf("unexpected packet on channel %0d, header %h", received[0][31:27], received[0][31:0]));
-      else if (candidate < 0)
+      else if (candidate < 0) begin
         fail($sformatf("packet on channel %0d differs from the model: header %h (expected %h), %0d words (expected %0d)",
                        received[0][31:27], received[0][31:0], expected_words[expected_start[same_channel]][31:0],
                        received_length, expected_length[same_channel]));
+        show_difference(same_channel);
+      end
       else begin
         expected_seen[candidate] = 1'b1;
         packets_matched = packets_matched + 1;
@@ -499,25 +531,35 @@ module demod_tb;
     end
   endtask
 
-  integer lookup_misses_expected = 0;
-  integer tag_drops_expected = 0;
+  // the counters the model gives for the case, read once the stream has drained
+  task automatic check_registers;
+    integer index;
+    reg [31:0] data;
+    begin
+      if (expected_register_count == 0)
+        fail("the case has no expected register values");
+      for (index = 0; index < expected_register_count; index = index + 1) begin
+        apb_read(expected_registers[index][43:32], data);
+        if (data !== expected_registers[index][31:0])
+          fail($sformatf("register %h reads %h, the model gives %h", expected_registers[index][43:32], data,
+                         expected_registers[index][31:0]));
+      end
+    end
+  endtask
 
   // tests
   task automatic test_workload;
-    real       rate;
-    reg [31:0] misses;
+    real rate;
     begin
       run_case("workload");
       rate = sent * 1000.0 / (last_transfer_ns - first_transfer_ns + 2.0 * core_period_ns);
       $display("FIGURE sample_rate_msps %0.3f", rate);
-      if (rate < 96.0)
+      // the offered rate is exactly 96 Msps, so only a lost cycle may lower it
+      if (rate < 95.9995)
         fail($sformatf("sample rate %0.3f Msps is below 96", rate));
-      check_counter(REG_TAG_DROPS, 0, "TAG_DROPS");
-      check_counter(REG_PKT_DROPS, 0, "PKT_DROPS");
-      check_counter(REG_PKT_COUNT, expected_count, "PKT_COUNT");
-      apb_read(REG_LOOKUP_MISSES, misses);
-      if (misses[15:0] == 16'd0)
-        fail("the packet whose access address is not in the table was not counted as a miss");
+      if (invalid_tags_sent == 0)
+        fail("the workload sent no invalid tag");
+      check_registers();
       if (packets_received != packets_matched)
         fail("a packet differs from the model");
     end
@@ -527,34 +569,19 @@ module demod_tb;
     begin
       stall_percent = 30;
       run_case("workload");
-      check_counter(REG_PKT_DROPS, 0, "PKT_DROPS");
-    end
-  endtask
-
-  task automatic test_tags;
-    begin
-      run_case("tags");
-      check_counter(REG_TAG_DROPS, invalid_tags_sent, "TAG_DROPS");
-      if (invalid_tags_sent == 0)
-        fail("the tags case sent no invalid tag");
-    end
-  endtask
-
-  task automatic test_offset;
-    begin
-      run_case("offset");
+      check_registers();
     end
   endtask
 
   task automatic test_contention;
     begin
       run_case("contention");
+      check_registers();
     end
   endtask
 
+  // the stream stays stalled until the last sample is in, as the model assumes
   task automatic test_overflow;
-    integer dropped;
-    reg [31:0] data;
     begin
       load_case("overflow");
       start_up();
@@ -562,17 +589,12 @@ module demod_tb;
       wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
       m_axis_tready = 1'b0;
       drive_samples(0, sample_count);
-      #20000;
       m_axis_tready = 1'b1;
-      #200000;
-      apb_read(REG_PKT_DROPS, data);
-      dropped = data[15:0];
-      if (dropped == 0)
-        fail("no packet was dropped although the stream was stalled");
-      if (packets_matched + dropped != expected_count)
-        fail($sformatf("%0d delivered and %0d dropped of %0d packets", packets_matched, dropped, expected_count));
+      wait_packets(expected_count, 200);
+      #20000;
       if (packets_received != packets_matched)
-        fail("a delivered packet was damaged");
+        fail("a delivered packet differs from the model");
+      check_registers();
     end
   endtask
 
@@ -580,7 +602,7 @@ module demod_tb;
     reg [31:0] data;
     bit        error;
     begin
-      load_case("contention");
+      load_case("short");
       start_up();
       apply_config();
       apb_write(REG_THRESH_HARD, 32'h001A001C);
@@ -628,34 +650,59 @@ module demod_tb;
   task automatic test_reset_apb;
     reg [31:0] data;
     bit        error;
+    integer    spare;
+    integer    delay;
     begin
-      load_case("contention");
+      load_case("short");
       start_up();
       apply_config();
       wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+      spare = 1023;
+      while (index_used(spare[9:0]))
+        spare = spare - 1;
       fork
         drive_samples(0, sample_count);
         begin
-          #100000;
+          wait (sent >= sample_count / 3);
           apb_write(REG_TRACK, 32'h0000_0000);
           apb_write(REG_CHAN_CFG + 12'd4 * 12'd23, 32'h0000_0000);
-          // reset of the apb domain alone while traffic goes on
-          @(posedge pclk);
-          presetn = 1'b0;
+          apb_write(REG_AA_INDEX, spare);
+          // presetn in the middle of an AA_DATA write, which must land whole or not at all
+          delay = 2 + ($urandom % 4);
+          fork
+            apb_access(1'b1, REG_AA_DATA, 32'h5A5A_A5A5, data, error);
+            begin
+              repeat (delay) @(posedge pclk);
+              presetn = 1'b0;
+            end
+          join
           #200;
           if (s_apb_pready !== 1'b0)
             fail("s_apb_pready is high during presetn");
           @(posedge pclk);
           presetn = 1'b1;
+          // an access in the first cycle after the reset ends
           apb_access(1'b0, REG_ID, 32'd0, data, error);
           if (error || data !== 32'h44454D31)
             fail($sformatf("ID read in the first cycle after presetn gave %h", data));
           apb_expect(REG_TRACK, 32'hFFF, 32'h801, "TRACK back to reset value");
           apb_expect(REG_CHAN_CFG + 12'd4 * 12'd23, 32'hFF, 32'hC0, "CHAN_CFG back to reset value");
-          apb_expect(REG_STATUS, 32'h4, 32'h0, "CORE_RESET not set by presetn");
+          apb_expect(REG_STATUS, 32'h6, 32'h0, "sticky bits cleared and CORE_RESET not set by presetn");
+          apb_expect(REG_AA_INDEX, 32'h3FF, 32'h0, "AA_INDEX back to reset value");
+          apb_write(REG_AA_INDEX, spare);
+          apb_read(REG_AA_DATA, data);
+          if (data !== 32'h0 && data !== 32'h5A5A_A5A5)
+            fail($sformatf("AA entry written across presetn reads %h", data));
+          apb_write(REG_AA_INDEX, 32'h0);
+          if (!index_used(10'd0))
+            apb_expect(REG_AA_DATA, 32'hFFFFFFFF, 32'h0, "AA entry 0 untouched by the cut write");
+          // software restores its configuration, the table needs nothing
+          apply_settings();
         end
       join
       wait_packets(expected_count, 200);
+      if (packets_received != packets_matched)
+        fail("a packet differs from the model after presetn");
     end
   endtask
 
@@ -677,7 +724,7 @@ module demod_tb;
     reg [31:0] address;
     reg [7:0]  bucket;
     begin
-      load_case("contention");
+      load_case("short");
       start_up();
       apply_config();
       wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
@@ -723,7 +770,7 @@ module demod_tb;
     reg [31:0] data;
     bit        error;
     begin
-      load_case("contention");
+      load_case("short");
       start_up();
       apply_config();
       wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
@@ -864,8 +911,6 @@ module demod_tb;
     case (test_name)
       "workload":   test_workload();
       "stalls":     test_stalls();
-      "tags":       test_tags();
-      "offset":     test_offset();
       "contention": test_contention();
       "overflow":   test_overflow();
       "reset_core": test_reset_core();
