@@ -573,7 +573,7 @@ gives -1, and a pattern is listed oldest symbol first.
    * - ``s2[0]``, ``s2[1]``, soft
      - m = 0 to 7, symbol ``(7 - m) div 4``
      - 00 and 01
-   * - hypotheses, hard, only while the slot searches
+   * - hypotheses, hard, only while the slot searches (802.15.4 also while it is watched for)
      - as ``le_pre`` and ``zb[0]``
      - thresholds h = +1, -1, +2, -2, and so on, alternately for ``le_pre`` and ``zb[0]``
 
@@ -590,9 +590,11 @@ the LE soft threshold or an LE hypothesis reaches the LE hard threshold, and 802
 threshold, so a slot enabled for both protocols goes on testing 802.15.4 from an LE detection until block 1
 starts, and an 802.15.4 detection in that time takes the slot over. When both are found in one sample,
 802.15.4 is taken. It then takes the sample with the largest value of that test among the triggering sample
-and the three after it (the first one on a tie) as its symbol timing. When a hypothesis triggered and the soft test did not,
-``f_slot`` becomes ``1024 h`` of the largest such hypothesis. ``f_slot`` returns to 0 whenever the slot
-returns to searching.
+and the three after it (the first one on a tie) as its symbol timing. When a hypothesis triggered and the soft
+test did not, ``f_slot`` becomes ``1024 h`` of the hypothesis with the largest value (the first in the order
++1, -1, +2 on a tie) at the symbol timing. The hypothesis tests run while a slot searches and, for 802.15.4,
+while it keeps testing 802.15.4 after an LE detection. An 802.15.4 takeover clears ``f_slot`` before its own
+hypothesis applies. ``f_slot`` returns to 0 whenever the slot returns to searching.
 
 LE Coded
 ~~~~~~~~
@@ -605,12 +607,13 @@ At S=8 each coded bit 0 becomes symbols 0011 and 1 becomes 1100. At S=2 each cod
 sent least significant first within each field.
 
 From the symbol timing, a slot tests the preamble every 32 samples. Each test looks at the five samples from
-two before to two after the expected one and takes the one with the largest ``s8[1]``. The preamble goes on
+two before to two after the expected one and takes the one with the largest ``s8[1]`` (the earliest on a
+tie). The preamble goes on
 while that ``s8[1]`` is at least three quarters of the LE soft threshold and exceeds ``|s8[0]|``, and the
 sample taken becomes the new timing. This corrects a timing that a trigger on noise or on a half-filled window
 put one symbol early. When the test fails, the values of the expected sample are used. Block 1 starts at the
 first failing test after at least four passing ones, and the search starts again if the test fails earlier or
-if the preamble lasts more than 12 periods. The slot's latest 64-sample estimate at the last passing test is
+if the preamble lasts more than 12 periods. The slot's latest 64-sample estimate at the sample taken by the last passing test is
 added to ``f_slot`` when block 1 starts, which removes the residual offset that the unbalanced S=2 pattern
 ``s2[0]`` would otherwise turn into a bias of the branch metrics. The decoder then takes one step every 32
 samples with the branch metrics

@@ -2,14 +2,13 @@ import argparse
 import os
 import sys
 
-import numpy as np
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from stimulus import (CHANNELS, HZ_PER_UNIT, LE_S2, LE_S8, SAMPLE_RATE, ZIGBEE, Packet, Scenario,  # noqa: E402
-                      air_time_samples, stream_words, write_cfg, write_exp, write_smp)
+from demod_model import run, write_expected  # noqa: E402
+from stimulus import (CHANNELS, LE_S2, LE_S8, SAMPLE_RATE, ZIGBEE, Packet, Scenario,  # noqa: E402
+                      air_time_samples, write_cfg, write_smp)
 
-CASES = ["workload", "contention", "overflow", "tags", "offset"]
+CASES = ["workload", "contention", "overflow", "short"]
 
 
 def random_address(rng, used):
@@ -48,48 +47,53 @@ def zigbee_packet(scenario, channel, start, length, offset, **extra):
     return scenario.add(packet)
 
 
-def workload():
-    scenario = Scenario("workload", samples=4160, seed=1, snr_db=20.0, drift_hz_per_ms=3000.0)
+def workload(seed=31):
+    samples = 3600
+    scenario = Scenario("workload", samples=samples, seed=seed, snr_db=20.0, drift_hz_per_ms=3000.0)
     rng = scenario.rng
     used = set()
+    # at 300 kHz the LE soft test nearly always reaches its threshold before an LE hypothesis does, so one LE
+    # channel is set to 420 kHz, where the hypotheses mostly win
     offsets = rng.uniform(-150e3, 150e3, CHANNELS)
-    plan = [LE_S8, LE_S2, ZIGBEE] * 8
-    rng.shuffle(plan)
-    missing = None
-    corrupt = None
+    wide = {4: 300e3, 17: 420e3, 7: 300e3, 18: -300e3}
+    for channel, frequency in wide.items():
+        offsets[channel] = frequency
+    s8 = {1, 13, 22}
+    s2 = {0, 4, 6, 9, 11, 15, 17, 20, 23}
+    mixed = {6, 11, 20, 23}
+    end = samples - 50
+
     for c in range(CHANNELS):
         fraction = rng.uniform(0, 1)
-        if plan[c] == LE_S8:
-            length = int(rng.integers(0, 4))
-            start = rng.integers(80, 4160 - air_time_samples(LE_S8, length) - 60) + fraction
-            place = missing is not None or length > 1
-            packet = le_packet(scenario, c, LE_S8, start, length, offsets[c], used, placed=place,
-                               decoys=int(rng.integers(0, 3)))
-            if not place:
-                missing = packet
-        elif plan[c] == LE_S2:
-            if rng.uniform() < 0.5:
-                length = int(rng.integers(10, 31))
-                start = rng.integers(80, 4160 - air_time_samples(LE_S2, length) - 60) + fraction
-                packet = le_packet(scenario, c, LE_S2, start, length, offsets[c], used, decoys=int(rng.integers(0, 2)))
-            else:
-                first = int(rng.integers(0, 3))
-                second = int(rng.integers(0, 3))
-                start = 80 + fraction
-                packet = le_packet(scenario, c, LE_S2, start, first, offsets[c], used)
-                start += air_time_samples(LE_S2, first) + rng.integers(60, 120)
-                le_packet(scenario, c, LE_S2, start, second, offsets[c], used, decoys=1)
-            if corrupt is None:
-                packet.corrupt_crc = True
-                corrupt = packet
+        if c in s8:
+            length = int(rng.integers(0, 2))
+            start = rng.integers(20, end - air_time_samples(LE_S8, length)) + fraction
+            le_packet(scenario, c, LE_S8, start, length, offsets[c], used, decoys=int(rng.integers(0, 3)))
+        elif c in s2:
+            length = int(rng.integers(0, 5)) if c in mixed or c in wide else int(rng.integers(4, 21))
+            start = rng.integers(900, 1300) if c in wide else rng.integers(20, 120)
+            start += fraction
+            packet = le_packet(scenario, c, LE_S2, start, length, offsets[c], used, placed=c != 9,
+                               decoys=int(rng.integers(0, 2)), corrupt_crc=c == 15)
+            if c in mixed:
+                gap = int(rng.integers(60, 100))
+                start += air_time_samples(LE_S2, length) + gap
+                room = end - start - air_time_samples(ZIGBEE, 0)
+                zigbee_packet(scenario, c, start, min(int(rng.integers(1, 6)), int(room // 128)), offsets[c])
         else:
-            first = int(rng.integers(2, 9))
-            second = int(rng.integers(2, 9))
-            start = rng.integers(80, 200) + fraction
-            zigbee_packet(scenario, c, start, first, offsets[c])
-            start += air_time_samples(ZIGBEE, first) + rng.integers(60, 160)
-            zigbee_packet(scenario, c, start, second, offsets[c])
-    assert missing is not None and corrupt is not None
+            first = int(rng.integers(1, 7))
+            second = int(rng.integers(1, 7))
+            start = rng.integers(20, 200) + fraction
+            zigbee_packet(scenario, c, start, first, offsets[c], corrupt_crc=c == 10)
+            start += air_time_samples(ZIGBEE, first) + rng.integers(60, 200)
+            room = int((end - start) // 128) - 8
+            zigbee_packet(scenario, c, start, max(0, min(second, room)), offsets[c])
+
+    # invalid tags, about one transfer in 300, and some at either end of the stream
+    total = scenario.samples * CHANNELS
+    positions = sorted(rng.integers(0, total, total // 300).tolist()) + [0, 0, total]
+    for position in positions:
+        scenario.invalid.append((int(position), int(rng.integers(24, 32)), int(rng.integers(0, 1 << 16))))
     return scenario
 
 
@@ -97,72 +101,88 @@ def bucket_of(address):
     return (address ^ (address >> 8) ^ (address >> 16) ^ (address >> 24)) & 0xFF
 
 
+def bucket_addresses(rng, used, count):
+    """Addresses that share one bucket, so that their lookups meet on it."""
+    addresses = [random_address(rng, used)]
+    while len(addresses) < count:
+        address = random_address(rng, used)
+        if bucket_of(address) == bucket_of(addresses[0]):
+            addresses.append(address)
+        else:
+            used.discard(address)
+    return addresses
+
+
 def contention():
-    scenario = Scenario("contention", samples=3200, seed=2, snr_db=20.0)
+    scenario = Scenario("contention", samples=1960, seed=2, snr_db=20.0)
     rng = scenario.rng
     used = set()
-    for group, start, frequency, seed in ((range(0, 4), 120.25, 20e3, 101), (range(4, 8), 123.25, -35e3, 102)):
-        bucket = None
-        for c in group:
-            while True:
-                address = random_address(rng, used)
-                if bucket is None or bucket_of(address) == bucket:
-                    break
-                used.discard(address)
-            bucket = bucket_of(address)
+
+    # channels 0 to 7 carry the same waveform with the same noise and phase, so every slot 0 and slot 1 finishes
+    # its access address in the same sample, one partition sample (five cycles) apart; channels 8 to 11 follow
+    # two samples later
+    for group, start, noise in ((range(0, 4), 60.25, 101), (range(4, 8), 60.25, 101), (range(8, 12), 62.25, 102)):
+        for c, address in zip(group, bucket_addresses(rng, used, 4)):
             scenario.place(address)
-            # identical carrier phase and noise keep the four partitions in step up to the access address
-            packet = Packet(channel=c, protocol=LE_S8, start=start, payload=b"", access_address=address,
-                            header=int(rng.integers(0, 256)), offset_hz=frequency, phase=0.7)
+            packet = Packet(channel=c, protocol=LE_S2, start=start, payload=b"", access_address=address,
+                            header=int(rng.integers(0, 256)), offset_hz=20e3, phase=0.7)
             scenario.add(packet)
-            scenario.shared_noise[c] = seed
+            scenario.shared_noise[c] = noise
     return scenario
 
 
 def overflow():
-    lengths = [255, 254, 253, 252, 251, 250, 249, 248, 247]
-    samples = 100 + 12 * 23 + air_time_samples(LE_S2, 255) + 240
-    scenario = Scenario("overflow", samples=samples, seed=3, snr_db=20.0)
+    scenario = Scenario("overflow", samples=4040, seed=3, snr_db=20.0)
     scenario.stall = True
     rng = scenario.rng
     used = set()
-    for c in range(CHANNELS):
-        length = lengths[c % len(lengths)]
-        le_packet(scenario, c, LE_S2, 100 + 12 * c + rng.uniform(0, 1), length, rng.uniform(-50e3, 50e3), used)
+    offsets = rng.uniform(-50e3, 50e3, CHANNELS)
+
+    # the first packet to complete has five words, so the stalled stream cannot read it whole and free its page
+    zigbee_packet(scenario, 0, 10.5, 9, offsets[0])
+    firsts = {}
+    for c in range(1, CHANNELS):
+        start = 400 + 12 * c + rng.uniform(0, 1)
+        le_packet(scenario, c, LE_S2, start, 0, offsets[c], used)
+        firsts[c] = start + air_time_samples(LE_S2, 0)
+
+    # eight more packets take the last free pages, and sixteen find none about 75 us later
+    order = sorted(firsts, key=firsts.get)
+    early = [0] + order[:7]
+    for k, c in enumerate(early):
+        start = max(firsts.get(c, 2190), 2190) + 60 + 6 * k + rng.uniform(0, 1)
+        zigbee_packet(scenario, c, start, 1, offsets[c])
+    for k, c in enumerate(order[7:]):
+        start = 2740 + 5 * k + rng.uniform(0, 1)
+        zigbee_packet(scenario, c, start, 1, offsets[c])
+    scenario.delivered = overflow_survivors(scenario)
     return scenario
 
 
-def tags():
-    scenario = Scenario("tags", samples=2080, seed=4, snr_db=20.0)
-    rng = scenario.rng
-    corrupt = True
-    for c in range(0, CHANNELS, 3):
-        length = int(rng.integers(1, 7))
-        start = rng.integers(60, 2080 - air_time_samples(ZIGBEE, length) - 60) + rng.uniform(0, 1)
-        zigbee_packet(scenario, c, start, length, rng.uniform(-100e3, 100e3), corrupt_crc=corrupt)
-        corrupt = False
-    total = scenario.samples * CHANNELS
-    positions = sorted(rng.integers(0, total, 1500).tolist())
-    positions += [0, 0, total, total]
-    for position in positions:
-        scenario.invalid.append((int(position), int(rng.integers(24, 32)), int(rng.integers(0, 1 << 16))))
-    return scenario
+def first_payload_sample(packet):
+    """Sample at which a packet's first payload byte is decided, without the decoder's delay for LE."""
+    if packet.protocol == ZIGBEE:
+        return packet.start + 7 * 128
+    stride = 32 if packet.protocol == LE_S8 else 8
+    return packet.start + (80 + 37 * 8) * 4 + 16 * stride
 
 
-def offset():
-    scenario = Scenario("offset", samples=4000, seed=5, snr_db=20.0)
+def overflow_survivors(scenario):
+    """Packets that find a page, with the stream held throughout and every packet one page long."""
+    packets = [p for channel in scenario.channels for p in channel.packets]
+    assert all(len(p.payload) <= 100 for p in packets)
+    packets.sort(key=first_payload_sample)
+    return {(p.channel, p.start) for p in packets[:32]}
+
+
+def short():
+    scenario = Scenario("short", samples=1920, seed=4, snr_db=20.0, drift_hz_per_ms=3000.0)
     rng = scenario.rng
     used = set()
-    plan = [(LE_S8, 300e3, 0), (LE_S8, -300e3, 1), (LE_S2, 300e3, 8), (LE_S2, -300e3, 12),
-            (ZIGBEE, 300e3, 6), (ZIGBEE, -300e3, 4), (LE_S8, 260e3, 2), (ZIGBEE, -260e3, 8),
-            (LE_S2, -270e3, 20), (ZIGBEE, 280e3, 10), (LE_S2, 280e3, 4), (LE_S8, -280e3, 0)]
-    for k, (protocol, frequency, length) in enumerate(plan):
-        channel = (5 * k + 1) % CHANNELS
-        start = rng.integers(60, 4000 - air_time_samples(protocol, length) - 60) + rng.uniform(0, 1)
-        if protocol == ZIGBEE:
-            zigbee_packet(scenario, channel, start, length, frequency)
-        else:
-            le_packet(scenario, channel, protocol, start, length, frequency, used)
+    for c in (1, 14):
+        le_packet(scenario, c, LE_S2, 20 + rng.uniform(0, 1), 0, rng.uniform(-100e3, 100e3), used, decoys=1)
+    for c, start, length in ((3, 30, 2), (10, 300, 3), (20, 120, 1), (22, 500, 2)):
+        zigbee_packet(scenario, c, start + rng.uniform(0, 1), length, rng.uniform(-100e3, 100e3))
     return scenario
 
 
@@ -170,35 +190,24 @@ def build(name):
     return globals()[name]()
 
 
-def truth_words(scenario):
-    packets = []
-    for record in scenario.truth():
-        if record["dropped"]:
-            continue
-        sync = record["start"] + 100
-        hz = record["offset_hz"] + record["drift_hz_per_ms"] * 1e3 * sync / SAMPLE_RATE
-        packets.append(stream_words(record, int(round(hz / HZ_PER_UNIT))))
-    return packets
-
-
 def main():
-    parser = argparse.ArgumentParser(description="write the stimulus of the named cases")
+    parser = argparse.ArgumentParser(description="write the stimulus of the named cases and the model's expectations")
     parser.add_argument("names", nargs="*", default=CASES)
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--truth-exp", action="store_true", help="write .exp from the packets sent")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for name in args.names:
         scenario = build(name)
-        command = f"scripts/gen_cases.sh (python3 model/cases.py {name})"
+        command = f"python3 model/cases.py --out {args.out} {name}"
         words = scenario.transfers()
-        write_smp(os.path.join(args.out, name + ".smp"), words, command)
-        write_cfg(os.path.join(args.out, name + ".cfg"), scenario.configuration(), command)
-        if args.truth_exp:
-            write_exp(os.path.join(args.out, name + ".exp"), truth_words(scenario), command + " --truth-exp")
+        path = os.path.join(args.out, name)
+        write_smp(path + ".smp", words, command)
+        write_cfg(path + ".cfg", scenario.configuration(), command)
+        model, registers, _ = run(path, stall=scenario.stall)
+        write_expected(model, registers, path, command)
         air = scenario.samples / SAMPLE_RATE * 1e3
-        print(f"{name}: {len(words)} transfers, {air:.3f} ms")
-
+        reads = ", ".join(f"{address:03x} {registers.read(address)[0]:#x}" for address in (0x018, 0x01C, 0x020, 0x024))
+        print(f"{name}: {len(words)} transfers, {air:.3f} ms, {len(model.output)} packets, registers {reads}")
 
 if __name__ == "__main__":
     main()

@@ -6,9 +6,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cases  # noqa: E402
 from demod_model import run, wrap16  # noqa: E402
-from stimulus import HZ_PER_UNIT, SAMPLE_RATE, CHIPS, frequency_signs_formula, modulate_signs  # noqa: E402
+from stimulus import CHANNELS, HZ_PER_UNIT, SAMPLE_RATE, CHIPS, frequency_signs_formula, modulate_signs  # noqa: E402
 
-TOLERANCE_UNITS = 400
+TOLERANCE_UNITS = 200
 
 
 def expected_packets(scenario):
@@ -27,6 +27,7 @@ def compare(scenario, model, tolerance=TOLERANCE_UNITS):
         decoded.setdefault(record["channel"], []).append(record)
     sent = expected_packets(scenario)
     dropped = model.counters["pkt_drops"]
+    delivered = set()
     for channel in sorted(set(sent) | set(decoded)):
         want = sent.get(channel, [])
         got = decoded.get(channel, [])
@@ -40,6 +41,7 @@ def compare(scenario, model, tolerance=TOLERANCE_UNITS):
                     faults.append(f"channel {channel}: delivered packet not among those sent")
                     break
                 faults += field_faults(channel, want[position], record, tolerance)
+                delivered.add((channel, want[position]["start"]))
                 position += 1
             continue
         if len(want) != len(got):
@@ -47,15 +49,21 @@ def compare(scenario, model, tolerance=TOLERANCE_UNITS):
         for expected, record in zip(want, got):
             faults += field_faults(channel, expected, record, tolerance)
     if scenario.stall:
+        # a stalled stream may read up to four words of the first packet, which must not free its page
+        if model.output and len(model.output[0]) < 5:
+            faults.append(f"the first packet delivered has {len(model.output[0])} words, fewer than five")
         total = sum(len(v) for v in sent.values())
         if dropped + len(model.completed) != total:
             faults.append(f"{total} packets sent, {len(model.completed)} delivered and {dropped} dropped")
-        if dropped == 0:
-            faults.append("no packet was dropped")
+        if delivered != scenario.delivered:
+            extra = sorted(c for c, _ in delivered - scenario.delivered)
+            missing = sorted(c for c, _ in scenario.delivered - delivered)
+            faults.append(f"delivered on channels {extra} beyond the page count's, not on {missing}")
     misses = sum(1 for c in scenario.channels for p in c.packets
                  if p.protocol != 0 and p.access_address not in scenario.table.values())
-    if model.counters["lookup_misses"] < misses:
-        faults.append(f"lookup misses {model.counters['lookup_misses']}, at least {misses} expected")
+    if model.counters["lookup_misses"] != misses:
+        faults.append(f"lookup misses {model.counters['lookup_misses']}, {misses} access addresses sent "
+                      f"that are not in the table")
     invalid = len(scenario.invalid)
     if model.counters["tag_drops"] != min(invalid, 0xFFFF):
         faults.append(f"tag drops {model.counters['tag_drops']}, {invalid} invalid tags sent")
@@ -63,7 +71,7 @@ def compare(scenario, model, tolerance=TOLERANCE_UNITS):
 
 
 def offset_units(expected, record):
-    seconds = record["sync_time"] / (24 * SAMPLE_RATE)
+    seconds = record["estimate_sample"] / SAMPLE_RATE
     hz = expected["offset_hz"] + expected["drift_hz_per_ms"] * 1e3 * seconds
     return hz / HZ_PER_UNIT
 
@@ -73,6 +81,9 @@ def field_faults(channel, expected, record, tolerance):
     for key in ("protocol", "crc", "hit", "index", "payload"):
         if expected[key] != record[key]:
             faults.append(f"channel {channel}: {key} sent {expected[key]!r}, decoded {record[key]!r}")
+    if record["estimate_sample"] is None:
+        faults.append(f"channel {channel}: packet without a passing preamble test or preamble symbol")
+        record["estimate_sample"] = record["sync_sample"]
     error = wrap16(record["words"][1][0]) - offset_units(expected, record)
     record["offset_error"] = error
     if abs(error) > tolerance:
@@ -84,31 +95,28 @@ def field_faults(channel, expected, record, tolerance):
 def self_test(scenario, model):
     """The comparison must catch a wrong expectation, else it proves nothing."""
     sent = scenario.truth()
-    good = [r for r in sent if not r["crc"] and not r["dropped"]]
-    if not good:
-        good = [r for r in sent if not r["dropped"]]
-        victim = good[0]
-        original = victim["payload"]
-        victim["payload"] = bytes([original[0] ^ 1]) + original[1:] if original else b"\x00"
-        restore = ("payload", original)
-    else:
-        victim = good[0]
+    delivered = {(r["channel"], r["payload"]) for r in model.completed}
+    victims = [r for r in sent if (r["channel"], r["payload"]) in delivered]
+    if not victims:
+        return ["no delivered packet to alter"]
+    victim = min(victims, key=lambda r: r["crc"])
+    if not victim["crc"]:
+        # expecting a good CRC where the generator sent a bad one
         victim["crc"] = True
-        restore = ("crc", False)
+    else:
+        victim["payload"] = bytes([victim["payload"][0] ^ 1]) + victim["payload"][1:]
 
     class Altered:
-        def __init__(self):
-            self.stall = scenario.stall
-            self.channels = scenario.channels
-            self.table = scenario.table
-            self.invalid = scenario.invalid
+        stall = scenario.stall
+        channels = scenario.channels
+        table = scenario.table
+        invalid = scenario.invalid
+        delivered = getattr(scenario, "delivered", None)
 
         def truth(self):
             return sent
 
-    faults = compare(Altered(), model)
-    victim[restore[0]] = restore[1]
-    return faults
+    return compare(Altered(), model)
 
 
 def frequency_sign_table():
@@ -128,22 +136,26 @@ def main():
     parser = argparse.ArgumentParser(description="decode every case and compare with the packets sent")
     parser.add_argument("names", nargs="*", default=cases.CASES)
     parser.add_argument("--cases", default="tests/cases")
-    parser.add_argument("--estimate-at", choices=["sync", "preamble_end"], default="sync")
-    parser.add_argument("--tracker", choices=["doc", "accumulator"], default="doc")
     parser.add_argument("--tolerance", type=int, default=TOLERANCE_UNITS)
+    parser.add_argument("--phase-error", type=int, default=0, help="perturb the phase by up to N units")
     parser.add_argument("--wrong", action="store_true", help="alter one expectation: the check must fail")
     args = parser.parse_args()
+    folders = [name for name in args.names if os.path.isdir(name)]
+    if folders:
+        args.cases = folders[-1]
+    args.names = [name for name in args.names if not os.path.isdir(name)] or cases.CASES
 
     lines, differ = frequency_sign_table()
     print("802.15.4 frequency signs of chips 0 to 31, modulator against the formula")
     for line in lines:
         print("  " + line)
     failed = differ > 0
+    overall = 0
 
     for name in args.names:
         scenario = cases.build(name)
         model, registers, transfers = run(os.path.join(args.cases, name), stall=scenario.stall,
-                                          estimate_at=args.estimate_at, tracker=args.tracker)
+                                          phase_error=args.phase_error)
         if args.wrong:
             faults = self_test(scenario, model)
         else:
@@ -152,15 +164,32 @@ def main():
             if not caught:
                 faults.append("an altered expectation was not caught")
         errors = [abs(r["offset_error"]) for r in model.completed if "offset_error" in r]
+        bad = [(r["channel"], r["payload"]) for r in scenario.truth() if not r["crc"] and not r["dropped"]]
+        flagged = sum(1 for r in model.completed if (r["channel"], r["payload"]) in bad and not r["crc"])
         worst = max(errors) if errors else 0
-        air = transfers / (24 * SAMPLE_RATE) * 1e3
+        overall = max(overall, worst)
+        air = scenario.samples / SAMPLE_RATE * 1e3
         print(f"{name}: {transfers} transfers, {air:.3f} ms, {len(model.completed)} packets, "
               f"lookup misses {model.counters['lookup_misses']}, tag drops {model.counters['tag_drops']}, "
               f"packet drops {model.counters['pkt_drops']}, worst offset error {worst:.0f} units "
-              f"({worst * HZ_PER_UNIT / 1e3:.1f} kHz)")
+              f"({worst * HZ_PER_UNIT / 1e3:.1f} kHz), bad CRC sent {len(bad)} and flagged {flagged}")
+        print("  registers " + ", ".join(f"{address:03x} {registers.read(address)[0]:#x}"
+                                          for address in (0x018, 0x01C, 0x020, 0x024)))
+        for record in model.completed:
+            if record["hypothesis"] is not None:
+                print(f"  channel {record['channel']:2d} protocol {record['protocol']} triggered by the hypothesis "
+                      f"h = {record['hypothesis']:+d} at sample {record['trigger_sample']}")
+            if record["takeover"]:
+                print(f"  channel {record['channel']:2d} 802.15.4 took the slot from an LE detection at sample "
+                      f"{record['trigger_sample']}")
+        if scenario.stall:
+            requests = [time // CHANNELS for time, _, _ in model.page_requests]
+            if len(requests) > 32:
+                print(f"  page requests 32 and 33 at samples {requests[31]} and {requests[32]}")
         for fault in faults:
             print("  FAIL " + fault)
         failed |= bool(faults)
+    print(f"worst offset error over all cases {overall:.0f} units, tolerance {args.tolerance}")
     print("MODEL CHECK " + ("FAIL" if failed else "PASS"))
     sys.exit(1 if failed else 0)
 

@@ -8,7 +8,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from stimulus import (CHANNELS, LE_S2, LE_S8, ZIGBEE, frequency_signs_formula, read_hex,  # noqa: E402
-                      stream_words, whitening_sequence, write_exp)
+                      stream_words, whitening_sequence, write_cfg, write_exp)
 
 LANES = 8
 PAGES = 32
@@ -39,42 +39,47 @@ class RegisterFile:
 
     def __init__(self):
         self.lock = True
-        self.core_in_reset = False
         self.sweep_busy = False
         self.config_busy = False
         self.table = [0] * 1024
         self.pll = 0x31
         self.counters = {0x014: 0, 0x018: 0, 0x01C: 0, 0x020: 0, 0x024: 0}
-        self.lock_lost = False
-        self.core_reset = False
+        self.ctrl = 0
         self.apb_reset()
+        self.core_reset = True
 
     def apb_reset(self):
+        """presetn alone: every register of the file to its reset value, sticky bits included."""
+        if self.ctrl & 1:
+            self.core_reset_event()
         self.ctrl = 0
+        self.lock_lost = False
+        self.core_reset = False
         self.config = {address: value for address, (value, _) in self.CONFIG.items()}
         for c in range(CHANNELS):
             self.config[0x100 + 4 * c] = 0xC0
         self.aa_index = 0
 
-    def core_reset_event(self, lock_lost=False):
-        """rst_n, loss of lock or CORE_HOLD: clears the core domain, keeps the register file."""
+    def core_reset_event(self):
+        """Any core reset: the table and the counters clear, the register file keeps its contents."""
         self.table = [0] * 1024
         self.counters = {address: 0 for address in self.counters}
         self.core_reset = True
-        if lock_lost:
-            self.lock_lost = True
-
-    def power_on_reset(self):
-        self.core_reset_event()
-        self.pll = 0x31
-        self.apb_reset()
 
     def rst_n(self):
         self.core_reset_event()
         self.pll = 0x31
 
+    def lose_lock(self):
+        self.lock = False
+        self.lock_lost = True
+
+    def regain_lock(self):
+        self.lock = True
+        self.core_reset_event()
+
     def core_ready(self):
-        return not self.core_in_reset and not (self.ctrl & 1)
+        return self.lock and not self.ctrl & 1
 
     def status(self):
         value = int(self.lock) | int(self.lock_lost) << 1 | int(self.core_reset) << 2
@@ -108,6 +113,8 @@ class RegisterFile:
         if not self.mapped(address):
             return True
         if address == 0x004:
+            if self.ctrl & 1 and not data & 1:
+                self.core_reset_event()
             self.ctrl = data & 1
         elif address == 0x008:
             if data & 2:
@@ -132,10 +139,6 @@ class RegisterFile:
 
     def channel_config(self, channel):
         return self.config[0x100 + 4 * channel]
-
-
-def _pattern_weights(pattern, count):
-    return [1 if bit else -1 for bit in pattern][:count]
 
 
 def test_weights():
@@ -226,19 +229,16 @@ class Slot:
 class Demodulator:
     """The design's algorithm from the sample port to the packet stream and the counters."""
 
-    def __init__(self, registers, stall=False, estimate_at="sync", lanes=LANES, length=None, tracker="doc",
-                 fixes=()):
+    def __init__(self, registers, stall=False, lanes=LANES, length=None):
         self.registers = registers
-        self.fixes = set(fixes)
+        self.phase_error = 0
         self.stall = stall
-        self.estimate_at = estimate_at
-        self.tracker = tracker
         self.hypotheses = hypotheses(lanes)
         self.le_h = [h for protocol, h in self.hypotheses if protocol == "le"]
         self.zb_h = [h for protocol, h in self.hypotheses if protocol == "zb"]
         self.length = length
         self.fc = 0
-        self.fc_accumulator = 0
+        self.fc_sum = 0
         self.pending = []
         self.time = 0
         self.free_pages = PAGES
@@ -247,8 +247,7 @@ class Demodulator:
         self.held = []
         self.output = []
         self.counters = {"tag_drops": 0, "pkt_drops": 0, "pkt_count": 0, "lookup_misses": 0}
-        self.lookups = []
-        self.events = []
+        self.page_requests = []
 
     def configure(self):
         config = self.registers.config
@@ -283,12 +282,8 @@ class Demodulator:
             _, value = self.pending.pop(0)
             if not self.track_en:
                 continue
-            if self.tracker == "doc":
-                self.fc = saturate16(self.fc + (value >> self.shift))
-            else:
-                limit = 0x8000 << self.shift
-                self.fc_accumulator = max(-limit, min(limit - 1, self.fc_accumulator + value))
-                self.fc = self.fc_accumulator >> self.shift
+            self.fc_sum = max(-(1 << 30), min((1 << 30) - 1, self.fc_sum + value))
+            self.fc = saturate16(self.fc_sum >> self.shift)
 
     # packet buffer
 
@@ -296,13 +291,13 @@ class Demodulator:
         return (2 + byte // 4) // PAGE_WORDS
 
     def need_page(self, key):
+        self.page_requests.append((self.time, key, self.free_pages))
         if self.free_pages == 0:
             pages = self.open[key]["pages"]
             self.free_pages += pages
             self.open[key]["dropped"] = True
             self.open[key]["pages"] = 0
             self.counters["pkt_drops"] = min(0xFFFF, self.counters["pkt_drops"] + 1)
-            self.events.append((self.time, "drop", key))
             return
         self.free_pages -= 1
         self.open[key]["pages"] += 1
@@ -354,6 +349,9 @@ class Demodulator:
             phase = 0
         else:
             phase = int(round(math.atan2(q, i) * 32768 / math.pi)) & 0xFFFF
+            if self.phase_error:
+                # stands in for a phase detector that differs from atan2 in its last bits
+                phase = (phase + ((i * 7 + q * 13) % (2 * self.phase_error + 1)) - self.phase_error) & 0xFFFF
         d = wrap16(phase - slot.phase - slot.f_slot - self.fc)
         slot.phase = phase
         v = max(-8, min(7, (d + 512) >> 10))
@@ -394,18 +392,18 @@ class Demodulator:
             if self.watch_zigbee(slot, window):
                 return
             target = slot.timing + 32
-            if "retime" in self.fixes:
-                if n < target - 2:
-                    return
-                slot.candidates.append((n, [int(x) for x in WEIGHTS[S8_0:S8_1 + 1] @ window], window.copy()))
-                if n < target + 2:
-                    return
-                best = max(slot.candidates, key=lambda candidate: candidate[1][1])
-                centre = slot.candidates[2]
-                slot.candidates = []
-                self.le_preamble_test(slot, *(best if self.preamble_goes_on(best[1]) else centre))
-            elif n == target:
-                self.le_preamble_test(slot, n, [int(x) for x in WEIGHTS[S8_0:S8_1 + 1] @ window], window)
+            if n < target - 2:
+                return
+            tests = [int(x) for x in WEIGHTS[S8_0:S8_1 + 1] @ window]
+            slot.candidates.append((n, tests, window.copy(), (self.fc, slot.latest)))
+            if n < target + 2:
+                return
+
+            # the earliest of equal s8[1] values is taken
+            best = max(slot.candidates, key=lambda candidate: candidate[1][1])
+            centre = slot.candidates[2]
+            slot.candidates = []
+            self.le_preamble_test(slot, *(best if self.preamble_goes_on(best[1]) else centre))
         elif state in ("le_block1", "le_block2"):
             if n - slot.step_time == slot.stride:
                 self.le_step(slot, window, n)
@@ -415,46 +413,45 @@ class Demodulator:
                 self.zb_symbol(slot, int(np.argmax(tests)), n)
 
     def preamble_goes_on(self, tests):
-        return 2 * tests[1] >= self.le_soft and tests[1] > abs(tests[0])
+        return 4 * tests[1] >= 3 * self.le_soft and tests[1] > abs(tests[0])
 
-    def le_preamble_test(self, slot, n, tests, window):
+    def le_preamble_test(self, slot, n, tests, window, corrections):
         slot.timing = n
         if self.preamble_goes_on(tests):
             slot.passes += 1
+
+            # the estimate is the one in hand at the sample taken, not two samples on when the test ends, because
+            # a window ending up to two samples after the preamble holds address symbols
+            fc, latest = corrections
+            slot.preamble_latest = latest
+            slot.sync_estimate = wrap16(fc + slot.f_slot + latest)
+            slot.estimate_taken = n
             if slot.passes > 12:
                 self.restart(slot)
             return
-        if slot.passes < 2:
+        if slot.passes < 4:
             self.restart(slot)
             return
-        if self.estimate_at == "preamble_end":
-            slot.sync_estimate = wrap16(self.fc + slot.f_slot + slot.latest)
-        if "preamble_offset" in self.fixes:
-            slot.f_slot = wrap16(slot.f_slot + slot.latest)
+        slot.f_slot = wrap16(slot.f_slot + slot.preamble_latest)
         slot.state = "le_block1"
         slot.decoder = Viterbi()
         slot.step_time = n
         self.le_step(slot, window, n)
 
     def trigger(self, slot, window, protocols):
-        if "le" in protocols:
-            soft = int(WEIGHTS[LE_PRE] @ window)
-            if soft >= self.le_soft:
-                return "le", None
-            if self.le_h:
-                values = self.hard(window, LE_PRE, self.le_h)
+        """(protocol, h) of a detection, h None for the soft test; 802.15.4 wins when both are found."""
+        tests = (("zb", 0, self.zb_soft, self.zb_h, self.zb_hard),
+                 ("le", LE_PRE, self.le_soft, self.le_h, self.le_hard))
+        for protocol, row, soft_threshold, levels, hard_threshold in tests:
+            if protocol not in protocols:
+                continue
+            if int(WEIGHTS[row] @ window) >= soft_threshold:
+                return protocol, None
+            if levels:
+                values = self.hard(window, row, levels)
                 best = int(np.argmax(values))
-                if values[best] >= self.le_hard:
-                    return "le", self.le_h[best]
-        if "zb" in protocols:
-            soft = int(WEIGHTS[0] @ window)
-            if soft >= self.zb_soft:
-                return "zb", None
-            if self.zb_h:
-                values = self.hard(window, 0, self.zb_h)
-                best = int(np.argmax(values))
-                if values[best] >= self.zb_hard:
-                    return "zb", self.zb_h[best]
+                if values[best] >= hard_threshold:
+                    return protocol, levels[best]
         return None
 
     def search(self, slot, window):
@@ -470,20 +467,21 @@ class Demodulator:
         slot.state = "peak"
         slot.peak_best = self.peak_value(slot, window)
         slot.timing = slot.count - 1
-        if "long_peak" in self.fixes:
-            slot.peak_left = 31 if slot.protocol == "le" else 63
-        else:
-            slot.peak_left = 3
+        slot.peak_left = 3
+        slot.estimate_taken = None
+        slot.takeover = False
+        slot.trigger_sample = slot.count - 1
 
     def watch_zigbee(self, slot, window):
-        """With the zb_watch fix, 802.15.4 found while LE Coded is not yet confirmed takes the slot."""
-        if "zb_watch" not in self.fixes or not slot.config & 0x40:
+        """802.15.4 found while LE Coded is not yet confirmed takes the slot."""
+        if not slot.config & 0x40:
             return False
         found = self.trigger(slot, window, ("zb",))
         if found is None:
             return False
         slot.f_slot = 0
         self.start_peak(slot, window, found)
+        slot.takeover = True
         return True
 
     def peak_value(self, slot, window):
@@ -495,6 +493,7 @@ class Demodulator:
     def synchronized(self, slot):
         slot.sync_estimate = wrap16(self.fc + slot.f_slot + slot.latest)
         slot.sync_time = self.time
+        slot.sync_sample = slot.count - 1
         if slot.hypothesis is not None:
             slot.f_slot = 1024 * slot.hypothesis
         if slot.protocol == "le":
@@ -548,7 +547,6 @@ class Demodulator:
         address = sum(bit << k for k, bit in enumerate(bits[:32]))
         rate = bits[32] | bits[33] << 1
         hit, index = self.lookup(address)
-        self.lookups.append((self.time, slot.channel, address, hit, index))
         if not hit or rate > 1:
             self.restart(slot)
             return
@@ -578,8 +576,8 @@ class Demodulator:
                 register ^= 0x00065B
         received = sum(bit << (23 - k) for k, bit in enumerate(data[count - 24:]))
         record = {"channel": slot.channel, "protocol": slot.rate, "crc": received == register, "hit": True,
-                  "index": slot.index, "payload": pdu, "access_address": slot.address,
-                  "sync_time": slot.sync_time, "end_time": self.time}
+                  "index": slot.index, "payload": pdu, "access_address": slot.address}
+        self.describe(slot, record)
         self.packet_end(slot.channel, record, slot.sync_estimate)
         self.restart(slot)
 
@@ -589,12 +587,13 @@ class Demodulator:
         state = slot.state
         if state == "zb_preamble":
             if symbol == 0:
+                # the preamble's own mean frequency is +1024 units
+                slot.sync_estimate = wrap16(self.fc + slot.f_slot + slot.latest - 1024)
+                slot.estimate_taken = n
                 slot.zeros += 1
                 if slot.zeros > 16:
                     self.restart(slot)
             elif symbol == 7:
-                if self.estimate_at == "preamble_end":
-                    slot.sync_estimate = wrap16(self.fc + slot.f_slot + slot.latest)
                 slot.state = "zb_sfd"
             else:
                 self.restart(slot)
@@ -630,9 +629,15 @@ class Demodulator:
                             register ^= 0x8408
                 received = psdu[-2] | psdu[-1] << 8
                 record = {"channel": slot.channel, "protocol": ZIGBEE, "crc": received == register, "hit": False,
-                          "index": 0, "payload": psdu[:-2], "sync_time": slot.sync_time, "end_time": self.time}
+                          "index": 0, "payload": psdu[:-2]}
+                self.describe(slot, record)
                 self.packet_end(slot.channel, record, slot.sync_estimate)
                 self.restart(slot)
+
+    def describe(self, slot, record):
+        record.update(sync_time=slot.sync_time, sync_sample=slot.sync_sample, trigger_sample=slot.trigger_sample,
+                      end_time=self.time, end_sample=slot.count - 1, hypothesis=slot.hypothesis,
+                      estimate_sample=slot.estimate_taken, takeover=slot.takeover)
 
     def finish(self):
         """The stream is released after the last sample, so held packets leave in order."""
@@ -666,12 +671,13 @@ def read_samples(path):
     return words
 
 
-def run(case, stall=False, estimate_at="sync", tracker="doc"):
+def run(case, stall=False, phase_error=0):
     registers = RegisterFile()
     apply_configuration(registers, read_configuration(case + ".cfg"))
     words = read_samples(case + ".smp")
     length = sum(1 for word in words if (word >> 16) & 31 < CHANNELS) // CHANNELS + 1
-    model = Demodulator(registers, stall=stall, estimate_at=estimate_at, length=length, tracker=tracker)
+    model = Demodulator(registers, stall=stall, length=length)
+    model.phase_error = phase_error
     model.configure()
     for word in words:
         tag = (word >> 16) & 31
@@ -689,21 +695,25 @@ def main():
     parser = argparse.ArgumentParser(description="decode a case and write its expected stream")
     parser.add_argument("case", help="path without extension, e.g. tests/cases/workload")
     parser.add_argument("--stall", action="store_true", help="the stream is held until the last sample")
-    parser.add_argument("--estimate-at", choices=["sync", "preamble_end"], default="sync")
     parser.add_argument("--write", action="store_true", help="write CASE.exp")
     args = parser.parse_args()
-    model, registers, transfers = run(args.case, args.stall, args.estimate_at)
+    model, registers, transfers = run(args.case, args.stall)
     for record in model.completed:
         print(f"channel {record['channel']:2d} protocol {record['protocol']} crc {int(record['crc'])} "
               f"hit {int(record['hit'])} index {record['index']:4d} length {len(record['payload']):3d} "
-              f"estimate {wrap16(record['words'][1][0]):6d}")
+              f"estimate {wrap16(record['words'][1][0]):6d} "
+              f"trigger {'soft' if record['hypothesis'] is None else 'h %+d' % record['hypothesis']}")
     print(f"lookup_misses {model.counters['lookup_misses']} tag_drops {model.counters['tag_drops']} "
           f"pkt_drops {model.counters['pkt_drops']} pkt_count {model.counters['pkt_count']} fc {model.fc}")
     if args.write:
-        name = os.path.basename(args.case)
-        command = f"scripts/gen_cases.sh (python3 model/demod_model.py tests/cases/{name} --write" + (" --stall)" if args.stall else ")")
-        write_exp(args.case + ".exp", model.output, command)
+        flags = " --stall" * args.stall
+        write_expected(model, registers, args.case, f"python3 model/demod_model.py {args.case} --write{flags}")
 
+
+def write_expected(model, registers, case, command):
+    write_exp(case + ".exp", model.output, command)
+    reads = [(address, registers.read(address)[0]) for address in (0x018, 0x01C, 0x020, 0x024)]
+    write_cfg(case + ".reg", reads, command)
 
 if __name__ == "__main__":
     main()
