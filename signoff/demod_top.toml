@@ -6,9 +6,9 @@ patience = 4
 part_views = "build/part/results/ihp-sg13g2/demod_part/base"
 
 [files]
-synth = "build/flow_top/results/ihp-sg13g2/demod_top/base/1_2_yosys.v"
-odb = "build/flow_top/results/ihp-sg13g2/demod_top/base/6_final.odb"
-gds = "build/flow_top/results/ihp-sg13g2/demod_top/base/6_final.gds"
+synth = "build/top/results/ihp-sg13g2/demod_top/base/1_2_yosys.v"
+odb = "build/top/results/ihp-sg13g2/demod_top/base/6_final.odb"
+gds = "build/top/results/ihp-sg13g2/demod_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -14,13 +14,6 @@ export TOP_SDC_FILE = $(SDC_FILE)
 # a constraint that matches nothing stops the run, as in the partition's flow
 export PLATFORM_TCL = $(PROJECT_DIR)/flow/part/strict.tcl
 
-# hardened partition, from the partition flow's abstract
-PART_RESULTS ?= $(PROJECT_DIR)/build/part/results/ihp-sg13g2/demod_part/base
-export PART_LEF ?= $(PART_RESULTS)/demod_part.lef
-export PART_LIB_SLOW ?= $(PART_RESULTS)/demod_part_slow.lib
-export PART_LIB_TYP ?= $(PART_RESULTS)/demod_part_typ.lib
-export PART_LIB_FAST ?= $(PART_RESULTS)/demod_part_fast.lib
-
 # macros
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # The 512x32 memory is not in the platform folder, so both top SRAMs come from the kit.
@@ -62,6 +55,8 @@ export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/move_off_array.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/move_off_array.tcl
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

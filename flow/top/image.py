@@ -1,65 +1,105 @@
-"""Layout picture of the placed top: image.py PLACED.def OUT.png MACRO.lef..."""
+"""Layout picture of the placed top: image.py PLACED.def OUT.png [SMALL.png WIDTH] -- MACRO.lef..."""
 import os
 import re
+import struct
 import sys
+import zlib
 
 import klayout.db as db
 import klayout.lay as lay
 
-def_file, png_file = sys.argv[1], sys.argv[2]
-macro_lefs = [os.path.abspath(name) for name in sys.argv[3:]]
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+arguments = sys.argv[1:]
+split = arguments.index("--")
+def_file, png_file = arguments[0], arguments[1]
+small = arguments[2:split]
+lef_files = [os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_stdcell.lef")]
+lef_files += arguments[split + 1:]
 
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.read_lef_with_def = False
-config.produce_labels = False
-config.produce_lef_labels = False
-config.produce_cell_outlines = True
-config.produce_obstructions = True
-config.map_file = os.path.join(platform, "sg13g2.map")
-config.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + macro_lefs
-
-layout = db.Layout()
-layout.read(def_file, options)
-
-# macro outlines on a layer of their own, from the abstracts' sizes and the DEF's placements, since the
-# abstracts carry no drawn layout
+# Cells, macros and keep-outs are drawn as boxes from the DEF and the abstracts' sizes. At this scale a
+# drawn cell is under a pixel, and the supply rails and straps would hide the placement.
 sizes = {}
-for name in macro_lefs:
+for name in lef_files:
     with open(name) as handle:
         for macro, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", handle.read(), re.S):
             sizes[macro] = (float(width), float(height))
+
 with open(def_file) as handle:
-    placed = re.findall(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", handle.read())
-outlines = layout.layer(255, 0)
-top = layout.top_cell()
+    text = handle.read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [float(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+placed = re.findall(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", components)
+blockages = []
+if "\nBLOCKAGES" in text:
+    section = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")]
+    for entry in section.split(";"):
+        if "PLACEMENT" in entry and "SOFT" not in entry:
+            for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+                blockages.append([float(value) / units for value in box])
+
+layout = db.Layout()
+layout.dbu = 1.0 / units
+top = layout.create_cell("demod_top")
+die_layer = layout.layer(1, 0)
+blockage_layer = layout.layer(2, 0)
+macro_layer = layout.layer(3, 0)
+cell_layer = layout.layer(4, 0)
+port_layer = layout.layer(5, 0)
+top.shapes(die_layer).insert(db.DBox(*die))
+for box in blockages:
+    top.shapes(blockage_layer).insert(db.DBox(*box))
 for instance, master, x, y, orientation in placed:
-    if master in sizes:
-        width, height = sizes[master]
-        if orientation in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        top.shapes(outlines).insert(db.DBox(int(x) / 1000, int(y) / 1000, int(x) / 1000 + width, int(y) / 1000 + height))
+    if master not in sizes:
+        continue
+    width, height = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = int(x) / units, int(y) / units
+    if master.startswith("sg13g2_"):
+        # the capture registers of the partitions' up buses, to show that they sit in the hub
+        layer = port_layer if instance.startswith("u_up_bus_in") else cell_layer
+    else:
+        layer = macro_layer
+    top.shapes(layer).insert(db.DBox(x, y, x + width, y + height))
 
 view = lay.LayoutView()
-view.show_layout(layout, False)
-view.load_layer_props(os.path.join(platform, "sg13g2.lyp"), True)
-# the top metals carry only the grid and would hide the placement under them
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current().dup()
-    if properties.source_layer in (125, 126, 133, 134):
-        properties.visible = False
-    if properties.source_layer == 255:
-        properties.fill_color = 0xff3060a0
-        properties.frame_color = 0xffffffff
-        properties.width = 2
-        properties.dither_pattern = 2
-    view.set_layer_properties(layer, properties)
-    layer.next()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "true")
+view.show_layout(layout, False)
+view.clear_layers()
+styles = [
+    (1, 0xff000000, 0xffffffff, 1),
+    (2, 0xffd04040, 0xffd04040, 9),
+    (3, 0xff304878, 0xffc8d4e8, 0),
+    (4, 0xff208040, 0xff208040, 0),
+    (5, 0xffd00000, 0xffd00000, 0),
+]
+for number, frame, fill, pattern in styles:
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{number}/0@1"
+    properties.frame_color = frame
+    properties.fill_color = fill
+    properties.dither_pattern = pattern
+    properties.width = 1
+    view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 1600, 1240)
-print(f"wrote {png_file}")
+
+
+def save(name, width):
+    view.save_image(name, width, int(width * (die[3] - die[1]) / (die[2] - die[0])))
+    # a text chunk after the header marks the picture as generated
+    with open(name, "rb") as handle:
+        data = handle.read()
+    text = b"Comment\0generated by flow/top/image.py from the placed top (make top-report)"
+    chunk = struct.pack(">I", len(text)) + b"tEXt" + text + struct.pack(">I", zlib.crc32(b"tEXt" + text))
+    header_end = 8 + 25
+    with open(name, "wb") as handle:
+        handle.write(data[:header_end] + chunk + data[header_end:])
+    print(f"wrote {name}")
+
+
+save(png_file, 1600)
+if small:
+    save(small[0], int(small[1]))

@@ -46,6 +46,33 @@ foreach first $blocks {
   }
 }
 puts $channel "macro overlaps: $overlaps"
+
+# keep-outs without rows, each under one hard placement blockage
+set hard {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend hard [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+lassign [inst_box [find_macro demod_part *u_part0]] west_x0 south_y0 west_x1 south_y1
+lassign [inst_box [find_macro demod_part *u_part3]] east_x0 north_y0 east_x1 north_y1
+lassign [core_box] core_x0 core_y0
+lassign [pll_keepout_box] ring_x0 ring_y0 ring_x1 ring_y1
+set keepouts [list \
+  "vertical channel" [list $west_x1 $south_y0 $east_x0 $north_y1] \
+  "horizontal channel" [list $west_x0 $south_y1 $east_x1 $north_y0] \
+  "partition array" [partition_array_box] \
+  "PLL ring" [list [expr {max($ring_x0, $core_x0)}] [expr {max($ring_y0, $core_y0)}] $ring_x1 $ring_y1]]
+foreach {name box} $keepouts {
+  lassign $box x0 y0 x1 y1
+  set covered 0
+  foreach blockage $hard {
+    lassign $blockage bx0 by0 bx1 by1
+    if {$bx0 <= $x0 + 0.001 && $by0 <= $y0 + 0.001 && $bx1 >= $x1 - 0.001 && $by1 >= $y1 - 0.001} { set covered 1 }
+  }
+  puts $channel [format "%-18s %9.2f %9.2f %9.2f %9.2f hard blockage %s" $name $x0 $y0 $x1 $y1 \
+    [expr {$covered ? "yes" : "NO"}]]
+}
 set legal [expr {[catch {check_placement -verbose} message] ? "check_placement: $message" : "check_placement: clean"}]
 puts $channel $legal
 close $channel
@@ -117,7 +144,58 @@ foreach index {2 3} {
 puts $channel "north partitions' signal nets [dict size $north_nets], vertical tracks free $vertical_free"
 close $channel
 
-foreach file [list $report $macros $tracks] {
+# north partitions' nets
+# Length is the net's half perimeter at placement and delay the wire's share at the slow corner, from
+# the driving pin to the partition's pin or from the partition's pin to its nearest load.
+proc pin_arrival {pin} {
+  set arrivals {}
+  foreach value [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] {
+    if {[string is double -strict $value] && $value > -1e9} { lappend arrivals $value }
+  }
+  return [expr {[llength $arrivals] ? [tcl::mathfunc::max {*}$arrivals] : ""}]
+}
+
+set nets_report $::env(REPORTS_DIR)/3_north_nets.rpt
+set channel [open $nets_report w]
+set lengths {}
+set delays {}
+foreach index {2 3} {
+  set part [find_macro demod_part *u_part$index]
+  foreach term [$part getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set box [$net getTermBBox]
+    set length [um [expr {[$box dx] + [$box dy]}]]
+    set part_pin [get_pins [$part getName]/[[$term getMTerm] getName]]
+    set part_arrival [pin_arrival $part_pin]
+    if {$part_arrival eq "" || [llength [get_property $part_pin clocks]]} continue
+    if {[$term isOutputSignal]} {
+      set delay 1e9
+      foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set load_arrival [pin_arrival $load]
+        if {$load_arrival ne ""} { set delay [expr {min($delay, $load_arrival - $part_arrival)}] }
+      }
+      if {$delay == 1e9} continue
+    } else {
+      set driver [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+      if {![llength $driver] || [pin_arrival $driver] eq ""} continue
+      set delay [expr {$part_arrival - [pin_arrival $driver]}]
+    }
+    puts $channel [format "%-8s %-16s %-28s %8.1f um %6.3f ns" [$part getName] [[$term getMTerm] getName] \
+      [$net getName] $length $delay]
+    lappend lengths $length
+    lappend delays $delay
+  }
+}
+set lengths [lsort -real $lengths]
+set delays [lsort -real $delays]
+set middle [expr {[llength $lengths] / 2}]
+puts $channel [format "nets %d, length %.1f / %.1f / %.1f um, wire delay %.3f / %.3f / %.3f ns (least / median / most)" \
+  [llength $lengths] [lindex $lengths 0] [lindex $lengths $middle] [lindex $lengths end] \
+  [lindex $delays 0] [lindex $delays $middle] [lindex $delays end]]
+close $channel
+
+foreach file [list $report $macros $tracks $nets_report] {
   set channel [open $file]
   puts [read $channel]
   close $channel

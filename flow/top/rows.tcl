@@ -54,12 +54,72 @@ foreach pattern {*u_aa0* *u_aa1*} {
 }
 cut_rows_at $keepouts
 
-# PLL ring
-# The ring around the PLL holds no cells and no Metal1 to Metal5 routing. Its signal and supply pins are
-# reached across it on TopMetal1.
+# placement blockages
+# Every stretch of the core without rows gets a hard blockage: the partitions' array with both
+# channels, the PLL ring and the SRAMs with their halos. Stretches with the same ends in successive rows
+# make one rectangle.
+proc spans_without_rows {y0 y1} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set covered {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend covered [list [$box xMin] [$box xMax]]
+    }
+  }
+  set spans {}
+  set x [$core xMin]
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span start end
+    if {$start - $x >= $site_width} { lappend spans [list $x $start] }
+    set x [expr {max($x, $end)}]
+  }
+  if {[$core xMax] - $x >= $site_width} { lappend spans [list $x [$core xMax]] }
+  return $spans
+}
+
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set open {}
+set blockages {}
+for {set y [$core yMin]} {$y < [$core yMax]} {incr y $row_step} {
+  set y1 [expr {min($y + $row_step, [$core yMax])}]
+  set spans [spans_without_rows $y $y1]
+  set still_open {}
+  foreach rectangle $open {
+    lassign $rectangle x0 y0 x1
+    if {[list $x0 $x1] in $spans} {
+      lappend still_open $rectangle
+    } else {
+      lappend blockages $rectangle
+    }
+  }
+  set open {}
+  foreach span $spans {
+    set found 0
+    foreach rectangle $still_open {
+      if {[lindex $rectangle 0] == [lindex $span 0] && [lindex $rectangle 2] == [lindex $span 1]} {
+        lappend open [lreplace $rectangle 3 3 $y1]
+        set found 1
+      }
+    }
+    if {!$found} { lappend open [list [lindex $span 0] $y [lindex $span 1] $y1] }
+  }
+}
+lappend blockages {*}$open
+foreach rectangle $blockages {
+  lassign $rectangle x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  puts [format "placement blockage %9.2f %9.2f %9.2f %9.2f" [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+
+# PLL ring
+# The ring around the PLL holds no Metal1 to Metal5 routing. Its signal and supply pins are reached
+# across it on TopMetal1.
 lassign [lmap value [pll_keepout_box] {dbu $value}] x0 y0 x1 y1
-odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
 }

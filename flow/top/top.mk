@@ -6,10 +6,9 @@ OPENROAD ?= openroad
 include $(PROJECT_DIR)/flow/top/files.mk
 
 TOP_CONFIG = $(PROJECT_DIR)/flow/top/config.mk
-PART_LEF ?= $(PROJECT_DIR)/build/part/results/ihp-sg13g2/demod_part/base/demod_part.lef
 TOP_SRAM_LEFS = $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
-TOP_WORK = $(PROJECT_DIR)/build/flow_top
+TOP_WORK = $(PROJECT_DIR)/build/top
 TOP_VARIANT ?= base
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/demod_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/demod_top/$(TOP_VARIANT)
@@ -33,7 +32,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_VERILOG) $(TOP_SETTINGS) $(TOP_VIEWS)
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN)
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PROJECT_DIR)/flow/top/pins.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(PROJECT_DIR)/flow/top/, pins.tcl move_off_array.tcl)
 	$(TOP_ORFS) do-place
 
 .PHONY: top-synth top-floorplan top-place top-report top-early
@@ -41,13 +40,15 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 
-# timing at the slow corner, channel tracks and the layout picture of the placed top
+# timing at the slow corner, channel tracks and the layout picture of the placed top, with the README's
+# small copy
 top-report: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top/report.tcl RUN_LOG_NAME_STEM=3_report_slow CORNERS=slow
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top/image.tcl RUN_LOG_NAME_STEM=3_image \
 		IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_DEF=$(TOP_RESULTS)/3_place.def
+	mkdir -p $(PROJECT_DIR)/doc/images
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/top/image.py $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/3_place.png \
-		$(PROJECT_DIR)/views/pll/demod_pll.lef $(PART_LEF) $(TOP_SRAM_LEFS)
+		$(PROJECT_DIR)/doc/images/top_placed.png 800 -- $(PROJECT_DIR)/views/pll/demod_pll.lef $(PART_LEF) $(TOP_SRAM_LEFS)
 
 top-early: $(TOP_RESULTS)/3_place.odb
 	cd $(PROJECT_DIR) && signoff run signoff/demod_top.toml --early $(TOP_RESULTS)/3_place.odb
