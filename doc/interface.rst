@@ -260,7 +260,7 @@ the table completes with ``s_apb_pslverr`` set, reads 0 and changes nothing.
      - ``TRACK``
      - RW, config
      - 0x801
-     - [0] ``EN`` tracker enable, [11:8] ``SHIFT`` loop gain 2^-SHIFT
+     - [0] ``EN`` tracker enable, [11:8] ``SHIFT``, the correction is the sum of the estimates times 2^-SHIFT
    * - 0x014
      - ``FC``
      - RO, core
@@ -541,7 +541,8 @@ slot, counted from its first sample after the core reset, its estimate ``e = (su
 >>> 6`` is sent to the tracker.
 
 The tracker keeps the running sum ``A`` of the estimates that arrive while ``TRACK.EN`` is 1, in 31 bits,
-saturating, and ``fc = A >>> TRACK.SHIFT``, saturating at 16 bits. Shifting the sum rather than each estimate
+saturating once a cycle on the sum of that cycle's estimates, and ``fc = A >>> TRACK.SHIFT``, saturating at 16
+bits. Shifting the sum rather than each estimate
 keeps rounding from biasing ``fc``. It broadcasts ``fc`` to all four partitions three cycles after
 those estimates reach it, whether or not ``fc`` changed. All partitions apply a new ``fc`` from the same cycle,
 within 8 cycles of the cycle in which the estimate was ready.
@@ -549,7 +550,7 @@ within 8 cycles of the cycle in which the estimate was ready.
 Correlator tests
 ~~~~~~~~~~~~~~~~
 
-The correlator bank runs ``5 x LANES`` tests per sample over the slot's last 64 soft values, with ``LANES`` = 8.
+The correlator bank runs ``5 x LANES`` tests per sample over the slot's last 64 soft values, with ``LANES`` = 6.
 The newest value is ``v[n]`` and position ``m`` is ``v[n-m]``. A soft test with weights ``w[m]`` in {-1, 0, +1}
 gives ``sum of w[m] v[n-m]``. A hard test with threshold ``h`` gives ``sum of w[m] s(v[n-m] - h)`` with
 ``s(x)`` = +1 for ``x >= 0`` and -1 otherwise. In the tables below a symbol or chip of 1 gives weight +1 and 0

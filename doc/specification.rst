@@ -14,7 +14,11 @@ Size
 
 The plan is 18,000 cells in each partition and 12,000 in the top, 84,000 in all, with 16 SRAMs. The correlator
 lane count ``LANES`` (6 to 12) is the sizing parameter. It is set after the first synthesis to bring the
-partition nearest 18,000 cells. The counts measured at each synthesis are recorded in the run records.
+partition nearest 18,000 cells. The first synthesis gave 37,802 cells at ``LANES`` = 8 and 33,568 at 6, so
+``LANES`` is 6, and the partition stands at 33,102 cells and 3,790 flip-flops after the framer's per-slot
+estimates moved into ``u_ctx`` (run part-03). The plan's 18,000 cells was an estimate that the correlator
+lanes alone (12,118 cells at six lanes) exceed. The counts measured at each synthesis are recorded in the run
+records.
 
 Data flow
 ---------
@@ -124,7 +128,8 @@ one soft-value step (1024 phase units, 62.5 kHz at 4 Msps).
 
 Thresholds are clamped to the 4-bit range, so lanes beyond ten add no new hypothesis. A threshold of -8 gives the
 constant sum of the weights (0 for ``le_pre``, 3 for ``zb[0]``) and detects nothing. One threshold step is 1024
-phase units, 62.5 kHz at 4 Msps, so at ``LANES`` = 8 the LE thresholds reach 312 kHz.
+phase units, 62.5 kHz at 4 Msps, so at ``LANES`` = 6 the LE thresholds reach 187 kHz and the 802.15.4
+thresholds 125 kHz beyond what the soft tests already capture.
 
 Sample schedule
 ---------------
@@ -145,9 +150,15 @@ read issued in cycle ``t`` is usable from cycle ``t+2``.
    * - 2
      - decoder writes word 1 of the step read in the previous period
    * - 3
-     - free
+     - framer reads or writes words 2 and 3 (per-slot estimates and the frozen offset)
    * - 4
      - front end writes word 0 of the sample of the previous period
+
+The framer also uses phases 1 and 2 in periods where the decoder takes no step, and ``part_ctrl`` grants them.
+Estimates are written in phase 0's period and symbol timings in phase 4's, and the period after a timing starts
+no decoder step, so both of the framer's writes land within their period. Words 2 and 3 alternate as the
+store of a slot's latest estimate. At the symbol timing the word that holds the latest one is frozen with
+``fc`` in its upper half, and the end message reads it once.
 
 The phase of a sample comes from an 8-step CORDIC, two steps a cycle, which ends in phase 3 of the sample's own
 period, so its word 0 is written in phase 4 of the next period. Two samples of one slot may start in consecutive

@@ -1,0 +1,117 @@
+Runs
+====
+
+Each row is one run of a flow or a model check that decided something. Figures at placement are from the
+slow_1p08V_125C corner with ideal clocks and placement parasitics, so they are estimates of the final timing.
+The top's runs up to top-05 used placeholder views of the partition (its size and pins, invented timing), so
+their figures at the partition pins are estimates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - model-01
+     - model
+     - model check
+     -
+     -
+     -
+     -
+     -
+     -
+     - `model-01`_
+   * - part-01
+     - partition
+     - placement
+     - -2.200
+     - -983
+     -
+     - 0 (trial global route)
+     -
+     - 82.7% of free area
+     - `part-01`_
+   * - part-02
+     - partition
+     - placement, tree built, legalization failed after repair
+     - +0.099
+     - 0
+     - -0.424
+     -
+     -
+     - 535,961 (74.0%)
+     - `part-01`_
+   * - part-03
+     - partition
+     - synthesis
+     - +1.18 (netlist, no wires)
+     -
+     -
+     -
+     -
+     - 33,102 cells
+     - `part-03`_
+   * - top-01
+     - top
+     - placement
+     - -4.971
+     - -2073.1
+     - -0.713
+     -
+     -
+     - 255,326
+     - `top-01`_
+   * - top-02
+     - top
+     - placement
+     - -3.472
+     - -950.5
+     -
+     -
+     -
+     -
+     - `top-01`_
+   * - top-03
+     - top
+     - placement
+     - -1.800
+     - -17.9
+     -
+     -
+     -
+     -
+     - `top-01`_
+   * - top-04
+     - top
+     - placement
+     - -5.699
+     - -147.0
+     - -0.657
+     -
+     -
+     -
+     - `top-04`_
+   * - top-05
+     - top
+     - placement
+     - +0.438
+     - 0
+     - -0.668
+     -
+     -
+     -
+     - `top-04`_
+
+.. _model-01: model-01.rst
+.. _part-01: part-01.rst
+.. _part-03: part-03.rst
+.. _top-01: top-01.rst
+.. _top-04: top-04.rst
