@@ -26,7 +26,8 @@ module correlator_bank #(
   output reg         res_valid,
   output reg [2:0]   res_slot,
   output reg [3:0]   res_soft,
-  output     [159:0] res_zb,
+  output     [9:0]   res_zb0,
+  output reg [3:0]   res_symbol,
   output     [9:0]   res_le_pre,
   output     [9:0]   res_s8_0,
   output     [9:0]   res_s8_1,
@@ -176,9 +177,10 @@ module correlator_bank #(
 
   // window register file, newest value in nibble 0
   reg  [SLOTS-1:0]     fetch_select;
+  reg  [SLOTS-1:0]     corr_select;
   reg  [128*SLOTS-1:0] window;
   wire [SLOTS-1:0]     window_clock;
-  wire [127:0]         window_fetch [0:SLOTS];
+  wire [127:0]         window_pick [0:SLOTS];
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -186,7 +188,14 @@ module correlator_bank #(
     else if (phase == 3'd0)
       fetch_select <= sample_start ? (1 << sample_slot) : {SLOTS{1'b0}};
 
-  assign window_fetch[0] = 128'd0;
+  // the slot in correlation reads its window in place, which holds until the next phase 0 edge
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      corr_select <= {SLOTS{1'b0}};
+    else if (phase == 3'd0)
+      corr_select <= fetch_select;
+
+  assign window_pick[0] = 128'd0;
 
   generate
     for (s = 0; s < SLOTS; s = s + 1) begin : g_window
@@ -203,16 +212,17 @@ module correlator_bank #(
         else
           window[128 * s +: 128] <= {window[128 * s +: 124], soft_value};
 
-      assign window_fetch[s + 1] = window_fetch[s] | ({128{fetch_select[s]}} & window[128 * s +: 128]);
+      assign window_pick[s + 1] = window_pick[s] | ({128{corr_select[s]}} & window[128 * s +: 128]);
     end
   endgenerate
 
-  // sample in correlation, phase 1 to the next phase 0, with its own copy of the window
+  // sample in correlation, phase 1 to the next phase 0
   reg         corr_valid;
   reg [2:0]   corr_slot;
   reg         corr_le;
   reg         corr_zb;
-  reg [127:0] corr_window;
+
+  wire [127:0] corr_window = window_pick[SLOTS];
 
   wire        start = (phase == 3'd0);
   wire        corr_valid_next = start ? fetch_valid : corr_valid;
@@ -233,10 +243,6 @@ module correlator_bank #(
         corr_slot <= fetch_slot;
     end
 
-  always @(posedge clk)
-    if (phase == 3'd0 && fetch_valid)
-      corr_window <= {window_fetch[SLOTS][123:0], soft_value};
-
   // correlation cycle whose result is in the lane registers, cycle c runs in phase c + 1 and settles
   // two cycles later
   reg [4:0] settled;
@@ -252,6 +258,7 @@ module correlator_bank #(
 
   genvar k;
   genvar j;
+  genvar d;
   generate
     for (k = 0; k < 32; k = k + 1) begin : g_even
       wire [3:0] value;
@@ -319,28 +326,82 @@ module correlator_bank #(
       post_zb <= corr_zb;
     end
 
-  // protocol tests, each from one lane in one cycle
-  wire [210-1:0] protocol;
+  // protocol tests zb[0] and 16 to 20, each from one lane in one cycle
+  wire [59:0] protocol;
 
   genvar t;
   generate
-    for (t = 0; t < 21; t = t + 1) begin : g_protocol
+    for (t = 0; t < 6; t = t + 1) begin : g_protocol
+      localparam integer TEST = (t == 0) ? 0 : 15 + t;
       reg [9:0] value;
 
       always @(posedge clk)
-        if (post_valid && settled[t / LANES])
-          value <= lane_sum[10 * (t % LANES) +: 10];
+        if (post_valid && settled[TEST / LANES])
+          value <= lane_sum[10 * (TEST % LANES) +: 10];
 
       assign protocol[10 * t +: 10] = value;
     end
   endgenerate
 
-  assign res_zb = protocol[159:0];
-  assign res_le_pre = protocol[169:160];
-  assign res_s8_0 = protocol[179:170];
-  assign res_s8_1 = protocol[189:180];
-  assign res_s2_0 = protocol[199:190];
-  assign res_s2_1 = protocol[209:200];
+  assign res_zb0 = protocol[9:0];
+  assign res_le_pre = protocol[19:10];
+  assign res_s8_0 = protocol[29:20];
+  assign res_s8_1 = protocol[39:30];
+  assign res_s2_0 = protocol[49:40];
+  assign res_s2_1 = protocol[59:50];
+
+  // the 802.15.4 symbol decision, the largest zb test with the lowest number on a tie, is folded in as the
+  // zb tests settle, so only the running best is kept
+  function [4:0] zb_cycles;
+    input integer lane;
+    integer c;
+    begin
+      for (c = 0; c < 5; c = c + 1)
+        zb_cycles[c] = (lane < LANES) && (c * LANES + lane < 16);
+    end
+  endfunction
+
+  wire [16*15-1:0] sym_node [0:4];
+
+  generate
+    for (l = 0; l < 16; l = l + 1) begin : g_sym_leaf
+      if (l < LANES) begin : g_used
+        localparam [4:0] CYCLES = zb_cycles(l);
+        localparam [3:0] FIRST = l;
+        localparam [3:0] SECOND = LANES + l;
+        localparam [3:0] THIRD = 2 * LANES + l;
+        wire [3:0] number = ({4{settled[0]}} & FIRST) | ({4{settled[1]}} & SECOND) | ({4{settled[2]}} & THIRD);
+
+        assign sym_node[0][15 * l +: 15] = {|(settled & CYCLES), lane_sum[10 * l +: 10], number};
+      end else begin : g_unused
+        assign sym_node[0][15 * l +: 15] = 15'd0;
+      end
+    end
+  endgenerate
+
+  generate
+    for (d = 0; d < 4; d = d + 1) begin : g_sym_level
+      for (l = 0; l < (8 >> d); l = l + 1) begin : g_node
+        wire [14:0] a = sym_node[d][30 * l +: 15];
+        wire [14:0] b = sym_node[d][30 * l + 15 +: 15];
+        wire        take_b = b[14] & (~a[14] | ($signed(b[13:4]) > $signed(a[13:4])));
+
+        assign sym_node[d + 1][15 * l +: 15] = take_b ? b : a;
+      end
+      for (l = (8 >> d); l < 16; l = l + 1) begin : g_pad
+        assign sym_node[d + 1][15 * l +: 15] = 15'd0;
+      end
+    end
+  endgenerate
+
+  wire [14:0] sym_best = sym_node[4][14:0];
+  reg  [9:0]  symbol_value;
+
+  always @(posedge clk)
+    if (post_valid && sym_best[14] && (settled[0] || $signed(sym_best[13:4]) > $signed(symbol_value))) begin
+      symbol_value <= sym_best[13:4];
+      res_symbol <= sym_best[3:0];
+    end
 
   // best hypothesis of each protocol, the earlier test wins a tie
   wire [16*12-1:0] le_node [0:4];
@@ -358,7 +419,6 @@ module correlator_bank #(
     end
   endgenerate
 
-  genvar d;
   generate
     for (d = 0; d < 4; d = d + 1) begin : g_level
       for (l = 0; l < (8 >> d); l = l + 1) begin : g_node

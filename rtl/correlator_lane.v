@@ -200,19 +200,20 @@ module correlator_lane #(
   // from the values of the next cycle
   wire [4:0] upcoming = 5'd1 << phase;
 
-  reg [4:0] cycle;
+  // the cycle in the terms and the one in the second adder stage are the settled cycle rotated by two and one
+  wire [4:0] cycle = {settled[2:0], settled[4:3]};
+  wire [4:0] cycle_last = {settled[3:0], settled[4]};
+
   reg       active;
   reg       contiguous;
   reg       hard;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      cycle <= 5'd0;
       active <= 1'b0;
       contiguous <= 1'b0;
       hard <= 1'b0;
     end else begin
-      cycle <= upcoming;
       active <= |(upcoming & ((PROTOCOL & {5{upcoming_protocol}}) | (LE_HYPOTHESIS & {5{upcoming_le}}) |
                               (ZB_HYPOTHESIS & {5{upcoming_zb}})));
       contiguous <= |(upcoming & CONTIGUOUS);
@@ -225,9 +226,10 @@ module correlator_lane #(
   wire [31:0] negative = ({32{cycle[0]}} & NEGATIVE[31:0]) | ({32{cycle[1]}} & NEGATIVE[63:32]) |
                          ({32{cycle[2]}} & NEGATIVE[95:64]) | ({32{cycle[3]}} & NEGATIVE[127:96]) |
                          ({32{cycle[4]}} & NEGATIVE[159:128]);
-  wire [7:0] offset = ({8{cycle[0]}} & OFFSET[7:0]) | ({8{cycle[1]}} & OFFSET[15:8]) |
-                     ({8{cycle[2]}} & OFFSET[23:16]) | ({8{cycle[3]}} & OFFSET[31:24]) |
-                     ({8{cycle[4]}} & OFFSET[39:32]);
+  wire [7:0] correction = ({8{cycle_last[0]}} & OFFSET[7:0]) | ({8{cycle_last[1]}} & OFFSET[15:8]) |
+                         ({8{cycle_last[2]}} & OFFSET[23:16]) | ({8{cycle_last[3]}} & OFFSET[31:24]) |
+                         ({8{cycle_last[4]}} & OFFSET[39:32]);
+  wire       doubled = |(cycle_last & HARD);
 
   // terms, even positions m = 2k or contiguous m = k
   wire [127:0] term;
@@ -272,8 +274,6 @@ module correlator_lane #(
   endgenerate
 
   reg [27:0] octet_sum;
-  reg [7:0]  correction;
-  reg        doubled;
   reg        summing;
 
   always @(posedge clk)
@@ -281,15 +281,10 @@ module correlator_lane #(
       octet_sum <= octet;
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      correction <= 8'd0;
-      doubled <= 1'b0;
+    if (!rst_n)
       summing <= 1'b0;
-    end else begin
-      correction <= active ? offset : 8'd0;
-      doubled <= hard;
+    else
       summing <= active;
-    end
 
   wire [15:0] half;
 

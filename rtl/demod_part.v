@@ -1,5 +1,5 @@
 module demod_part #(
-  parameter LANES = 8
+  parameter LANES = 6
 ) (
   input         clk,
   input         rst_n,
@@ -54,10 +54,17 @@ module demod_part #(
   wire        vit_ctx_we;
   wire [5:0]  vit_ctx_addr;
   wire [63:0] vit_ctx_wdata;
+  wire        fr_ctx_ce;
+  wire        fr_ctx_we;
+  wire [5:0]  fr_ctx_addr;
+  wire [31:0] fr_ctx_wdata;
+  wire [31:0] fr_ctx_wmask;
+  wire        fr_ctx_grant;
   wire        ctx_ce;
   wire        ctx_we;
   wire [5:0]  ctx_addr;
   wire [63:0] ctx_wdata;
+  wire [63:0] ctx_wmask;
   wire [63:0] ctx_rdata;
 
   // history and survivor memories
@@ -96,7 +103,8 @@ module demod_part #(
   // correlator results
   wire         res_valid;
   wire [2:0]   res_slot;
-  wire [159:0] res_zb;
+  wire [9:0]   res_zb0;
+  wire [3:0]   res_symbol;
   wire [9:0]   res_le_pre;
   wire [9:0]   res_s8_0;
   wire [9:0]   res_s8_1;
@@ -184,10 +192,17 @@ module demod_part #(
     .vit_ctx_we    (vit_ctx_we),
     .vit_ctx_addr  (vit_ctx_addr),
     .vit_ctx_wdata (vit_ctx_wdata),
+    .fr_ctx_ce     (fr_ctx_ce),
+    .fr_ctx_we     (fr_ctx_we),
+    .fr_ctx_addr   (fr_ctx_addr),
+    .fr_ctx_wdata  (fr_ctx_wdata),
+    .fr_ctx_wmask  (fr_ctx_wmask),
+    .fr_ctx_grant  (fr_ctx_grant),
     .ctx_ce        (ctx_ce),
     .ctx_we        (ctx_we),
     .ctx_addr      (ctx_addr),
     .ctx_wdata     (ctx_wdata),
+    .ctx_wmask     (ctx_wmask),
     .est_valid     (est_valid),
     .est_slot      (est_slot),
     .est_value     (est_value),
@@ -275,7 +290,8 @@ module demod_part #(
     .res_valid     (res_valid),
     .res_slot      (res_slot),
     .res_soft      (),
-    .res_zb        (res_zb),
+    .res_zb0       (res_zb0),
+    .res_symbol    (res_symbol),
     .res_le_pre    (res_le_pre),
     .res_s8_0      (res_s8_0),
     .res_s8_1      (res_s8_1),
@@ -325,7 +341,8 @@ module demod_part #(
     .scan_en       (scan_en),
     .res_valid     (res_valid),
     .res_slot      (res_slot),
-    .res_zb        (res_zb),
+    .res_zb0       (res_zb0),
+    .res_symbol    (res_symbol),
     .res_le_pre    (res_le_pre),
     .res_s8_0      (res_s8_0),
     .res_s8_1      (res_s8_1),
@@ -341,6 +358,13 @@ module demod_part #(
     .est_slot      (est_slot),
     .est_value     (est_value),
     .fc            (fc),
+    .fr_ctx_ce     (fr_ctx_ce),
+    .fr_ctx_we     (fr_ctx_we),
+    .fr_ctx_addr   (fr_ctx_addr),
+    .fr_ctx_wdata  (fr_ctx_wdata),
+    .fr_ctx_wmask  (fr_ctx_wmask),
+    .fr_ctx_grant  (fr_ctx_grant),
+    .ctx_rdata     (ctx_rdata[31:0]),
     .thr_le_soft   (thr_le_soft),
     .thr_zb_soft   (thr_zb_soft),
     .thr_le_hard   (thr_le_hard),
@@ -401,14 +425,13 @@ module demod_part #(
     .b_rdata (surv_b_rdata)
   );
 
-  // context words are always written whole
   sram_1p_64x64 u_ctx (
     .clk   (clk),
     .ce    (ctx_ce),
     .we    (ctx_we),
     .addr  (ctx_addr),
     .wdata (ctx_wdata),
-    .wmask ({64{1'b1}}),
+    .wmask (ctx_wmask),
     .rdata (ctx_rdata)
   );
 

@@ -6,7 +6,8 @@ module framer (
   // correlator results, one bundle per sample
   input              res_valid,
   input      [2:0]   res_slot,
-  input      [159:0] res_zb,
+  input      [9:0]   res_zb0,
+  input      [3:0]   res_symbol,
   input      [9:0]   res_le_pre,
   input      [9:0]   res_s8_0,
   input      [9:0]   res_s8_1,
@@ -24,6 +25,15 @@ module framer (
   input      [2:0]   est_slot,
   input      [15:0]  est_value,
   input      [15:0]  fc,
+
+  // context memory, words 2 and 3 of each slot
+  output             fr_ctx_ce,
+  output             fr_ctx_we,
+  output     [5:0]   fr_ctx_addr,
+  output     [31:0]  fr_ctx_wdata,
+  output     [31:0]  fr_ctx_wmask,
+  input              fr_ctx_grant,
+  input      [31:0]  ctx_rdata,
 
   // configuration
   input      [9:0]   thr_le_soft,
@@ -56,7 +66,7 @@ module framer (
   // access address lookup
   output reg         lk_valid,
   output reg [2:0]   lk_slot,
-  output reg [31:0]  lk_addr,
+  output     [31:0]  lk_addr,
   input              lk_ready,
   input              lk_resp_valid,
   input      [2:0]   lk_resp_slot,
@@ -98,7 +108,6 @@ module framer (
   localparam FRAME_END        = 4'd11;
 
   genvar s;
-  integer n;
   integer m;
 
   // per-slot synchronization state
@@ -109,12 +118,9 @@ module framer (
   wire [41:0] sync_samples;
   wire [29:0] sync_count;
   wire [71:0] sync_step;
-  wire [35:0] sync_white;
-  wire [95:0] sync_offset;
   wire [5:0]  sync_gen;
   wire [23:0] sync_nibble;
   wire [5:0]  sync_nibble_toggle;
-  wire [95:0] latest_estimate;
 
   // per-slot frame state
   reg [23:0]  frame_state;
@@ -135,56 +141,38 @@ module framer (
   reg [5:0]   frame_nibble_toggle;
   reg [11:0]  frame_nibble_bit;
 
-  // latest estimate of each slot
-  generate
-    for (s = 0; s < 6; s = s + 1) begin : estimate_store
-      wire store_clk;
-
-      clock_gate u_gate (
-        .enable      (est_valid && (est_slot == s)),
-        .test_enable (scan_en),
-        .clk_in      (clk),
-        .clk_out     (store_clk)
-      );
-
-      reg [15:0]  estimate;
-
-      always @(posedge store_clk or negedge rst_n)
-        if (!rst_n)
-          estimate <= 16'd0;
-        else
-          estimate <= est_value;
-
-      assign latest_estimate[16*s +: 16] = estimate;
-    end
-  endgenerate
-
-  // sync stage a: threshold tests and the first half of the symbol decision
+  // sync stage a: threshold tests
   wire [3:0] in_state = sync_state[4*res_slot +: 4];
   wire [1:0] in_enable = chan_cfg[8*res_slot+6 +: 2];
   wire       in_searching = (in_state == SYNC_SEARCH);
 
   wire le_soft_hit = $signed({res_le_pre[9], res_le_pre}) >= $signed({1'b0, thr_le_soft});
   wire le_hard_hit = res_hle_valid && ($signed(res_hle_value) >= $signed({1'b0, thr_le_hard}));
-  wire zb_soft_hit = $signed({res_zb[9], res_zb[9:0]}) >= $signed({1'b0, thr_zb_soft});
+  wire zb_soft_hit = $signed({res_zb0[9], res_zb0}) >= $signed({1'b0, thr_zb_soft});
   wire zb_hard_hit = res_hzb_valid && ($signed(res_hzb_value) >= $signed({1'b0, thr_zb_hard}));
   wire le_trigger = in_enable[1] && (le_soft_hit || le_hard_hit);
   wire zb_trigger = in_enable[0] && (zb_soft_hit || zb_hard_hit);
 
-  wire peak_zb = in_searching ? !le_trigger : sync_zb[res_slot];
-  wire peak_hyp = in_searching ? (le_trigger ? !le_soft_hit : !zb_soft_hit) : sync_hyp[res_slot];
+  // from an LE detection until block 1, 802.15.4 may still take the slot, and it also wins a tie
+  wire in_le_unconfirmed = ((in_state == SYNC_PEAK) && !sync_zb[res_slot]) || (in_state == SYNC_LE_PREAMBLE);
+  wire zb_takeover = in_le_unconfirmed && search_zb[res_slot] && (zb_soft_hit || zb_hard_hit);
+  wire take_zb = in_searching ? zb_trigger : zb_takeover;
+  wire fresh = (in_searching && le_trigger) || take_zb;
+
+  wire peak_zb = fresh ? take_zb : sync_zb[res_slot];
+  wire peak_hyp = fresh ? (take_zb ? !zb_soft_hit : !le_soft_hit) : sync_hyp[res_slot];
   wire [3:0] in_h = sync_h[4*res_slot +: 4];
 
   // a hypothesis peak is scored only while the best hypothesis is still the one that triggered
-  wire hle_usable = res_hle_valid && (in_searching || (res_hle_h == in_h));
-  wire hzb_usable = res_hzb_valid && (in_searching || (res_hzb_h == in_h));
+  wire hle_usable = res_hle_valid && (fresh || (res_hle_h == in_h));
+  wire hzb_usable = res_hzb_valid && (fresh || (res_hzb_h == in_h));
 
   reg [9:0] peak_value;
   always @(*)
     case ({peak_zb, peak_hyp})
       2'b00:   peak_value = res_le_pre;
       2'b01:   peak_value = hle_usable ? {{3{res_hle_value[6]}}, res_hle_value} : 10'h200;
-      2'b10:   peak_value = res_zb[9:0];
+      2'b10:   peak_value = res_zb0;
       default: peak_value = hzb_usable ? {{3{res_hzb_value[6]}}, res_hzb_value} : 10'h200;
     endcase
 
@@ -195,42 +183,16 @@ module framer (
 
   wire use_s2 = (in_state == SYNC_LE_BLOCK2) && frame_rate_known[res_slot] && frame_s2[res_slot];
 
-  // ties go to the lower symbol number
-  reg [9:0] group_value [0:3];
-  reg [1:0] group_index [0:3];
-  reg [9:0] pair_value [0:7];
-  reg       pair_index [0:7];
-
-  always @(*) begin
-    for (n = 0; n < 8; n = n + 1) begin
-      pair_index[n] = $signed(res_zb[20*n+10 +: 10]) > $signed(res_zb[20*n +: 10]);
-      pair_value[n] = pair_index[n] ? res_zb[20*n+10 +: 10] : res_zb[20*n +: 10];
-    end
-    for (n = 0; n < 4; n = n + 1) begin
-      if ($signed(pair_value[2*n+1]) > $signed(pair_value[2*n])) begin
-        group_value[n] = pair_value[2*n+1];
-        group_index[n] = {1'b1, pair_index[2*n+1]};
-      end else begin
-        group_value[n] = pair_value[2*n];
-        group_index[n] = {1'b0, pair_index[2*n]};
-      end
-    end
-  end
-
   reg        a_valid;
   reg [2:0]  a_slot;
-  reg        a_le_trigger;
-  reg        a_zb_trigger;
+  reg        a_fresh;
   reg        a_peak_zb;
   reg        a_peak_hyp;
   reg [9:0]  a_peak_value;
   reg [3:0]  a_h;
   reg        a_preamble_on;
   reg        a_s2;
-  reg [9:0]  a_bm0;
-  reg [9:0]  a_bm1;
-  reg [39:0] a_group_value;
-  reg [7:0]  a_group_index;
+  reg [3:0]  a_symbol;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -254,26 +216,17 @@ module framer (
       a_slot <= res_slot;
 
   always @(posedge bundle_clk) begin
-    a_le_trigger <= le_trigger;
-    a_zb_trigger <= zb_trigger;
+    a_fresh <= fresh;
     a_peak_zb <= peak_zb;
     a_peak_hyp <= peak_hyp;
     a_peak_value <= peak_value;
-    a_h <= le_trigger ? res_hle_h : res_hzb_h;
+    a_h <= take_zb ? res_hzb_h : res_hle_h;
     a_preamble_on <= preamble_on;
     a_s2 <= use_s2;
-    a_bm0 <= use_s2 ? res_s2_0 : res_s8_0;
-    a_bm1 <= use_s2 ? res_s2_1 : res_s8_1;
-    a_group_value <= {group_value[3], group_value[2], group_value[1], group_value[0]};
-    a_group_index <= {group_index[3], group_index[2], group_index[1], group_index[0]};
+    a_symbol <= res_symbol;
   end
 
-  // sync stage b: symbol decision and next state
-  wire [9:0] half_value_0 = ($signed(a_group_value[19:10]) > $signed(a_group_value[9:0])) ? a_group_value[19:10] : a_group_value[9:0];
-  wire [2:0] half_index_0 = ($signed(a_group_value[19:10]) > $signed(a_group_value[9:0])) ? {1'b1, a_group_index[3:2]} : {1'b0, a_group_index[1:0]};
-  wire [9:0] half_value_1 = ($signed(a_group_value[39:30]) > $signed(a_group_value[29:20])) ? a_group_value[39:30] : a_group_value[29:20];
-  wire [2:0] half_index_1 = ($signed(a_group_value[39:30]) > $signed(a_group_value[29:20])) ? {1'b1, a_group_index[7:6]} : {1'b0, a_group_index[5:4]};
-  wire [3:0] symbol = ($signed(half_value_1) > $signed(half_value_0)) ? {1'b1, half_index_1} : {1'b0, half_index_0};
+  // sync stage b: next state
 
   wire [3:0]  cur_state = sync_state[4*a_slot +: 4];
   wire        cur_zb = sync_zb[a_slot];
@@ -282,11 +235,10 @@ module framer (
   wire [6:0]  cur_samples = sync_samples[7*a_slot +: 7];
   wire [4:0]  cur_count = sync_count[5*a_slot +: 5];
   wire [11:0] cur_step = sync_step[12*a_slot +: 12];
-  wire [5:0]  cur_white = sync_white[6*a_slot +: 6];
   wire        cur_gen = sync_gen[a_slot];
-  wire [3:0]  cur_nibble = sync_nibble[4*a_slot +: 4];
   wire        cur_nibble_toggle = sync_nibble_toggle[a_slot];
   wire [7:0]  live_cfg = chan_cfg[8*a_slot +: 8];
+  wire [6:0]  search_white = {live_cfg[0], live_cfg[1], live_cfg[2], live_cfg[3], live_cfg[4], live_cfg[5], 1'b1};
   wire        packet_over = (cur_gen == frame_gen[a_slot]);
   wire [8:0]  cur_frame_length = frame_length[9*a_slot +: 9];
   wire        nibble_free = (cur_nibble_toggle == frame_nibble_toggle[a_slot]);
@@ -299,9 +251,6 @@ module framer (
   wire        block2_last = frame_length_known[a_slot] && (cur_step == last_block2_step);
   wire        peak_better = $signed(a_peak_value) > $signed(cur_step[9:0]);
   wire [15:0] slot_correction = {{2{cur_h[3]}}, cur_h, 10'd0};
-
-  // the slot's own correction is still 0 here, it is set below from the hypothesis
-  wire [15:0] offset_sum = fc + latest_estimate[16*a_slot +: 16];
 
   reg [3:0]  next_state;
   reg        next_zb;
@@ -316,6 +265,7 @@ module framer (
   reg        issue_first;
   reg        issue_last;
   reg        set_correction;
+  reg        clear_correction;
 
   always @(*) begin
     next_state = cur_state;
@@ -331,18 +281,18 @@ module framer (
     issue_first = 1'b0;
     issue_last = 1'b0;
     set_correction = 1'b0;
+    clear_correction = 1'b0;
 
-    case (cur_state)
-      SYNC_SEARCH:
-        if (a_le_trigger || a_zb_trigger) begin
-          next_state = SYNC_PEAK;
-          next_zb = a_peak_zb;
-          next_hyp = a_peak_hyp;
-          next_samples = 7'd0;
-          next_count = 5'd0;
-          next_step = {{2{a_peak_value[9]}}, a_peak_value};
-        end
-
+    // a detection, or an 802.15.4 takeover of an LE detection, restarts the peak
+    if (a_fresh) begin
+      next_state = SYNC_PEAK;
+      next_zb = a_peak_zb;
+      next_hyp = a_peak_hyp;
+      next_samples = 7'd0;
+      next_count = 5'd0;
+      next_step = {{2{a_peak_value[9]}}, a_peak_value};
+      clear_correction = (cur_state == SYNC_LE_PREAMBLE);
+    end else case (cur_state)
       // the trigger sample and the three after it compete for the symbol timing
       SYNC_PEAK: begin
         if (peak_better) begin
@@ -407,11 +357,11 @@ module framer (
       SYNC_ZB_PREAMBLE:
         if (zb_test) begin
           next_samples = 7'd0;
-          if (symbol == 4'd0) begin
+          if (a_symbol == 4'd0) begin
             next_count = cur_count + 5'd1;
             if (cur_count == 5'd16)
               next_state = SYNC_SEARCH;
-          end else if (symbol == 4'd7) begin
+          end else if (a_symbol == 4'd7) begin
             next_state = SYNC_ZB_SFD;
           end else begin
             next_state = SYNC_SEARCH;
@@ -422,8 +372,8 @@ module framer (
       SYNC_ZB_SFD:
         if (zb_test) begin
           next_samples = 7'd0;
-          next_state = (symbol == 4'd10) ? SYNC_ZB_DATA : SYNC_SEARCH;
-          start_frame = (symbol == 4'd10);
+          next_state = (a_symbol == 4'd10) ? SYNC_ZB_DATA : SYNC_SEARCH;
+          start_frame = (a_symbol == 4'd10);
         end
 
       SYNC_ZB_DATA:
@@ -431,6 +381,7 @@ module framer (
           next_state = SYNC_SEARCH;
         end else if (zb_test) begin
           next_samples = 7'd0;
+          next_step = {8'd0, a_symbol};
           push_nibble = 1'b1;
         end
 
@@ -445,24 +396,20 @@ module framer (
 
   wire to_search = (next_state == SYNC_SEARCH) && (cur_state != SYNC_SEARCH);
 
+  // 802.15.4 is watched after an LE detection when the slot was searching for it
+  wire next_le_unconfirmed = ((next_state == SYNC_PEAK) && !next_zb) || (next_state == SYNC_LE_PREAMBLE);
+  wire zb_watch = (cur_state == SYNC_SEARCH) ? live_cfg[6] : search_zb[a_slot];
+
   generate
     for (s = 0; s < 6; s = s + 1) begin : sync_slot
       wire write = a_valid && (a_slot == s);
       wire sync_clk;
-      wire offset_clk;
 
       clock_gate u_sync_gate (
         .enable      (write),
         .test_enable (scan_en),
         .clk_in      (clk),
         .clk_out     (sync_clk)
-      );
-
-      clock_gate u_offset_gate (
-        .enable      (write && take_offset),
-        .test_enable (scan_en),
-        .clk_in      (clk),
-        .clk_out     (offset_clk)
       );
 
       reg [3:0]   state;
@@ -472,13 +419,10 @@ module framer (
       reg [6:0]   samples;
       reg [4:0]   count;
       reg [11:0]  step;
-      reg [5:0]   white;
       reg         gen;
-      reg [3:0]   nibble;
       reg         nibble_toggle;
       reg         search_le_bit;
       reg         search_zb_bit;
-      reg [15:0]  offset;
 
       always @(posedge sync_clk or negedge rst_n)
         if (!rst_n) begin
@@ -489,9 +433,7 @@ module framer (
           samples <= 7'd0;
           count <= 5'd0;
           step <= 12'd0;
-          white <= 6'd0;
           gen <= 1'b0;
-          nibble <= 4'd0;
           nibble_toggle <= 1'b0;
           search_le_bit <= 1'b1;
           search_zb_bit <= 1'b1;
@@ -499,23 +441,15 @@ module framer (
           state <= next_state;
           zb <= next_zb;
           hyp <= next_hyp;
-          h <= (cur_state == SYNC_SEARCH) ? a_h : cur_h;
+          h <= a_fresh ? a_h : cur_h;
           samples <= next_samples;
           count <= next_count;
           step <= next_step;
-          white <= (cur_state == SYNC_SEARCH) ? live_cfg[5:0] : cur_white;
           gen <= cur_gen ^ start_frame;
-          nibble <= push_nibble ? symbol : cur_nibble;
           nibble_toggle <= cur_nibble_toggle ^ push_nibble;
           search_le_bit <= (next_state == SYNC_SEARCH) ? live_cfg[7] : ((next_state == SYNC_PEAK) && !next_zb);
-          search_zb_bit <= (next_state == SYNC_SEARCH) ? live_cfg[6] : ((next_state == SYNC_PEAK) && next_zb);
+          search_zb_bit <= (next_state == SYNC_SEARCH) ? live_cfg[6] : (((next_state == SYNC_PEAK) && next_zb) || (next_le_unconfirmed && zb_watch));
         end
-
-      always @(posedge offset_clk or negedge rst_n)
-        if (!rst_n)
-          offset <= 16'd0;
-        else
-          offset <= offset_sum;
 
       assign sync_state[4*s +: 4] = state;
       assign sync_zb[s] = zb;
@@ -524,13 +458,12 @@ module framer (
       assign sync_samples[7*s +: 7] = samples;
       assign sync_count[5*s +: 5] = count;
       assign sync_step[12*s +: 12] = step;
-      assign sync_white[6*s +: 6] = white;
       assign sync_gen[s] = gen;
-      assign sync_nibble[4*s +: 4] = nibble;
+      // the decided 802.15.4 symbol waits for the frame engine in the step register, unused in that state
+      assign sync_nibble[4*s +: 4] = step[3:0];
       assign sync_nibble_toggle[s] = nibble_toggle;
       assign search_le[s] = search_le_bit;
       assign search_zb[s] = search_zb_bit;
-      assign sync_offset[16*s +: 16] = offset;
     end
   endgenerate
 
@@ -563,9 +496,10 @@ module framer (
       step_last <= issue_last;
     end
 
+  // the s8 and s2 tests settle after the zb tests and still hold the bundle's values in stage b
   always @(posedge step_clk) begin
-    step_bm0 <= a_bm0;
-    step_bm1 <= a_bm1;
+    step_bm0 <= a_s2 ? res_s2_0 : res_s8_0;
+    step_bm1 <= a_s2 ? res_s2_1 : res_s8_1;
   end
 
   // own correction of the slot, 1024 h from a hypothesis at the symbol timing and 0 on return to search
@@ -575,7 +509,7 @@ module framer (
       fslot_slot <= 3'd0;
       fslot_value <= 16'd0;
     end else begin
-      fslot_we <= a_valid && (set_correction || to_search);
+      fslot_we <= a_valid && (set_correction || clear_correction || to_search);
       fslot_slot <= a_slot;
       fslot_value <= set_correction ? slot_correction : 16'd0;
     end
@@ -596,7 +530,18 @@ module framer (
     end
   end
 
-  wire       lookup_load = !bit_valid && (frame_lookup_req != 6'd0) && (!lk_valid || lk_ready);
+  // requests leave at least five cycles apart, so the up bus sends each one as soon as it is raised
+  reg  [2:0] lookup_spacing;
+
+  wire       lookup_load = !bit_valid && (frame_lookup_req != 6'd0) && (lookup_spacing == 3'd0);
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      lookup_spacing <= 3'd0;
+    else if (lookup_load)
+      lookup_spacing <= 3'd4;
+    else if (lookup_spacing != 3'd0)
+      lookup_spacing <= lookup_spacing - 3'd1;
   wire       take_nibble = !bit_valid && !lookup_load && (nibble_pending != 6'd0);
   wire       event_valid = bit_valid || take_nibble;
   wire [2:0] event_slot = bit_valid ? bit_slot : (lookup_load ? lookup_pick : nibble_slot);
@@ -608,7 +553,6 @@ module framer (
   wire        ev_source_ok = bit_valid ? !ev_zb : ev_zb;
   wire [3:0]  ev_stored_state = frame_state[4*event_slot +: 4];
   wire [31:0] ev_stored_acc = frame_acc[32*event_slot +: 32];
-  wire [5:0]  ev_white_index = sync_white[6*event_slot +: 6];
   wire        ev_fresh = (ev_stored_state == FRAME_IDLE);
 
   // a fresh packet starts from its initial values
@@ -647,8 +591,7 @@ module framer (
 
   wire [14:0] ev_half = frame_half[15*event_slot +: 15];
   wire        header_start = (ev_state == FRAME_HEADER) && (ev_count == 11'd15);
-  wire [6:0]  white_start = {ev_white_index[0], ev_white_index[1], ev_white_index[2], ev_white_index[3], ev_white_index[4], ev_white_index[5], 1'b1};
-  wire [6:0]  ev_white = header_start ? white_start : frame_white[7*event_slot +: 7];
+  wire [6:0]  ev_white = frame_white[7*event_slot +: 7];
   wire [23:0] crc_now = header_start ? crc_init : ev_acc[23:0];
   wire        le_data = (ev_state == FRAME_HEADER) || (ev_state == FRAME_PAYLOAD) || (ev_state == FRAME_CRC);
   wire        plain_bit = le_data ? (event_bit ^ ev_white[6]) : event_bit;
@@ -829,7 +772,9 @@ module framer (
     .full      (beat_full)
   );
 
-  reg [1:0] end_beat;
+  reg [1:0]  end_beat;
+  reg        end_offset_ready;
+  reg [15:0] end_offset;
 
   wire       head_end = beat_head[20];
   wire [2:0] head_slot = beat_head[19:17];
@@ -842,11 +787,11 @@ module framer (
   always @(*)
     case (end_beat)
       2'd0:    end_data = {head_protocol, !frame_error[head_slot], !head_zb, 3'b000, frame_length[9*head_slot +: 9]};
-      2'd1:    end_data = sync_offset[16*head_slot +: 16];
+      2'd1:    end_data = end_offset;
       default: end_data = {6'd0, head_zb ? 10'd0 : frame_index[10*head_slot +: 10]};
     endcase
 
-  assign pkt_valid = !beat_empty;
+  assign pkt_valid = !beat_empty && (!head_end || (end_beat == 2'd0) || end_offset_ready);
   assign pkt_end = head_end;
   assign pkt_slot = head_slot;
   assign pkt_data = head_end ? end_data : beat_head[16:1];
@@ -858,6 +803,145 @@ module framer (
       end_beat <= 2'd0;
     else if (pkt_ready && !beat_empty && head_end)
       end_beat <= (end_beat == 2'd2) ? 2'd0 : end_beat + 2'd1;
+
+  // offset estimate store in the context memory, words 2 and 3 of each slot
+  //
+  // estimates go to the slot's current word in [15:0]. at the symbol timing the word with the latest
+  // estimate is frozen for the packet, the common correction is written into its [31:16], and later
+  // estimates go to the other word, so the end message reads the frozen word once and adds the halves.
+  // estimates arrive in phase 0 and timings are taken in phase 4, at most one of each a period. the store
+  // owns phase 3 and takes phases 1 and 2 when the decoder leaves them free, and a period after a timing
+  // has no new decoder step, so both writes land within their period and a pending one is never
+  // overwritten. the two halves are written under their own masks, so an estimate still on its way to
+  // the frozen word and the correction may land in either order.
+  reg  [5:0] store_word;
+  reg  [5:0] store_fresh;
+  reg  [5:0] store_frozen;
+  reg  [5:0] store_known;
+
+  wire       latest_word = store_fresh[a_slot] ? store_word[a_slot] : !store_word[a_slot];
+  wire       freeze = a_valid && take_offset;
+
+  // estimate write
+  reg        estimate_pending;
+  reg [5:0]  estimate_addr;
+  reg [15:0] estimate_value;
+
+  // correction write, the whole word while the slot has no estimate yet, so that it reads as 0
+  reg        correction_pending;
+  reg [5:0]  correction_addr;
+  reg [15:0] correction_value;
+  reg        correction_whole;
+
+  // end read
+  reg        end_read_busy;
+  reg [1:0]  end_read_wait;
+
+  wire end_read_want = !beat_empty && head_end && !end_read_busy;
+
+  assign fr_ctx_ce = estimate_pending || correction_pending || end_read_want;
+  assign fr_ctx_we = estimate_pending || correction_pending;
+  assign fr_ctx_addr = estimate_pending ? estimate_addr : correction_pending ? correction_addr :
+                       {head_slot, 2'b01, store_frozen[head_slot]};
+  assign fr_ctx_wdata = estimate_pending ? {16'd0, estimate_value} : {correction_value, 16'd0};
+  assign fr_ctx_wmask = estimate_pending ? 32'h0000FFFF : (correction_whole ? 32'hFFFFFFFF : 32'hFFFF0000);
+
+  wire estimate_done = fr_ctx_grant && estimate_pending;
+  wire correction_done = fr_ctx_grant && !estimate_pending && correction_pending;
+  wire end_read_issue = fr_ctx_grant && !estimate_pending && !correction_pending;
+
+  wire estimate_clk;
+  wire correction_clk;
+
+  clock_gate u_estimate_gate (
+    .enable      (est_valid),
+    .test_enable (scan_en),
+    .clk_in      (clk),
+    .clk_out     (estimate_clk)
+  );
+
+  clock_gate u_correction_gate (
+    .enable      (freeze),
+    .test_enable (scan_en),
+    .clk_in      (clk),
+    .clk_out     (correction_clk)
+  );
+
+  always @(posedge estimate_clk or negedge rst_n)
+    if (!rst_n)
+      estimate_addr <= 6'd0;
+    else
+      estimate_addr <= {est_slot, 2'b01, store_word[est_slot]};
+
+  always @(posedge estimate_clk)
+    estimate_value <= est_value;
+
+  always @(posedge correction_clk or negedge rst_n)
+    if (!rst_n) begin
+      correction_addr <= 6'd0;
+      correction_whole <= 1'b0;
+    end else begin
+      correction_addr <= {a_slot, 2'b01, latest_word};
+      correction_whole <= !store_known[a_slot];
+    end
+
+  always @(posedge correction_clk)
+    correction_value <= fc;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      estimate_pending <= 1'b0;
+      correction_pending <= 1'b0;
+    end else begin
+      if (est_valid)
+        estimate_pending <= 1'b1;
+      else if (estimate_done)
+        estimate_pending <= 1'b0;
+      if (freeze)
+        correction_pending <= 1'b1;
+      else if (correction_done)
+        correction_pending <= 1'b0;
+    end
+
+  generate
+    for (s = 0; s < 6; s = s + 1) begin : estimate_slot
+      always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          store_word[s] <= 1'b0;
+          store_fresh[s] <= 1'b0;
+          store_frozen[s] <= 1'b0;
+          store_known[s] <= 1'b0;
+        end else if (est_valid && (est_slot == s)) begin
+          store_fresh[s] <= 1'b1;
+          store_known[s] <= 1'b1;
+        end else if (freeze && (a_slot == s)) begin
+          store_frozen[s] <= latest_word;
+          store_word[s] <= !latest_word;
+          store_fresh[s] <= 1'b0;
+        end
+    end
+  endgenerate
+
+  // the frozen word arrives two cycles after its read
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      end_read_busy <= 1'b0;
+      end_read_wait <= 2'd0;
+      end_offset_ready <= 1'b0;
+      end_offset <= 16'd0;
+    end else begin
+      if (end_read_issue)
+        end_read_busy <= 1'b1;
+      else if (end_done)
+        end_read_busy <= 1'b0;
+      end_read_wait <= {end_read_wait[0], end_read_issue};
+      if (end_read_wait[1]) begin
+        end_offset <= ctx_rdata[31:16] + ctx_rdata[15:0];
+        end_offset_ready <= 1'b1;
+      end else if (end_done) begin
+        end_offset_ready <= 1'b0;
+      end
+    end
 
   // lookup request, taken through the frame engine port when it has no decoder bit
   wire lookup_clk;
@@ -883,8 +967,8 @@ module framer (
     else
       lk_slot <= lookup_pick;
 
-  always @(posedge lookup_clk)
-    lk_addr <= ev_stored_acc;
+  // the address is read in place, because the slot's accumulator holds it until block 2 starts
+  assign lk_addr = frame_acc[32*lk_slot +: 32];
 
   wire resp_active = lk_resp_valid && (sync_gen[lk_resp_slot] != frame_gen[lk_resp_slot]);
 
@@ -924,7 +1008,6 @@ module framer (
 
       reg [10:0]  count;
       reg [31:0]  acc;
-      reg [6:0]   white;
       reg [14:0]  half;
       reg         half_full;
       reg [8:0]   length;
@@ -938,7 +1021,6 @@ module framer (
         if (!rst_n) begin
           count <= 11'd0;
           acc <= 32'd0;
-          white <= 7'd0;
           half <= 15'd0;
           half_full <= 1'b0;
           length <= 9'd0;
@@ -949,7 +1031,6 @@ module framer (
         end else begin
           count <= nx_count;
           acc <= nx_acc;
-          white <= le_data ? white_next : ev_white;
           half <= keep_half ? half_next[15:1] : ev_half;
           half_full <= nx_half_full;
           length <= nx_length;
@@ -967,6 +1048,27 @@ module framer (
 
       assign frame_count[11*s +: 11] = count;
       assign frame_acc[32*s +: 32] = acc;
+      // the whitening register takes its start value from the configuration while the slot searches,
+      // when the frame engine has no packet of the slot
+      wire search_load = a_valid && (a_slot == s) && (cur_state == SYNC_SEARCH);
+      wire white_clk;
+      reg [6:0] white;
+
+      clock_gate u_white_gate (
+        .enable      (write || search_load),
+        .test_enable (scan_en),
+        .clk_in      (clk),
+        .clk_out     (white_clk)
+      );
+
+      always @(posedge white_clk or negedge rst_n)
+        if (!rst_n)
+          white <= 7'd0;
+        else if (write)
+          white <= le_data ? white_next : ev_white;
+        else
+          white <= search_white;
+
       assign frame_white[7*s +: 7] = white;
       assign frame_half[15*s +: 15] = half;
       assign frame_half_full[s] = half_full;
@@ -1006,6 +1108,13 @@ module framer (
 
   // checks start on the first edge after reset
   reg checking;
+  reg lookup_seen_before;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      lookup_seen_before <= 1'b0;
+    else
+      lookup_seen_before <= lk_valid && !lk_ready;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -1013,15 +1122,32 @@ module framer (
     else
       checking <= 1'b1;
 
+  reg [31:0] lookup_address_seen;
+  reg [39:0] metrics_seen;
+
+  always @(posedge clk)
+    if (res_valid)
+      metrics_seen <= {res_s8_0, res_s8_1, res_s2_0, res_s2_1};
+
+  always @(posedge clk)
+    lookup_address_seen <= lk_addr;
+
   always @(posedge clk)
     if (checking) begin
+      assert (!(lk_valid && lookup_seen_before && (lk_addr != lookup_address_seen))) else $error("framer: lookup address of slot %0d changed while it waits", lk_slot);
       if (a_valid) begin
+        assert (metrics_seen == {res_s8_0, res_s8_1, res_s2_0, res_s2_1}) else $error("framer: branch metrics of slot %0d changed before stage b", a_slot);
         assert (!(issue_step && step_valid && !step_ready)) else $error("framer: step for slot %0d while the last one waits", a_slot);
         assert (!(push_nibble && !nibble_free)) else $error("framer: 802.15.4 nibble of slot %0d overrun", a_slot);
         assert (!((cur_state == SYNC_LE_BLOCK2) && (cur_step == 12'd0) && s2_test && !frame_rate_known[a_slot] && !packet_over)) else $error("framer: coding of slot %0d not known at block 2", a_slot);
         assert (!((cur_state == SYNC_LE_BLOCK2) && (cur_step >= 12'd42) && !frame_length_known[a_slot] && !packet_over)) else $error("framer: length of slot %0d not known in time", a_slot);
       end
       assert (!(beat_push && beat_full && !beat_pop)) else $error("framer: packet beat fifo overrun");
+      assert (!(ev_write && a_valid && (a_slot == event_slot) && (cur_state == SYNC_SEARCH))) else $error("framer: frame event of slot %0d while it searches", event_slot);
+      assert (!(est_valid && estimate_pending && !estimate_done)) else $error("framer: estimate of slot %0d overruns the context store", est_slot);
+      assert (!(freeze && correction_pending && !correction_done)) else $error("framer: correction of slot %0d overruns the context store", a_slot);
+      assert (!(est_valid && freeze)) else $error("framer: estimate and symbol timing in one cycle");
+
       if (ev_write && bit_valid) begin
         assert (bit_last == (count_zero && ((ev_state == FRAME_TERM1) || (ev_state == FRAME_TERM2)))) else $error("framer: block end of slot %0d out of place", event_slot);
         if (header_start) begin

@@ -42,10 +42,17 @@ module part_ctrl (
   input             vit_ctx_we,
   input      [5:0]  vit_ctx_addr,
   input      [63:0] vit_ctx_wdata,
+  input             fr_ctx_ce,
+  input             fr_ctx_we,
+  input      [5:0]  fr_ctx_addr,
+  input      [31:0] fr_ctx_wdata,
+  input      [31:0] fr_ctx_wmask,
+  output            fr_ctx_grant,
   output            ctx_ce,
   output            ctx_we,
   output     [5:0]  ctx_addr,
   output     [63:0] ctx_wdata,
+  output     [63:0] ctx_wmask,
 
   // frequency estimate
   input             est_valid,
@@ -209,26 +216,32 @@ module part_ctrl (
     else
       fc <= fc_value_q;
 
-  // context memory port by phase
+  // context memory port by phase, the framer in phase 3 and in the decoder's phases when it is idle
   reg fe_turn;
   reg vit_turn;
+  reg fr_turn;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fe_turn <= 1'b1;
       vit_turn <= 1'b0;
+      fr_turn <= 1'b0;
     end else begin
       fe_turn <= (phase == 3'd3) || (phase == 3'd4);
       vit_turn <= (phase == 3'd0) || (phase == 3'd1);
+      fr_turn <= (phase == 3'd2);
     end
 
   wire fe_take = fe_turn && fe_ctx_ce;
   wire vit_take = vit_turn && vit_ctx_ce;
+  wire fr_take = fr_ctx_ce && (fr_turn || (vit_turn && !vit_ctx_ce));
 
-  assign ctx_ce = fe_take || vit_take;
-  assign ctx_we = fe_take ? fe_ctx_we : vit_ctx_we;
-  assign ctx_addr = fe_take ? fe_ctx_addr : vit_ctx_addr;
-  assign ctx_wdata = fe_take ? fe_ctx_wdata : vit_ctx_wdata;
+  assign fr_ctx_grant = fr_take;
+  assign ctx_ce = fe_take || vit_take || fr_take;
+  assign ctx_we = fe_take ? fe_ctx_we : fr_take ? fr_ctx_we : vit_ctx_we;
+  assign ctx_addr = fe_take ? fe_ctx_addr : fr_take ? fr_ctx_addr : vit_ctx_addr;
+  assign ctx_wdata = fe_take ? fe_ctx_wdata : fr_take ? {32'd0, fr_ctx_wdata} : vit_ctx_wdata;
+  assign ctx_wmask = fr_take ? {32'd0, fr_ctx_wmask} : {64{1'b1}};
 
   // down bus decode
   wire dn_mine = dn_valid_q && (dn_part_q == id_q);
@@ -330,50 +343,39 @@ module part_ctrl (
     end
   endgenerate
 
-  // estimate hold while the up bus is busy
+  // up bus arbiter: a lookup beat first, then an estimate, then a packet beat
+  reg        lookup_low;
+  reg        end_open;
+  reg [2:0]  credit;
   reg        est_held;
   reg [2:0]  est_held_slot;
   reg [15:0] est_held_value;
-  reg [1:0]  est_wait;
 
-  // up bus arbiter
-  localparam ARB_FREE = 2'd0;
-  localparam ARB_LOOKUP = 2'd1;
-  localparam ARB_END1 = 2'd2;
-  localparam ARB_END2 = 2'd3;
+  wire send_lookup = lk_valid && !lookup_low;
+  wire send_lookup_low = lookup_low;
+  wire lookup_beat = send_lookup || send_lookup_low;
+  wire send_held_est = !lookup_beat && est_held;
+  wire send_new_est = !lookup_beat && !est_held && est_valid;
+  wire estimate_beat = send_held_est || send_new_est;
 
-  reg [1:0] arb_state;
-  reg [2:0] credit;
-  reg [2:0] lookup_gap;
-
-  wire arb_free = (arb_state == ARB_FREE);
-  wire lookup_allowed = (lookup_gap == 3'd4);
-  wire packet_allowed = pkt_end ? (credit >= 3'd3) : (credit != 3'd0);
-
-  // an estimate that already waits goes ahead of a lookup, so that it still leaves within two cycles
-  wire send_held_est = arb_free && est_held;
-  wire send_lookup = arb_free && !est_held && lk_valid && lookup_allowed;
-  wire send_new_est = arb_free && !est_held && !send_lookup && est_valid;
-  wire send_packet = arb_free && !est_held && !send_lookup && !est_valid && pkt_valid && packet_allowed;
-  wire send_lookup_low = (arb_state == ARB_LOOKUP);
-  wire send_end_rest = (arb_state == ARB_END1) || (arb_state == ARB_END2);
-  wire packet_beat = send_packet || send_end_rest;
+  // an end message takes its three credits with its first beat, so its later beats never wait for one
+  wire packet_allowed = (pkt_end && !end_open) ? (credit >= 3'd3) : (credit != 3'd0);
+  wire packet_beat = !lookup_beat && !estimate_beat && pkt_valid && packet_allowed;
 
   assign lk_ready = send_lookup_low;
   assign pkt_ready = packet_beat;
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      arb_state <= ARB_FREE;
-    else if (send_lookup)
-      arb_state <= ARB_LOOKUP;
-    else if (send_packet && pkt_end)
-      arb_state <= ARB_END1;
-    else if (arb_state == ARB_END1)
-      arb_state <= ARB_END2;
-    else if ((arb_state == ARB_END2) || (arb_state == ARB_LOOKUP))
-      arb_state <= ARB_FREE;
+    if (!rst_n) begin
+      lookup_low <= 1'b0;
+      end_open <= 1'b0;
+    end else begin
+      lookup_low <= send_lookup;
+      if (packet_beat && pkt_end)
+        end_open <= !pkt_last;
+    end
 
+  // an estimate waits only behind the two beats of a lookup
   wire hold_est = est_valid && !send_new_est;
   wire hold_clk;
 
@@ -394,25 +396,12 @@ module part_ctrl (
     est_held_value <= est_value;
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      est_held <= 1'b0;
-      est_wait <= 2'd0;
-    end else if (hold_est) begin
-      est_held <= 1'b1;
-      est_wait <= 2'd1;
-    end else if (send_held_est) begin
-      est_held <= 1'b0;
-    end else if (est_held) begin
-      est_wait <= est_wait + 2'd1;
-    end
-
-  always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      lookup_gap <= 3'd4;
-    else if (send_lookup)
-      lookup_gap <= 3'd0;
-    else if (!lookup_allowed)
-      lookup_gap <= lookup_gap + 3'd1;
+      est_held <= 1'b0;
+    else if (hold_est)
+      est_held <= 1'b1;
+    else if (send_held_est)
+      est_held <= 1'b0;
 
   // one credit per packet beat, four at reset
   always @(posedge clk or negedge rst_n)
@@ -430,18 +419,8 @@ module part_ctrl (
       up_data <= 16'd0;
       up_last <= 1'b0;
     end else begin
-      up_valid <= send_held_est || send_new_est || send_lookup || send_lookup_low || packet_beat;
-      if (send_held_est) begin
-        up_type <= TYPE_ESTIMATE;
-        up_slot <= est_held_slot;
-        up_data <= est_held_value;
-        up_last <= 1'b1;
-      end else if (send_new_est) begin
-        up_type <= TYPE_ESTIMATE;
-        up_slot <= est_slot;
-        up_data <= est_value;
-        up_last <= 1'b1;
-      end else if (send_lookup) begin
+      up_valid <= lookup_beat || estimate_beat || packet_beat;
+      if (send_lookup) begin
         up_type <= TYPE_LOOKUP;
         up_slot <= lk_slot;
         up_data <= lk_addr[31:16];
@@ -451,6 +430,16 @@ module part_ctrl (
         up_slot <= lk_slot;
         up_data <= lk_addr[15:0];
         up_last <= 1'b1;
+      end else if (send_held_est) begin
+        up_type <= TYPE_ESTIMATE;
+        up_slot <= est_held_slot;
+        up_data <= est_held_value;
+        up_last <= 1'b1;
+      end else if (send_new_est) begin
+        up_type <= TYPE_ESTIMATE;
+        up_slot <= est_slot;
+        up_data <= est_value;
+        up_last <= 1'b1;
       end else if (packet_beat) begin
         up_type <= pkt_end ? TYPE_END : TYPE_DATA;
         up_slot <= pkt_slot;
@@ -459,9 +448,18 @@ module part_ctrl (
       end
     end
 
-  // lookup response time per slot, counted from the cycle the request is taken
+  // lookup age per slot, from the cycle the framer raises the request to the captured response
+  reg        lookup_seen;
   reg [23:0] lookup_age;
   reg [5:0]  lookup_open;
+
+  wire lookup_raised = lk_valid && !lookup_seen;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      lookup_seen <= 1'b0;
+    else
+      lookup_seen <= lk_valid && !lk_ready;
 
   generate
     for (s = 0; s < 6; s = s + 1) begin : lookup_timer
@@ -469,7 +467,7 @@ module part_ctrl (
         if (!rst_n) begin
           lookup_open[s] <= 1'b0;
           lookup_age[4*s +: 4] <= 4'd0;
-        end else if (send_lookup && (lk_slot == s)) begin
+        end else if (lookup_raised && (lk_slot == s)) begin
           lookup_open[s] <= 1'b1;
           lookup_age[4*s +: 4] <= 4'd1;
         end else if (lk_resp_valid && (lk_resp_slot == s)) begin
@@ -480,7 +478,18 @@ module part_ctrl (
     end
   endgenerate
 
-  // estimates waiting for their correction, bit k set at age k + 1
+  // estimate age while it is held
+  reg [1:0] est_age;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      est_age <= 2'd0;
+    else if (hold_est)
+      est_age <= 2'd1;
+    else if (est_held && (est_age != 2'd3))
+      est_age <= est_age + 2'd1;
+
+  // estimates waiting for the correction, bit k set at age k + 1, cleared as fc_valid_q loads fc
   reg [7:0] correction_wait;
   wire [7:0] correction_left;
 
@@ -496,6 +505,17 @@ module part_ctrl (
       correction_wait <= 8'd0;
     else
       correction_wait <= {correction_left[6:0], est_valid};
+
+  // lookup spacing as the top relies on it
+  reg [2:0] lookup_gap;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      lookup_gap <= 3'd4;
+    else if (send_lookup)
+      lookup_gap <= 3'd0;
+    else if (lookup_gap != 3'd4)
+      lookup_gap <= lookup_gap + 3'd1;
 
   // checks start on the first edge after reset
   reg checking;
@@ -514,13 +534,17 @@ module part_ctrl (
       assert (!vit_ctx_ce || (phase == 3'd1) || (phase == 3'd2)) else $error("part_ctrl: decoder context access in phase %0d", phase);
       assert (!(vit_ctx_ce && vit_ctx_we) || (phase == 3'd2)) else $error("part_ctrl: decoder context write in phase %0d", phase);
       assert (!(vit_ctx_ce && !vit_ctx_we) || (phase == 3'd1)) else $error("part_ctrl: decoder context read in phase %0d", phase);
+      assert (!fr_take || (phase == 3'd1) || (phase == 3'd2) || (phase == 3'd3)) else $error("part_ctrl: framer context access in phase %0d", phase);
+      assert (!(fe_take && (vit_take || fr_take)) && !(vit_take && fr_take)) else $error("part_ctrl: two context accesses in one cycle");
       assert (!(fifo_push && fifo_full)) else $error("part_ctrl: sample without credit");
       assert (!(est_valid && est_held)) else $error("part_ctrl: estimate overrun");
-      assert (!(send_held_est && (est_wait > 2'd2))) else $error("part_ctrl: estimate launched %0d cycles late", est_wait);
+      assert (!(send_held_est && (est_age > 2'd2))) else $error("part_ctrl: estimate launched %0d cycles after it was ready", est_age);
       assert (!correction_left[7]) else $error("part_ctrl: no correction within 8 cycles of an estimate");
-      assert (!(up_credit_q && (credit + {2'b00, up_credit_q} - {2'b00, packet_beat} > 3'd4))) else $error("part_ctrl: up credit overflow");
-      assert (!(send_end_rest && !(pkt_valid && pkt_end))) else $error("part_ctrl: end message beats not consecutive");
+      assert (!(lookup_seen && !lookup_low)) else $error("part_ctrl: lookup request of slot %0d waited", lk_slot);
+      assert (!(send_lookup && (lookup_gap != 3'd4))) else $error("part_ctrl: lookup requests %0d cycles apart", lookup_gap);
       assert (!(send_lookup_low && !lk_valid)) else $error("part_ctrl: lookup request withdrawn");
+      assert (!(up_credit_q && (credit + {2'b00, up_credit_q} - {2'b00, packet_beat} > 3'd4))) else $error("part_ctrl: up credit overflow");
+      assert (!(end_open && packet_beat && !pkt_end)) else $error("part_ctrl: packet data inside an end message");
       if (lk_resp_valid) begin
         assert (lookup_open[lk_resp_slot]) else $error("part_ctrl: lookup response for slot %0d without request", lk_resp_slot);
         assert (lookup_age[4*lk_resp_slot +: 4] <= 4'd10) else $error("part_ctrl: lookup response for slot %0d after %0d cycles", lk_resp_slot, lookup_age[4*lk_resp_slot +: 4]);
