@@ -587,8 +587,11 @@ module demod_tb;
       start_up();
       apply_config();
       wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+      // tready moves on the falling edge so that the design and the sink see the same cycles
+      @(negedge stream_clk);
       m_axis_tready = 1'b0;
       drive_samples(0, sample_count);
+      @(negedge stream_clk);
       m_axis_tready = 1'b1;
       wait_packets(expected_count, 200);
       #20000;
