@@ -121,6 +121,8 @@ module framer (
   wire [5:0]  sync_gen;
   wire [23:0] sync_nibble;
   wire [5:0]  sync_nibble_toggle;
+  wire [17:0] sync_pick;
+  wire [119:0] sync_centre;
 
   // per-slot frame state
   reg [23:0]  frame_state;
@@ -179,7 +181,8 @@ module framer (
   wire signed [10:0] s8_0_wide = {res_s8_0[9], res_s8_0};
   wire signed [10:0] s8_1_wide = {res_s8_1[9], res_s8_1};
   wire signed [10:0] s8_0_abs = s8_0_wide[10] ? -s8_0_wide : s8_0_wide;
-  wire preamble_on = ($signed({res_s8_1, 1'b0}) >= $signed({1'b0, thr_le_soft})) && (s8_1_wide > s8_0_abs);
+  wire preamble_on = ($signed({s8_1_wide, 2'b00}) >= $signed({1'b0, {1'b0, thr_le_soft, 1'b0} + {2'b00, thr_le_soft}})) &&
+                     (s8_1_wide > s8_0_abs);
 
   wire use_s2 = (in_state == SYNC_LE_BLOCK2) && frame_rate_known[res_slot] && frame_s2[res_slot];
 
@@ -251,6 +254,26 @@ module framer (
   wire        block2_last = frame_length_known[a_slot] && (cur_step == last_block2_step);
   wire        peak_better = $signed(a_peak_value) > $signed(cur_step[9:0]);
   wire [15:0] slot_correction = {{2{cur_h[3]}}, cur_h, 10'd0};
+  wire [15:0] slot_fslot = cur_hyp ? slot_correction : 16'd0;
+
+  // offset estimate store state, see the context store below
+  reg  [5:0] store_word;
+  reg  [5:0] store_fresh;
+  reg  [5:0] store_frozen;
+  reg  [5:0] store_known;
+
+  wire       latest_word = store_fresh[a_slot] ? store_word[a_slot] : !store_word[a_slot];
+
+  // preamble test over the five samples from two before to two after the expected one, the best so far
+  // kept in the step register as {estimate word, pass, s8[1]}
+  wire [2:0]  cur_pick = sync_pick[3*a_slot +: 3];
+  wire [19:0] cur_centre = sync_centre[20*a_slot +: 20];
+  wire        candidate = (samples_next >= 7'd30) && (samples_next <= 7'd34);
+  wire [2:0]  candidate_pick = samples_next[2:0] - 3'd6;
+  wire        candidate_better = (samples_next == 7'd30) || ($signed(res_s8_1) > $signed(cur_step[9:0]));
+  wire        final_pass = candidate_better ? a_preamble_on : cur_step[10];
+  wire [2:0]  final_pick = candidate_better ? candidate_pick : cur_pick;
+  wire        final_word = candidate_better ? latest_word : cur_step[11];
 
   reg [3:0]  next_state;
   reg        next_zb;
@@ -259,6 +282,12 @@ module framer (
   reg [4:0]  next_count;
   reg [11:0] next_step;
   reg        take_offset;
+  reg        take_pass;
+  reg        take_zero;
+  reg        keep_centre;
+  reg        centre_step;
+  reg        read_offset;
+  reg [2:0]  next_pick;
   reg        start_frame;
   reg        push_nibble;
   reg        issue_step;
@@ -275,6 +304,12 @@ module framer (
     next_count = cur_count;
     next_step = cur_step;
     take_offset = 1'b0;
+    take_pass = 1'b0;
+    take_zero = 1'b0;
+    keep_centre = 1'b0;
+    centre_step = 1'b0;
+    read_offset = 1'b0;
+    next_pick = cur_pick;
     start_frame = 1'b0;
     push_nibble = 1'b0;
     issue_step = 1'b0;
@@ -309,21 +344,33 @@ module framer (
         end
       end
 
+      // the sample taken becomes the timing, and a failing test falls back to the expected sample
       SYNC_LE_PREAMBLE:
-        if (le_test) begin
-          next_samples = 7'd0;
-          if (a_preamble_on) begin
-            next_count = cur_count + 5'd1;
-            if (cur_count == 5'd12)
+        if (candidate) begin
+          keep_centre = (samples_next == 7'd32);
+          if (candidate_better) begin
+            next_step = {latest_word, a_preamble_on, res_s8_1};
+            next_pick = candidate_pick;
+          end
+          if (samples_next == 7'd34) begin
+            if (final_pass) begin
+              next_samples = {4'd0, 3'd4 - final_pick};
+              next_count = cur_count + 5'd1;
+              take_pass = 1'b1;
+              if (cur_count == 5'd12)
+                next_state = SYNC_SEARCH;
+            end else if (cur_count >= 5'd4) begin
+              next_state = SYNC_LE_BLOCK1;
+              next_samples = 7'd2;
+              next_step = 12'd1;
+              start_frame = 1'b1;
+              issue_step = 1'b1;
+              issue_first = 1'b1;
+              centre_step = 1'b1;
+              read_offset = 1'b1;
+            end else begin
               next_state = SYNC_SEARCH;
-          end else if (cur_count >= 5'd2) begin
-            next_state = SYNC_LE_BLOCK1;
-            next_step = 12'd1;
-            start_frame = 1'b1;
-            issue_step = 1'b1;
-            issue_first = 1'b1;
-          end else begin
-            next_state = SYNC_SEARCH;
+            end
           end
         end
 
@@ -359,6 +406,7 @@ module framer (
           next_samples = 7'd0;
           if (a_symbol == 4'd0) begin
             next_count = cur_count + 5'd1;
+            take_zero = 1'b1;
             if (cur_count == 5'd16)
               next_state = SYNC_SEARCH;
           end else if (a_symbol == 4'd7) begin
@@ -423,6 +471,8 @@ module framer (
       reg         nibble_toggle;
       reg         search_le_bit;
       reg         search_zb_bit;
+      reg  [2:0]  pick;
+      reg  [19:0] centre;
 
       always @(posedge sync_clk or negedge rst_n)
         if (!rst_n) begin
@@ -464,6 +514,18 @@ module framer (
       assign sync_nibble_toggle[s] = nibble_toggle;
       assign search_le[s] = search_le_bit;
       assign search_zb[s] = search_zb_bit;
+      assign sync_pick[3*s +: 3] = pick;
+      assign sync_centre[20*s +: 20] = centre;
+
+      always @(posedge sync_clk or negedge rst_n)
+        if (!rst_n)
+          pick <= 3'd0;
+        else
+          pick <= next_pick;
+
+      always @(posedge sync_clk)
+        if (keep_centre)
+          centre <= {res_s8_0, res_s8_1};
     end
   endgenerate
 
@@ -498,20 +560,39 @@ module framer (
 
   // the s8 and s2 tests settle after the zb tests and still hold the bundle's values in stage b
   always @(posedge step_clk) begin
-    step_bm0 <= a_s2 ? res_s2_0 : res_s8_0;
-    step_bm1 <= a_s2 ? res_s2_1 : res_s8_1;
+    step_bm0 <= centre_step ? cur_centre[19:10] : a_s2 ? res_s2_0 : res_s8_0;
+    step_bm1 <= centre_step ? cur_centre[9:0] : a_s2 ? res_s2_1 : res_s8_1;
   end
 
-  // own correction of the slot, 1024 h from a hypothesis at the symbol timing and 0 on return to search
+  // own correction of the slot: 1024 h from a hypothesis at the symbol timing, 0 on return to search, and
+  // at block 1 the preamble's estimate added, which comes back from the context store a few cycles later
+  wire        sync_fslot = a_valid && (set_correction || clear_correction || to_search);
+  reg         offset_ready;
+  reg  [2:0]  offset_slot;
+  reg  [15:0] offset_value;
+  wire        offset_return;
+  wire [15:0] offset_sum;
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fslot_we <= 1'b0;
       fslot_slot <= 3'd0;
       fslot_value <= 16'd0;
     end else begin
-      fslot_we <= a_valid && (set_correction || clear_correction || to_search);
-      fslot_slot <= a_slot;
-      fslot_value <= set_correction ? slot_correction : 16'd0;
+      fslot_we <= sync_fslot || offset_ready;
+      fslot_slot <= sync_fslot ? a_slot : offset_slot;
+      fslot_value <= sync_fslot ? (set_correction ? slot_correction : 16'd0) : offset_value;
+    end
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      offset_ready <= 1'b0;
+      offset_value <= 16'd0;
+    end else if (offset_return) begin
+      offset_ready <= 1'b1;
+      offset_value <= offset_sum;
+    end else if (!sync_fslot) begin
+      offset_ready <= 1'b0;
     end
 
   // frame engine port: decoder bits first, then a waiting lookup, then 802.15.4 nibbles
@@ -806,21 +887,20 @@ module framer (
 
   // offset estimate store in the context memory, words 2 and 3 of each slot
   //
-  // estimates go to the slot's current word in [15:0]. at the symbol timing the word with the latest
-  // estimate is frozen for the packet, the common correction is written into its [31:16], and later
+  // estimates go to the slot's current word in [15:0]. at the symbol timing, at every passing LE preamble
+  // test and at every 802.15.4 preamble symbol 0, the word that held the latest estimate at the sample taken
+  // is frozen for the packet, the common and own corrections are written into its [31:16], and later
   // estimates go to the other word, so the end message reads the frozen word once and adds the halves.
+  // estimates come every 64 samples of a slot and tests every 32, so a test window sees at most one new
+  // estimate and the word it replaced is still the frozen one.
   // estimates arrive in phase 0 and timings are taken in phase 4, at most one of each a period. the store
   // owns phase 3 and takes phases 1 and 2 when the decoder leaves them free, and a period after a timing
   // has no new decoder step, so both writes land within their period and a pending one is never
   // overwritten. the two halves are written under their own masks, so an estimate still on its way to
   // the frozen word and the correction may land in either order.
-  reg  [5:0] store_word;
-  reg  [5:0] store_fresh;
-  reg  [5:0] store_frozen;
-  reg  [5:0] store_known;
-
-  wire       latest_word = store_fresh[a_slot] ? store_word[a_slot] : !store_word[a_slot];
-  wire       freeze = a_valid && take_offset;
+  wire       freeze = a_valid && (take_offset || take_pass || take_zero);
+  wire       freeze_word = take_pass ? final_word : latest_word;
+  wire [15:0] freeze_add = take_offset ? 16'd0 : take_pass ? slot_fslot : slot_fslot - 16'd1024;
 
   // estimate write
   reg        estimate_pending;
@@ -833,22 +913,35 @@ module framer (
   reg [15:0] correction_value;
   reg        correction_whole;
 
-  // end read
+  // reads of the frozen word, for block 1 one at a time and for the end message
+  reg  [5:0] offset_pending;
+  reg  [1:0] offset_wait;
+  reg  [2:0] offset_next;
   reg        end_read_busy;
-  reg [1:0]  end_read_wait;
+  reg  [1:0] end_read_wait;
 
+  always @(*) begin
+    offset_next = 3'd0;
+    for (m = 5; m >= 0; m = m - 1)
+      if (offset_pending[m])
+        offset_next = m[2:0];
+  end
+
+  wire offset_want = (offset_pending != 6'd0) && (offset_wait == 2'd0) && !offset_ready;
   wire end_read_want = !beat_empty && head_end && !end_read_busy;
+  wire [2:0] read_slot = offset_want ? offset_next : head_slot;
 
-  assign fr_ctx_ce = estimate_pending || correction_pending || end_read_want;
+  assign fr_ctx_ce = estimate_pending || correction_pending || offset_want || end_read_want;
   assign fr_ctx_we = estimate_pending || correction_pending;
   assign fr_ctx_addr = estimate_pending ? estimate_addr : correction_pending ? correction_addr :
-                       {head_slot, 2'b01, store_frozen[head_slot]};
+                       {read_slot, 2'b01, store_frozen[read_slot]};
   assign fr_ctx_wdata = estimate_pending ? {16'd0, estimate_value} : {correction_value, 16'd0};
   assign fr_ctx_wmask = estimate_pending ? 32'h0000FFFF : (correction_whole ? 32'hFFFFFFFF : 32'hFFFF0000);
 
   wire estimate_done = fr_ctx_grant && estimate_pending;
   wire correction_done = fr_ctx_grant && !estimate_pending && correction_pending;
-  wire end_read_issue = fr_ctx_grant && !estimate_pending && !correction_pending;
+  wire offset_issue = fr_ctx_grant && !estimate_pending && !correction_pending && offset_want;
+  wire end_read_issue = fr_ctx_grant && !estimate_pending && !correction_pending && !offset_want;
 
   wire estimate_clk;
   wire correction_clk;
@@ -881,12 +974,12 @@ module framer (
       correction_addr <= 6'd0;
       correction_whole <= 1'b0;
     end else begin
-      correction_addr <= {a_slot, 2'b01, latest_word};
+      correction_addr <= {a_slot, 2'b01, freeze_word};
       correction_whole <= !store_known[a_slot];
     end
 
   always @(posedge correction_clk)
-    correction_value <= fc;
+    correction_value <= fc + freeze_add;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -915,14 +1008,33 @@ module framer (
           store_fresh[s] <= 1'b1;
           store_known[s] <= 1'b1;
         end else if (freeze && (a_slot == s)) begin
-          store_frozen[s] <= latest_word;
-          store_word[s] <= !latest_word;
-          store_fresh[s] <= 1'b0;
+          store_frozen[s] <= freeze_word;
+          store_word[s] <= !freeze_word;
+          store_fresh[s] <= (latest_word != freeze_word);
         end
     end
   endgenerate
 
   // the frozen word arrives two cycles after its read
+  wire [3:0]  offset_h = sync_h[4*offset_slot +: 4];
+  wire [15:0] offset_base = sync_hyp[offset_slot] ? {{2{offset_h[3]}}, offset_h, 10'd0} : 16'd0;
+
+  assign offset_return = offset_wait[1];
+  assign offset_sum = offset_base + ctx_rdata[15:0];
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      offset_pending <= 6'd0;
+      offset_wait <= 2'd0;
+      offset_slot <= 3'd0;
+    end else begin
+      offset_pending <= (offset_pending & ~({5'd0, offset_issue} << offset_next)) |
+                        ({5'd0, a_valid && read_offset} << a_slot);
+      if (offset_issue)
+        offset_slot <= offset_next;
+      offset_wait <= {offset_wait[0], offset_issue};
+    end
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       end_read_busy <= 1'b0;
@@ -1147,6 +1259,7 @@ module framer (
       assert (!(est_valid && estimate_pending && !estimate_done)) else $error("framer: estimate of slot %0d overruns the context store", est_slot);
       assert (!(freeze && correction_pending && !correction_done)) else $error("framer: correction of slot %0d overruns the context store", a_slot);
       assert (!(est_valid && freeze)) else $error("framer: estimate and symbol timing in one cycle");
+      assert (!(a_valid && read_offset && offset_pending[a_slot])) else $error("framer: block 1 offset of slot %0d read twice", a_slot);
 
       if (ev_write && bit_valid) begin
         assert (bit_last == (count_zero && ((ev_state == FRAME_TERM1) || (ev_state == FRAME_TERM2)))) else $error("framer: block end of slot %0d out of place", event_slot);
