@@ -541,8 +541,8 @@ slot, counted from its first sample after the core reset, its estimate ``e = (su
 >>> 6`` is sent to the tracker.
 
 The tracker keeps the running sum ``A`` of the estimates that arrive while ``TRACK.EN`` is 1, in 31 bits,
-saturating once a cycle on the sum of that cycle's estimates, and ``fc = A >>> TRACK.SHIFT``, saturating at 16
-bits. Shifting the sum rather than each estimate
+saturating once a cycle on the sum of that cycle's estimates. In each cycle that adds estimates to ``A``,
+``fc`` becomes ``A >>> TRACK.SHIFT``, saturating at 16 bits, and while ``TRACK.EN`` is 0 it holds. Shifting the sum rather than each estimate
 keeps rounding from biasing ``fc``. It broadcasts ``fc`` to all four partitions three cycles after
 those estimates reach it, whether or not ``fc`` changed. All partitions apply a new ``fc`` from the same cycle,
 within 8 cycles of the cycle in which the estimate was ready.

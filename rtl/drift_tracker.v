@@ -26,6 +26,7 @@ module drift_tracker (
 
   // two pair sums here and their total in the next stage, to keep the adders apart
   reg               sum_valid;
+  reg               sum_counted;
   reg signed [17:0] sum_low;
   reg signed [17:0] sum_high;
 
@@ -35,6 +36,12 @@ module drift_tracker (
     else
       sum_valid <= |estimate;
 
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      sum_counted <= 1'b0;
+    else
+      sum_counted <= |counted;
+
   always @(posedge clk) begin
     sum_low <= term[0] + term[1];
     sum_high <= term[2] + term[3];
@@ -42,6 +49,7 @@ module drift_tracker (
 
   // running sum, saturating at 31 bits
   reg               sum_applied;
+  reg               fc_update;
   reg signed [30:0] accumulator;
 
   // carry-save addition, then a carry-select sum, to keep the carry chain of this loop short
@@ -63,9 +71,11 @@ module drift_tracker (
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       sum_applied <= 1'b0;
+      fc_update <= 1'b0;
       accumulator <= 31'd0;
     end else begin
       sum_applied <= sum_valid;
+      fc_update <= sum_counted;
       if (sum_valid)
         accumulator <= total_above ? 31'h3fffffff : total_below ? 31'h40000000 : total[30:0];
     end
@@ -81,7 +91,7 @@ module drift_tracker (
       fc_value <= 16'd0;
     end else begin
       fc_valid <= sum_applied;
-      if (sum_applied)
+      if (fc_update)
         fc_value <= above ? 16'h7fff : below ? 16'h8000 : scaled[15:0];
     end
 
