@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from stimulus import (CHANNELS, LE_S2, LE_S8, ZIGBEE, frequency_signs_formula, read_hex,  # noqa: E402
                       stream_words, whitening_sequence, write_cfg, write_exp)
 
-LANES = 8
+LANES = 6
 PAGES = 32
 PAGE_WORDS = 32
 TRACKER_DELAY = 20

@@ -445,11 +445,19 @@ module demod_tb;
   endtask
 
   // a packet is matched to the first unseen expected packet of its channel that it equals
+  // packets whose air time spans a core reset cannot be predicted and are only counted
+  bit checking = 1'b1;
+  integer packets_unchecked = 0;
+
   task automatic check_packet;
     integer packet;
     integer candidate;
     integer same_channel;
     begin
+      if (!checking) begin
+        packets_unchecked = packets_unchecked + 1;
+        return;
+      end
       packets_received = packets_received + 1;
       candidate = -1;
       same_channel = -1;
@@ -616,6 +624,7 @@ module demod_tb;
       join_none
       wait (sent >= sample_count / 2);
       // reset in mid-traffic
+      checking = 1'b0;
       rst_n = 1'b0;
       #50;
       if (smp_ready !== 1'b0)
@@ -642,7 +651,9 @@ module demod_tb;
       wait (driving == 1'b0);
       #100000;
       // a second pass must give every packet, decoded with the configuration that was resent
+      $display("%0d packets delivered after the reset in the cut pass, not judged", packets_unchecked);
       clear_matches();
+      checking = 1'b1;
       drive_samples(0, sample_count);
       wait_packets(expected_count, 200);
       if (packets_received != packets_matched)
