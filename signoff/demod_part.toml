@@ -36,3 +36,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flip-flop by a scan flip-flop and stitches the two chains after placement"
+
+# the top's bench runs the partition in place, so the PLL's model stands in its simulation
+[[macro]]
+name = "demod_pll"
+model = ["model/pll_test_pkg.sv", "model/demod_pll_model.v"]
