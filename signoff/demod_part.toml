@@ -41,3 +41,6 @@ reason = "the flow replaces every flip-flop by a scan flip-flop and stitches the
 [[macro]]
 name = "demod_pll"
 model = ["model/pll_test_pkg.sv", "model/demod_pll_model.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
