@@ -9,8 +9,8 @@ include flow/flow.mk
 .PHONY: help ci lock bench bench-part early model-check cases clean
 
 help:
-	@echo "make ci            what CI runs: lock, design and bench at both levels, the partition to placement,"
-	@echo "                   the floorplan check and the early sign-off of both levels"
+	@echo "make ci            what CI runs: lock, design and bench at both levels, the partition to placement with"
+	@echo "                   its floorplan check, early sign-off and views, the top's synthesis and early sign-off"
 	@echo "make bench         signoff's design and bench groups at both levels"
 	@echo "make cases         regenerate tests/cases from the stimulus generator"
 	@echo "make model-check   the reference model against the generator's packets"
@@ -34,7 +34,8 @@ model-check:
 # constraints before routing
 early: part-early top-early
 
-ci: lock bench part-place part-check early
+# the partition's views come from its placed database, so the top's early run follows the partition
+ci: lock bench part-place part-check part-early part-views top-synth top-early
 
 clean:
 	rm -rf build/part build/top build/signoff

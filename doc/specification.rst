@@ -296,11 +296,18 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition core is 1209.60 x 805.14 um (1.50:1), 2,520 Metal2 pitches (0.48 um) by 213 rows (3.78 um), so
+The partition core is 1329.60 x 888.30 um (1.50:1), 2,770 Metal2 pitches (0.48 um) by 235 rows (3.78 um), so
 that mirrored copies stay on the track grid. ``u_hist`` and ``u_surv`` sit flush with the north edge in R0,
 their pins (all on the south edge of the macro) facing the logic, ``u_surv`` at the inner end nearest the
 vertical channel. ``u_ctx`` sits flush with the south edge at the outer end, mirrored (MX) so its pins face
 north. The pin zone takes the south edge at the inner end.
+
+The plan's outline, 1209.60 x 805.14 um, was sized for about 350,000 um2 of synthesized cells. The first
+placement of the full RTL held 535,961 um2 there, 74.0% of the free area (run part-02). With six lanes and
+fewer flip-flops about 470,000 um2 was expected at placement and 10% more after the tree and repair, which at
+56% needs 929,000 um2 of free area. With the macros and halos that gives a core of about 1,179,000 um2, and at
+1.5:1 the outline below. The placement of the reduced RTL on it (run part-04) holds 539,506 um2, 57.9%, so the
+outline must grow again at RTL freeze, to about 1401.60 x 937.44 um if the area stays.
 
 .. list-table:: Partition area
    :header-rows: 1
@@ -309,8 +316,8 @@ north. The pin zone takes the south edge at the inner end.
      - Size
      - Area (um2)
    * - core
-     - 1209.60 x 805.14
-     - 973,897
+     - 1329.60 x 888.30
+     - 1,181,084
    * - ``u_hist`` with 10 um halos on its two inner sides
      - 426.64 x 201.34
      - 85,900
@@ -322,25 +329,26 @@ north. The pin zone takes the south edge at the inner end.
      - 59,077
    * - free for standard cells
      -
-     - 724,156
+     - 931,342
    * - at 56% utilization
      -
-     - 405,527
+     - 521,552
 
 Utilization is the standard-cell area (without fill, decap and taps) over the core area less the macro
-footprints and halos, measured by the project's own script after the clock tree. The free area holds about
-405,000 um2 at 56%, which allows 15 to 20% growth from the clock tree and repair over a synthesized area of
-about 350,000 um2. The outline is recomputed from the measured area at RTL freeze. Signals use Metal1 to Metal5.
-The grid uses Metal5 stripes, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes, which are
-the partition's supply pins.
+footprints and halos, measured by the project's own script (``make part-check``). Signals use Metal1 to Metal5.
+The grid uses Metal5 stripes over the SRAMs, which cross their Metal4 supply pins, a second grid of Metal5
+stripes over the core (2.0 um wide, 37.8 um pitch, set between the rows' rails because Metal5 runs parallel to
+them and cannot join them directly), and TopMetal1 stripes, which are the partition's supply pins.
 
 Top
 ~~~
 
-The die is about 2660 x 2050 um (1.30:1). The partitions form a 2 x 2 array above a south strip 370 um tall,
+The die follows from the partition's outline, the channels, the strip and the east column, and is
+2898.72 x 2215.08 um (1.31:1) for the partition above. The partitions form a 2 x 2 array above a south strip
+370.44 um tall,
 ``u_part0`` (south-west) and ``u_part2`` (north-west) in R0, ``u_part1`` (south-east) and ``u_part3``
 (north-east) in MY, so all four pin zones face the vertical channel. The vertical channel is 39.84 um wide and
-the horizontal channel 37.80 um. An east column of about 190 um holds ``apb_regs`` and the stream output stage.
+the horizontal channel 37.80 um. An east column of 190.08 um holds ``apb_regs`` and the stream output stage.
 The strip holds, from west to east, the PLL with its 30 um keep-out ring and the sample input stage above it,
 ``u_pkt0`` and ``u_pkt1`` side by side on the south edge (MX), the hub under the channel, ``u_aa0`` on the south
 edge (MX) and ``u_aa1`` at the top of the strip (R0), face to face with a 40 um band for the read registers and

@@ -2,34 +2,53 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
+SIGNOFF ?= signoff
+SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff
 
 include $(PROJECT_DIR)/flow/part/files.mk
 
 PART_CONFIG = $(PROJECT_DIR)/flow/part/config.mk
-PART_WORK = $(PROJECT_DIR)/build/part
+PART_WORK ?= $(PROJECT_DIR)/build/part
 PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/demod_part/base
 PART_REPORTS = $(PART_WORK)/reports/ihp-sg13g2/demod_part/base
 PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) NUM_CORES=$(NUM_CORES)
 
-PART_SETTINGS = $(PART_CONFIG) $(addprefix $(PROJECT_DIR)/flow/part/, files.mk strict.tcl flow.sdc) \
+PART_SETTINGS = $(PART_CONFIG) $(PART_DESIGN) $(addprefix $(PROJECT_DIR)/flow/part/, files.mk strict.tcl flow.sdc) \
 	$(wildcard $(PROJECT_DIR)/constraints/demod_part.*.sdc)
 
+# content stamps
+# A stage depends on a stamp that holds the checksums of its own inputs, which make rewrites while it reads
+# this file and only when a checksum has changed. A stage is therefore redone when the content of an input
+# changes, whatever the dates, and not when a file is only touched. Its inputs stay order-only prerequisites,
+# so a missing one still stops make. The databases that one stage hands to the next are compared by date.
+# Paths inside the project are recorded relative to it, so a checkout elsewhere keeps its stamps.
+# call: $(call content_stamp,STAMP,FILES,TEXT) gives STAMP
+content_stamp = $(shell mkdir -p $(dir $(1)) && cd $(PROJECT_DIR) && \
+	{ sha1sum $(patsubst $(PROJECT_DIR)/%,%,$(sort $(2))) 2>&1; echo '$(3)'; } > $(1).new && \
+	{ cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); })$(1)
+PART_STAMPS = $(PART_WORK)/stamps
+
 # stages
-# The project's rules decide what is rebuilt, from the RTL, the constraints and the hooks, and run ORFS's
-# do- targets, which check no dependencies of their own.
-$(PART_RESULTS)/1_synth.odb: $(PART_VERILOG) $(PART_SETTINGS)
+# The project's rules decide what is rebuilt and run ORFS's do- targets, which check no dependencies of
+# their own.
+$(PART_RESULTS)/1_synth.odb: $(call content_stamp,$(PART_STAMPS)/synth,$(PART_VERILOG) $(PART_SETTINGS)) \
+		| $(PART_VERILOG) $(PART_SETTINGS)
 	rm -f $(PART_RESULTS)/1_* $(PART_RESULTS)/clock_period.txt
 	$(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(addprefix $(PROJECT_DIR)/flow/part/, \
-		floorplan.tcl macros.tcl rows.tcl pdn.tcl supplies.tcl tracks.tcl fastroute.tcl)
+PART_FLOORPLAN = $(addprefix $(PROJECT_DIR)/flow/part/, floorplan.tcl macros.tcl rows.tcl pdn.tcl supplies.tcl \
+	tracks.tcl fastroute.tcl)
+$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb \
+		$(call content_stamp,$(PART_STAMPS)/floorplan,$(PART_FLOORPLAN)) | $(PART_FLOORPLAN)
 	$(PART_ORFS) do-floorplan
 
-$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(addprefix $(PROJECT_DIR)/flow/part/, \
-		pins.tcl scan.tcl)
+PART_PLACE = $(addprefix $(PROJECT_DIR)/flow/part/, pins.tcl scan.tcl)
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(call content_stamp,$(PART_STAMPS)/place,$(PART_PLACE)) \
+		| $(PART_PLACE)
 	$(PART_ORFS) do-place
 
-$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/part/post_cts.tcl
+PART_CTS = $(PROJECT_DIR)/flow/part/post_cts.tcl
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(call content_stamp,$(PART_STAMPS)/cts,$(PART_CTS)) | $(PART_CTS)
 	$(PART_ORFS) do-cts
 
 $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb
@@ -42,6 +61,25 @@ part-place: $(PART_RESULTS)/3_place.odb
 part-cts: $(PART_RESULTS)/4_cts.odb
 part-grt: $(PART_RESULTS)/5_1_grt.odb
 
+# abstract and timing views for the top
+# They are written from the placed partition until the routed one exists (PART_VIEW_STAGE=6_final), each
+# corner in an openroad session of its own.
+PART_VIEW_STAGE ?= 3_place
+PART_VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/part/, views.tcl abstract.tcl)
+PART_VIEW_STAMP := $(call content_stamp,$(PART_STAMPS)/views,$(PART_VIEW_SCRIPTS),stage $(PART_VIEW_STAGE))
+PART_VIEW_LIBS = $(foreach corner,slow typ fast,$(PART_RESULTS)/demod_part_$(corner).lib)
+
+$(PART_RESULTS)/demod_part.lef: $(PART_RESULTS)/$(PART_VIEW_STAGE).odb $(PART_VIEW_STAMP) | $(PART_VIEW_SCRIPTS)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/part/abstract.tcl RUN_LOG_NAME_STEM=views_lef \
+		PART_VIEW_STAGE=$(PART_VIEW_STAGE)
+
+$(PART_RESULTS)/demod_part_%.lib: $(PART_RESULTS)/$(PART_VIEW_STAGE).odb $(PART_VIEW_STAMP) | $(PART_VIEW_SCRIPTS)
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/part/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
+		PART_VIEW_STAGE=$(PART_VIEW_STAGE)
+
+.PHONY: part-views
+part-views: $(PART_RESULTS)/demod_part.lef $(PART_VIEW_LIBS)
+
 # checks and reports on the placed partition
 .PHONY: part-check part-check-cases part-report part-early
 CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
@@ -51,15 +89,15 @@ part-check: $(PART_RESULTS)/3_place.odb
 
 # each bad case must make the check fail
 part-check-cases: $(PART_RESULTS)/3_place.odb
-	! CHECK_ODB=$< CHECK_CONFIG=$(PROJECT_DIR)/tests/cases/floorplan_bad_layers.mk $(CHECK_FLOORPLAN)
+	! CHECK_ODB=$< CHECK_CONFIG="$(PART_CONFIG) $(PROJECT_DIR)/tests/cases/floorplan_bad_layers.mk" $(CHECK_FLOORPLAN)
 	! CHECK_ODB=$< CHECK_CONFIG=$(PART_CONFIG) CHECK_EDIT=$(PROJECT_DIR)/tests/cases/floorplan_bad_orientation.tcl \
 		$(CHECK_FLOORPLAN)
 
 part-report: $(PART_RESULTS)/3_place.odb
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/part/report.tcl RUN_LOG_NAME_STEM=3_report_slow CORNERS=slow
-	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/part/image.tcl RUN_LOG_NAME_STEM=3_image \
-		IMAGE_ODB=$(PART_RESULTS)/3_place.odb IMAGE_DEF=$(PART_RESULTS)/3_place.def
+	IMAGE_ODB=$(PART_RESULTS)/3_place.odb IMAGE_DEF=$(PART_RESULTS)/3_place.def \
+		$(OPENROAD) -no_init -no_splash -exit $(PROJECT_DIR)/flow/part/image.tcl
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/part/image.py $(PART_RESULTS)/3_place.def $(PART_REPORTS)/3_place.png
 
 part-early: $(PART_RESULTS)/3_place.odb
-	cd $(PROJECT_DIR) && signoff run signoff/demod_part.toml --early $(PART_RESULTS)/3_place.odb
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/demod_part.toml -j $(NUM_CORES) --early $< --out $(SIGNOFF_OUT)/part-early

@@ -110,8 +110,29 @@ their figures at the partition pins are estimates too.
      -
      - `top-04`_
 
+   * - part-04
+     - partition
+     - placement, outline 1329.60 x 888.30
+     - -1.323
+     - -18.26
+     - -0.453
+     -
+     -
+     - 539,506 (57.9%)
+     - `part-04`_
+   * - top-06
+     - top
+     - placement, partition views from part-04
+     - +0.739
+     - 0
+     - -0.273
+     -
+     -
+     - 276,818
+     - `part-04`_
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
 .. _part-03: part-03.rst
 .. _top-01: top-01.rst
 .. _top-04: top-04.rst
+.. _part-04: part-04.rst

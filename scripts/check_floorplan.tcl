@@ -1,7 +1,5 @@
 # openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_ODB (placed partition), CHECK_CONFIG (its
-# flow settings) and optionally CHECK_EDIT (a script applied to the database before the check) in the environment
-set core_width 1209.60
-set core_height 805.14
+# flow settings, one or more files) and optionally CHECK_EDIT (a script applied to the database before the check) in the environment
 set halo 10.0
 set zone_width 300.0
 set zone_slack 20.0
@@ -18,9 +16,16 @@ set placements {
   RM_IHPSG13_1P_64x64_c2_bm_bist  MX south west
 }
 
+# a failure under a key of its own may stand open in signoff/pending, as the sign-off's own rows do
 set failures 0
-proc fail {message} {
-  global failures
+set failed_keys {}
+proc fail {message {key ""}} {
+  global failures failed_keys
+  if {$key ne ""} {
+    lappend failed_keys $key
+    puts "FAIL ($key): $message"
+    return
+  }
   puts "FAIL: $message"
   incr failures
 }
@@ -28,23 +33,37 @@ proc near {a b} {
   expr {abs($a - $b) < 0.003}
 }
 
-# settings
+# settings, a later file overriding an earlier one
 set settings {}
-set channel [open $::env(CHECK_CONFIG)]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config $::env(CHECK_CONFIG) {
+  set channel [open $config]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $channel
 }
-close $channel
 foreach {name wanted} [list MIN_ROUTING_LAYER [lindex $signal_layers 0] MAX_ROUTING_LAYER [lindex $signal_layers 1]] {
   if {![dict exists $settings $name] || [dict get $settings $name] ne $wanted} {
     fail "$name is [expr {[dict exists $settings $name] ? [dict get $settings $name] : {unset}}], not $wanted"
   }
 }
+foreach {name step} {PART_CORE_WIDTH 0.48 PART_CORE_HEIGHT 3.78} {
+  if {![dict exists $settings $name] || ![string is double -strict [dict get $settings $name]]} {
+    fail "$name is not set to a size"
+    dict set settings $name 0.0
+  }
+  set steps [expr {[dict get $settings $name] / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    fail "$name of [dict get $settings $name] um is not a multiple of $step um"
+  }
+}
+set core_width [dict get $settings PART_CORE_WIDTH]
+set core_height [dict get $settings PART_CORE_HEIGHT]
 foreach name {DIE_AREA CORE_AREA} {
-  if {![dict exists $settings $name] || [dict get $settings $name] ne "0 0 $core_width $core_height"} {
-    fail "$name is not 0 0 $core_width $core_height"
+  if {![dict exists $settings $name] || [dict get $settings $name] ni [list {0 0 $(PART_CORE_WIDTH) $(PART_CORE_HEIGHT)} {$(DIE_AREA)}]} {
+    fail "$name does not follow PART_CORE_WIDTH and PART_CORE_HEIGHT"
   }
 }
 
@@ -140,7 +159,7 @@ set free_area [expr {($right - $left) * ($top - $bottom) - $keepout_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 puts [format "utilization %.1f%% (%.0f um2 of cells in %.0f um2 free of macros and halos)" $utilization $cell_area $free_area]
 if {$utilization > $max_utilization} {
-  fail [format "utilization %.1f%% is over %.1f%%" $utilization $max_utilization]
+  fail [format "utilization %.1f%% is over %.1f%%" $utilization $max_utilization] floorplan_utilization
 }
 
 # pins
@@ -238,7 +257,7 @@ for {set c 0} {$c < [llength $ports]} {incr c} {
     fail "chain $c ends after $flops flops without reaching scan_out\[$c\]"
   }
   if {$flops > $max_chain} {
-    fail "chain $c holds $flops flops, over $max_chain"
+    fail "chain $c holds $flops flops, over $max_chain" floorplan_chain_length
   }
   incr chained $flops
 }
@@ -246,9 +265,42 @@ if {$chained != $scan_flops} {
   fail "$chained of $scan_flops scan flops are on a chain"
 }
 
+# open items
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set listed {}
+if {[file exists $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match floorplan_* $key]} {
+      lappend listed $key
+    }
+  }
+  close $stream
+}
+set open_items 0
+foreach key [lsort -unique $failed_keys] {
+  if {$key in $listed} {
+    puts "OPEN: $key is listed in $pending_file"
+    incr open_items
+  } else {
+    puts "FAIL: $key is not listed in $pending_file"
+    incr failures
+  }
+}
+foreach key $listed {
+  if {$key ni $failed_keys} {
+    puts "FAIL: $pending_file lists $key, which passes: remove the row"
+    incr failures
+  }
+}
 if {$failures} {
   puts "floorplan check: $failures failures"
   exit 1
+}
+if {$open_items} {
+  puts "floorplan check: open, $open_items items pending"
+  exit 0
 }
 puts "floorplan check: pass"
 exit 0

@@ -78,7 +78,8 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # feed points: the west and east ends of the TopMetal2 stripes (the strip's lower stripes start east of the
-# PLL's ring) and the south ends of the TopMetal1 stripes in the strip and the east column
+# PLL's ring) and the south ends of the TopMetal1 stripes in the strip and the east column. The table is
+# generated from the top's floorplan by scripts/feed_points.tcl (make top-feeds).
 [power]
 sources.VDD = [
   ["TopMetal1", 1006.80, 1.00], ["TopMetal1", 1066.80, 1.00], ["TopMetal1", 1126.80, 1.00], ["TopMetal1", 1186.80, 1.00],
@@ -88,24 +89,27 @@ sources.VDD = [
   ["TopMetal1", 1966.80, 1.00], ["TopMetal1", 2026.80, 1.00], ["TopMetal1", 2086.80, 1.00], ["TopMetal1", 2146.80, 1.00],
   ["TopMetal1", 2206.80, 1.00], ["TopMetal1", 2266.80, 1.00], ["TopMetal1", 2326.80, 1.00], ["TopMetal1", 2386.80, 1.00],
   ["TopMetal1", 2446.80, 1.00], ["TopMetal1", 2506.80, 1.00], ["TopMetal1", 2566.80, 1.00], ["TopMetal1", 2626.80, 1.00],
+  ["TopMetal1", 2686.80, 1.00], ["TopMetal1", 2746.80, 1.00], ["TopMetal1", 2806.80, 1.00], ["TopMetal1", 2866.80, 1.00],
   ["TopMetal1", 406.80, 1.00], ["TopMetal1", 466.80, 1.00], ["TopMetal1", 526.80, 1.00], ["TopMetal1", 586.80, 1.00],
   ["TopMetal1", 646.80, 1.00], ["TopMetal1", 706.80, 1.00], ["TopMetal1", 766.80, 1.00], ["TopMetal1", 826.80, 1.00],
   ["TopMetal1", 886.80, 1.00], ["TopMetal1", 946.80, 1.00], ["TopMetal2", 1.00, 1017.12], ["TopMetal2", 1.00, 1077.12],
   ["TopMetal2", 1.00, 1137.12], ["TopMetal2", 1.00, 1197.12], ["TopMetal2", 1.00, 1257.12], ["TopMetal2", 1.00, 1317.12],
   ["TopMetal2", 1.00, 1377.12], ["TopMetal2", 1.00, 1437.12], ["TopMetal2", 1.00, 1497.12], ["TopMetal2", 1.00, 1557.12],
   ["TopMetal2", 1.00, 1617.12], ["TopMetal2", 1.00, 1677.12], ["TopMetal2", 1.00, 1737.12], ["TopMetal2", 1.00, 1797.12],
-  ["TopMetal2", 1.00, 1857.12], ["TopMetal2", 1.00, 1917.12], ["TopMetal2", 1.00, 1977.12], ["TopMetal2", 1.00, 357.12],
-  ["TopMetal2", 1.00, 417.12], ["TopMetal2", 1.00, 477.12], ["TopMetal2", 1.00, 537.12], ["TopMetal2", 1.00, 597.12],
-  ["TopMetal2", 1.00, 657.12], ["TopMetal2", 1.00, 717.12], ["TopMetal2", 1.00, 777.12], ["TopMetal2", 1.00, 837.12],
-  ["TopMetal2", 1.00, 897.12], ["TopMetal2", 1.00, 957.12], ["TopMetal2", 2659.16, 1017.12], ["TopMetal2", 2659.16, 1077.12],
-  ["TopMetal2", 2659.16, 1137.12], ["TopMetal2", 2659.16, 117.12], ["TopMetal2", 2659.16, 1197.12], ["TopMetal2", 2659.16, 1257.12],
-  ["TopMetal2", 2659.16, 1317.12], ["TopMetal2", 2659.16, 1377.12], ["TopMetal2", 2659.16, 1437.12], ["TopMetal2", 2659.16, 1497.12],
-  ["TopMetal2", 2659.16, 1557.12], ["TopMetal2", 2659.16, 1617.12], ["TopMetal2", 2659.16, 1677.12], ["TopMetal2", 2659.16, 1737.12],
-  ["TopMetal2", 2659.16, 177.12], ["TopMetal2", 2659.16, 1797.12], ["TopMetal2", 2659.16, 1857.12], ["TopMetal2", 2659.16, 1917.12],
-  ["TopMetal2", 2659.16, 1977.12], ["TopMetal2", 2659.16, 237.12], ["TopMetal2", 2659.16, 297.12], ["TopMetal2", 2659.16, 357.12],
-  ["TopMetal2", 2659.16, 417.12], ["TopMetal2", 2659.16, 477.12], ["TopMetal2", 2659.16, 537.12], ["TopMetal2", 2659.16, 57.12],
-  ["TopMetal2", 2659.16, 597.12], ["TopMetal2", 2659.16, 657.12], ["TopMetal2", 2659.16, 717.12], ["TopMetal2", 2659.16, 777.12],
-  ["TopMetal2", 2659.16, 837.12], ["TopMetal2", 2659.16, 897.12], ["TopMetal2", 2659.16, 957.12],
+  ["TopMetal2", 1.00, 1857.12], ["TopMetal2", 1.00, 1917.12], ["TopMetal2", 1.00, 1977.12], ["TopMetal2", 1.00, 2037.12],
+  ["TopMetal2", 1.00, 2097.12], ["TopMetal2", 1.00, 2157.12], ["TopMetal2", 1.00, 357.12], ["TopMetal2", 1.00, 417.12],
+  ["TopMetal2", 1.00, 477.12], ["TopMetal2", 1.00, 537.12], ["TopMetal2", 1.00, 597.12], ["TopMetal2", 1.00, 657.12],
+  ["TopMetal2", 1.00, 717.12], ["TopMetal2", 1.00, 777.12], ["TopMetal2", 1.00, 837.12], ["TopMetal2", 1.00, 897.12],
+  ["TopMetal2", 1.00, 957.12], ["TopMetal2", 2897.72, 1017.12], ["TopMetal2", 2897.72, 1077.12], ["TopMetal2", 2897.72, 1137.12],
+  ["TopMetal2", 2897.72, 117.12], ["TopMetal2", 2897.72, 1197.12], ["TopMetal2", 2897.72, 1257.12], ["TopMetal2", 2897.72, 1317.12],
+  ["TopMetal2", 2897.72, 1377.12], ["TopMetal2", 2897.72, 1437.12], ["TopMetal2", 2897.72, 1497.12], ["TopMetal2", 2897.72, 1557.12],
+  ["TopMetal2", 2897.72, 1617.12], ["TopMetal2", 2897.72, 1677.12], ["TopMetal2", 2897.72, 1737.12], ["TopMetal2", 2897.72, 177.12],
+  ["TopMetal2", 2897.72, 1797.12], ["TopMetal2", 2897.72, 1857.12], ["TopMetal2", 2897.72, 1917.12], ["TopMetal2", 2897.72, 1977.12],
+  ["TopMetal2", 2897.72, 2037.12], ["TopMetal2", 2897.72, 2097.12], ["TopMetal2", 2897.72, 2157.12], ["TopMetal2", 2897.72, 237.12],
+  ["TopMetal2", 2897.72, 297.12], ["TopMetal2", 2897.72, 357.12], ["TopMetal2", 2897.72, 417.12], ["TopMetal2", 2897.72, 477.12],
+  ["TopMetal2", 2897.72, 537.12], ["TopMetal2", 2897.72, 57.12], ["TopMetal2", 2897.72, 597.12], ["TopMetal2", 2897.72, 657.12],
+  ["TopMetal2", 2897.72, 717.12], ["TopMetal2", 2897.72, 777.12], ["TopMetal2", 2897.72, 837.12], ["TopMetal2", 2897.72, 897.12],
+  ["TopMetal2", 2897.72, 957.12],
 ]
 sources.VSS = [
   ["TopMetal1", 1036.80, 1.00], ["TopMetal1", 1096.80, 1.00], ["TopMetal1", 1156.80, 1.00], ["TopMetal1", 1216.80, 1.00],
@@ -114,26 +118,32 @@ sources.VSS = [
   ["TopMetal1", 1756.80, 1.00], ["TopMetal1", 1816.80, 1.00], ["TopMetal1", 1876.80, 1.00], ["TopMetal1", 1936.80, 1.00],
   ["TopMetal1", 1996.80, 1.00], ["TopMetal1", 2056.80, 1.00], ["TopMetal1", 2116.80, 1.00], ["TopMetal1", 2176.80, 1.00],
   ["TopMetal1", 2236.80, 1.00], ["TopMetal1", 2296.80, 1.00], ["TopMetal1", 2356.80, 1.00], ["TopMetal1", 2416.80, 1.00],
-  ["TopMetal1", 2476.80, 1.00], ["TopMetal1", 2536.80, 1.00], ["TopMetal1", 2596.80, 1.00], ["TopMetal1", 376.80, 1.00],
+  ["TopMetal1", 2476.80, 1.00], ["TopMetal1", 2536.80, 1.00], ["TopMetal1", 2596.80, 1.00], ["TopMetal1", 2656.80, 1.00],
+  ["TopMetal1", 2716.80, 1.00], ["TopMetal1", 2776.80, 1.00], ["TopMetal1", 2836.80, 1.00], ["TopMetal1", 376.80, 1.00],
   ["TopMetal1", 436.80, 1.00], ["TopMetal1", 496.80, 1.00], ["TopMetal1", 556.80, 1.00], ["TopMetal1", 616.80, 1.00],
   ["TopMetal1", 676.80, 1.00], ["TopMetal1", 736.80, 1.00], ["TopMetal1", 796.80, 1.00], ["TopMetal1", 856.80, 1.00],
   ["TopMetal1", 916.80, 1.00], ["TopMetal1", 976.80, 1.00], ["TopMetal2", 1.00, 1047.12], ["TopMetal2", 1.00, 1107.12],
   ["TopMetal2", 1.00, 1167.12], ["TopMetal2", 1.00, 1227.12], ["TopMetal2", 1.00, 1287.12], ["TopMetal2", 1.00, 1347.12],
   ["TopMetal2", 1.00, 1407.12], ["TopMetal2", 1.00, 1467.12], ["TopMetal2", 1.00, 1527.12], ["TopMetal2", 1.00, 1587.12],
   ["TopMetal2", 1.00, 1647.12], ["TopMetal2", 1.00, 1707.12], ["TopMetal2", 1.00, 1767.12], ["TopMetal2", 1.00, 1827.12],
-  ["TopMetal2", 1.00, 1887.12], ["TopMetal2", 1.00, 1947.12], ["TopMetal2", 1.00, 2007.12], ["TopMetal2", 1.00, 327.12],
-  ["TopMetal2", 1.00, 387.12], ["TopMetal2", 1.00, 447.12], ["TopMetal2", 1.00, 507.12], ["TopMetal2", 1.00, 567.12],
-  ["TopMetal2", 1.00, 627.12], ["TopMetal2", 1.00, 687.12], ["TopMetal2", 1.00, 747.12], ["TopMetal2", 1.00, 807.12],
-  ["TopMetal2", 1.00, 867.12], ["TopMetal2", 1.00, 927.12], ["TopMetal2", 1.00, 987.12], ["TopMetal2", 2659.16, 1047.12],
-  ["TopMetal2", 2659.16, 1107.12], ["TopMetal2", 2659.16, 1167.12], ["TopMetal2", 2659.16, 1227.12], ["TopMetal2", 2659.16, 1287.12],
-  ["TopMetal2", 2659.16, 1347.12], ["TopMetal2", 2659.16, 1407.12], ["TopMetal2", 2659.16, 1467.12], ["TopMetal2", 2659.16, 147.12],
-  ["TopMetal2", 2659.16, 1527.12], ["TopMetal2", 2659.16, 1587.12], ["TopMetal2", 2659.16, 1647.12], ["TopMetal2", 2659.16, 1707.12],
-  ["TopMetal2", 2659.16, 1767.12], ["TopMetal2", 2659.16, 1827.12], ["TopMetal2", 2659.16, 1887.12], ["TopMetal2", 2659.16, 1947.12],
-  ["TopMetal2", 2659.16, 2007.12], ["TopMetal2", 2659.16, 207.12], ["TopMetal2", 2659.16, 267.12], ["TopMetal2", 2659.16, 27.12],
-  ["TopMetal2", 2659.16, 327.12], ["TopMetal2", 2659.16, 387.12], ["TopMetal2", 2659.16, 447.12], ["TopMetal2", 2659.16, 507.12],
-  ["TopMetal2", 2659.16, 567.12], ["TopMetal2", 2659.16, 627.12], ["TopMetal2", 2659.16, 687.12], ["TopMetal2", 2659.16, 747.12],
-  ["TopMetal2", 2659.16, 807.12], ["TopMetal2", 2659.16, 867.12], ["TopMetal2", 2659.16, 87.12], ["TopMetal2", 2659.16, 927.12],
-  ["TopMetal2", 2659.16, 987.12],
+  ["TopMetal2", 1.00, 1887.12], ["TopMetal2", 1.00, 1947.12], ["TopMetal2", 1.00, 2007.12], ["TopMetal2", 1.00, 2067.12],
+  ["TopMetal2", 1.00, 2127.12], ["TopMetal2", 1.00, 2187.12], ["TopMetal2", 1.00, 327.12], ["TopMetal2", 1.00, 387.12],
+  ["TopMetal2", 1.00, 447.12], ["TopMetal2", 1.00, 507.12], ["TopMetal2", 1.00, 567.12], ["TopMetal2", 1.00, 627.12],
+  ["TopMetal2", 1.00, 687.12], ["TopMetal2", 1.00, 747.12], ["TopMetal2", 1.00, 807.12], ["TopMetal2", 1.00, 867.12],
+  ["TopMetal2", 1.00, 927.12], ["TopMetal2", 1.00, 987.12], ["TopMetal2", 2897.72, 1047.12], ["TopMetal2", 2897.72, 1107.12],
+  ["TopMetal2", 2897.72, 1167.12], ["TopMetal2", 2897.72, 1227.12], ["TopMetal2", 2897.72, 1287.12], ["TopMetal2", 2897.72, 1347.12],
+  ["TopMetal2", 2897.72, 1407.12], ["TopMetal2", 2897.72, 1467.12], ["TopMetal2", 2897.72, 147.12], ["TopMetal2", 2897.72, 1527.12],
+  ["TopMetal2", 2897.72, 1587.12], ["TopMetal2", 2897.72, 1647.12], ["TopMetal2", 2897.72, 1707.12], ["TopMetal2", 2897.72, 1767.12],
+  ["TopMetal2", 2897.72, 1827.12], ["TopMetal2", 2897.72, 1887.12], ["TopMetal2", 2897.72, 1947.12], ["TopMetal2", 2897.72, 2007.12],
+  ["TopMetal2", 2897.72, 2067.12], ["TopMetal2", 2897.72, 207.12], ["TopMetal2", 2897.72, 2127.12], ["TopMetal2", 2897.72, 2187.12],
+  ["TopMetal2", 2897.72, 267.12], ["TopMetal2", 2897.72, 27.12], ["TopMetal2", 2897.72, 327.12], ["TopMetal2", 2897.72, 387.12],
+  ["TopMetal2", 2897.72, 447.12], ["TopMetal2", 2897.72, 507.12], ["TopMetal2", 2897.72, 567.12], ["TopMetal2", 2897.72, 627.12],
+  ["TopMetal2", 2897.72, 687.12], ["TopMetal2", 2897.72, 747.12], ["TopMetal2", 2897.72, 807.12], ["TopMetal2", 2897.72, 867.12],
+  ["TopMetal2", 2897.72, 87.12], ["TopMetal2", 2897.72, 927.12], ["TopMetal2", 2897.72, 987.12],
 ]
-sources.VDDA = [["TopMetal2", 1.0, 275.36]]
-sources.VSSA = [["TopMetal2", 1.0, 285.36]]
+sources.VDDA = [
+  ["TopMetal2", 1.00, 275.36],
+]
+sources.VSSA = [
+  ["TopMetal2", 1.00, 285.36],
+]

@@ -32,8 +32,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export SYNTH_HDL_FRONTEND = slang
 
 # floorplan
-export DIE_AREA = 0 0 1209.60 805.14
-export CORE_AREA = 0 0 1209.60 805.14
+# The core is a whole number of Metal2 pitches (0.48 um) wide and of rows (3.78 um) tall, so that the
+# mirrored copies at the top stay on the track grid, and the top's outline follows from the abstract's size.
+# It is sized for 56% after the tree and repair. At six lanes about 470,000 um2 of cells are placed, and
+# about 520,000 um2 remain after the tree and repair (+10%), which needs 929,000 um2 of free area. The macros
+# and their halos block 249,741 um2, so the core is about 1,179,000 um2, 1329.6 x 886.6 um at 1.5:1, and
+# the height is rounded up to 235 rows.
+export PART_CORE_WIDTH = 1329.60
+export PART_CORE_HEIGHT = 888.30
+export DIE_AREA = 0 0 $(PART_CORE_WIDTH) $(PART_CORE_HEIGHT)
+export CORE_AREA = $(DIE_AREA)
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(PART_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(PART_DIR)/fastroute.tcl

@@ -1,4 +1,3 @@
-"""Layout picture of a placed partition: image.py PLACED.def OUT.png"""
 import os
 import re
 import sys
@@ -16,12 +15,10 @@ with open(def_file) as handle:
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.read_lef_with_def = False
-config.produce_labels = False
-config.produce_lef_labels = False
-config.produce_cell_outlines = False
 config.map_file = os.path.join(platform, "sg13g2.map")
-config.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
-config.lef_files = list(config.lef_files) + [os.path.join(srams, name + ".lef") for name in masters]
+config.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + [
+    os.path.join(srams, name + ".lef") for name in masters
+]
 
 layout = db.Layout()
 layout.read(def_file, options)
@@ -29,8 +26,6 @@ layout.read(def_file, options)
 view = lay.LayoutView()
 view.show_layout(layout, False)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 1800, 1200)

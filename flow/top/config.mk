@@ -36,11 +36,16 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# The die follows the partitions: two columns and the vertical channel, the east column, and above the
-# south strip two rows and the horizontal channel. The macro script derives every position from the
-# core's edges and the macros' sizes.
-export DIE_AREA = 0 0 2660.16 2049.60
-export CORE_AREA = 4.80 15.12 2655.36 2033.64
+# The outline follows the partition's abstract and the plan's channels, strip and east column, and the
+# macro script derives every position from the core's edges and the macros' sizes.
+export TOP_VERTICAL_CHANNEL = 39.84
+export TOP_HORIZONTAL_CHANNEL = 37.80
+export TOP_STRIP_HEIGHT = 370.0
+export TOP_EAST_COLUMN = 190.0
+TOP_OUTLINE := $(shell tclsh $(FLOW_DIR)/outline.tcl $(PART_LEF) $(TOP_VERTICAL_CHANNEL) $(TOP_HORIZONTAL_CHANNEL) \
+	$(TOP_STRIP_HEIGHT) $(TOP_EAST_COLUMN))
+export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -22,14 +22,9 @@ TOP_VERILOG ?= $(addprefix $(TOP_RTL_DIR)/, \
 	sram_1p_512x32.v)
 
 # partition views
-# Placeholders of the partition's size and pins stand in until the partition flow writes its abstract.
+# The partition flow writes them (make part-views), from the placed partition until the routed one exists.
 PART_RESULTS ?= $(PROJECT_DIR)/build/part/results/ihp-sg13g2/demod_part/base
-ifneq ($(wildcard $(PART_RESULTS)/demod_part.lef),)
-PART_VIEWS ?= $(PART_RESULTS)
-else
-PART_VIEWS ?= $(PROJECT_DIR)/build/top/placeholder
-endif
-PART_LEF ?= $(PART_VIEWS)/demod_part.lef
-PART_LIB_SLOW ?= $(PART_VIEWS)/demod_part_slow.lib
-PART_LIB_TYP ?= $(PART_VIEWS)/demod_part_typ.lib
-PART_LIB_FAST ?= $(PART_VIEWS)/demod_part_fast.lib
+PART_LEF = $(PART_RESULTS)/demod_part.lef
+PART_LIB_SLOW = $(PART_RESULTS)/demod_part_slow.lib
+PART_LIB_TYP = $(PART_RESULTS)/demod_part_typ.lib
+PART_LIB_FAST = $(PART_RESULTS)/demod_part_fast.lib

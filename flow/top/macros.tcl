@@ -1,8 +1,8 @@
 source $::env(DESIGN_DIR)/floorplan_util.tcl
 
-set strip_height 370.0
-set vertical_channel 39.84
-set horizontal_channel 37.80
+set strip_height $::env(TOP_STRIP_HEIGHT)
+set vertical_channel $::env(TOP_VERTICAL_CHANNEL)
+set horizontal_channel $::env(TOP_HORIZONTAL_CHANNEL)
 set ref_clock_gap 30.0
 set sram_gap 10.0
 set lookup_band 40.0
@@ -44,7 +44,7 @@ set column_width [expr {$core_x1 - $column_x}]
 set top_gap [expr {$core_y1 - $north_y - $part_height}]
 puts [format "strip %.2f um, east column %.2f um, above the north row %.2f um" \
   [expr {$south_y - $core_y0}] $column_width $top_gap]
-if {$top_gap < -0.001 || $column_width < 180.0} {
+if {$top_gap < -0.001 || $column_width < $::env(TOP_EAST_COLUMN) - 0.001} {
   utl::error FLW 2 "the partitions do not fit the core"
 }
 

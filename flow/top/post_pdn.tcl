@@ -54,3 +54,22 @@ foreach {name offset} {VDDA 10.0 VSSA 20.0} {
   $feed setPlacementStatus FIRM
   puts [format "%s feed point at %.2f %.2f on TopMetal2" $name $die_x0 [um $strap_y]]
 }
+
+# every supply pin on a net of its kind, and the digital grid reaching its pins and cells
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+      utl::warn FLW 11 "[$inst getName]/[[$iterm getMTerm] getName] is not on a supply net of its kind"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  utl::error FLW 12 "$unconnected supply pins are unconnected"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}

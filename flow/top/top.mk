@@ -8,34 +8,46 @@ include $(PROJECT_DIR)/flow/top/files.mk
 TOP_CONFIG = $(PROJECT_DIR)/flow/top/config.mk
 TOP_SRAM_LEFS = $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
-TOP_WORK = $(PROJECT_DIR)/build/top
+TOP_WORK ?= $(PROJECT_DIR)/build/top
 TOP_VARIANT ?= base
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/demod_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/demod_top/$(TOP_VARIANT)
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-	FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(NUM_CORES)
+	FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(NUM_CORES) PART_RESULTS=$(PART_RESULTS)
+TOP_STAMPS = $(TOP_WORK)/stamps/$(TOP_VARIANT)
 
-TOP_SETTINGS = $(TOP_CONFIG) $(PROJECT_DIR)/flow/top/files.mk $(wildcard $(PROJECT_DIR)/constraints/demod_top.*.sdc)
+TOP_SETTINGS = $(TOP_CONFIG) $(addprefix $(PROJECT_DIR)/flow/, top/files.mk top/outline.tcl part/strict.tcl) \
+	$(wildcard $(PROJECT_DIR)/constraints/demod_top.*.sdc)
 TOP_VIEWS = $(wildcard $(PROJECT_DIR)/views/pll/*)
+TOP_PART_VIEWS = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_TYP) $(PART_LIB_FAST)
 TOP_FLOORPLAN = $(addprefix $(PROJECT_DIR)/flow/top/, floorplan_util.tcl macros.tcl rows.tcl pdn.tcl post_pdn.tcl \
 	tracks.tcl fastroute.tcl)
+TOP_PLACE = $(addprefix $(PROJECT_DIR)/flow/top/, pins.tcl move_off_array.tcl)
 
 # views of the PLL
 $(PROJECT_DIR)/views/pll/demod_pll.lef: $(PROJECT_DIR)/scripts/make_pll_views.tcl
 	cd $(PROJECT_DIR) && tclsh scripts/make_pll_views.tcl views/pll
 
 # stages
-$(TOP_RESULTS)/1_synth.odb: $(TOP_VERILOG) $(TOP_SETTINGS) $(TOP_VIEWS)
+# Sources are compared by content through stamps (flow/flow.mk), the partition's views and the databases
+# by date.
+$(TOP_RESULTS)/1_synth.odb: $(call content_stamp,$(TOP_STAMPS)/synth,$(TOP_VERILOG) $(TOP_SETTINGS) $(TOP_VIEWS)) \
+		$(TOP_PART_VIEWS) | $(TOP_VERILOG) $(TOP_SETTINGS) $(TOP_VIEWS)
 	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/clock_period.txt
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN)
+# the netlist is written with the database
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RESULTS)/1_synth.odb ;
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call content_stamp,$(TOP_STAMPS)/floorplan,$(TOP_FLOORPLAN)) \
+		| $(TOP_FLOORPLAN)
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(PROJECT_DIR)/flow/top/, pins.tcl move_off_array.tcl)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content_stamp,$(TOP_STAMPS)/place,$(TOP_PLACE)) \
+		| $(TOP_PLACE)
 	$(TOP_ORFS) do-place
 
-.PHONY: top-synth top-floorplan top-place top-report top-early
+.PHONY: top-synth top-floorplan top-place top-report top-early top-feeds
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -50,5 +62,14 @@ top-report: $(TOP_RESULTS)/3_place.odb
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/top/image.py $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/3_place.png \
 		$(PROJECT_DIR)/doc/images/top_placed.png 800 -- $(PROJECT_DIR)/views/pll/demod_pll.lef $(PART_LEF) $(TOP_SRAM_LEFS)
 
-top-early: $(TOP_RESULTS)/3_place.odb
-	cd $(PROJECT_DIR) && signoff run signoff/demod_top.toml --early $(TOP_RESULTS)/3_place.odb
+# constraints before routing, on the synthesized netlist unless TOP_EARLY names a database
+# (TOP_EARLY=3_place.odb), with the partition's views of this build
+TOP_EARLY ?= 1_2_yosys.v
+top-early: $(TOP_RESULTS)/$(TOP_EARLY)
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) -D part_views=$(PART_RESULTS) \
+		--early $< --out $(SIGNOFF_OUT)/top-early
+
+# the sign-off configuration's feed points follow the outline, so they are written again from the floorplan
+top-feeds: $(TOP_RESULTS)/2_floorplan.odb
+	FEEDS_ODB=$< FEEDS_TOML=$(PROJECT_DIR)/signoff/demod_top.toml \
+		$(OPENROAD) -no_init -no_splash -exit $(PROJECT_DIR)/scripts/feed_points.tcl
