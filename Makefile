@@ -11,19 +11,21 @@ include flow/flow.mk
 help:
 	@echo "make ci            what CI runs: lock, design and bench at both levels, the partition to placement with"
 	@echo "                   its floorplan check, early sign-off and views, the top's synthesis and early sign-off"
-	@echo "make bench         signoff's design and bench groups at both levels"
+	@echo "make bench         signoff's lock, design, bench and mutants at both levels"
 	@echo "make cases         regenerate tests/cases from the stimulus generator"
 	@echo "make model-check   the reference model against the generator's packets"
 	@echo "make part-place    the partition through placement (also part-synth, part-floorplan, part-cts)"
-	@echo "make top-place     the top through placement"
+	@echo "make top-place     the top through placement (also top-synth, top-floorplan)"
+	@echo "make part-views    the partition's abstract and Liberty views for the top"
+	@echo "make part-check    the floorplan and scan check of the placed partition"
 
 lock:
 	$(SIGNOFF) lock
 
 # function
 bench:
-	$(SIGNOFF) run signoff/demod_top.toml --only lock,design,bench --out build/signoff/ci-top-bench
-	$(SIGNOFF) run signoff/demod_part.toml --only lock,design,bench --out build/signoff/ci-part-bench
+	$(SIGNOFF) run signoff/demod_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-top-bench
+	$(SIGNOFF) run signoff/demod_part.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-part-bench
 
 cases:
 	$(PYTHON) model/cases.py --out tests/cases
@@ -35,7 +37,7 @@ model-check:
 early: part-early top-early
 
 # the partition's views come from its placed database, so the top's early run follows the partition
-ci: lock bench part-place part-check part-early part-views top-synth top-early
+ci: lock bench part-place part-check part-check-cases part-early part-views top-synth top-floorplan top-early
 
 clean:
 	rm -rf build/part build/top build/signoff
