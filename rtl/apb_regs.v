@@ -212,7 +212,8 @@ module apb_regs (
   reg         core_reset_seen;
   reg  [CONFIG_COUNT-1:0] pending;
 
-  wire local_write;
+  wire    local_write;
+  integer channel;
 
   assign local_write = start & write_q & is_valid & ~is_core;
 
@@ -247,7 +248,9 @@ module apb_regs (
         10'h010: aa_index <= wdata_q[9:0];
         default:
           if (is_chan)
-            chan_cfg[8*chan +: 8] <= wdata_q[7:0];
+            for (channel = 0; channel < 24; channel = channel + 1)
+              if (chan == channel)
+                chan_cfg[8*channel +: 8] <= wdata_q[7:0];
       endcase
     end
   end

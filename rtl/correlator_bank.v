@@ -245,13 +245,14 @@ module correlator_bank #(
 
   // correlation cycle whose result is in the lane registers, cycle c runs in phase c + 1 and settles
   // two cycles later
-  reg [4:0] settled;
+  reg  [4:0] settled;
+  wire [4:0] settled_next = (phase == 3'd0) ? 5'b01000 : (phase == 3'd1) ? 5'b10000 : 5'd1 << (phase - 3'd2);
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       settled <= 5'd0;
     else
-      settled <= (phase == 3'd0) ? 5'b01000 : (phase == 3'd1) ? 5'b10000 : 5'd1 << (phase - 3'd2);
+      settled <= settled_next;
 
   // hard decisions of the even positions against every threshold, shared by the lanes
   wire [511:0] at_least;
@@ -363,6 +364,7 @@ module correlator_bank #(
 
   wire [16*15-1:0] sym_node [0:4];
 
+  // the leaf flags come from flip-flops of their own rather than from the wide settled fanout
   generate
     for (l = 0; l < 16; l = l + 1) begin : g_sym_leaf
       if (l < LANES) begin : g_used
@@ -371,19 +373,36 @@ module correlator_bank #(
         localparam [3:0] SECOND = LANES + l;
         localparam [3:0] THIRD = 2 * LANES + l;
         wire [3:0] number = ({4{settled[0]}} & FIRST) | ({4{settled[1]}} & SECOND) | ({4{settled[2]}} & THIRD);
+        reg        live;
 
-        assign sym_node[0][15 * l +: 15] = {|(settled & CYCLES), lane_sum[10 * l +: 10], number};
+        always @(posedge clk or negedge rst_n)
+          if (!rst_n)
+            live <= 1'b0;
+          else
+            live <= |(settled_next & CYCLES);
+
+        assign sym_node[0][15 * l +: 15] = {live, lane_sum[10 * l +: 10], number};
       end else begin : g_unused
         assign sym_node[0][15 * l +: 15] = 15'd0;
       end
     end
   endgenerate
 
+  // the tree is registered after its second level and at its root, so a zb test enters the running best two
+  // cycles after it settles, and at six lanes the last one (cycle 2) still lands before the bundle leaves
+  reg [59:0] sym_four;
+  reg [14:0] sym_best;
+
+  always @(posedge clk)
+    sym_four <= sym_node[2][59:0];
+
   generate
     for (d = 0; d < 4; d = d + 1) begin : g_sym_level
+      wire [16*15-1:0] operand = (d == 2) ? {180'd0, sym_four} : sym_node[d];
+
       for (l = 0; l < (8 >> d); l = l + 1) begin : g_node
-        wire [14:0] a = sym_node[d][30 * l +: 15];
-        wire [14:0] b = sym_node[d][30 * l + 15 +: 15];
+        wire [14:0] a = operand[30 * l +: 15];
+        wire [14:0] b = operand[30 * l + 15 +: 15];
         wire        take_b = b[14] & (~a[14] | ($signed(b[13:4]) > $signed(a[13:4])));
 
         assign sym_node[d + 1][15 * l +: 15] = take_b ? b : a;
@@ -394,11 +413,13 @@ module correlator_bank #(
     end
   endgenerate
 
-  wire [14:0] sym_best = sym_node[4][14:0];
-  reg  [9:0]  symbol_value;
+  always @(posedge clk)
+    sym_best <= sym_node[4][14:0];
+
+  reg [9:0] symbol_value;
 
   always @(posedge clk)
-    if (post_valid && sym_best[14] && (settled[0] || $signed(sym_best[13:4]) > $signed(symbol_value))) begin
+    if (post_valid && sym_best[14] && (settled[2] || $signed(sym_best[13:4]) > $signed(symbol_value))) begin
       symbol_value <= sym_best[13:4];
       res_symbol <= sym_best[3:0];
     end
