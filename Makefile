@@ -6,7 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 -include flow/top/top.mk
 
-.PHONY: help ci lock bench bench-part early model-check cases clean
+.PHONY: help ci ci-flow lock bench bench-top bench-part early model-check cases clean
 
 help:
 	@echo "make ci            what CI runs: lock, design and bench at both levels, the partition to placement with"
@@ -23,8 +23,12 @@ lock:
 	$(SIGNOFF) lock
 
 # function
-bench:
+bench: bench-top bench-part
+
+bench-top:
 	$(SIGNOFF) run signoff/demod_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-top-bench
+
+bench-part:
 	$(SIGNOFF) run signoff/demod_part.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-part-bench
 
 cases:
@@ -36,8 +40,12 @@ model-check:
 # constraints before routing
 early: part-early top-early
 
-# the partition's views come from its placed database, so the top's early run follows the partition
-ci: lock bench part-place part-check part-check-cases part-early part-views top-synth top-floorplan top-early
+# the partition's views come from its placed database, so the top's early run follows the partition; run with
+# make -j3 so that the two benches and the flow go side by side, each on NUM_CORES threads
+ci: lock bench-top bench-part ci-flow
+
+ci-flow:
+	$(MAKE) --no-print-directory part-place part-check part-check-cases part-early part-views top-synth top-floorplan top-early
 
 clean:
 	rm -rf build/part build/top build/signoff

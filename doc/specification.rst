@@ -432,6 +432,49 @@ Verification
 ------------
 
 The reference model reads a sample stream and a register script and gives the packets on the stream and the
-register behaviour. The stimulus generator writes LE Coded S=2 and S=8 and 802.15.4 packets with frequency
-offset, drift and noise into the test cases. The self-checking testbench drives ``demod_top`` at its ports and
-compares every packet with the model.
+expected counters. The stimulus generator writes LE Coded S=2 and S=8 and 802.15.4 packets with frequency
+offset, drift and noise into the test cases, and the model's own check decodes every packet the generator sent,
+with its offset estimate within 200 units of the true offset. The self-checking testbench drives ``demod_top``
+at its ports, matches every packet with the model's (all fields exact, the offset estimate within 64 units)
+and reads the counters at the end. The partition is tested in place.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it checks
+   * - ``test=workload``
+     - workload
+     - all 24 channels at 96 Msps in round-robin order with invalid tags, large offsets, a lookup miss and two
+       bad CRCs; the sample rate figure; the counters
+   * - ``test=stalls``
+     - workload
+     - the same under random ``m_axis_tready`` stalls, with the hold rule checked every cycle
+   * - ``test=reset_core``
+     - short
+     - ``rst_n`` alone in mid-traffic, outputs during the reset, a register access in the first cycle after it,
+       the sticky bit, the kept configuration and its resend, the cleared table reloaded, every packet of a
+       second pass
+   * - ``test=reset_apb``
+     - short
+     - ``presetn`` alone in mid-traffic and in the middle of an ``AA_DATA`` write, an access in the first cycle
+       after it, reset values, the table and traffic unchanged
+   * - ``test=contention``
+     - contention
+     - estimates and lookups of all four partitions in the same cycles and two lookups of one partition close
+       together, under the RTL's 8- and 10-cycle assertions
+   * - ``test=overflow``
+     - overflow
+     - 48 packets against 32 pages with the stream stalled, the drop count and every delivered packet whole
+   * - ``test=table``
+     - short
+     - ``AA_DATA`` read-back, writes to the other ways of a bucket while its packets are looked up, the sweep
+   * - ``test=pll``
+     - short
+     - a PLL write refused while the core runs, a divider change under ``CTRL.CORE_HOLD`` in mid-traffic,
+       loss of lock, ``stream_reset_n`` and the sticky bits
+   * - ``test=registers``
+     -
+     - every register's reset value, fields, write-one-to-clear bits, unmapped addresses, core registers while
+       the core is held

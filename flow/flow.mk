@@ -42,7 +42,7 @@ $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb \
 		$(call content_stamp,$(PART_STAMPS)/floorplan,$(PART_FLOORPLAN)) | $(PART_FLOORPLAN)
 	$(PART_ORFS) do-floorplan
 
-PART_PLACE = $(addprefix $(PROJECT_DIR)/flow/part/, pins.tcl scan.tcl)
+PART_PLACE = $(addprefix $(PROJECT_DIR)/flow/part/, pins.tcl scan.tcl post_resize.tcl)
 $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(call content_stamp,$(PART_STAMPS)/place,$(PART_PLACE)) \
 		| $(PART_PLACE)
 	$(PART_ORFS) do-place

@@ -130,9 +130,21 @@ their figures at the partition pins are estimates too.
      -
      - 276,818
      - `part-04`_
+   * - part-05
+     - partition
+     - placement with setup repair
+     - +0.010
+     - 0
+     - -0.495
+     -
+     -
+     - 549,829 (59.0%)
+     - `part-05`_
+
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
 .. _part-03: part-03.rst
 .. _top-01: top-01.rst
 .. _top-04: top-04.rst
 .. _part-04: part-04.rst
+.. _part-05: part-05.rst

@@ -58,6 +58,7 @@ export PLACE_DENSITY_LB_ADDON = 0.3
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_DIR)/scan.tcl
+export POST_RESIZE_TCL = $(PART_DIR)/post_resize.tcl
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.03
 
