@@ -140,6 +140,16 @@ their figures at the partition pins are estimates too.
      -
      - 549,829 (59.0%)
      - `part-05`_
+   * - top-07
+     - top
+     - placement, partition views from part-05
+     - -0.044
+     - -0.044
+     - -0.293
+     -
+     -
+     -
+     - `part-05`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst

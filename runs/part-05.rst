@@ -45,3 +45,7 @@ found 621 failing endpoints and took 13 seconds.
      - 1,986 and 1,985
 
 One slew miss remains at ``u_ctx`` ``A_DIN[44]`` (0.61 ns against 0.60 ns). Hold is repaired after the tree.
+
+top-07 placed the top on the views written from part-05: setup WNS -0.044 ns (TNS -0.044 ns), hold -0.293 ns
+(TNS -1.359 ns) at slow_1p08V_125C with ideal clocks, and max-slew misses at ``u_pkt0``'s bit-mask pins
+(0.97 ns against 0.60 ns), which repair after the tree is expected to take.
