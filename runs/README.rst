@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of a flow or a model check that decided something. Figures at placement are from the
+Each row is one run of a flow or a model check that decided something. The record checks-01 shows the
+flow's own checks failing on planted faults. Figures at placement are from the
 slow_1p08V_125C corner with ideal clocks and placement parasitics, so they are estimates of the final timing.
 The top's runs up to top-05 used placeholder views of the partition (its size and pins, invented timing), so
 their figures at the partition pins are estimates too.
