@@ -15,8 +15,8 @@ Size
 The plan is 18,000 cells in each partition and 12,000 in the top, 84,000 in all, with 16 SRAMs. The correlator
 lane count ``LANES`` (6 to 12) is the sizing parameter. It is set after the first synthesis to bring the
 partition nearest 18,000 cells. The first synthesis gave 37,802 cells at ``LANES`` = 8 and 33,568 at 6, so
-``LANES`` is 6, and the partition stands at 33,102 cells and 3,790 flip-flops after the framer's per-slot
-estimates moved into ``u_ctx`` (run part-03). The plan's 18,000 cells was an estimate that the correlator
+``LANES`` is 6. After the framer's per-slot estimates moved into ``u_ctx`` and its synchronization was
+amended, the partition stands at 34,220 cells and 4,014 flip-flops (run part-05). The plan's 18,000 cells was an estimate that the correlator
 lanes alone (12,118 cells at six lanes) exceed. The counts measured at each synthesis are recorded in the run
 records.
 
