@@ -11,7 +11,8 @@ PART_CONFIG = $(PROJECT_DIR)/flow/part/config.mk
 PART_WORK ?= $(PROJECT_DIR)/build/part
 PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/demod_part/base
 PART_REPORTS = $(PART_WORK)/reports/ihp-sg13g2/demod_part/base
-PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) NUM_CORES=$(NUM_CORES)
+# ORFS's stages are run one at a time, since the make that calls them may run with -j
+PART_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) NUM_CORES=$(NUM_CORES)
 
 PART_SETTINGS = $(PART_CONFIG) $(PART_DESIGN) $(addprefix $(PROJECT_DIR)/flow/part/, files.mk strict.tcl flow.sdc) \
 	$(wildcard $(PROJECT_DIR)/constraints/demod_part.*.sdc)
