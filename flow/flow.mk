@@ -52,15 +52,28 @@ PART_CTS = $(PROJECT_DIR)/flow/part/post_cts.tcl
 $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(call content_stamp,$(PART_STAMPS)/cts,$(PART_CTS)) | $(PART_CTS)
 	$(PART_ORFS) do-cts
 
-$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb
+PART_GRT = $(PROJECT_DIR)/flow/part/pre_global_route.tcl
+$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(call content_stamp,$(PART_STAMPS)/grt,$(PART_GRT)) | $(PART_GRT)
 	$(PART_ORFS) do-grt
 
-.PHONY: part-synth part-floorplan part-place part-cts part-grt
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
+	$(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
+	$(PART_ORFS) do-finish
+
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
+	$(PART_ORFS) do-gds
+
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-gds
 part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-place: $(PART_RESULTS)/3_place.odb
 part-cts: $(PART_RESULTS)/4_cts.odb
 part-grt: $(PART_RESULTS)/5_1_grt.odb
+part-route: $(PART_RESULTS)/5_route.odb
+part-final: $(PART_RESULTS)/6_final.odb
+part-gds: $(PART_RESULTS)/6_final.gds
 
 # abstract and timing views for the top
 # They are written from the placed partition until the routed one exists (PART_VIEW_STAGE=6_final), each

@@ -34,12 +34,12 @@ export SYNTH_HDL_FRONTEND = slang
 # floorplan
 # The core is a whole number of Metal2 pitches (0.48 um) wide and of rows (3.78 um) tall, so that the
 # mirrored copies at the top stay on the track grid, and the top's outline follows from the abstract's size.
-# It is sized for 56% after the tree and repair. At six lanes about 470,000 um2 of cells are placed, and
-# about 520,000 um2 remain after the tree and repair (+10%), which needs 929,000 um2 of free area. The macros
-# and their halos block 249,741 um2, so the core is about 1,179,000 um2, 1329.6 x 886.6 um at 1.5:1, and
-# the height is rounded up to 235 rows.
-export PART_CORE_WIDTH = 1329.60
-export PART_CORE_HEIGHT = 888.30
+# It is sized for 56% after the tree and repair. Run part-05 placed 549,829 um2 of cells with the scan flops,
+# and the tree and repair add about 10%, about 605,000 um2, which needs 1,080,000 um2 of free area. The macros
+# and their halos block about 250,000 um2, so the core is about 1,330,000 um2, and 1.5:1 with some room for
+# the tree gives 1420.32 x 945.00 um (2959 pitches, 250 rows).
+export PART_CORE_WIDTH = 1420.32
+export PART_CORE_HEIGHT = 945.00
 export DIE_AREA = 0 0 $(PART_CORE_WIDTH) $(PART_CORE_HEIGHT)
 export CORE_AREA = $(DIE_AREA)
 export REMOVE_ABC_BUFFERS = 1
@@ -60,7 +60,7 @@ export IO_PLACER_H = Metal3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(PART_DIR)/post_resize.tcl
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -71,3 +71,8 @@ export POST_CTS_TCL = $(PART_DIR)/post_cts.tcl
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PART_DIR)/pre_global_route.tcl
+
+# finishing
+# decap cells next to some cells break the kit's Metal1 spacing rule, so the rows are filled with fill cells only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
