@@ -5,6 +5,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 -include flow/top/top.mk
+include flow/sim.mk
 
 .PHONY: help ci ci-flow lock bench bench-top bench-part early model-check cases clean
 
@@ -18,6 +19,9 @@ help:
 	@echo "make top-place     the top through placement (also top-synth, top-floorplan)"
 	@echo "make part-views    the partition's abstract and Liberty views for the top"
 	@echo "make part-check    the floorplan and scan check of the placed partition"
+	@echo "make check-scan    scan shift through every chain of a level's netlist (SCAN_TOP=demod_top for the top)"
+	@echo "make check-reset-x the four-state reset simulation of both levels in Icarus"
+	@echo "make check-sim-cases  the bad inputs that each simulation must fail on"
 
 lock:
 	$(SIGNOFF) lock

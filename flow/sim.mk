@@ -1,0 +1,111 @@
+SIM_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIM_WORK ?= $(SIM_PROJECT)/build/scan_sim
+SIM_THREADS ?= 2
+
+.PHONY: check-scan check-reset-x check-sim-cases
+
+# scan shift
+# check-scan shifts every chain of SCAN_TOP's netlists and compares each length with the flow's chain
+# reports. The top's chains 0 to 7 are the partitions' two chains in turn, and its report numbers its own
+# chains by their scan ports. SCAN_LENGTHS (L0,L1,...) stands in for the reports of a netlist that has none.
+SIM_PART_RESULTS ?= $(SIM_PROJECT)/build/part/results/ihp-sg13g2/demod_part/base
+SIM_PART_REPORTS ?= $(SIM_PROJECT)/build/part/reports/ihp-sg13g2/demod_part/base
+SIM_TOP_RESULTS ?= $(SIM_PROJECT)/build/top/results/ihp-sg13g2/demod_top/base
+SIM_TOP_REPORTS ?= $(SIM_PROJECT)/build/top/reports/ihp-sg13g2/demod_top/base
+
+SCAN_TOP ?= demod_part
+SCAN_PART_NETLIST ?= $(SIM_PART_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(SIM_TOP_RESULTS)/6_final.v
+SCAN_PART_REPORT ?= $(SIM_PART_REPORTS)/scan_chains.rpt
+SCAN_TOP_REPORT ?= $(SIM_TOP_REPORTS)/scan_chains.rpt
+SCAN_LENGTHS ?=
+
+ifeq ($(SCAN_TOP),demod_top)
+SCAN_SOURCES = $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(SIM_PROJECT)/model/pll_test_pkg.sv \
+	$(SIM_PROJECT)/model/demod_pll_model.v
+SCAN_REPORTS = $(foreach first,0 2 4 6,-report $(SCAN_PART_REPORT)@$(first)) -report $(SCAN_TOP_REPORT)
+SCAN_REPORT_FILES = $(SCAN_PART_REPORT) $(SCAN_TOP_REPORT)
+else
+SCAN_SOURCES = $(SCAN_PART_NETLIST)
+SCAN_REPORTS = -report $(SCAN_PART_REPORT)
+SCAN_REPORT_FILES = $(SCAN_PART_REPORT)
+endif
+ifneq ($(SCAN_LENGTHS),)
+SCAN_REPORTS = -lengths $(SCAN_LENGTHS)
+SCAN_REPORT_FILES =
+endif
+
+# netlists of earlier stages, such as SCAN_PART_NETLIST=$(SIM_WORK)/demod_part_3_place.v before routing
+$(SIM_WORK)/demod_part_%.v: $(SIM_PART_RESULTS)/%.odb
+	mkdir -p $(SIM_WORK)
+	echo 'read_db $<; write_verilog $@' > $@.tcl
+	openroad -no_init -no_splash -threads $(SIM_THREADS) -exit $@.tcl
+
+$(SIM_WORK)/demod_top_%.v: $(SIM_TOP_RESULTS)/%.odb
+	mkdir -p $(SIM_WORK)
+	echo 'read_db $<; write_verilog $@' > $@.tcl
+	openroad -no_init -no_splash -threads $(SIM_THREADS) -exit $@.tcl
+
+SCAN_SHIFT = tclsh $(SIM_PROJECT)/scripts/scan_shift.tcl -threads $(SIM_THREADS)
+
+check-scan: $(SCAN_SOURCES) $(SCAN_REPORT_FILES)
+	$(SCAN_SHIFT) -top $(SCAN_TOP) -work $(SIM_WORK)/$(SCAN_TOP) $(SCAN_REPORTS) $(SCAN_SOURCES)
+
+# four-state reset simulation
+# Icarus runs the RTL of each level with the kit's cell and SRAM models and the PLL model in place of its
+# black box.
+SIM_RTL := $(filter-out demod_pll.v,$(notdir $(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_PROJECT)/design.json)))
+SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+	RM_IHPSG13_1P_256x64_c2_bm_bist
+SIM_MODELS = $(SIM_PROJECT)/model/pll_test_pkg.sv $(SIM_PROJECT)/model/demod_pll_model.v \
+	$(addprefix $(SIM_KIT)/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2_stdcell.v) \
+	$(foreach m,$(SIM_SRAMS),$(SIM_KIT)/sg13g2_sram/verilog/$(m).v) \
+	$(addprefix $(SIM_KIT)/sg13g2_sram/verilog/, RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+# call: $(call reset_x_build,LEVEL,RTL_DIR,OUT) builds OUT.vvp, and $(call reset_x_run,OUT) runs it into OUT.log
+reset_x_build = mkdir -p $(dir $(3)) && \
+	iverilog -g2012 -DFUNCTIONAL -s reset_x_tb -Preset_x_tb.LEVEL=\"$(1)\" -o $(3).vvp $(SIM_PROJECT)/tb/reset_x_tb.v \
+		$(addprefix $(2)/,$(SIM_RTL)) $(SIM_MODELS) > $(3).build.log 2>&1 || { cat $(3).build.log; exit 1; }
+reset_x_run = vvp -n $(1).vvp > $(1).log 2>&1
+
+check-reset-x:
+	$(call reset_x_build,part,$(SIM_PROJECT)/rtl,$(SIM_WORK)/reset_x/part)
+	$(call reset_x_run,$(SIM_WORK)/reset_x/part) || { cat $(SIM_WORK)/reset_x/part.log; exit 1; }
+	cat $(SIM_WORK)/reset_x/part.log
+	$(call reset_x_build,top,$(SIM_PROJECT)/rtl,$(SIM_WORK)/reset_x/top)
+	$(call reset_x_run,$(SIM_WORK)/reset_x/top) || { cat $(SIM_WORK)/reset_x/top.log; exit 1; }
+	cat $(SIM_WORK)/reset_x/top.log
+
+# bad inputs
+# Each must fail, and for its own reason: a cut chain delivers nothing, a chain without one flop is one short,
+# and a register without its reset leaves a control output unknown. The scan cases edit SCAN_PART_NETLIST.
+SIM_CASES = $(SIM_WORK)/cases
+SIM_CASE_LENGTHS = $(if $(SCAN_LENGTHS),-lengths $(SCAN_LENGTHS),-report $(SCAN_PART_REPORT))
+
+check-sim-cases: $(SCAN_PART_NETLIST) $(if $(SCAN_LENGTHS),,$(SCAN_PART_REPORT))
+	mkdir -p $(SIM_CASES)
+	tclsh $(SIM_PROJECT)/tests/cases/scan_chain_edit.tcl cut $(SCAN_PART_NETLIST) $(SIM_CASES)/scan_cut.v
+	! $(SCAN_SHIFT) -top demod_part -work $(SIM_CASES)/scan_cut $(SIM_CASE_LENGTHS) $(SIM_CASES)/scan_cut.v \
+		> $(SIM_CASES)/scan_cut.log 2>&1
+	grep 'chain' $(SIM_CASES)/scan_cut.log
+	grep -q 'no arrival within' $(SIM_CASES)/scan_cut.log
+	grep -q '^scan shift: 1 of 2 chains fail$$' $(SIM_CASES)/scan_cut/scan_shift.log
+	tclsh $(SIM_PROJECT)/tests/cases/scan_chain_edit.tcl skip $(SCAN_PART_NETLIST) $(SIM_CASES)/scan_skip.v
+	! $(SCAN_SHIFT) -top demod_part -work $(SIM_CASES)/scan_skip $(SIM_CASE_LENGTHS) $(SIM_CASES)/scan_skip.v \
+		> $(SIM_CASES)/scan_skip.log 2>&1
+	grep 'chain' $(SIM_CASES)/scan_skip.log
+	grep -q 'flops against' $(SIM_CASES)/scan_skip.log
+	grep -q '^scan shift: 1 of 2 chains fail$$' $(SIM_CASES)/scan_skip/scan_shift.log
+	tclsh $(SIM_PROJECT)/tests/cases/reset_x_no_skid_reset.tcl $(SIM_PROJECT)/rtl $(SIM_CASES)/no_skid_reset
+	$(call reset_x_build,top,$(SIM_CASES)/no_skid_reset,$(SIM_CASES)/no_skid_reset/top)
+	! $(call reset_x_run,$(SIM_CASES)/no_skid_reset/top)
+	grep -m 3 'unknown' $(SIM_CASES)/no_skid_reset/top.log
+	grep -q 'smp_ready is unknown' $(SIM_CASES)/no_skid_reset/top.log
+	tclsh $(SIM_PROJECT)/tests/cases/reset_x_no_fifo_reset.tcl $(SIM_PROJECT)/rtl $(SIM_CASES)/no_fifo_reset
+	$(call reset_x_build,part,$(SIM_CASES)/no_fifo_reset,$(SIM_CASES)/no_fifo_reset/part)
+	! $(call reset_x_run,$(SIM_CASES)/no_fifo_reset/part)
+	grep -m 3 'unknown' $(SIM_CASES)/no_fifo_reset/part.log
+	grep -q 'smp_credit is unknown' $(SIM_CASES)/no_fifo_reset/part.log
