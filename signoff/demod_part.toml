@@ -44,3 +44,16 @@ model = ["model/pll_test_pkg.sv", "model/demod_pll_model.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# reset and test inputs
+# The top's reset synchroniser releases rst_n on the core clock, so the partition takes it as a timed
+# asynchronous reset of every flip-flop, whose release set_max_delay bounds in each mode.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "released on clk by the top's reset synchroniser, release timed by set_max_delay"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the plan's port list carries test_mode to each partition, whose reset bypass sits at the top, so nothing inside reads it"

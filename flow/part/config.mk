@@ -59,8 +59,13 @@ export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(PART_DIR)/post_resize.tcl
-export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
+# Sign-off reads the routed partition about 0.3 ns slower than the flow (its slow corner takes the extraction
+# rules' capacitance times 1.12) and hold at the memories' inputs 0.13 ns worse at the fast corner (run
+# part-06), so the repairs aim that far beyond zero, and keep slew and load that far inside the limits.
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.15
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 20
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
