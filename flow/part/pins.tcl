@@ -20,7 +20,7 @@ set excluded 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne "TopMetal1" || [$box yMin] > [$die yMin]} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box yMin] > [$die yMin]} {
         continue
       }
       set left [expr {[ord::dbu_to_microns [$box xMin]] - 1.0}]
