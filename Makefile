@@ -6,6 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 -include flow/top/top.mk
 include flow/sim.mk
+include flow/checks.mk
 
 .PHONY: help ci ci-flow lock bench bench-top bench-part early model-check cases clean
 
@@ -22,6 +23,10 @@ help:
 	@echo "make check-scan    scan shift through every chain of a level's netlist (SCAN_TOP=demod_top for the top)"
 	@echo "make check-reset-x the four-state reset simulation of both levels in Icarus"
 	@echo "make check-sim-cases  the bad inputs that each simulation must fail on"
+	@echo "make check-timing  flat timing of both routed levels in OpenSTA, both modes, slow and fast"
+	@echo "make check-clock   clock insertion delay and skew from u_pll/CLKOUT, flat (check-clock-part: the partition)"
+	@echo "make check-utilization  utilization of each routed level"
+	@echo "make check-cases   the bad inputs that each of those checks must fail on"
 
 lock:
 	$(SIGNOFF) lock
@@ -53,3 +58,30 @@ ci-flow:
 
 clean:
 	rm -rf build/part build/top build/signoff
+
+# full sign-off
+# Each level is built to GDS from the committed files, the partition first, whose views are then written from
+# its routed database for the top. A level that fails still lets the rest run, and the target fails at the end.
+# It runs outside CI and takes hours on eight threads.
+SIGNOFF_STATUS = build/signoff/status
+.PHONY: signoff signoff-part signoff-top signoff-checks
+
+signoff-part: part-gds
+	$(MAKE) --no-print-directory part-views PART_VIEW_STAGE=6_final
+	mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/demod_part.toml -j $(NUM_CORES) --out build/signoff/demod_part; \
+		echo $$? > $(SIGNOFF_STATUS)/demod_part
+
+signoff-top: signoff-part
+	$(MAKE) --no-print-directory top-gds PART_VIEW_STAGE=6_final
+	$(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) --out build/signoff/demod_top; \
+		echo $$? > $(SIGNOFF_STATUS)/demod_top
+
+signoff-checks: signoff-top
+	for check in check-timing check-clock check-clock-part check-utilization check-reset-x check-scan; do \
+		$(MAKE) --no-print-directory -k $$check; echo $$? > $(SIGNOFF_STATUS)/$$check; done
+	$(MAKE) --no-print-directory -k check-scan SCAN_TOP=demod_top; echo $$? > $(SIGNOFF_STATUS)/check-scan-top
+
+signoff: signoff-checks
+	@for status in $(SIGNOFF_STATUS)/*; do echo "$$(basename $$status): exit $$(cat $$status)"; done
+	@! grep -L -x 0 $(SIGNOFF_STATUS)/* | grep -q .
