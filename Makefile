@@ -7,6 +7,7 @@ include flow/flow.mk
 -include flow/top/top.mk
 include flow/sim.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: help ci ci-flow lock bench bench-top bench-part early model-check cases clean
 
@@ -27,6 +28,9 @@ help:
 	@echo "make check-clock   clock insertion delay and skew from u_pll/CLKOUT, flat (check-clock-part: the partition)"
 	@echo "make check-utilization  utilization of each routed level"
 	@echo "make check-cases   the bad inputs that each of those checks must fail on"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both routed levels and the PLL's views"
+	@echo "make signoff       both levels from a clean checkout to GDS, the sign-off of each and the project's checks"
+	@echo "make part-eco      the scripted ECO on the routed partition against sign-off's parasitics"
 
 lock:
 	$(SIGNOFF) lock

@@ -65,6 +65,26 @@ $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(PART_ORFS) do-gds
 
+# ECO on the routed partition, against sign-off's parasitics of the routed database, as its own variant
+PART_ECO_RESULTS = $(PART_WORK)/results/ihp-sg13g2/demod_part/eco
+PART_ECO_SPEF ?= $(SIGNOFF_OUT)/demod_part/parasitics
+PART_ECO_SCRIPT = $(PROJECT_DIR)/flow/part/eco.tcl
+PART_ECO = $(PART_ORFS) FLOW_VARIANT=eco
+$(PART_ECO_RESULTS)/6_1_fill.odb: $(PART_RESULTS)/6_final.odb $(call content_stamp,$(PART_STAMPS)/eco,$(PART_ECO_SCRIPT)) \
+		| $(PART_ECO_SCRIPT)
+	$(PART_ECO) run RUN_SCRIPT=$(PART_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(PART_RESULTS) \
+		ECO_SPEF_DIR=$(PART_ECO_SPEF) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
+
+$(PART_ECO_RESULTS)/6_final.odb: $(PART_ECO_RESULTS)/6_1_fill.odb
+	cp $(PART_ECO_RESULTS)/6_1_fill.sdc $(PART_ECO_RESULTS)/6_final.sdc
+	$(PART_ECO) do-6_report
+
+$(PART_ECO_RESULTS)/6_final.gds: $(PART_ECO_RESULTS)/6_final.odb
+	$(PART_ECO) do-gds
+
+.PHONY: part-eco
+part-eco: $(PART_ECO_RESULTS)/6_final.gds
+
 .PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-gds
 part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
@@ -76,20 +96,21 @@ part-final: $(PART_RESULTS)/6_final.odb
 part-gds: $(PART_RESULTS)/6_final.gds
 
 # abstract and timing views for the top
-# They are written from the placed partition until the routed one exists (PART_VIEW_STAGE=6_final), each
-# corner in an openroad session of its own.
+# They are written from the placed partition until the routed one exists (PART_VIEW_STAGE=6_final, or
+# PART_VIEW_VARIANT=eco after an ECO), each corner in an openroad session of its own, into the base results.
 PART_VIEW_STAGE ?= 3_place
-PART_VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/part/, views.tcl abstract.tcl)
-PART_VIEW_STAMP := $(call content_stamp,$(PART_STAMPS)/views,$(PART_VIEW_SCRIPTS),stage $(PART_VIEW_STAGE))
+PART_VIEW_VARIANT ?= base
+PART_VIEW_SOURCE = $(PART_WORK)/results/ihp-sg13g2/demod_part/$(PART_VIEW_VARIANT)/$(PART_VIEW_STAGE)
+PART_VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/, views.tcl abstract.tcl)
+PART_VIEW_STAMP := $(call content_stamp,$(PART_STAMPS)/views,$(PART_VIEW_SCRIPTS),source $(PART_VIEW_SOURCE))
 PART_VIEW_LIBS = $(foreach corner,slow typ fast,$(PART_RESULTS)/demod_part_$(corner).lib)
+PART_VIEW_RUN = $(PART_ORFS) run VIEW_SOURCE=$(PART_VIEW_SOURCE) VIEW_OUT=$(PART_RESULTS) VIEW_CLOCK_PORTS=clk
 
-$(PART_RESULTS)/demod_part.lef: $(PART_RESULTS)/$(PART_VIEW_STAGE).odb $(PART_VIEW_STAMP) | $(PART_VIEW_SCRIPTS)
-	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/part/abstract.tcl RUN_LOG_NAME_STEM=views_lef \
-		PART_VIEW_STAGE=$(PART_VIEW_STAGE)
+$(PART_RESULTS)/demod_part.lef: $(PART_VIEW_SOURCE).odb $(PART_VIEW_STAMP) | $(PART_VIEW_SCRIPTS)
+	$(PART_VIEW_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_lef
 
-$(PART_RESULTS)/demod_part_%.lib: $(PART_RESULTS)/$(PART_VIEW_STAGE).odb $(PART_VIEW_STAMP) | $(PART_VIEW_SCRIPTS)
-	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/part/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
-		PART_VIEW_STAGE=$(PART_VIEW_STAGE)
+$(PART_RESULTS)/demod_part_%.lib: $(PART_VIEW_SOURCE).odb $(PART_VIEW_STAMP) | $(PART_VIEW_SCRIPTS)
+	$(PART_VIEW_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$*
 
 .PHONY: part-views
 part-views: $(PART_RESULTS)/demod_part.lef $(PART_VIEW_LIBS)

@@ -34,12 +34,12 @@ export SYNTH_HDL_FRONTEND = slang
 # floorplan
 # The core is a whole number of Metal2 pitches (0.48 um) wide and of rows (3.78 um) tall, so that the
 # mirrored copies at the top stay on the track grid, and the top's outline follows from the abstract's size.
-# It is sized for 56% after the tree and repair. Run part-05 placed 549,829 um2 of cells with the scan flops,
-# and the tree and repair add about 10%, about 605,000 um2, which needs 1,080,000 um2 of free area. The macros
-# and their halos block about 250,000 um2, so the core is about 1,330,000 um2, and 1.5:1 with some room for
-# the tree gives 1420.32 x 945.00 um (2959 pitches, 250 rows).
-export PART_CORE_WIDTH = 1420.32
-export PART_CORE_HEIGHT = 945.00
+# It is sized for 56% after the tree and repair. The routed partition of run part-06 held 617,888 um2 of
+# standard cells, 56.6% of its free area, and the wider repair margins add about 3%, about 635,000 um2. At
+# 55%, for room, that needs 1,154,000 um2 of free area. The macros and their halos block about 250,000 um2,
+# so the core is about 1,404,000 um2, and 1.5:1 gives 1451.04 x 967.68 um (3023 pitches, 256 rows).
+export PART_CORE_WIDTH = 1451.04
+export PART_CORE_HEIGHT = 967.68
 export DIE_AREA = 0 0 $(PART_CORE_WIDTH) $(PART_CORE_HEIGHT)
 export CORE_AREA = $(DIE_AREA)
 export REMOVE_ABC_BUFFERS = 1

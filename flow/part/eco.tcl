@@ -1,0 +1,73 @@
+# timing and electrical repair on the routed partition, with sign-off's parasitics
+# The flow's own extraction reads the routed partition faster than sign-off does, so the last misses are
+# repaired here against sign-off's extraction of each corner, and only the nets around a changed cell are
+# routed again.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source_dir $::env(ECO_SOURCE)
+read_db $source_dir/6_final.odb
+read_sdc $source_dir/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# sign-off's parasitics, one file for each corner
+foreach corner $::env(CORNERS) {
+  set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+  if {[llength $spef] != 1} {
+    utl::error FLW 961 "expected one parasitics file of corner $corner in $::env(ECO_SPEF_DIR), found [llength $spef]"
+  }
+  read_spef -corner $corner [lindex $spef 0]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# cells and places before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# nets of every new, resized or moved cell lose their wires, so that the router takes them again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 962 "[dict size $touched] nets routed again"
+global_route -end_incremental
+
+# routing and fill
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
