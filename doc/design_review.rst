@@ -97,14 +97,14 @@ flow runs by their record in runs/.
      - About 349,500 um2 of cells fills the planned 56%, and the tree and repair add 15 to 20%.
      - medium
      - Partition core 1209.60 x 805.14 um for about 405,000 um2 at 56%, recomputed at RTL freeze. The first
-       synthesis held 1.5 times the planned logic, so the outline is now 1329.60 x 888.30 um and will grow
-       again at freeze (runs part-02 and part-04).
+       synthesis held 1.5 times the planned logic, and at RTL freeze the outline is 1451.04 x 967.68 um,
+       54.7% after the tree (runs part-02, part-06 and part-07).
      - utilization script after the clock tree (first full pass)
    * - R13
      - 2,464 / 1,976 gives 1.25:1 against about 1.3:1, and the channels cannot widen.
      - low
      - East column widened to about 190 um, die about 2660 x 2050 um, now derived from the partition's
-       outline by the top's floorplan script (2898.72 x 2215.08 um, 1.31:1).
+       outline by the top's floorplan script (3141.60 x 2373.84 um, 1.32:1).
      - floorplan check script in CI
    * - R14
      - North feed points cannot exist, and the strip's lower TopMetal2 stripes, cut by the PLL, would be fed

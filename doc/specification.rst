@@ -16,9 +16,18 @@ The plan is 18,000 cells in each partition and 12,000 in the top, 84,000 in all,
 lane count ``LANES`` (6 to 12) is the sizing parameter. It is set after the first synthesis to bring the
 partition nearest 18,000 cells. The first synthesis gave 37,802 cells at ``LANES`` = 8 and 33,568 at 6, so
 ``LANES`` is 6. After the framer's per-slot estimates moved into ``u_ctx`` and its synchronization was
-amended, the partition stands at 34,220 cells and 4,014 flip-flops (run part-05). The plan's 18,000 cells was an estimate that the correlator
-lanes alone (12,118 cells at six lanes) exceed. The counts measured at each synthesis are recorded in the run
-records.
+amended, the partition stands at 34,217 cells and 4,014 flip-flops at synthesis. The plan's 18,000 cells was an
+estimate that the correlator lanes alone (12,118 cells at six lanes) exceed.
+
+Scan, the clock tree and repair bring the partition to 41,252 cells and 631,226 um2 of standard cells after
+the tree (run part-07). The counts measured at each stage are recorded in the run records.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the first full pass of both levels through routing and sign-off. A later change to the
+RTL needs a reason from a report, a review finding or a failing test, and is recorded with that reason in the
+commit and in the run records.
 
 Data flow
 ---------
@@ -296,18 +305,19 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition core is 1329.60 x 888.30 um (1.50:1), 2,770 Metal2 pitches (0.48 um) by 235 rows (3.78 um), so
+The partition core is 1451.04 x 967.68 um (1.50:1), 3,023 Metal2 pitches (0.48 um) by 256 rows (3.78 um), so
 that mirrored copies stay on the track grid. ``u_hist`` and ``u_surv`` sit flush with the north edge in R0,
 their pins (all on the south edge of the macro) facing the logic, ``u_surv`` at the inner end nearest the
 vertical channel. ``u_ctx`` sits flush with the south edge at the outer end, mirrored (MX) so its pins face
-north. The pin zone takes the south edge at the inner end.
+north. The pin zone takes the south edge at the inner end, clear of the TopMetal1 stripes, whose via stacks
+cover Metal2 on the edge's rail.
 
-The plan's outline, 1209.60 x 805.14 um, was sized for about 350,000 um2 of synthesized cells. The first
-placement of the full RTL held 535,961 um2 there, 74.0% of the free area (run part-02). With six lanes and
-fewer flip-flops about 470,000 um2 was expected at placement and 10% more after the tree and repair, which at
-56% needs 929,000 um2 of free area. With the macros and halos that gives a core of about 1,179,000 um2, and at
-1.5:1 the outline below. The placement of the reduced RTL on it (run part-04) holds 539,506 um2, 57.9%, so the
-outline must grow again at RTL freeze, to about 1401.60 x 937.44 um if the area stays.
+The plan's outline, 1209.60 x 805.14 um, was sized for about 350,000 um2 of synthesized cells. The outline
+follows the measured area. The routed partition of run part-06 held 617,888 um2 of standard cells, and the
+repair margins that sign-off called for add about 3%, about 635,000 um2. At 55%, which leaves room under the
+56% limit, that needs 1,154,000 um2 of free area, and with the macros and their halos a core of about
+1,404,000 um2, which at 1.5:1 gives the outline above. After the tree, run part-07 holds 631,226 um2, 54.7% of
+the free area.
 
 .. list-table:: Partition area
    :header-rows: 1
@@ -316,8 +326,8 @@ outline must grow again at RTL freeze, to about 1401.60 x 937.44 um if the area 
      - Size
      - Area (um2)
    * - core
-     - 1329.60 x 888.30
-     - 1,181,084
+     - 1451.04 x 967.68
+     - 1,404,142
    * - ``u_hist`` with 10 um halos on its two inner sides
      - 426.64 x 201.34
      - 85,900
@@ -329,13 +339,17 @@ outline must grow again at RTL freeze, to about 1401.60 x 937.44 um if the area 
      - 59,077
    * - free for standard cells
      -
-     - 931,342
+     - 1,154,401
    * - at 56% utilization
      -
-     - 521,552
+     - 646,465
+   * - standard cells after the tree (part-07)
+     -
+     - 631,226 (54.7%)
 
 Utilization is the standard-cell area (without fill, decap and taps) over the core area less the macro
-footprints and halos, measured by the project's own script (``make part-check``). Signals use Metal1 to Metal5.
+footprints and halos, measured by the project's own scripts (``make part-check`` at placement and
+``make check-utilization`` on the routed levels). Signals use Metal1 to Metal5.
 The grid uses Metal5 stripes over the SRAMs, which cross their Metal4 supply pins, a second grid of Metal5
 stripes over the core (2.0 um wide, 37.8 um pitch, set between the rows' rails because Metal5 runs parallel to
 them and cannot join them directly), and TopMetal1 stripes, which are the partition's supply pins.
@@ -344,7 +358,7 @@ Top
 ~~~
 
 The die follows from the partition's outline, the channels, the strip and the east column, and is
-2898.72 x 2215.08 um (1.31:1) for the partition above. The partitions form a 2 x 2 array above a south strip
+3141.60 x 2373.84 um (1.32:1) for the partition above. The partitions form a 2 x 2 array above a south strip
 370.44 um tall,
 ``u_part0`` (south-west) and ``u_part2`` (north-west) in R0, ``u_part1`` (south-east) and ``u_part3``
 (north-east) in MY, so all four pin zones face the vertical channel. The vertical channel is 39.84 um wide and
