@@ -64,27 +64,34 @@ clean:
 	rm -rf build/part build/top build/signoff
 
 # full sign-off
-# Each level is built to GDS from the committed files, the partition first, whose views are then written from
-# its routed database for the top. A level that fails still lets the rest run, and the target fails at the end.
-# It runs outside CI and takes hours on eight threads.
+# Each level is built to GDS from the committed files. The routed partition is signed off once, repaired by
+# the scripted ECO against that run's parasitics and signed off again, and the top is built on the views of
+# the ECO's database. A level that fails still lets the rest run, and the target fails at the end. It runs
+# outside CI and takes hours on eight threads.
 SIGNOFF_STATUS = build/signoff/status
+PART_ECO_VIEWS = $(PROJECT_DIR)/build/part/results/ihp-sg13g2/demod_part/eco
+SIGNOFF_FINAL = PART_FINAL=$(PART_ECO_VIEWS) SIM_PART_RESULTS=$(PART_ECO_VIEWS) PART_FINAL_VARIANT=eco
 .PHONY: signoff signoff-part signoff-top signoff-checks
 
 signoff-part: part-gds
-	$(MAKE) --no-print-directory part-views PART_VIEW_STAGE=6_final
 	mkdir -p $(SIGNOFF_STATUS)
 	$(SIGNOFF) run signoff/demod_part.toml -j $(NUM_CORES) --out build/signoff/demod_part; \
+		echo $$? > $(SIGNOFF_STATUS)/demod_part-base
+	$(MAKE) --no-print-directory part-eco PART_VIEW_STAGE=6_final
+	$(MAKE) --no-print-directory part-views PART_VIEW_STAGE=6_final PART_VIEW_VARIANT=eco
+	$(SIGNOFF) run signoff/demod_part.toml -j $(NUM_CORES) -D variant=eco --record --out build/signoff/demod_part; \
 		echo $$? > $(SIGNOFF_STATUS)/demod_part
 
 signoff-top: signoff-part
-	$(MAKE) --no-print-directory top-gds PART_VIEW_STAGE=6_final
-	$(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) --out build/signoff/demod_top; \
-		echo $$? > $(SIGNOFF_STATUS)/demod_top
+	$(MAKE) --no-print-directory top-gds PART_VIEW_STAGE=6_final PART_VIEW_VARIANT=eco PART_VIEWS=$(PART_ECO_VIEWS)
+	$(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) -D part_views=$(PART_ECO_VIEWS) --record \
+		--out build/signoff/demod_top; echo $$? > $(SIGNOFF_STATUS)/demod_top
 
 signoff-checks: signoff-top
 	for check in check-timing check-clock check-clock-part check-utilization check-reset-x check-scan; do \
-		$(MAKE) --no-print-directory -k $$check; echo $$? > $(SIGNOFF_STATUS)/$$check; done
-	$(MAKE) --no-print-directory -k check-scan SCAN_TOP=demod_top; echo $$? > $(SIGNOFF_STATUS)/check-scan-top
+		$(MAKE) --no-print-directory -k $$check $(SIGNOFF_FINAL); echo $$? > $(SIGNOFF_STATUS)/$$check; done
+	$(MAKE) --no-print-directory -k check-scan SCAN_TOP=demod_top $(SIGNOFF_FINAL); \
+		echo $$? > $(SIGNOFF_STATUS)/check-scan-top
 
 signoff: signoff-checks
 	@for status in $(SIGNOFF_STATUS)/*; do echo "$$(basename $$status): exit $$(cat $$status)"; done

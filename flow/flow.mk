@@ -96,24 +96,27 @@ part-final: $(PART_RESULTS)/6_final.odb
 part-gds: $(PART_RESULTS)/6_final.gds
 
 # abstract and timing views for the top
-# They are written from the placed partition until the routed one exists (PART_VIEW_STAGE=6_final, or
-# PART_VIEW_VARIANT=eco after an ECO), each corner in an openroad session of its own, into the base results.
+# They are written from the placed partition until the routed one exists (PART_VIEW_STAGE=6_final, and
+# PART_VIEW_VARIANT=eco after an ECO), each corner in an openroad session of its own, beside the database they
+# come from, where the top finds them (PART_VIEWS).
 PART_VIEW_STAGE ?= 3_place
 PART_VIEW_VARIANT ?= base
-PART_VIEW_SOURCE = $(PART_WORK)/results/ihp-sg13g2/demod_part/$(PART_VIEW_VARIANT)/$(PART_VIEW_STAGE)
+PART_VIEW_DIR = $(PART_WORK)/results/ihp-sg13g2/demod_part/$(PART_VIEW_VARIANT)
+PART_VIEW_SOURCE = $(PART_VIEW_DIR)/$(PART_VIEW_STAGE)
 PART_VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/, views.tcl abstract.tcl)
-PART_VIEW_STAMP := $(call content_stamp,$(PART_STAMPS)/views,$(PART_VIEW_SCRIPTS),source $(PART_VIEW_SOURCE))
-PART_VIEW_LIBS = $(foreach corner,slow typ fast,$(PART_RESULTS)/demod_part_$(corner).lib)
-PART_VIEW_RUN = $(PART_ORFS) run VIEW_SOURCE=$(PART_VIEW_SOURCE) VIEW_OUT=$(PART_RESULTS) VIEW_CLOCK_PORTS=clk
+PART_VIEW_STAMP := $(call content_stamp,$(PART_STAMPS)/views_$(PART_VIEW_VARIANT),$(PART_VIEW_SCRIPTS),source $(PART_VIEW_SOURCE))
+PART_VIEW_LIBS = $(foreach corner,slow typ fast,$(PART_VIEW_DIR)/demod_part_$(corner).lib)
+PART_VIEW_RUN = $(PART_ORFS) FLOW_VARIANT=$(PART_VIEW_VARIANT) run VIEW_SOURCE=$(PART_VIEW_SOURCE) \
+	VIEW_OUT=$(PART_VIEW_DIR) VIEW_CLOCK_PORTS=clk
 
-$(PART_RESULTS)/demod_part.lef: $(PART_VIEW_SOURCE).odb $(PART_VIEW_STAMP) | $(PART_VIEW_SCRIPTS)
+$(PART_VIEW_DIR)/demod_part.lef: $(PART_VIEW_SOURCE).odb $(PART_VIEW_STAMP) | $(PART_VIEW_SCRIPTS)
 	$(PART_VIEW_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_lef
 
-$(PART_RESULTS)/demod_part_%.lib: $(PART_VIEW_SOURCE).odb $(PART_VIEW_STAMP) | $(PART_VIEW_SCRIPTS)
+$(PART_VIEW_DIR)/demod_part_%.lib: $(PART_VIEW_SOURCE).odb $(PART_VIEW_STAMP) | $(PART_VIEW_SCRIPTS)
 	$(PART_VIEW_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$*
 
 .PHONY: part-views
-part-views: $(PART_RESULTS)/demod_part.lef $(PART_VIEW_LIBS)
+part-views: $(PART_VIEW_DIR)/demod_part.lef $(PART_VIEW_LIBS)
 
 # checks and reports on the placed partition
 .PHONY: part-check part-check-cases part-report part-early

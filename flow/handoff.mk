@@ -24,9 +24,10 @@ $(HANDOFF)/demod_top/demod_top_%.lib: $(TOP_FINAL_DIR)/6_final.odb | $(TOP_VIEW_
 
 .PHONY: handoff
 handoff: $(HANDOFF)/demod_top/demod_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/demod_top/demod_top_$(corner).lib) \
-		$(PART_FINAL_DIR)/6_final.gds $(TOP_FINAL_DIR)/6_final.gds $(PART_LEF) $(PART_VIEW_LIBS)
+		$(PART_FINAL_DIR)/6_final.gds $(TOP_FINAL_DIR)/6_final.gds
 	mkdir -p $(HANDOFF)/demod_part $(HANDOFF)/demod_pll
-	cp $(addprefix $(PART_FINAL_DIR)/6_final., gds v spef sdc) $(PART_LEF) $(PART_VIEW_LIBS) $(HANDOFF)/demod_part/
+	cp $(addprefix $(PART_FINAL_DIR)/, 6_final.gds 6_final.v 6_final.spef 6_final.sdc demod_part.lef \
+		$(foreach corner,$(HANDOFF_CORNERS),demod_part_$(corner).lib)) $(HANDOFF)/demod_part/
 	cp $(addprefix $(TOP_FINAL_DIR)/6_final., gds v spef sdc) $(HANDOFF)/demod_top/
 	cp $(PROJECT_DIR)/views/pll/* $(HANDOFF)/demod_pll/
 	cd $(HANDOFF) && for level in demod_part demod_top; do \

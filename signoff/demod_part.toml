@@ -1,10 +1,14 @@
 include = "signoff/demod_part.limits.toml"
 design = "designs/demod_part.json"
 
+# the routed partition, or its ECO (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/part/results/ihp-sg13g2/demod_part/base/1_2_yosys.v"
-odb = "build/part/results/ihp-sg13g2/demod_part/base/6_final.odb"
-gds = "build/part/results/ihp-sg13g2/demod_part/base/6_final.gds"
+odb = "build/part/results/ihp-sg13g2/demod_part/$variant/6_final.odb"
+gds = "build/part/results/ihp-sg13g2/demod_part/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
