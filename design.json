@@ -80,7 +80,9 @@
       "+test=overflow",
       "+test=table",
       "+test=pll",
-      "+test=registers"
+      "+test=registers",
+      "+test=acquisition",
+      "+test=decisions"
     ]
   },
   "spec": "doc/specification.rst",

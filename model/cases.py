@@ -6,9 +6,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from demod_model import run, write_expected  # noqa: E402
 from stimulus import (CHANNELS, LE_S2, LE_S8, SAMPLE_RATE, ZIGBEE, Packet, Scenario,  # noqa: E402
-                      air_time_samples, write_cfg, write_smp)
+                      air_time_samples, frequency_signs_formula, write_cfg, write_smp)
 
-CASES = ["workload", "contention", "overflow", "short"]
+CASES = ["workload", "contention", "overflow", "short", "acquisition", "decisions"]
 
 
 def random_address(rng, used):
@@ -183,6 +183,89 @@ def short():
         le_packet(scenario, c, LE_S2, 20 + rng.uniform(0, 1), 0, rng.uniform(-100e3, 100e3), used, decoys=1)
     for c, start, length in ((3, 30, 2), (10, 300, 3), (20, 120, 1), (22, 500, 2)):
         zigbee_packet(scenario, c, start + rng.uniform(0, 1), length, rng.uniform(-100e3, 100e3))
+    return scenario
+
+
+def acquisition():
+    scenario = Scenario("acquisition", samples=2300, seed=5, snr_db=30.0, amplitude=14.0)
+    rng = scenario.rng
+    used = set()
+
+    # two slots of each partition, with soft thresholds above what le_pre and zb[0] reach, so that every
+    # detection comes from a hypothesis; the tracker is off so that the offsets stay as sent. The signals are
+    # weak, 14 of the input's 127 steps, so that the low bits of every sample carry its phase.
+    scenario.active = list(range(8))
+    scenario.writes += [(0x010, 0x800), (0x030, 0x03FF0082)]
+    for c, offset in zip((0, 1, 2, 3), (350e3, 250e3, -100e3, -250e3)):
+        le_packet(scenario, c, LE_S2, 40 + rng.uniform(0, 1), 1, offset, used)
+    for c, offset, length in zip((5, 6), (-480e3, 100e3), (2, 0)):
+        zigbee_packet(scenario, c, 40 + rng.uniform(0, 1), length, offset)
+
+    # slot 1 of partitions 0 and 3 takes slot 0's packet and noise, one partition sample later, so that the
+    # decoder steps and tracebacks of the two slots queue behind each other
+    for first, second in ((0, 4), (3, 7)):
+        packet = scenario.channels[first].packets[0]
+        packet.phase = 0.3
+        scenario.add(Packet(channel=second, protocol=packet.protocol, start=packet.start, payload=packet.payload,
+                            access_address=packet.access_address, header=packet.header,
+                            offset_hz=packet.offset_hz, phase=packet.phase))
+        scenario.shared_noise[first] = scenario.shared_noise[second] = 200 + first
+    return scenario
+
+
+def tied_chips(rng, first, second, want):
+    """Chips whose 802.15.4 tests tie between two symbols above all others, with every soft value at +7 or -8.
+
+    The frequency sign of each chip is searched, then the chips are rebuilt from the signs."""
+    signs = frequency_signs_formula()
+    value = {1: 7, -1: -8}
+    differ = [k for k in range(1, 32) if signs[first][k] != signs[second][k]]
+    while True:
+        sign = [0] + [signs[first][k] for k in range(1, 32)]
+        for k in differ:
+            sign[k] = signs[second if rng.integers(0, 2) else first][k]
+        for k in range(1, 32):
+            if k not in differ and rng.uniform(0, 1) < 0.08:
+                sign[k] = -sign[k]
+        tests = [sum(signs[s][k] * value[sign[k]] for k in range(1, 32)) for s in range(16)]
+        top = max(tests)
+        others = [t for s, t in enumerate(tests) if s not in (first, second)]
+        if tests[first] == tests[second] == top and max(others) <= top - 8 and want(sign, signs):
+            break
+    chips = [0]
+    for k in range(1, 32):
+        level = sign[k] * (1 if k & 1 else -1) * (2 * chips[-1] - 1)
+        chips.append((level + 1) // 2)
+    return chips
+
+
+def decisions():
+    scenario = Scenario("decisions", samples=1620, seed=6, snr_db=200.0)
+    rng = scenario.rng
+    scenario.active = list(range(4))
+    scenario.writes += [(0x010, 0x800), (0x030, 0x03FF0082)]
+
+    # The 802.15.4 packets carry nibbles whose chips tie two tests exactly, so the lower symbol must be decided.
+    # Each tie leaves one test a few units short of the other where a single term, or a sum's low bit, is
+    # wrong: chip 8 against zb[15], chip 11 against zb[7], chips 8 to 11 against zb[1], and the parity of
+    # the agreements in chips 1 to 15 for zb[0] and zb[5]. The soft threshold is out of reach, so the +1
+    # hypothesis finds them, and its correction leaves every soft value at +7 or -8. Without noise or offset,
+    # starting at phase 0 and 7/8 of a sample late, so that no phase step spans two chips, every sample lies
+    # on a multiple of 45 degrees, and the estimates are exact too.
+    def agree(sign, signs, s):
+        return sum(1 for k in range(1, 16) if signs[s][k] == sign[k])
+
+    ties = [(10, 15, lambda sign, signs: sign[8] == -signs[15][8]),
+            (2, 7, lambda sign, signs: sign[11] == -1),
+            (0, 1, lambda sign, signs: all(sign[k] == -signs[1][k] for k in (8, 9, 10, 11))),
+            (0, 1, lambda sign, signs: (15 * agree(sign, signs, 0) - 120) & 2),
+            (5, 6, lambda sign, signs: agree(sign, signs, 5) % 2 == 1)]
+    nibbles = [first for first, _, _ in ties] + [3, 12, 9]
+    payload = bytes(nibbles[j] | nibbles[j + 1] << 4 for j in range(0, len(nibbles), 2))
+    for c in range(4):
+        packet = zigbee_packet(scenario, c, 40.875, 0, 0.0, phase=0.0)
+        packet.payload = payload
+        packet.chips = {12 + j: tied_chips(rng, first, second, want) for j, (first, second, want) in enumerate(ties)}
     return scenario
 
 

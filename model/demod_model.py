@@ -675,7 +675,8 @@ def run(case, stall=False, phase_error=0):
     registers = RegisterFile()
     apply_configuration(registers, read_configuration(case + ".cfg"))
     words = read_samples(case + ".smp")
-    length = sum(1 for word in words if (word >> 16) & 31 < CHANNELS) // CHANNELS + 1
+    # history of the busiest channel, since a case may leave channels out
+    length = max(sum(1 for word in words if (word >> 16) & 31 == c) for c in range(CHANNELS)) + 1
     model = Demodulator(registers, stall=stall, length=length)
     model.phase_error = phase_error
     model.configure()

@@ -113,6 +113,7 @@ class Packet:
     whitening: int = 0
     crc_init: int = CRC_INIT
     phase: float = None
+    chips: dict = field(default_factory=dict)
     symbols: list = field(default_factory=list)
     waveform: np.ndarray = None
     duration: int = 0
@@ -176,8 +177,8 @@ def zigbee_symbols(packet):
 
 def zigbee_waveform(packet, fraction):
     chips = []
-    for symbol in packet.symbols:
-        chips += CHIPS[symbol]
+    for position, symbol in enumerate(packet.symbols):
+        chips += packet.chips.get(position, CHIPS[symbol])
     per_chip = 2 * FINE
     count = (len(chips) + 1) * per_chip
     in_phase = np.zeros(count)
@@ -237,6 +238,7 @@ class Scenario:
         self.invalid = []
         self.stall = False
         self.shared_noise = {}
+        self.active = list(range(CHANNELS))
 
     def add(self, packet):
         packet.whitening = self.whitening[packet.channel]
@@ -289,7 +291,7 @@ class Scenario:
         i, q = self.render()
         words = []
         for n in range(self.samples):
-            for c in range(CHANNELS):
+            for c in self.active:
                 words.append((c << 16) | ((i[c, n] & 0xFF) << 8) | (q[c, n] & 0xFF))
         for position, tag, value in sorted(self.invalid, reverse=True):
             words.insert(position, (tag << 16) | value)

@@ -45,8 +45,8 @@ module demod_tb;
   always #(pclk_half_ns) pclk = ~pclk;
 
   // dut ports
-  reg         rst_n = 1'b0;
-  reg         presetn = 1'b0;
+  reg         rst_n = 1'b1;
+  reg         presetn = 1'b1;
   reg         test_mode = 1'b0;
   reg         scan_en = 1'b0;
   reg  [9:0]  scan_in = 10'd0;
@@ -113,6 +113,7 @@ module demod_tb;
   integer seed = 1;
   integer errors = 0;
   integer stall_percent = 0;
+  integer offset_tolerance = OFFSET_TOLERANCE;
   reg     hold_check_enable = 1'b1;
 
   task automatic fail(input string message);
@@ -298,8 +299,9 @@ module demod_tb;
     end
   endtask
 
-  // sample driver on the forwarded core clock, four transfers offered in five cycles
+  // sample driver on the forwarded core clock, four transfers offered in five cycles, or one in every cycle
   integer sent = 0;
+  bit     full_rate = 1'b0;
   integer invalid_tags_sent = 0;
   real    first_transfer_ns = 0.0;
   real    last_transfer_ns = 0.0;
@@ -324,7 +326,7 @@ module demod_tb;
           index = index + 1;
         end
         if (!(smp_valid && !smp_ready)) begin
-          if (phase == 4 || index >= first + count) begin
+          if ((phase == 4 && !full_rate) || index >= first + count) begin
             smp_valid <= 1'b0;
           end else begin
             smp_valid <= 1'b1;
@@ -424,7 +426,7 @@ module demod_tb;
         offset_got = received[1][15:0];
         offset_want = expected_words[start + 1][15:0];
         difference = offset_got - offset_want;
-        if (difference > OFFSET_TOLERANCE || difference < -OFFSET_TOLERANCE)
+        if (difference > offset_tolerance || difference < -offset_tolerance)
           packet_equal = 1'b0;
         if (received[1][39:16] !== expected_words[start + 1][39:16])
           packet_equal = 1'b0;
@@ -505,11 +507,19 @@ module demod_tb;
   endtask
 
   // reset and bring-up
+  // In simulation an asynchronous reset acts only on its edge, and the core clock does not run before lock,
+  // so a core reset that starts low from a random state would never clear the core's registers. test_mode
+  // routes the raw resets and the reference clock to every domain for the first 100 ns, and the resets fall
+  // 1 ns in.
   task automatic start_up;
     begin
+      test_mode = 1'b1;
+      #1;
       rst_n = 1'b0;
       presetn = 1'b0;
-      #200;
+      #100;
+      test_mode = 1'b0;
+      #100;
       presetn = 1'b1;
       #100;
       rst_n = 1'b1;
@@ -588,6 +598,88 @@ module demod_tb;
     end
   endtask
 
+  // every detection of the case comes from a hypothesis, which must also set the slot's own correction.
+  // Before the judged pass, rst_n lands at a different point of each configuration resend, after which the
+  // pass must give every packet.
+  task automatic test_acquisition;
+    reg [31:0] data;
+    bit        error;
+    integer    attempt;
+    begin
+      load_case("acquisition");
+      start_up();
+      apply_config();
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+
+      // a core read that rst_n overtakes before the core domain answers
+      fork
+        apb_access(1'b0, REG_TAG_DROPS, 32'd0, data, error);
+        begin
+          repeat (3) @(posedge pclk);
+          rst_n = 1'b0;
+        end
+      join
+      if (!error || data !== 32'd0)
+        fail("TAG_DROPS read cut by rst_n did not give pslverr and 0");
+
+      // the reference and core domains are both in reset
+      apb_access(1'b0, REG_PLL, 32'd0, data, error);
+      if (!error || data !== 32'd0)
+        fail("PLL read during rst_n did not give pslverr and 0");
+      apb_access(1'b0, REG_TAG_DROPS, 32'd0, data, error);
+      if (!error)
+        fail("TAG_DROPS read during rst_n gave no pslverr");
+      rst_n = 1'b1;
+
+      // a PLL read that rst_n meets in its handshake either completes or is refused
+      wait_status(STATUS_CORE_READY, 1'b1, 50);
+      fork
+        apb_access(1'b0, REG_PLL, 32'd0, data, error);
+        begin
+          repeat (3) @(posedge pclk);
+          rst_n = 1'b0;
+          #30;
+          rst_n = 1'b1;
+        end
+      join
+      if (error ? data !== 32'd0 : data[7:0] !== 8'h31)
+        fail($sformatf("PLL read cut by rst_n gave %h, pslverr %0b", data, error));
+
+      // rst_n at a later point of each resend
+      for (attempt = 0; attempt < 16; attempt = attempt + 1) begin
+        wait (stream_reset_n === 1'b1);
+        #(150 + 53 * attempt);
+        rst_n = 1'b0;
+        #30;
+        rst_n = 1'b1;
+      end
+      wait_status(STATUS_CORE_READY, 1'b1, 50);
+      wait_status(STATUS_SWEEP_BUSY, 1'b0, 50);
+      reload_table();
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+
+      // offered faster than the partitions take it, so that the input stage holds samples back
+      full_rate = 1'b1;
+      drive_samples(0, sample_count);
+      wait_packets(expected_count, 200);
+      check_registers();
+      if (packets_received != packets_matched)
+        fail("a packet differs from the model");
+    end
+  endtask
+
+  // exact ties between 802.15.4 tests, decided for the lower symbol; the samples lie on exact angles, so the
+  // offset estimates must equal the model's
+  task automatic test_decisions;
+    begin
+      offset_tolerance = 0;
+      run_case("decisions");
+      check_registers();
+      if (packets_received != packets_matched)
+        fail("a packet differs from the model");
+    end
+  endtask
+
   // the stream stays stalled until the last sample is in, as the model assumes
   task automatic test_overflow;
     begin
@@ -649,7 +741,7 @@ module demod_tb;
       apb_write(REG_STATUS, 32'h4);
       wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
       wait (driving == 1'b0);
-      #100000;
+      #20000;
       // a second pass must give every packet, decoded with the configuration that was resent
       $display("%0d packets delivered after the reset in the cut pass, not judged", packets_unchecked);
       clear_matches();
@@ -695,10 +787,14 @@ module demod_tb;
             fail("s_apb_pready is high during presetn");
           @(posedge pclk);
           presetn = 1'b1;
-          // an access in the first cycle after the reset ends
+          // an access to the core domain in the first cycle after the reset ends, which must wait for the
+          // acknowledge of the cut write to fall, then the identification
+          apb_access(1'b0, REG_TAG_DROPS, 32'd0, data, error);
+          if (error)
+            fail("TAG_DROPS read in the first cycle after presetn gave pslverr");
           apb_access(1'b0, REG_ID, 32'd0, data, error);
           if (error || data !== 32'h44454D31)
-            fail($sformatf("ID read in the first cycle after presetn gave %h", data));
+            fail($sformatf("ID read after presetn gave %h", data));
           apb_expect(REG_TRACK, 32'hFFF, 32'h801, "TRACK back to reset value");
           apb_expect(REG_CHAN_CFG + 12'd4 * 12'd23, 32'hFF, 32'hC0, "CHAN_CFG back to reset value");
           apb_expect(REG_STATUS, 32'h6, 32'h0, "sticky bits cleared and CORE_RESET not set by presetn");
@@ -928,6 +1024,8 @@ module demod_tb;
       "workload":   test_workload();
       "stalls":     test_stalls();
       "contention": test_contention();
+      "acquisition": test_acquisition();
+      "decisions":  test_decisions();
       "overflow":   test_overflow();
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
