@@ -9,7 +9,7 @@ include flow/sim.mk
 include flow/checks.mk
 include flow/handoff.mk
 
-.PHONY: help ci ci-flow lock bench bench-top bench-part early model-check cases clean
+.PHONY: help ci ci-flow ci-flow-rest ci-scan lock bench bench-top bench-part early model-check cases clean
 
 help:
 	@echo "make ci            what CI runs: lock, design and bench at both levels, the partition to placement with"
@@ -39,10 +39,10 @@ lock:
 bench: bench-top bench-part
 
 bench-top:
-	$(SIGNOFF) run signoff/demod_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-top-bench
+	$(SIGNOFF) run signoff/demod_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci-top-bench
 
 bench-part:
-	$(SIGNOFF) run signoff/demod_part.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-part-bench
+	$(SIGNOFF) run signoff/demod_part.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci-part-bench
 
 cases:
 	$(PYTHON) model/cases.py --out tests/cases
@@ -55,10 +55,18 @@ early: part-early top-early
 
 # the partition's views come from its placed database, so the top's early run follows the partition; run with
 # make -j3 so that the two benches and the flow go side by side, each on NUM_CORES threads
-ci: lock bench-top bench-part ci-flow
+ci: lock bench-top bench-part ci-flow check-reset-x
 
+# after placement, the scan shift of the placed partition and the simulations' bad cases run beside the rest
 ci-flow:
-	$(MAKE) --no-print-directory part-place part-check part-check-cases part-early part-views top-synth top-floorplan top-early
+	$(MAKE) --no-print-directory part-place
+	$(MAKE) --no-print-directory -j2 ci-flow-rest ci-scan
+
+ci-flow-rest:
+	$(MAKE) --no-print-directory part-check part-check-cases part-early part-views top-synth top-floorplan top-early
+
+ci-scan:
+	$(MAKE) --no-print-directory check-scan check-sim-cases SCAN_PART_NETLIST=$(SIM_WORK)/demod_part_3_place.v
 
 clean:
 	rm -rf build/part build/top build/signoff
