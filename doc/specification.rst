@@ -449,8 +449,10 @@ The reference model reads a sample stream and a register script and gives the pa
 expected counters. The stimulus generator writes LE Coded S=2 and S=8 and 802.15.4 packets with frequency
 offset, drift and noise into the test cases, and the model's own check decodes every packet the generator sent,
 with its offset estimate within 200 units of the true offset. The self-checking testbench drives ``demod_top``
-at its ports, matches every packet with the model's (all fields exact, the offset estimate within 64 units)
-and reads the counters at the end. The partition is tested in place.
+at its ports, matches every packet with the model's (all fields exact, the offset estimate within 64 units,
+or exact in ``test=decisions``) and reads the counters at the end. Each run starts with ``test_mode`` high for
+100 ns while the resets fall, so that every asynchronous reset sees its edge in simulation from any start
+state. The partition is tested in place.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -492,3 +494,12 @@ and reads the counters at the end. The partition is tested in place.
      -
      - every register's reset value, fields, write-one-to-clear bits, unmapped addresses, core registers while
        the core is held
+   * - ``test=acquisition``
+     - acquisition
+     - eight packets found only through the hypothesis tests (tracker off, soft thresholds out of reach),
+       an 802.15.4 packet without payload, samples at one transfer a cycle, core and PLL reads cut by
+       ``rst_n``, and ``rst_n`` at 16 points of the configuration resend
+   * - ``test=decisions``
+     - decisions
+     - four 802.15.4 packets whose symbol tests tie exactly, where the lower symbol must win, with the offset
+       estimate compared exactly
