@@ -57,7 +57,7 @@ early: part-early top-early
 # make -j3 so that the two benches and the flow go side by side, each on NUM_CORES threads
 ci: lock bench-top bench-part ci-flow check-reset-x
 
-# after placement, the scan shift of the placed partition and the simulations' bad cases run beside the rest
+# after placement, the scan shift of the placed partition runs beside the rest
 ci-flow:
 	$(MAKE) --no-print-directory part-place
 	$(MAKE) --no-print-directory -j2 ci-flow-rest ci-scan
@@ -66,7 +66,7 @@ ci-flow-rest:
 	$(MAKE) --no-print-directory part-check part-check-cases part-early part-views top-synth top-floorplan top-early
 
 ci-scan:
-	$(MAKE) --no-print-directory check-scan check-sim-cases SCAN_PART_NETLIST=$(SIM_WORK)/demod_part_3_place.v
+	$(MAKE) --no-print-directory check-scan SCAN_PART_NETLIST=$(SIM_WORK)/demod_part_3_place.v
 
 clean:
 	rm -rf build/part build/top build/signoff

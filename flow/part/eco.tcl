@@ -60,8 +60,16 @@ foreach net [dict values $touched] {
 utl::info FLW 962 "[dict size $touched] nets routed again"
 global_route -end_incremental
 
-# routing and fill
+# routing, antenna repair and fill
+# Nets routed again can break the antenna rules where they did not before, so the repair and routing are
+# repeated as after the flow's own detailed routing.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  incr rounds
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
