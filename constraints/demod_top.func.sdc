@@ -72,10 +72,12 @@ set_output_delay {*}$apb_outside -max 9.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # scan outputs
-# In functional use the chains' last registers drive scan_out, which nothing outside reads. They keep
-# an ordinary budget so that the ports stay constrained.
+# In functional use the chains' last registers drive scan_out, which nothing outside reads, and the
+# north partitions' chains reach their ports across the die. The ports keep the stream's budget and
+# their hold check, and their setup is timed in shift alone.
 set_output_delay -clock clk_core -max 4.2 [get_ports {scan_out[*]}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # resets
 # rst_n and presetn are asserted asynchronously and reach only reset synchronizers here. The delay to

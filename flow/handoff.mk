@@ -34,3 +34,9 @@ handoff: $(HANDOFF)/demod_top/demod_top.lef $(foreach corner,$(HANDOFF_CORNERS),
 		for suffix in gds v spef sdc; do mv $$level/6_final.$$suffix $$level/$$level.$$suffix; done; done
 	cd $(HANDOFF) && find . -type f | sort | xargs sha1sum > MANIFEST
 	cat $(HANDOFF)/MANIFEST
+
+# the README's picture of the routed top, from the flow's final report
+.PHONY: top-picture
+top-picture: $(TOP_FINAL_DIR)/6_final.odb
+	mkdir -p $(PROJECT_DIR)/doc/images
+	convert $(TOP_REPORTS)/final_routing.webp.png -resize 800x $(PROJECT_DIR)/doc/images/top_routed.png

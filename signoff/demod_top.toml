@@ -90,6 +90,7 @@ sources.VDD = [
   ["TopMetal1", 2206.80, 1.00], ["TopMetal1", 2266.80, 1.00], ["TopMetal1", 2326.80, 1.00], ["TopMetal1", 2386.80, 1.00],
   ["TopMetal1", 2446.80, 1.00], ["TopMetal1", 2506.80, 1.00], ["TopMetal1", 2566.80, 1.00], ["TopMetal1", 2626.80, 1.00],
   ["TopMetal1", 2686.80, 1.00], ["TopMetal1", 2746.80, 1.00], ["TopMetal1", 2806.80, 1.00], ["TopMetal1", 2866.80, 1.00],
+  ["TopMetal1", 2926.80, 1.00], ["TopMetal1", 2986.80, 1.00], ["TopMetal1", 3046.80, 1.00], ["TopMetal1", 3106.80, 1.00],
   ["TopMetal1", 406.80, 1.00], ["TopMetal1", 466.80, 1.00], ["TopMetal1", 526.80, 1.00], ["TopMetal1", 586.80, 1.00],
   ["TopMetal1", 646.80, 1.00], ["TopMetal1", 706.80, 1.00], ["TopMetal1", 766.80, 1.00], ["TopMetal1", 826.80, 1.00],
   ["TopMetal1", 886.80, 1.00], ["TopMetal1", 946.80, 1.00], ["TopMetal2", 1.00, 1017.12], ["TopMetal2", 1.00, 1077.12],
@@ -97,19 +98,20 @@ sources.VDD = [
   ["TopMetal2", 1.00, 1377.12], ["TopMetal2", 1.00, 1437.12], ["TopMetal2", 1.00, 1497.12], ["TopMetal2", 1.00, 1557.12],
   ["TopMetal2", 1.00, 1617.12], ["TopMetal2", 1.00, 1677.12], ["TopMetal2", 1.00, 1737.12], ["TopMetal2", 1.00, 1797.12],
   ["TopMetal2", 1.00, 1857.12], ["TopMetal2", 1.00, 1917.12], ["TopMetal2", 1.00, 1977.12], ["TopMetal2", 1.00, 2037.12],
-  ["TopMetal2", 1.00, 2097.12], ["TopMetal2", 1.00, 2157.12], ["TopMetal2", 1.00, 357.12], ["TopMetal2", 1.00, 417.12],
-  ["TopMetal2", 1.00, 477.12], ["TopMetal2", 1.00, 537.12], ["TopMetal2", 1.00, 597.12], ["TopMetal2", 1.00, 657.12],
-  ["TopMetal2", 1.00, 717.12], ["TopMetal2", 1.00, 777.12], ["TopMetal2", 1.00, 837.12], ["TopMetal2", 1.00, 897.12],
-  ["TopMetal2", 1.00, 957.12], ["TopMetal2", 2897.72, 1017.12], ["TopMetal2", 2897.72, 1077.12], ["TopMetal2", 2897.72, 1137.12],
-  ["TopMetal2", 2897.72, 117.12], ["TopMetal2", 2897.72, 1197.12], ["TopMetal2", 2897.72, 1257.12], ["TopMetal2", 2897.72, 1317.12],
-  ["TopMetal2", 2897.72, 1377.12], ["TopMetal2", 2897.72, 1437.12], ["TopMetal2", 2897.72, 1497.12], ["TopMetal2", 2897.72, 1557.12],
-  ["TopMetal2", 2897.72, 1617.12], ["TopMetal2", 2897.72, 1677.12], ["TopMetal2", 2897.72, 1737.12], ["TopMetal2", 2897.72, 177.12],
-  ["TopMetal2", 2897.72, 1797.12], ["TopMetal2", 2897.72, 1857.12], ["TopMetal2", 2897.72, 1917.12], ["TopMetal2", 2897.72, 1977.12],
-  ["TopMetal2", 2897.72, 2037.12], ["TopMetal2", 2897.72, 2097.12], ["TopMetal2", 2897.72, 2157.12], ["TopMetal2", 2897.72, 237.12],
-  ["TopMetal2", 2897.72, 297.12], ["TopMetal2", 2897.72, 357.12], ["TopMetal2", 2897.72, 417.12], ["TopMetal2", 2897.72, 477.12],
-  ["TopMetal2", 2897.72, 537.12], ["TopMetal2", 2897.72, 57.12], ["TopMetal2", 2897.72, 597.12], ["TopMetal2", 2897.72, 657.12],
-  ["TopMetal2", 2897.72, 717.12], ["TopMetal2", 2897.72, 777.12], ["TopMetal2", 2897.72, 837.12], ["TopMetal2", 2897.72, 897.12],
-  ["TopMetal2", 2897.72, 957.12],
+  ["TopMetal2", 1.00, 2097.12], ["TopMetal2", 1.00, 2157.12], ["TopMetal2", 1.00, 2217.12], ["TopMetal2", 1.00, 2277.12],
+  ["TopMetal2", 1.00, 2337.12], ["TopMetal2", 1.00, 357.12], ["TopMetal2", 1.00, 417.12], ["TopMetal2", 1.00, 477.12],
+  ["TopMetal2", 1.00, 537.12], ["TopMetal2", 1.00, 597.12], ["TopMetal2", 1.00, 657.12], ["TopMetal2", 1.00, 717.12],
+  ["TopMetal2", 1.00, 777.12], ["TopMetal2", 1.00, 837.12], ["TopMetal2", 1.00, 897.12], ["TopMetal2", 1.00, 957.12],
+  ["TopMetal2", 3140.60, 1017.12], ["TopMetal2", 3140.60, 1077.12], ["TopMetal2", 3140.60, 1137.12], ["TopMetal2", 3140.60, 117.12],
+  ["TopMetal2", 3140.60, 1197.12], ["TopMetal2", 3140.60, 1257.12], ["TopMetal2", 3140.60, 1317.12], ["TopMetal2", 3140.60, 1377.12],
+  ["TopMetal2", 3140.60, 1437.12], ["TopMetal2", 3140.60, 1497.12], ["TopMetal2", 3140.60, 1557.12], ["TopMetal2", 3140.60, 1617.12],
+  ["TopMetal2", 3140.60, 1677.12], ["TopMetal2", 3140.60, 1737.12], ["TopMetal2", 3140.60, 177.12], ["TopMetal2", 3140.60, 1797.12],
+  ["TopMetal2", 3140.60, 1857.12], ["TopMetal2", 3140.60, 1917.12], ["TopMetal2", 3140.60, 1977.12], ["TopMetal2", 3140.60, 2037.12],
+  ["TopMetal2", 3140.60, 2097.12], ["TopMetal2", 3140.60, 2157.12], ["TopMetal2", 3140.60, 2217.12], ["TopMetal2", 3140.60, 2277.12],
+  ["TopMetal2", 3140.60, 2337.12], ["TopMetal2", 3140.60, 237.12], ["TopMetal2", 3140.60, 297.12], ["TopMetal2", 3140.60, 357.12],
+  ["TopMetal2", 3140.60, 417.12], ["TopMetal2", 3140.60, 477.12], ["TopMetal2", 3140.60, 537.12], ["TopMetal2", 3140.60, 57.12],
+  ["TopMetal2", 3140.60, 597.12], ["TopMetal2", 3140.60, 657.12], ["TopMetal2", 3140.60, 717.12], ["TopMetal2", 3140.60, 777.12],
+  ["TopMetal2", 3140.60, 837.12], ["TopMetal2", 3140.60, 897.12], ["TopMetal2", 3140.60, 957.12],
 ]
 sources.VSS = [
   ["TopMetal1", 1036.80, 1.00], ["TopMetal1", 1096.80, 1.00], ["TopMetal1", 1156.80, 1.00], ["TopMetal1", 1216.80, 1.00],
@@ -119,27 +121,29 @@ sources.VSS = [
   ["TopMetal1", 1996.80, 1.00], ["TopMetal1", 2056.80, 1.00], ["TopMetal1", 2116.80, 1.00], ["TopMetal1", 2176.80, 1.00],
   ["TopMetal1", 2236.80, 1.00], ["TopMetal1", 2296.80, 1.00], ["TopMetal1", 2356.80, 1.00], ["TopMetal1", 2416.80, 1.00],
   ["TopMetal1", 2476.80, 1.00], ["TopMetal1", 2536.80, 1.00], ["TopMetal1", 2596.80, 1.00], ["TopMetal1", 2656.80, 1.00],
-  ["TopMetal1", 2716.80, 1.00], ["TopMetal1", 2776.80, 1.00], ["TopMetal1", 2836.80, 1.00], ["TopMetal1", 376.80, 1.00],
-  ["TopMetal1", 436.80, 1.00], ["TopMetal1", 496.80, 1.00], ["TopMetal1", 556.80, 1.00], ["TopMetal1", 616.80, 1.00],
-  ["TopMetal1", 676.80, 1.00], ["TopMetal1", 736.80, 1.00], ["TopMetal1", 796.80, 1.00], ["TopMetal1", 856.80, 1.00],
-  ["TopMetal1", 916.80, 1.00], ["TopMetal1", 976.80, 1.00], ["TopMetal2", 1.00, 1047.12], ["TopMetal2", 1.00, 1107.12],
-  ["TopMetal2", 1.00, 1167.12], ["TopMetal2", 1.00, 1227.12], ["TopMetal2", 1.00, 1287.12], ["TopMetal2", 1.00, 1347.12],
-  ["TopMetal2", 1.00, 1407.12], ["TopMetal2", 1.00, 1467.12], ["TopMetal2", 1.00, 1527.12], ["TopMetal2", 1.00, 1587.12],
-  ["TopMetal2", 1.00, 1647.12], ["TopMetal2", 1.00, 1707.12], ["TopMetal2", 1.00, 1767.12], ["TopMetal2", 1.00, 1827.12],
-  ["TopMetal2", 1.00, 1887.12], ["TopMetal2", 1.00, 1947.12], ["TopMetal2", 1.00, 2007.12], ["TopMetal2", 1.00, 2067.12],
-  ["TopMetal2", 1.00, 2127.12], ["TopMetal2", 1.00, 2187.12], ["TopMetal2", 1.00, 327.12], ["TopMetal2", 1.00, 387.12],
-  ["TopMetal2", 1.00, 447.12], ["TopMetal2", 1.00, 507.12], ["TopMetal2", 1.00, 567.12], ["TopMetal2", 1.00, 627.12],
-  ["TopMetal2", 1.00, 687.12], ["TopMetal2", 1.00, 747.12], ["TopMetal2", 1.00, 807.12], ["TopMetal2", 1.00, 867.12],
-  ["TopMetal2", 1.00, 927.12], ["TopMetal2", 1.00, 987.12], ["TopMetal2", 2897.72, 1047.12], ["TopMetal2", 2897.72, 1107.12],
-  ["TopMetal2", 2897.72, 1167.12], ["TopMetal2", 2897.72, 1227.12], ["TopMetal2", 2897.72, 1287.12], ["TopMetal2", 2897.72, 1347.12],
-  ["TopMetal2", 2897.72, 1407.12], ["TopMetal2", 2897.72, 1467.12], ["TopMetal2", 2897.72, 147.12], ["TopMetal2", 2897.72, 1527.12],
-  ["TopMetal2", 2897.72, 1587.12], ["TopMetal2", 2897.72, 1647.12], ["TopMetal2", 2897.72, 1707.12], ["TopMetal2", 2897.72, 1767.12],
-  ["TopMetal2", 2897.72, 1827.12], ["TopMetal2", 2897.72, 1887.12], ["TopMetal2", 2897.72, 1947.12], ["TopMetal2", 2897.72, 2007.12],
-  ["TopMetal2", 2897.72, 2067.12], ["TopMetal2", 2897.72, 207.12], ["TopMetal2", 2897.72, 2127.12], ["TopMetal2", 2897.72, 2187.12],
-  ["TopMetal2", 2897.72, 267.12], ["TopMetal2", 2897.72, 27.12], ["TopMetal2", 2897.72, 327.12], ["TopMetal2", 2897.72, 387.12],
-  ["TopMetal2", 2897.72, 447.12], ["TopMetal2", 2897.72, 507.12], ["TopMetal2", 2897.72, 567.12], ["TopMetal2", 2897.72, 627.12],
-  ["TopMetal2", 2897.72, 687.12], ["TopMetal2", 2897.72, 747.12], ["TopMetal2", 2897.72, 807.12], ["TopMetal2", 2897.72, 867.12],
-  ["TopMetal2", 2897.72, 87.12], ["TopMetal2", 2897.72, 927.12], ["TopMetal2", 2897.72, 987.12],
+  ["TopMetal1", 2716.80, 1.00], ["TopMetal1", 2776.80, 1.00], ["TopMetal1", 2836.80, 1.00], ["TopMetal1", 2896.80, 1.00],
+  ["TopMetal1", 2956.80, 1.00], ["TopMetal1", 3016.80, 1.00], ["TopMetal1", 3076.80, 1.00], ["TopMetal1", 3136.80, 1.00],
+  ["TopMetal1", 376.80, 1.00], ["TopMetal1", 436.80, 1.00], ["TopMetal1", 496.80, 1.00], ["TopMetal1", 556.80, 1.00],
+  ["TopMetal1", 616.80, 1.00], ["TopMetal1", 676.80, 1.00], ["TopMetal1", 736.80, 1.00], ["TopMetal1", 796.80, 1.00],
+  ["TopMetal1", 856.80, 1.00], ["TopMetal1", 916.80, 1.00], ["TopMetal1", 976.80, 1.00], ["TopMetal2", 1.00, 1047.12],
+  ["TopMetal2", 1.00, 1107.12], ["TopMetal2", 1.00, 1167.12], ["TopMetal2", 1.00, 1227.12], ["TopMetal2", 1.00, 1287.12],
+  ["TopMetal2", 1.00, 1347.12], ["TopMetal2", 1.00, 1407.12], ["TopMetal2", 1.00, 1467.12], ["TopMetal2", 1.00, 1527.12],
+  ["TopMetal2", 1.00, 1587.12], ["TopMetal2", 1.00, 1647.12], ["TopMetal2", 1.00, 1707.12], ["TopMetal2", 1.00, 1767.12],
+  ["TopMetal2", 1.00, 1827.12], ["TopMetal2", 1.00, 1887.12], ["TopMetal2", 1.00, 1947.12], ["TopMetal2", 1.00, 2007.12],
+  ["TopMetal2", 1.00, 2067.12], ["TopMetal2", 1.00, 2127.12], ["TopMetal2", 1.00, 2187.12], ["TopMetal2", 1.00, 2247.12],
+  ["TopMetal2", 1.00, 2307.12], ["TopMetal2", 1.00, 327.12], ["TopMetal2", 1.00, 387.12], ["TopMetal2", 1.00, 447.12],
+  ["TopMetal2", 1.00, 507.12], ["TopMetal2", 1.00, 567.12], ["TopMetal2", 1.00, 627.12], ["TopMetal2", 1.00, 687.12],
+  ["TopMetal2", 1.00, 747.12], ["TopMetal2", 1.00, 807.12], ["TopMetal2", 1.00, 867.12], ["TopMetal2", 1.00, 927.12],
+  ["TopMetal2", 1.00, 987.12], ["TopMetal2", 3140.60, 1047.12], ["TopMetal2", 3140.60, 1107.12], ["TopMetal2", 3140.60, 1167.12],
+  ["TopMetal2", 3140.60, 1227.12], ["TopMetal2", 3140.60, 1287.12], ["TopMetal2", 3140.60, 1347.12], ["TopMetal2", 3140.60, 1407.12],
+  ["TopMetal2", 3140.60, 1467.12], ["TopMetal2", 3140.60, 147.12], ["TopMetal2", 3140.60, 1527.12], ["TopMetal2", 3140.60, 1587.12],
+  ["TopMetal2", 3140.60, 1647.12], ["TopMetal2", 3140.60, 1707.12], ["TopMetal2", 3140.60, 1767.12], ["TopMetal2", 3140.60, 1827.12],
+  ["TopMetal2", 3140.60, 1887.12], ["TopMetal2", 3140.60, 1947.12], ["TopMetal2", 3140.60, 2007.12], ["TopMetal2", 3140.60, 2067.12],
+  ["TopMetal2", 3140.60, 207.12], ["TopMetal2", 3140.60, 2127.12], ["TopMetal2", 3140.60, 2187.12], ["TopMetal2", 3140.60, 2247.12],
+  ["TopMetal2", 3140.60, 2307.12], ["TopMetal2", 3140.60, 267.12], ["TopMetal2", 3140.60, 27.12], ["TopMetal2", 3140.60, 327.12],
+  ["TopMetal2", 3140.60, 387.12], ["TopMetal2", 3140.60, 447.12], ["TopMetal2", 3140.60, 507.12], ["TopMetal2", 3140.60, 567.12],
+  ["TopMetal2", 3140.60, 627.12], ["TopMetal2", 3140.60, 687.12], ["TopMetal2", 3140.60, 747.12], ["TopMetal2", 3140.60, 807.12],
+  ["TopMetal2", 3140.60, 867.12], ["TopMetal2", 3140.60, 87.12], ["TopMetal2", 3140.60, 927.12], ["TopMetal2", 3140.60, 987.12],
 ]
 sources.VDDA = [
   ["TopMetal2", 1.00, 275.36],
@@ -147,3 +151,22 @@ sources.VDDA = [
 sources.VSSA = [
   ["TopMetal2", 1.00, 285.36],
 ]
+
+# scan
+# The flow replaces every flip-flop by a scan flip-flop, stitches the top's own two chains and passes the
+# partitions' chains through, with lockup latches where a chain changes clock tree.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are stitched after placement, and the RTL ties the top's own scan outputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open on the low phase, between the reference, APB and core trees"
+
+# The die is over 10,000 cells, and a release runs the kit's main rules alone there, so the extra rules,
+# which take over an hour on one core at this size, are left out of every run too.
+[decks]
+extra_rules = false

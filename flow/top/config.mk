@@ -9,7 +9,8 @@ include $(FLOW_DIR)/files.mk
 # sources
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(TOP_VERILOG)
-export SDC_FILE = $(PROJECT_DIR)/constraints/demod_top.func.sdc
+export TOP_FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/demod_top.func.sdc
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
 export TOP_SDC_FILE = $(SDC_FILE)
 # a constraint that matches nothing stops the run, as in the partition's flow
 export PLATFORM_TCL = $(PROJECT_DIR)/flow/part/strict.tcl
@@ -28,8 +29,10 @@ export ADDITIONAL_TYP_LIBS = $(PLL_VIEWS)/demod_pll_typ_1p20V_25C.lib $(PART_LIB
 export ADDITIONAL_FAST_LIBS = $(PLL_VIEWS)/demod_pll_fast_1p32V_m40C.lib $(PART_LIB_FAST) \
                               $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
-export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+# the partition's layout joins the merge once its flow has written it
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(wildcard $(PART_GDS))
 export CORNERS = slow fast
+export SKIP_REPORT_METRICS = 1
 
 # synthesis
 export ABC_AREA = 1
@@ -46,6 +49,8 @@ TOP_OUTLINE := $(shell tclsh $(FLOW_DIR)/outline.tcl $(PART_LEF) $(TOP_VERTICAL_
 	$(TOP_STRIP_HEIGHT) $(TOP_EAST_COLUMN))
 export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -60,9 +65,31 @@ export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/move_off_array.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/move_off_array.tcl
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# Each partition's clock pin is a leaf of its own, so that the four pins are reached about together. The
+# arguments replace the flow's own, so the two settings above are repeated in them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_size 1
+export PART_LIB_SLOW
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
+# Metal1 is left to the detailed router for pin access.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# finishing
+# decap cells next to some cells break the kit's Metal1 spacing rule, so the rows are filled with fill cells only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -23,8 +23,11 @@ TOP_VERILOG ?= $(addprefix $(TOP_RTL_DIR)/, \
 
 # partition views
 # The partition flow writes them (make part-views), from the placed partition until the routed one exists.
-PART_RESULTS ?= $(PROJECT_DIR)/build/part/results/ihp-sg13g2/demod_part/base
-PART_LEF = $(PART_RESULTS)/demod_part.lef
-PART_LIB_SLOW = $(PART_RESULTS)/demod_part_slow.lib
-PART_LIB_TYP = $(PART_RESULTS)/demod_part_typ.lib
-PART_LIB_FAST = $(PART_RESULTS)/demod_part_fast.lib
+# PART_VIEWS=DIR takes them from another folder. It is a name of its own, because the partition's rules
+# build whatever lies under PART_RESULTS, and a copy of the views there would start the partition's flow.
+PART_VIEWS ?= $(PROJECT_DIR)/build/part/results/ihp-sg13g2/demod_part/base
+PART_LEF = $(PART_VIEWS)/demod_part.lef
+PART_LIB_SLOW = $(PART_VIEWS)/demod_part_slow.lib
+PART_LIB_TYP = $(PART_VIEWS)/demod_part_typ.lib
+PART_LIB_FAST = $(PART_VIEWS)/demod_part_fast.lib
+PART_GDS = $(PART_VIEWS)/6_final.gds

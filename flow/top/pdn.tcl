@@ -25,9 +25,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # step after it removes them.
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 lassign [partition_array_box] array_x0 array_y0 array_x1 array_y1
+
+# The PLL's signal pins leave its north edge on TopMetal1 and can only come down to the lower layers
+# beyond the ring, so TopMetal1 stays free for another 40 um above the ring over their span.
+set pll_pins {}
+foreach iterm [[find_macro demod_pll *u_pll] getITerms] {
+  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+  set pin [$iterm getBBox]
+  lappend pll_pins [um [$pin xMin]] [um [$pin xMax]]
+}
+lassign [pll_keepout_box] ring_x0 ring_y0 ring_x1 ring_y1
+set pin_exit [list [expr {[tcl::mathfunc::min {*}$pll_pins] - 10.0}] $ring_y1 \
+  [expr {[tcl::mathfunc::max {*}$pll_pins] + 10.0}] [expr {$ring_y1 + 40.0}]]
+
 foreach {layer box} [list \
   TopMetal1 [pll_keepout_box] \
   TopMetal2 [pll_keepout_box] \
+  TopMetal1 $pin_exit \
   TopMetal1 [list $die_x0 $array_y0 $array_x1 $die_y1]] {
   lassign [lmap value $box {dbu $value}] x0 y0 x1 y1
   odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1

@@ -13,16 +13,19 @@ TOP_VARIANT ?= base
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/demod_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/demod_top/$(TOP_VARIANT)
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-	FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(NUM_CORES) PART_RESULTS=$(PART_RESULTS)
+	FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(NUM_CORES) PART_VIEWS=$(PART_VIEWS)
 TOP_STAMPS = $(TOP_WORK)/stamps/$(TOP_VARIANT)
 
-TOP_SETTINGS = $(TOP_CONFIG) $(addprefix $(PROJECT_DIR)/flow/, top/files.mk top/outline.tcl part/strict.tcl) \
+TOP_SETTINGS = $(TOP_CONFIG) $(addprefix $(PROJECT_DIR)/flow/, top/files.mk top/outline.tcl top/flow.sdc part/strict.tcl) \
 	$(wildcard $(PROJECT_DIR)/constraints/demod_top.*.sdc)
 TOP_VIEWS = $(wildcard $(PROJECT_DIR)/views/pll/*)
 TOP_PART_VIEWS = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_TYP) $(PART_LIB_FAST)
-TOP_FLOORPLAN = $(addprefix $(PROJECT_DIR)/flow/top/, floorplan_util.tcl macros.tcl rows.tcl pdn.tcl post_pdn.tcl \
-	tracks.tcl fastroute.tcl)
-TOP_PLACE = $(addprefix $(PROJECT_DIR)/flow/top/, pins.tcl move_off_array.tcl)
+TOP_FLOORPLAN = $(addprefix $(PROJECT_DIR)/flow/top/, pre_floorplan.tcl floorplan.tcl floorplan_util.tcl macros.tcl rows.tcl pdn.tcl \
+	post_pdn.tcl tracks.tcl fastroute.tcl)
+TOP_PLACE = $(addprefix $(PROJECT_DIR)/flow/top/, pins.tcl scan.tcl move_off_array.tcl)
+TOP_CTS = $(addprefix $(PROJECT_DIR)/flow/top/, pre_cts.tcl post_cts.tcl clock_balance.tcl)
+TOP_GRT = $(addprefix $(PROJECT_DIR)/flow/top/, pre_global_route.tcl post_global_route.tcl floorplan_util.tcl \
+	clock_balance.tcl)
 
 # views of the PLL
 $(PROJECT_DIR)/views/pll/demod_pll.lef: $(PROJECT_DIR)/scripts/make_pll_views.tcl
@@ -47,10 +50,33 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content_stamp,
 		| $(TOP_PLACE)
 	$(TOP_ORFS) do-place
 
-.PHONY: top-synth top-floorplan top-place top-report top-early top-feeds
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,$(TOP_STAMPS)/cts,$(TOP_CTS)) | $(TOP_CTS)
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,$(TOP_STAMPS)/grt,$(TOP_GRT)) | $(TOP_GRT)
+	$(TOP_ORFS) do-grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+
+# The merge needs the routed partition's layout. The PLL has none yet, so its cell stays empty, like the
+# SRAM kit's empty cells, which the platform's own pattern lets through.
+TOP_GDS_EMPTY = RM_IHPSG13_.P_BITKIT_.*|demod_pll
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_GDS)
+	$(TOP_ORFS) do-gds 'GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)'
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-report top-early top-feeds
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
 
 # timing at the slow corner, channel tracks and the layout picture of the placed top, with the README's
 # small copy
@@ -66,7 +92,7 @@ top-report: $(TOP_RESULTS)/3_place.odb
 # (TOP_EARLY=3_place.odb), with the partition's views of this build
 TOP_EARLY ?= 1_2_yosys.v
 top-early: $(TOP_RESULTS)/$(TOP_EARLY)
-	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) -D part_views=$(PART_RESULTS) \
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) -D part_views=$(PART_VIEWS) \
 		--early $< --out $(SIGNOFF_OUT)/top-early
 
 # the sign-off configuration's feed points follow the outline, so they are written again from the floorplan

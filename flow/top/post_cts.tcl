@@ -1,0 +1,61 @@
+# the PLL's clock output is a clock pin again
+[[[[ord::get_db_block] findInst u_pll] getMaster] findMTerm CLKOUT] setSigType CLOCK
+
+# SRAM clocks
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer of the register tree, fed from
+# the same net, so that it arrives with the registers around it.
+set block [ord::get_db_block]
+set core_clock [[[$block findInst u_pll] findITerm CLKOUT] getNet]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match "clkbuf_leaf_*_[$core_clock getName]_regs" [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+foreach iterm $::sram_clocks {
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest ""
+  set best 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set name "sram_clock_[[$iterm getInst] getId]_[[$iterm getMTerm] getName]"
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s from %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] [ord::dbu_to_microns $best]]
+}
+
+source $::env(DESIGN_DIR)/clock_balance.tcl
+detailed_placement
+
+# port budgets count from the mean arrival of the built tree, so the constraints are read again before repair
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+# the tree as built, with the partitions' own latency from their timing views
+set report $::env(REPORTS_DIR)/4_clock_tree.rpt
+report_clock_latency -include_internal_latency -digits 3 > $report
+report_clock_skew -setup -include_internal_latency -digits 3 >> $report
+report_clock_skew -hold -include_internal_latency -digits 3 >> $report
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,68 @@
+source $::env(DESIGN_DIR)/floorplan_util.tcl
+
+# routing resources by layer
+# Metal2 and Metal3 take most of the cells' pin access, so they are derated most. The vertical channel
+# carries the north partitions' 124 nets on 83 tracks each of Metal2 and Metal4 and 17 of TopMetal1, so
+# Metal4 and TopMetal1 keep all their tracks there. With 0.15 on them the router took nets straight
+# across a partition.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.0
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# antenna diodes at the partitions' edges
+# The partition's abstract has no antenna areas, so the router and check_antennas count no gate behind
+# its inputs and no diffusion behind its outputs. A diode goes on each input net just south of the
+# partition array under the pin, which for the north partitions is where their nets leave the vertical
+# channel, and one beside each gate that a partition output drives. Nets from tie cells need none.
+set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set ::diodes 0
+set diode_height [$::diode_master getHeight]
+lassign [partition_array_box] array_x0 array_y0
+set array_bottom [dbu $array_y0]
+
+proc add_diode {net x y} {
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master "partition_antenna_$::diodes"]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr ::diodes
+}
+
+proc driven_by_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach index {0 1 2 3} {
+  set part [find_macro demod_part *u_part$index]
+  foreach term [$part getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$term isInputSignal]} {
+      if {[driven_by_tie $net]} continue
+      set pin [$term getBBox]
+      add_diode $net [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {$array_bottom - $diode_height}]
+    } elseif {[$term isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+utl::info FLW 981 "$::diodes antenna diodes at the partitions' pins and the gates they drive"
+
+global_connect
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
