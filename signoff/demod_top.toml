@@ -166,6 +166,45 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, open on the low phase, between the reference, APB and core trees"
 
+[[allow]]
+what = "unread_input"
+names = ["s_apb_paddr[0]", "s_apb_paddr[1]"]
+reason = "registers are word-aligned and the interface ignores the two low address bits"
+
+# clock-domain crossings
+# Requests, acknowledges and flags pass through two-stage synchronisers, and the data of each handshake is
+# held in its own domain until the acknowledge returns, so the far side takes it on the synchronised request.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aa_lookup.sweep_busy", "u_apb_regs.access_req", "u_apb_regs.config_req", "u_apb_regs.core_hold", "u_apb_regs.pll_req", "u_core_regs.access_ack", "u_core_regs.access_done", "u_core_regs.config_ack", "u_pll.LOCK", "u_pll_ctrl.pll_ack"]
+reason = "handshake requests and acknowledges, the sweep flag, the core hold and the PLL's lock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.pll_write", "u_apb_regs.pll_wdata", "u_apb_regs.access_write", "u_apb_regs.access_wdata", "u_apb_regs.access_index", "u_apb_regs.access_addr", "u_apb_regs.config_data", "u_apb_regs.config_addr"]
+reason = "APB payloads held until acknowledged, taken on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.access_rdata", "u_pll_ctrl.bypass_reg", "u_pll_ctrl.div_reg", "u_pll_ctrl.en_reg"]
+to = ["u_apb_regs.prdata"]
+reason = "read data held until the request falls, taken on the synchronised acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn", "u_rst_ctrl.u_core_reset_sync.q", "u_rst_ctrl.u_ref_reset_sync.q"]
+reason = "asserted asynchronously and released through the reset synchronisers of rst_ctrl"
+
+# In shift, test_mode routes the raw resets past the synchronisers (design review R5), and the tester holds
+# them released.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "reset bypass of test mode, held released during shift"
+
 # The die is over 10,000 cells, and a release runs the kit's main rules alone there, so the extra rules,
 # which take over an hour on one core at this size, are left out of every run too.
 [decks]
