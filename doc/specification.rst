@@ -20,7 +20,8 @@ amended, the partition stands at 34,217 cells and 4,014 flip-flops at synthesis.
 estimate that the correlator lanes alone (12,118 cells at six lanes) exceed.
 
 Scan, the clock tree and repair bring the partition to 41,252 cells and 631,226 um2 of standard cells after
-the tree (run part-07). The counts measured at each stage are recorded in the run records.
+the tree (run part-07). The top's own logic is 15,204 cells at synthesis and 20,019 cells, 353,178 um2, after
+the tree (run top-08). The counts measured at each stage are recorded in the run records.
 
 RTL freeze
 ----------
@@ -358,9 +359,9 @@ Top
 ~~~
 
 The die follows from the partition's outline, the channels, the strip and the east column, and is
-3141.60 x 2373.84 um (1.32:1) for the partition above. The partitions form a 2 x 2 array above a south strip
-370.44 um tall,
-``u_part0`` (south-west) and ``u_part2`` (north-west) in R0, ``u_part1`` (south-east) and ``u_part3``
+3141.60 x 2373.84 um (1.32:1) for the partition above. After the tree the top's own cells take 33.1% of the
+core that the partitions, channels, SRAMs and the PLL's ring leave free (run top-08). The partitions form a
+2 x 2 array above a south strip 370.44 um tall, ``u_part0`` (south-west) and ``u_part2`` (north-west) in R0, ``u_part1`` (south-east) and ``u_part3``
 (north-east) in MY, so all four pin zones face the vertical channel. The vertical channel is 39.84 um wide and
 the horizontal channel 37.80 um. An east column of 190.08 um holds ``apb_regs`` and the stream output stage.
 The strip holds, from west to east, the PLL with its 30 um keep-out ring and the sample input stage above it,

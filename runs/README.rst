@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is one run of a flow or a model check that decided something. The record checks-01 shows the
-flow's own checks failing on planted faults. Figures at placement are from the
+Each row is one run of a flow or a model check that decided something. The records checks-01 and
+checks-02 show the project's own checks failing on planted faults. Figures at placement are from the
 slow_1p08V_125C corner with ideal clocks and placement parasitics, so they are estimates of the final timing.
+Figures of routed runs are sign-off's, worst over its corners and modes, and the cell area is the project's
+utilization script on the final database. signoff's own figures of each recorded run are in runs/signoff.csv.
 The top's runs up to top-05 used placeholder views of the partition (its size and pins, invented timing), so
 their figures at the partition pins are estimates too.
 
@@ -151,6 +153,36 @@ their figures at the partition pins are estimates too.
      -
      -
      - `part-05`_
+   * - part-06
+     - partition
+     - GDS and sign-off
+     - -0.311
+     - -2.241
+     - -0.080
+     - 0
+     - 0 (router); 2 rules at 4 shorted pins
+     - 617,888 (56.6%)
+     - `part-06`_
+   * - part-07
+     - partition
+     - GDS, ECO and sign-off
+     - -0.104, met after the ECO
+     - -0.264, 0 after the ECO
+     - 0
+     - 0
+     - 0 (router)
+     - 634,372 (54.95%)
+     - `part-07`_
+   * - top-08
+     - top
+     - GDS and sign-off, partition views from part-07
+     - -2.375
+     - -4.015
+     - -0.175 (func), -3.365 (shift)
+     - 0
+     - 0 (router); 2 shorts at the partitions' edge
+     - 358,955 (33.67%)
+     - `top-08`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
@@ -159,3 +191,6 @@ their figures at the partition pins are estimates too.
 .. _top-04: top-04.rst
 .. _part-04: part-04.rst
 .. _part-05: part-05.rst
+.. _part-06: part-06.rst
+.. _part-07: part-07.rst
+.. _top-08: top-08.rst

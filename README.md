@@ -7,54 +7,66 @@ buffer over two 512x32 SRAMs with its AXI4-Stream output, and the APB3 register 
 `demod_part` is placed four times and demodulates six channels each, with a correlator bank of six lanes, an
 8-state soft Viterbi decoder and a framer, over three SRAMs of its own.
 
-![placed top](doc/images/top_placed.png)
+![routed top](doc/images/top_routed.png)
 
-The placed top of run top-07 (cells green, the hub's up-bus capture registers red, keep-outs hatched).
+The routed top of run top-08, as the flow's final report draws it: the four partitions above the strip, the
+PLL in the south-west corner, the top's logic and SRAMs in the strip and the east column.
 
 ## Status
 
-Trial netlist: the full RTL of both levels passes the self-checking testbench against the reference model,
-and both levels are synthesized and placed on their floorplans. Nothing is routed and nothing is signed off.
-The figures come from the runs named in the table (records in runs/), on the RTL of commit 87de2f4 and
-the flow of commit 5a95a3f. Figures at placement use ideal clocks and placement parasitics, so they are
-estimates of the final timing.
+First full pass, and RTL freeze. Both levels are built from synthesis to GDS, and each has been through the
+full `signoff run` once. Neither is signed off: every miss stands in signoff/pending with its figure, or below
+with its reason. The figures come from the runs named in the table (records in runs/), on the RTL of commit
+87de2f4, which is frozen, the partition's flow of commit 73b0138 and the top's flow of commit cab8151. Later
+RTL changes need a reason from a report, a review finding or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | sample rate, all 24 channels | at least 96 Msps | 96.000 Msps | bench `test=workload` |
-| bench, 9 runs against the model | all pass | all pass at both levels (44 to 52 s) | `make bench` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | top 80% and 85%, partition 70% and 75% | `make bench` |
+| bench, 11 runs against the model | all pass | all pass at both levels, and on both levels' netlists from every start (gatesim) | part-07, top-08 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top 26 of 30 and 17 of 20, partition 27 of 30 and 15 of 20 | `make bench` |
+| coverage, lines and branches | 90% | top 98.3% and 97.7%, partition 98.3% and 98.6% | `make bench` |
 | estimate to correction, lookup | 8 and 10 cycles | held by the RTL's assertions in every run | bench `test=contention` |
-| partition size | about 18,000 cells | 34,220 cells (4,014 flip-flops, 2,172 buffers) | part-05 |
-| top's own size | about 12,000 cells | 15,204 cells (2,950 flip-flops, 1,261 buffers) | top-07 |
-| partition outline | about 1.5:1 at 56% | 1329.60 x 888.30 um (1.50:1), 59.0% at placement | part-05 |
-| top outline, channels | about 1.3:1, channels at most 40 um | 2898.72 x 2215.08 um (1.31:1), 39.84 and 37.80 um | top-07 |
-| setup at slow_1p08V_125C, placed | WNS no worse than -0.42 ns | partition +0.010 ns, top -0.044 ns | part-05, top-07 |
-| hold at placement, ideal clocks | repaired after the tree | partition -0.495 ns, top -0.293 ns | part-05, top-07 |
-| scan chains | 10, at most 1,500 flip-flops each | partition chains of 1,986 and 1,985 | part-05 |
-| clock insertion and skew | 5.1 ns, 0.8 ns | not measured (no clock tree yet) | |
-| static IR drop | 1.5% in each level | not measured | |
-| sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants and the early checks | |
+| partition size | about 18,000 cells | 34,217 at synthesis (4,014 flip-flops), 41,475 routed | part-07 |
+| top's own size | about 12,000 cells | 15,204 at synthesis (2,950 flip-flops), 20,658 routed | top-08 |
+| partition outline, utilization | about 1.5:1, at most 56% after the tree | 1451.04 x 967.68 um (1.50:1), 54.7% after the tree, 54.95% routed | part-07 |
+| top outline, channels | about 1.3:1, channels at most 40 um | 3141.60 x 2373.84 um (1.32:1), 39.84 and 37.80 um | top-08 |
+| partition timing, all corners and modes | no setup or hold miss | met after the ECO (slack 36 of 36) | part-07 |
+| top timing | no setup or hold miss | setup -2.375 ns through a lockup latch, hold -0.175 ns (func, fast), shift hold -3.365 ns | top-08 |
+| scan chains | 10, at most 1,500 flip-flops each | top's own 1,484 and 1,466; partition's 1,986 and 1,985; every chain shifts | part-07, top-08 |
+| clock insertion, flat | at most 5.1 ns | 3.619 to 4.527 ns at slow, 1.718 to 2.245 ns at fast | top-08 |
+| clock skew, flat | at most 0.8 ns | 0.907 ns at slow, 0.527 ns at fast | top-08 |
+| static IR drop | 1.5% in each level | partition passes (`ir`) | part-07 |
+| sign-off | SIGNOFF PASS at both levels | not passed at either level; see Open | part-07, top-08 |
 
 ## Closed
 
-- The specification, the interface, the design review table (R1 to R14 and S1 to S4) and the integration notes.
-- The reference model and the stimulus generator, whose check decodes every packet the generator sent.
-- The full RTL of both levels, the nine-run testbench passing against the model, constraints by mode, and
-  both flows through placement with their own floorplan, grid, pin, scan and repair hooks.
+- The specification (with the measured areas, outlines and the RTL freeze), the interface, the design review
+  table and the integration notes.
+- The reference model, the stimulus generator and the eleven-run testbench, which passes against the model at
+  both levels and on the gate-level netlists; the mutant and coverage bars at both levels.
+- Both flows from synthesis to GDS with their own floorplan, grid, pin, scan, clock-tree, antenna and repair
+  hooks, the partition's scripted ECO against sign-off's parasitics, the partition's abstract and timing views
+  written from its routed database one corner a session, and `make handoff`, `make signoff`.
+- The project's own checks, each seen to fail on a bad input (runs/checks-01 and checks-02): the floorplan
+  check, the scan shift of every chain, the four-state reset simulation, flat timing of both routed levels,
+  clock insertion and skew measured flat, and utilization.
+- Coverage, the four-state reset simulation and the placed partition's scan shift run in CI.
 
 ## Open
 
-- The partition holds 4,014 flip-flops, so its two scan chains exceed 1,500 (signoff/pending
-  `floorplan_chain_length`). A third chain per partition or a smaller framer is needed.
-- The partition's area is 1.5 times the plan's, and its utilization at placement is 59.0% against 56% after
-  the tree (`floorplan_utilization`). The outline grows again at RTL freeze.
-- Mutants: 24 of 30 caught at the top and 21 of 30 in the partition, against 26 (`demod_top:mutants`,
-  `demod_part:mutants`). The survivors, listed there, need runs that observe them.
-- The hypothesis tests add capture range only beyond about 375 kHz, where six lanes give no threshold, so no
-  packet of the test cases is found through them, and their lanes' sums leave mutants alive.
-- Clock trees, routing, GDS, the full sign-off, flat timing, coverage, the scan shift and four-state reset
-  simulations are the next work (the first full pass).
+- Top timing (signoff/pending `demod_top:slack`): setup through the lockup latches in functional mode, hold at
+  the PLL's control pins at fast, and the reference and APB registers against each other in shift, where the
+  shift clock reaches the trees up to 4.6 ns apart (`demod_top:clocks`, port skew).
+- Top slew and load on the strip's long nets to the four partitions (`demod_top:electrical`).
+- Two shorts of the top's last row rail against the south partitions' outline (`demod_top:routing`); a row of
+  space under the partition array is the fix.
+- Flat skew of 0.907 ns at slow against 0.8: the partitions' registers arrive about 0.3 ns after the top's.
+- One memory input in the partition 0.011 ns over its slew limit (`demod_part:electrical`).
+- The partition holds 3,971 scan flip-flops in two chains of 1,986 and 1,985 against 1,500
+  (`floorplan_chain_length`): a third chain per partition or fewer flip-flops is a plan decision.
+- `make signoff` has not been run end to end from a clean checkout; each of its steps has been run by hand
+  in this pass, in the order it gives.
 
 ## Use
 
@@ -63,11 +75,15 @@ kit, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci NUM_CORES=5` | the test command, as CI runs it: lock, design, bench and mutants of both levels, and beside them the partition to placement with its floorplan check and the check's bad cases, its early sign-off and views, the top's synthesis, floorplan and early sign-off |
-| `make bench` | signoff's lock, design, bench and mutants at both levels |
+| `make -j3 ci NUM_CORES=5` | the test command, as CI runs it: lock, design, bench, mutants and coverage of both levels, the four-state reset simulation, and beside them the partition to placement with its floorplan check and the check's bad cases, its scan shift, early sign-off and views, the top's synthesis, floorplan and early sign-off |
+| `make bench` | signoff's lock, design, bench, mutants and coverage at both levels |
+| `make signoff` | both levels to GDS, the partition's sign-off, ECO and sign-off again, the top's sign-off and the project's checks (hours, outside CI) |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both routed levels and the PLL's views, in build/handoff |
+| `make part-gds`, `make top-gds` | each level to GDS (also `-cts`, `-grt`, `-route`, `-final`); `make part-eco` the partition's ECO |
+| `make check-scan`, `make check-reset-x` | the scan shift of every chain (`SCAN_TOP=demod_top` for the top), the four-state reset simulation |
+| `make check-timing`, `make check-clock`, `make check-utilization` | flat timing, clock insertion and skew, utilization of the routed levels; `make check-cases` and `make check-sim-cases` their bad inputs |
 | `make model-check` | the reference model against the packets the generator sent |
 | `make cases` | regenerates tests/cases from the generator |
-| `make part-place`, `make top-place` | each level through placement (also `-synth`, `-floorplan`, `-cts`) |
 
 The documents are in doc/: the specification, the interface (ports, buses, registers), the design review and
 the integration notes.
