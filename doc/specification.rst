@@ -361,8 +361,9 @@ Top
 The die follows from the partition's outline, the channels, the strip and the east column, and is
 3141.60 x 2373.84 um (1.32:1) for the partition above. After the tree the top's own cells take 33.1% of the
 core that the partitions, channels, SRAMs and the PLL's ring leave free (run top-08). The partitions form a
-2 x 2 array above a south strip 370.44 um tall, ``u_part0`` (south-west) and ``u_part2`` (north-west) in R0, ``u_part1`` (south-east) and ``u_part3``
-(north-east) in MY, so all four pin zones face the vertical channel. The vertical channel is 39.84 um wide and
+2 x 2 array above a south strip 370.44 um tall, ``u_part0`` (south-west) and ``u_part2`` (north-west) in R0,
+``u_part1`` (south-east) and ``u_part3`` (north-east) in MY, so all four pin zones face the vertical channel.
+The vertical channel is 39.84 um wide and
 the horizontal channel 37.80 um. An east column of 190.08 um holds ``apb_regs`` and the stream output stage.
 The strip holds, from west to east, the PLL with its 30 um keep-out ring and the sample input stage above it,
 ``u_pkt0`` and ``u_pkt1`` side by side on the south edge (MX), the hub under the channel, ``u_aa0`` on the south
