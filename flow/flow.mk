@@ -24,9 +24,11 @@ PART_SETTINGS = $(PART_CONFIG) $(PART_DESIGN) $(addprefix $(PROJECT_DIR)/flow/pa
 # so a missing one still stops make. The databases that one stage hands to the next are compared by date.
 # Paths inside the project are recorded relative to it, so a checkout elsewhere keeps its stamps.
 # call: $(call content_stamp,STAMP,FILES,TEXT) gives STAMP
+# Each make writes its checksums to a file of its own first, since makes that run side by side read the
+# same stamps, and a shared scratch file let one of them take a half-written copy for a change.
 content_stamp = $(shell mkdir -p $(dir $(1)) && cd $(PROJECT_DIR) && \
-	{ sha1sum $(patsubst $(PROJECT_DIR)/%,%,$(sort $(2))) 2>&1; echo '$(3)'; } > $(1).new && \
-	{ cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); })$(1)
+	{ sha1sum $(patsubst $(PROJECT_DIR)/%,%,$(sort $(2))) 2>&1; echo '$(3)'; } > $(1).new.$$$$ && \
+	{ cmp -s $(1).new.$$$$ $(1) && rm $(1).new.$$$$ || mv $(1).new.$$$$ $(1); })$(1)
 PART_STAMPS = $(PART_WORK)/stamps
 
 # stages

@@ -30,6 +30,9 @@ partition before its ECO, whose pins and outline are the same.
    FAIL  crossings    160 crossings (func) and 750 (shift) with no [[crossing]] entry
    FAIL  clocks       port_skew/shift/slow/clk_scan: 4.5695 ns (at most 1.2), u_pll_ctrl.div_reg[1]/CLK at 1.094
    FAIL  routing      2 shorts: VSS to the obstruction of u_part0 on Metal1 at 730.320 385.670 um (and u_part1)
+   FAIL  ir           drop/VSS: 19.34 % (at most 1.5), 232 mV at wire5500 (8.117, 385.257)
+   FAIL  lvs          macro/demod_part: 368 faults at the macro's edge: a wire touches its inner Metal1 at
+                      (1127.76, 385.56), ... ; inside/demod_part: nothing shows that this macro is clean
    PASS  lock, size, design, equiv, antenna, placement, parasitics, corners, bench, constrained, sdc,
          exceptions, grid, coverage, power
 
@@ -46,10 +49,49 @@ Diagnosis:
   balance or a hold repair with the shift constraints loaded.
 - The crossings of the top (reset synchronisers, the APB handshakes, the PLL's lock and its control
   registers) have no [[crossing]] entries yet; signoff's drafts list them.
-- The shorts are the top's last row under the south partitions: its VSS rail reaches 0.22 um into the
-  partitions' outline. A row of space under the partition array removes them.
+- The shorts, the LVS faults at the partitions' edges and the IR drop are one fault of the rows. The top's
+  rows abut the partitions, so their Metal1 rails reach 0.22 um into the partitions' outline under the south
+  pair and along the east column, and the last row under ``u_part0`` at the west edge is a rail stub that no
+  strap reaches (232 mV). The rows need a gap of one row height, and a strap, at every partition edge.
+- ``inside/demod_part`` asks for a sign-off of the partition's GDS that passes drc and lvs; the ECO's run
+  had not finished when the top was checked.
 
 Flat, with the routed partition netlist and parasitics in place of the abstract (``make check-clock``, slow
 corner): insertion from ``u_pll/CLKOUT`` 3.619 to 4.527 ns (at most 5.1), skew 0.907 ns (at most 0.8). The
 top's registers arrive at 3.619 to 4.235 ns and the partitions' at 4.086 to 4.527 ns, so the top's tree
 reaches the partitions' clock pins about 0.3 ns too late for the latency the views give.
+
+Flat timing (``make check-timing``, both levels' routed netlists and parasitics, the PLL's views, one corner
+a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Worst paths
+   * - func, slow
+     - -2.328 (789 endpoints, TNS -95.510)
+     - -0.104
+     - the lockup latch into ``u_pll_ctrl.div_reg[2]``; the core reset's release into the partitions'
+       flip-flops (recovery, -0.422 ns)
+   * - func, fast
+     - met
+     - -0.110
+     - ``u_pll_ctrl.bypass_reg`` to the PLL's ``BYPASS`` pin
+   * - shift, slow
+     - met
+     - -3.333
+     - ``u_pll_ctrl.pll_ack`` into the APB synchroniser's first stage
+   * - shift, fast
+     - met
+     - -1.534
+     - the same path
+
+The recovery misses inside the partitions are seen only flat: the top's sign-off times the partition by its
+views, and the partition's own sign-off by its port budget for ``rst_n``.
+
+Scan shift of the routed top with the routed partition in its four places (``make check-scan
+SCAN_TOP=demod_top``): all ten chains shift, at 1,986 and 1,985 flops through each partition and 1,484 and
+1,466 through the top, each length as in the chain reports.
