@@ -32,7 +32,7 @@ handoff: $(HANDOFF)/demod_top/demod_top.lef $(foreach corner,$(HANDOFF_CORNERS),
 	cp $(PROJECT_DIR)/views/pll/* $(HANDOFF)/demod_pll/
 	cd $(HANDOFF) && for level in demod_part demod_top; do \
 		for suffix in gds v spef sdc; do mv $$level/6_final.$$suffix $$level/$$level.$$suffix; done; done
-	cd $(HANDOFF) && find . -type f | sort | xargs sha1sum > MANIFEST
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha1sum > MANIFEST
 	cat $(HANDOFF)/MANIFEST
 
 # the README's picture of the routed top, from the flow's final report
