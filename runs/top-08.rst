@@ -16,6 +16,10 @@ abstract script now clips them to the outline. The GDS was streamed again with t
 sign-off read the ECO's views (``-D part_views``); placement and routing used the views of the routed
 partition before its ECO, whose pins and outline are the same.
 
+The top's hooks were still being edited while the run went on (settings in config.mk, pre_cts.tcl and
+clock_balance.tcl, up to 21:35, before its tree was built), so its synthesis read an earlier config.mk than
+the one committed with the flow; every later stage read the committed hooks.
+
 ``signoff run signoff/demod_top.toml`` printed:
 
 ::
@@ -33,12 +37,15 @@ partition before its ECO, whose pins and outline are the same.
    FAIL  ir           drop/VSS: 19.34 % (at most 1.5), 232 mV at wire5500 (8.117, 385.257)
    FAIL  lvs          macro/demod_part: 368 faults at the macro's edge: a wire touches its inner Metal1 at
                       (1127.76, 385.56), ... ; inside/demod_part: nothing shows that this macro is clean
-   PASS  lock, size, design, equiv, antenna, placement, parasitics, corners, bench, constrained, sdc,
-         exceptions, grid, coverage, power
+   PASS  lock, size, design, equiv, rtl, antenna, placement, parasitics, corners, bench, gatesim (22 of 22),
+         constrained, sdc, exceptions, grid, coverage, power, macros, mutants
 
 Diagnosis:
 
 - ``s_apb_paddr[1:0]`` are ignored by the interface (word-aligned registers), now listed under [[allow]].
+  The crossings get [[crossing]] entries (synchronisers, held handshake payloads, reset synchronisers and the
+  reset bypass of shift). A run of those two checks alone on the same database then passed both
+  (``--only crossings,structure``).
 - The slew and load misses sit on the long nets of the strip (the down bus and the sample router's bus to the
   four partitions, and a wire buffer with its antenna diode), which the flow's repair left over the limits at
   the slow corner: the top flow repairs without the margins that the partition's needed.
