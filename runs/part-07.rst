@@ -25,13 +25,19 @@ routed the touched nets again. Its first version left two rerouted nets over the
 Metal2 at 263.55 against 200, seen by sign-off's antenna check), so the ECO now repairs antennas and routes
 again after its routing, as the flow does. The second ECO repaired two antenna violations and routed clean.
 
-Sign-off of the ECO's database (``-D variant=eco``):
+Sign-off of the ECO's database (``signoff run signoff/demod_part.toml -D variant=eco --record``, 75 min, of
+which the DRC with its extra rules took 60) ended in SIGNOFF FAIL with 27 checks passing and one failing:
 
 ::
 
-   PASS  slack        36 of 36 items passed
    FAIL  electrical   slew/func/slow_1p08V_125C: 1 pins over; worst u_ctx/u_macro/A_DIN[56] 0.6064 ns (at most 0.5952)
-   PASS  antenna, structure, crossings, placement, grid, bench, equiv, parasitics, corners, coverage
+   PASS  slack        36 of 36 items passed (setup +0.074 ns, hold +0.109 ns, worst over corners and modes)
+   PASS  drc (main and extra rules), lvs, routing, antenna, gatesim (22 of 22), rtl, equiv, mutants (27 of 30),
+         coverage, ir, power (38.32 mW), structure, crossings, placement, grid, bench, parasitics, corners,
+         macros, clocks, sdc, constrained, exceptions
+
+The run read signoff/pending before the electrical row was written, so it printed FAIL where the row now
+stands; its figures are in runs/signoff.csv.
 
 The slew at ``u_ctx`` ``A_DIN[56]`` is the same 0.6064 ns before and after the ECO: the ECO's repair_design works
 on the flow's own parasitics, where the pin stays under its limit with the 15% margin, so it does not see it.

@@ -1,0 +1,15 @@
+name,figure,value
+demod_part,bench_sample_rate_msps,96
+demod_part,cell_area_um2,634372
+demod_part,core_area_um2,1.40414e+06
+demod_part,die_area_um2,1.40414e+06
+demod_part,excepted_endpoints,11540
+demod_part,exceptions,4
+demod_part,hold_slack_ns,0.109398
+demod_part,max_delays_ns,19.3332
+demod_part,period_ns,8.333
+demod_part,power_mw,38.3176
+demod_part,setup_slack_ns,0.074042
+demod_part,synth_cells,34217
+demod_part,timed_endpoints,30486
+demod_part,wire_length_um,1.83575e+06

@@ -36,8 +36,8 @@ RTL changes need a reason from a report, a review finding or a failing test.
 | scan chains | 10, at most 1,500 flip-flops each | top's own 1,484 and 1,466; partition's 1,986 and 1,985; every chain shifts | part-07, top-08 |
 | clock insertion, flat | at most 5.1 ns | 3.619 to 4.527 ns at slow, 1.718 to 2.245 ns at fast | top-08 |
 | clock skew, flat | at most 0.8 ns | 0.907 ns at slow, 0.527 ns at fast | top-08 |
-| static IR drop | 1.5% in each level | partition passes (`ir`) | part-07 |
-| sign-off | SIGNOFF PASS at both levels | not passed at either level; see Open | part-07, top-08 |
+| static IR drop | 1.5% in each level | partition passes (`ir`); top 19.34% on one rail stub under `u_part0` | part-07, top-08 |
+| sign-off | SIGNOFF PASS at both levels | partition: 27 checks pass and electrical fails (one slew); top: see Open | part-07, top-08 |
 
 ## Closed
 
