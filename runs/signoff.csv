@@ -13,3 +13,17 @@ demod_part,setup_slack_ns,0.074042
 demod_part,synth_cells,34217
 demod_part,timed_endpoints,30486
 demod_part,wire_length_um,1.83575e+06
+demod_top,bench_sample_rate_msps,96
+demod_top,cell_area_um2,358955
+demod_top,core_area_um2,7.34016e+06
+demod_top,die_area_um2,7.45766e+06
+demod_top,excepted_endpoints,1830
+demod_top,exceptions,25
+demod_top,hold_slack_ns,-3.36457
+demod_top,max_delays_ns,38.333
+demod_top,period_ns,24.999
+demod_top,power_mw,34.5383
+demod_top,setup_slack_ns,-2.37541
+demod_top,synth_cells,15195
+demod_top,timed_endpoints,17795
+demod_top,wire_length_um,1.66411e+06

@@ -37,6 +37,10 @@ the one committed with the flow; every later stage read the committed hooks.
    FAIL  ir           drop/VSS: 19.34 % (at most 1.5), 232 mV at wire5500 (8.117, 385.257)
    FAIL  lvs          macro/demod_part: 368 faults at the macro's edge: a wire touches its inner Metal1 at
                       (1127.76, 385.56), ... ; inside/demod_part: nothing shows that this macro is clean
+   FAIL  drc          Act.b 1036, M1.b 1232, M1.e 516 at y = 385.75 and x = 2946.69, Cnt.c 2, M4.b 1, NBL.b 10,
+                      NW.b 2, metal1_pin_Offgrid 6144 at (2916.56, 2200.98) and nearby (main rules, 86 min)
+   FAIL  levels       demod_part: no run of its own has judged this GDS
+   SIGNOFF FAIL demod_top (not signed off): 20 passed
    PASS  lock, size, design, equiv, rtl, antenna, placement, parasitics, corners, bench, gatesim (22 of 22),
          constrained, sdc, exceptions, grid, coverage, power, macros, mutants
 
@@ -60,8 +64,11 @@ Diagnosis:
   rows abut the partitions, so their Metal1 rails reach 0.22 um into the partitions' outline under the south
   pair and along the east column, and the last row under ``u_part0`` at the west edge is a rail stub that no
   strap reaches (232 mV). The rows need a gap of one row height, and a strap, at every partition edge.
-- ``inside/demod_part`` asks for a sign-off of the partition's GDS that passes drc and lvs; the ECO's run
-  had not finished when the top was checked.
+- ``inside/demod_part`` and ``levels`` ask for a passing sign-off of the partition's GDS; the ECO's run had
+  not finished when the top was checked, and it fails electrical on one slew.
+- The DRC markers on the partitions' south and east edges come from the same abutting rows. The 6,144
+  off-grid Metal1 pin shapes lie inside the north-east partition, one of the two mirrored copies, and were
+  not diagnosed in this pass.
 
 Flat, with the routed partition netlist and parasitics in place of the abstract (``make check-clock``, slow
 corner): insertion from ``u_pll/CLKOUT`` 3.619 to 4.527 ns (at most 5.1), skew 0.907 ns (at most 0.8). The

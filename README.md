@@ -37,7 +37,7 @@ RTL changes need a reason from a report, a review finding or a failing test.
 | clock insertion, flat | at most 5.1 ns | 3.619 to 4.527 ns at slow, 1.718 to 2.245 ns at fast | top-08 |
 | clock skew, flat | at most 0.8 ns | 0.907 ns at slow, 0.527 ns at fast | top-08 |
 | static IR drop | 1.5% in each level | partition passes (`ir`); top 19.34% on one rail stub under `u_part0` | part-07, top-08 |
-| sign-off | SIGNOFF PASS at both levels | partition: 27 checks pass and electrical fails (one slew); top: see Open | part-07, top-08 |
+| sign-off | SIGNOFF PASS at both levels | partition: 27 checks pass, electrical fails (one slew); top: 20 pass, 10 fail (see Open) | part-07, top-08 |
 
 ## Closed
 
@@ -59,8 +59,12 @@ RTL changes need a reason from a report, a review finding or a failing test.
   the PLL's control pins at fast, and the reference and APB registers against each other in shift, where the
   shift clock reaches the trees up to 4.6 ns apart (`demod_top:clocks`, port skew).
 - Top slew and load on the strip's long nets to the four partitions (`demod_top:electrical`).
-- Two shorts of the top's last row rail against the south partitions' outline (`demod_top:routing`); a row of
-  space under the partition array is the fix.
+- The top's rows abut the partitions, which gives two routing shorts, 368 LVS faults and most DRC markers
+  along the partitions' edges, and an unfed rail stub with a 19.34% drop (`demod_top:routing`, `lvs`, `drc`,
+  `ir`); a gap of one row at every partition edge is the fix. 6,144 off-grid Metal1 pin shapes inside the
+  north-east partition (`demod_top:drc`) are not diagnosed yet.
+- The top's sign-off ran before the partition's ECO had passed, so `levels` fails; structure and crossings
+  failed in that run for want of listings, which a rerun of those two checks passes.
 - Flat skew of 0.907 ns at slow against 0.8: the partitions' registers arrive about 0.3 ns after the top's.
 - One memory input in the partition 0.011 ns over its slew limit (`demod_part:electrical`).
 - The partition holds 3,971 scan flip-flops in two chains of 1,986 and 1,985 against 1,500
