@@ -72,26 +72,39 @@ clean:
 	rm -rf build/part build/top build/signoff
 
 # full sign-off
-# Each level is built to GDS from the committed files. The routed partition is signed off once, repaired by
-# the scripted ECO against that run's parasitics and signed off again, and the top is built on the views of
-# the ECO's database. A level that fails still lets the rest run, and the target fails at the end. It runs
-# outside CI and takes hours on eight threads.
+# Each level is built to GDS from the committed files. The routed partition's parasitics come from a first
+# sign-off run of extraction, slack and electrical; the scripted ECO repairs the partition against them, and
+# the ECO's database is signed off in full. The top is built on the views of the ECO's database beside that
+# run, and its own sign-off follows it, since the top's levels check reads the partition's run. A level that
+# fails still lets the rest run, and the target fails at the end. It runs outside CI, takes hours, and runs
+# two jobs of NUM_CORES threads side by side.
 SIGNOFF_STATUS = build/signoff/status
+PART_BASE_SIGNOFF = build/signoff/demod_part-base
 PART_ECO_VIEWS = $(PROJECT_DIR)/build/part/results/ihp-sg13g2/demod_part/eco
 SIGNOFF_FINAL = PART_FINAL=$(PART_ECO_VIEWS) SIM_PART_RESULTS=$(PART_ECO_VIEWS) PART_FINAL_VARIANT=eco
-.PHONY: signoff signoff-part signoff-top signoff-checks
+.PHONY: signoff signoff-part-base signoff-part-eco signoff-part signoff-top-gds signoff-top signoff-checks
 
-signoff-part: part-gds
-	mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/demod_part.toml -j $(NUM_CORES) --out build/signoff/demod_part; \
-		echo $$? > $(SIGNOFF_STATUS)/demod_part-base
-	$(MAKE) --no-print-directory part-eco PART_VIEW_STAGE=6_final
+# the base run's verdict is kept apart: the ECO exists to repair what it finds
+signoff-part-base: part-gds
+	mkdir -p build/signoff/base-status
+	$(SIGNOFF) run signoff/demod_part.toml --only parasitics,slack,electrical -j $(NUM_CORES) \
+		--out $(PART_BASE_SIGNOFF); echo $$? > build/signoff/base-status/demod_part-base
+
+signoff-part-eco: signoff-part-base
+	$(MAKE) --no-print-directory part-eco PART_VIEW_STAGE=6_final \
+		PART_ECO_SPEF=$(PROJECT_DIR)/$(PART_BASE_SIGNOFF)/parasitics
 	$(MAKE) --no-print-directory part-views PART_VIEW_STAGE=6_final PART_VIEW_VARIANT=eco
+
+signoff-part: signoff-part-eco
+	mkdir -p $(SIGNOFF_STATUS)
 	$(SIGNOFF) run signoff/demod_part.toml -j $(NUM_CORES) -D variant=eco --record --out build/signoff/demod_part; \
 		echo $$? > $(SIGNOFF_STATUS)/demod_part
 
-signoff-top: signoff-part
+signoff-top-gds: signoff-part-eco
 	$(MAKE) --no-print-directory top-gds PART_VIEW_STAGE=6_final PART_VIEW_VARIANT=eco PART_VIEWS=$(PART_ECO_VIEWS)
+
+signoff-top: signoff-top-gds signoff-part
+	mkdir -p $(SIGNOFF_STATUS)
 	$(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) -D part_views=$(PART_ECO_VIEWS) --record \
 		--out build/signoff/demod_top; echo $$? > $(SIGNOFF_STATUS)/demod_top
 
@@ -101,6 +114,8 @@ signoff-checks: signoff-top
 	$(MAKE) --no-print-directory -k check-scan SCAN_TOP=demod_top $(SIGNOFF_FINAL); \
 		echo $$? > $(SIGNOFF_STATUS)/check-scan-top
 
-signoff: signoff-checks
-	@for status in $(SIGNOFF_STATUS)/*; do echo "$$(basename $$status): exit $$(cat $$status)"; done
-	@! grep -L -x 0 $(SIGNOFF_STATUS)/* | grep -q .
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	-$(MAKE) --no-print-directory -j2 signoff-checks
+	@for status in build/signoff/base-status/* $(SIGNOFF_STATUS)/*; do echo "$$(basename $$status): exit $$(cat $$status)"; done
+	@test -d $(SIGNOFF_STATUS) && ! grep -L -x 0 $(SIGNOFF_STATUS)/* | grep -q .

@@ -23,6 +23,39 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# loads over their slew limit with sign-off's parasitics
+# repair_design estimates every net's parasitics again, and in run part-07 it left a memory input within its
+# margin that sign-off's extraction put over its limit. Each such load gets a buffer of its own beside it,
+# so that the long wire is driven by the buffer's input rather than loaded on the weak driver's output.
+proc sign_off_violators {check} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  set flagged 0
+  foreach line [split $text "\n"] {
+    if {[string first VIOLATED $line] < 0} {
+      continue
+    }
+    incr flagged
+    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      utl::error FLW 963 "unparsed line of the $check report: $line"
+    }
+    lappend pins $pin
+  }
+  utl::info FLW 964 "$check: $flagged lines over the limit, [llength [lsort -unique $pins]] pins"
+  return [lsort -unique $pins]
+}
+set slew_loads {}
+foreach name [sign_off_violators max_slew] {
+  set pin [get_pins $name]
+  if {[get_property $pin direction] eq "input"} {
+    lappend slew_loads $pin
+  } else {
+    utl::info FLW 965 "$name drives its net over the slew limit and is left to repair_design"
+  }
+}
+
 # cells and places before the repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -33,6 +66,21 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
+set index 0
+foreach pin $slew_loads {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 966 "[get_full_name $pin] has no shape to place a buffer beside"
+  }
+  set net [get_nets -of_objects $pin]
+  insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net $net -load_pins [list $pin] \
+    -location [list [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+                    [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}]] \
+    -buffer_name eco_load_buf_$index -net_name eco_load_net_$index
+  utl::info FLW 967 "[get_full_name $pin]: buffer eco_load_buf_$index"
+  incr index
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
