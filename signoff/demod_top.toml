@@ -2,13 +2,15 @@ include = "signoff/demod_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the routed top, or its ECO (-D variant=eco), on the partition's views in part_views
 [vars]
 part_views = "build/part/results/ihp-sg13g2/demod_part/base"
+variant = "base"
 
 [files]
 synth = "build/top/results/ihp-sg13g2/demod_top/base/1_2_yosys.v"
-odb = "build/top/results/ihp-sg13g2/demod_top/base/6_final.odb"
-gds = "build/top/results/ihp-sg13g2/demod_top/base/6_final.gds"
+odb = "build/top/results/ihp-sg13g2/demod_top/$variant/6_final.odb"
+gds = "build/top/results/ihp-sg13g2/demod_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

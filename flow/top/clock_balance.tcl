@@ -2,7 +2,7 @@
 # far end of the register tree comes late. Every subtree whose sinks all arrive early at the slow corner
 # gets delay cells at its input, from the root down, until its latest sink is within the tolerance of the
 # tree's latest. A partition's sink time is its pin's arrival plus the latency of its slow view.
-set ::balance_tolerance 0.12
+set ::balance_tolerance 0.06
 set ::delay_cells {{0.55 sg13g2_dlygate4sd3_1} {0.3 sg13g2_dlygate4sd2_1} {0.2 sg13g2_dlygate4sd1_1} {0.1 sg13g2_buf_2}}
 
 # the partition's own latency, from the slow view's clock tree path of its clock pin

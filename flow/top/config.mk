@@ -70,6 +70,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/move_off_array.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/move_off_array.tcl
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
+# repair margins: run top-08 left 100 slew and 41 load misses at sign-off on long nets
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

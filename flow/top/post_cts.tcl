@@ -38,7 +38,9 @@ foreach iterm $::sram_clocks {
   puts [format "%s/%s from %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] [ord::dbu_to_microns $best]]
 }
 
+$::pll_ref connect $::pll_ref_net
 source $::env(DESIGN_DIR)/clock_balance.tcl
+source $::env(DESIGN_DIR)/ref_balance.tcl
 detailed_placement
 
 # port budgets count from the mean arrival of the built tree, so the constraints are read again before repair

@@ -16,3 +16,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 991 "[llength $::sram_clocks] SRAM clock pins held out of the tree"
+
+# The tree builder balances the PLL's reference pin against the reference registers' tree with a chain of
+# delay buffers (seven sg13g2_buf_16 in run top-08), which delays the core clock in shift mode and broke
+# hold at the PLL's control pins. The pin leaves the tree here, and post_cts.tcl puts it back on the
+# port's net.
+set ::pll_ref [[[ord::get_db_block] findInst u_pll] findITerm REF]
+set ::pll_ref_net [$::pll_ref getNet]
+$::pll_ref disconnect
+utl::info FLW 992 "u_pll/REF held out of the tree of [$::pll_ref_net getName]"

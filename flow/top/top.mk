@@ -23,9 +23,9 @@ TOP_PART_VIEWS = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_TYP) $(PART_LIB_FAST)
 TOP_FLOORPLAN = $(addprefix $(PROJECT_DIR)/flow/top/, pre_floorplan.tcl floorplan.tcl floorplan_util.tcl macros.tcl rows.tcl pdn.tcl \
 	post_pdn.tcl tracks.tcl fastroute.tcl)
 TOP_PLACE = $(addprefix $(PROJECT_DIR)/flow/top/, pins.tcl scan.tcl move_off_array.tcl)
-TOP_CTS = $(addprefix $(PROJECT_DIR)/flow/top/, pre_cts.tcl post_cts.tcl clock_balance.tcl)
+TOP_CTS = $(addprefix $(PROJECT_DIR)/flow/top/, pre_cts.tcl post_cts.tcl clock_balance.tcl ref_balance.tcl)
 TOP_GRT = $(addprefix $(PROJECT_DIR)/flow/top/, pre_global_route.tcl post_global_route.tcl floorplan_util.tcl \
-	clock_balance.tcl)
+	clock_balance.tcl ref_balance.tcl)
 
 # views of the PLL
 $(PROJECT_DIR)/views/pll/demod_pll.lef: $(PROJECT_DIR)/scripts/make_pll_views.tcl
@@ -67,6 +67,29 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 TOP_GDS_EMPTY = RM_IHPSG13_.P_BITKIT_.*|demod_pll
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_GDS)
 	$(TOP_ORFS) do-gds 'GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)'
+
+# ECO on the routed top, against sign-off's parasitics of the routed database, as its own variant
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/demod_top/eco
+TOP_ECO_SPEF ?= $(SIGNOFF_OUT)/demod_top-base/parasitics
+TOP_ECO_SCRIPT = $(PROJECT_DIR)/flow/top/eco.tcl
+TOP_ECO = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) PART_VIEWS=$(PART_VIEWS)
+TOP_ECO_ARGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_LOAD_BUFFER=sg13g2_buf_4 'CORNERS=slow fast typ'
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb \
+		$(call content_stamp,$(TOP_STAMPS)/eco,$(TOP_ECO_SCRIPT) $(PROJECT_DIR)/constraints/demod_top.shift.sdc,$(TOP_ECO_ARGS)) \
+		| $(TOP_ECO_SCRIPT)
+	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(TOP_RESULTS) \
+		ECO_SPEF_DIR=$(TOP_ECO_SPEF) ECO_SHIFT_SDC=$(PROJECT_DIR)/constraints/demod_top.shift.sdc $(TOP_ECO_ARGS)
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO) do-6_report
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(PART_GDS)
+	$(TOP_ECO) do-gds 'GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)'
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-report top-early top-feeds
 top-synth: $(TOP_RESULTS)/1_synth.odb
