@@ -56,6 +56,18 @@ foreach name [sign_off_violators max_slew] {
   }
 }
 
+# drivers over their load limit with sign-off's parasitics, which repair_design may read under it: each
+# such net gets a buffer beside its driver, which then drives only that buffer's input
+set load_drivers {}
+foreach name [sign_off_violators max_capacitance] {
+  set pin [get_pins $name]
+  if {[get_property $pin direction] eq "output"} {
+    lappend load_drivers $pin
+  } else {
+    utl::info FLW 969 "$name is over its load limit as a load and is left to repair_design"
+  }
+}
+
 # cells and places before the repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -79,6 +91,20 @@ foreach pin $slew_loads {
                     [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}]] \
     -buffer_name eco_load_buf_$index -net_name eco_load_net_$index
   utl::info FLW 967 "[get_full_name $pin]: buffer eco_load_buf_$index"
+  incr index
+}
+set index 0
+foreach pin $load_drivers {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 970 "[get_full_name $pin] has no shape to place a buffer beside"
+  }
+  insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net [get_nets -of_objects $pin] \
+    -location [list [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+                    [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}]] \
+    -buffer_name eco_driver_buf_$index -net_name eco_driver_net_$index
+  utl::info FLW 968 "[get_full_name $pin]: buffer eco_driver_buf_$index"
   incr index
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

@@ -92,6 +92,27 @@ foreach pin $slew_loads {
   incr index
 }
 utl::info FLW 978 "$index loads given a buffer of their own"
+# drivers over their load limit: a buffer beside each, which drives the net in its place
+set index 0
+foreach name [sign_off_violators max_capacitance] {
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "output"} {
+    utl::info FLW 980 "$name is over its load limit as a load and is left to repair_design"
+    continue
+  }
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm eq "NULL"} {
+    utl::info FLW 981 "$name is a port and is left to repair_design"
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net [get_nets -of_objects $pin] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                    [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name eco_driver_buf_$index -net_name eco_driver_net_$index
+  incr index
+}
+utl::info FLW 982 "$index drivers given a buffer in their place"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
