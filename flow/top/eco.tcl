@@ -1,8 +1,8 @@
 # timing and electrical repair on the routed top, with sign-off's parasitics, in both modes
 # The flow times the functional mode alone, and its extraction reads the long nets of the strip and the
 # channels faster than sign-off does. Here the routed top is repaired against sign-off's extraction of
-# each corner: hold in shift mode first, with the shift constraints that sign-off reads, then the loads
-# over their slew limit, slew, load, setup and hold in the flow's functional constraints. Only the nets
+# each corner: the loads over their slew limit, slew, load, setup and hold in the flow's functional
+# constraints first, then hold in shift mode, with the shift constraints that sign-off reads. Only the nets
 # around a changed cell are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -42,11 +42,28 @@ proc sign_off_violators {check} {
   return [lsort -unique $pins]
 }
 
-# shift mode
-read_sdc $::env(ECO_SHIFT_SDC)
-set_propagated_clock [all_clocks]
+# the pin of a database instance behind a timing pin, or NULL for a port
+proc db_iterm {pin} {
+  set inst [get_cells -quiet -of_objects $pin]
+  if {$inst eq ""} {
+    return NULL
+  }
+  return [[sta::sta_to_db_inst $inst] findITerm [get_property $pin lib_pin_name]]
+}
+
+proc dbu_to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# functional mode
+# The flow's own constraints of the routed database, with sign-off's parasitics read first, since the
+# port budgets follow the clock tree's arrivals.
+set ::clock_tree_built 1
 read_parasitics
-utl::info FLW 974 "shift mode before the repair"
+read_sdc $source_dir/6_final.sdc
+set_propagated_clock [all_clocks]
+utl::info FLW 975 "functional mode before the repair"
+report_worst_slack -max
 report_worst_slack -min
 
 set block [ord::get_db_block]
@@ -54,68 +71,60 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# functional mode
-# Reading the flow's constraints replaces the shift clock on ref_clk, and with it the shift mode's port
-# delays; the case analysis and exceptions of the functional mode are set again over the shift mode's.
-read_sdc $source_dir/6_final.sdc
-set_propagated_clock [all_clocks]
-read_parasitics
-utl::info FLW 975 "functional mode before its repair"
-report_worst_slack -max
-report_worst_slack -min
-set slew_loads {}
-foreach name [sign_off_violators max_slew] {
-  set pin [get_pins $name]
-  if {[get_property $pin direction] eq "input"} {
-    lappend slew_loads $pin
-  } else {
-    utl::info FLW 976 "$name drives its net over the slew limit and is left to repair_design"
-  }
-}
+# loads over their slew limit get a buffer of their own beside them, and drivers over their load limit a
+# buffer in their place, as in the partition's ECO
 set index 0
-foreach pin $slew_loads {
-  set iterm [$block findITerm [get_full_name $pin]]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    utl::error FLW 977 "[get_full_name $pin] has no shape to place a buffer beside"
+foreach name [sign_off_violators max_slew] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    utl::info FLW 976 "$name is over its slew limit as a driver or a port and is left to repair_design"
+    continue
   }
-  set net [get_nets -of_objects $pin]
-  insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net $net -load_pins [list $pin] \
-    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
-                    [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-    -buffer_name eco_load_buf_$index -net_name eco_load_net_$index
+  lassign [[db_iterm $pin] getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 977 "$name has no shape to place a buffer beside"
+  }
+  insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name eco_load_buf_$index -net_name eco_load_net_$index
   incr index
 }
 utl::info FLW 978 "$index loads given a buffer of their own"
-# drivers over their load limit: a buffer beside each, which drives the net in its place
 set index 0
 foreach name [sign_off_violators max_capacitance] {
-  set pin [get_pins $name]
-  if {[get_property $pin direction] ne "output"} {
-    utl::info FLW 980 "$name is over its load limit as a load and is left to repair_design"
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    utl::info FLW 980 "$name is over its load limit as a load or a port and is left to repair_design"
     continue
   }
-  set iterm [$block findITerm [get_full_name $pin]]
-  if {$iterm eq "NULL"} {
-    utl::info FLW 981 "$name is a port and is left to repair_design"
-    continue
+  lassign [[db_iterm $pin] getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 981 "$name has no shape to place a buffer beside"
   }
-  lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net [get_nets -of_objects $pin] \
-    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
-                    [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-    -buffer_name eco_driver_buf_$index -net_name eco_driver_net_$index
+    -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name eco_driver_buf_$index -net_name eco_driver_net_$index
   incr index
 }
 utl::info FLW 982 "$index drivers given a buffer in their place"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+utl::info FLW 983 "functional mode after the repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# shift mode
+# The shift constraints replace the functional clocks on the same ports, and hold is repaired last, so that
+# its buffers go only where shift needs them: between the reference, APB and core trees and at the ports.
+read_sdc $::env(ECO_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+utl::info FLW 974 "shift mode before the repair"
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+report_worst_slack -min
 detailed_placement
 check_placement -verbose
 
@@ -152,4 +161,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# the session holds the shift constraints now, so the database keeps the flow's own
+file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
