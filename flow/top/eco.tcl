@@ -51,6 +51,17 @@ proc db_iterm {pin} {
   return [[sta::sta_to_db_inst $inst] findITerm [get_property $pin lib_pin_name]]
 }
 
+# a pin where a buffer can stand beside it: not a port, nor a pin of a partition, which sits where the
+# channels hold no rows, nor an antenna diode, which is only a load of the net beside another
+proc bufferable {pin} {
+  set iterm [db_iterm $pin]
+  if {$iterm eq "NULL"} {
+    return 0
+  }
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$master isBlock] && ![string match *antenna* [$master getName]]}]
+}
+
 proc dbu_to_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -79,8 +90,8 @@ global_route -start_incremental
 set index 0
 foreach name [sign_off_violators max_slew] {
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
-    utl::info FLW 976 "$name is over its slew limit as a driver or a port and is left to repair_design"
+  if {$pin eq "" || [get_property $pin direction] ne "input" || ![bufferable $pin]} {
+    utl::info FLW 976 "$name is over its slew limit as a driver, a port, a partition's pin or a diode, and is left to repair_design"
     continue
   }
   lassign [[db_iterm $pin] getAvgXY] found x y
@@ -95,8 +106,8 @@ utl::info FLW 978 "$index loads given a buffer of their own"
 set index 0
 foreach name [sign_off_violators max_capacitance] {
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "output"} {
-    utl::info FLW 980 "$name is over its load limit as a load or a port and is left to repair_design"
+  if {$pin eq "" || [get_property $pin direction] ne "output" || ![bufferable $pin]} {
+    utl::info FLW 980 "$name is over its load limit as a load, a port or a partition's pin, and is left to repair_design"
     continue
   }
   lassign [[db_iterm $pin] getAvgXY] found x y
