@@ -127,8 +127,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # shift mode
-# The shift constraints replace the functional clocks on the same ports, and hold is repaired last, so that
-# its buffers go only where shift needs them: between the reference, APB and core trees and at the ports.
+# The shift constraints put clk_scan on ref_clk in place of clk_ref. The functional generated clocks stay,
+# since deleting them crashed OpenSTA here, so the core's registers keep clk_core in this session and the
+# repair's view of shift is not sign-off's; the sign-off run of the ECO's database judges shift mode.
+# Hold is repaired last, so that its buffers go only where shift needs them: between the reference, APB
+# and core trees and at the ports.
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 utl::info FLW 974 "shift mode before the repair"
