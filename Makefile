@@ -72,21 +72,17 @@ clean:
 	rm -rf build/part build/top build/signoff
 
 # full sign-off
-# Each level is built to GDS from the committed files. A level's routed parasitics come from a first
-# sign-off run of extraction, slack and electrical; its scripted ECO repairs the level against them, and
-# the ECO's database is signed off in full. The top is built on the views of the partition's ECO beside the
-# partition's sign-off, and its own sign-off follows both, since the top's levels check reads the
-# partition's run. A level that fails still lets the rest run, and the target fails at the end. It runs
+# Each level is built to GDS from the committed files. The routed partition's parasitics come from a first
+# sign-off run of extraction, slack and electrical; the scripted ECO repairs the partition against them, and
+# the ECO's database is signed off in full. The top is built on the views of the ECO's database beside that
+# run, and its own sign-off follows both, since the top's levels check reads the partition's run. The top's
+# own ECO (make top-eco) is left out: its incremental global route ran for over 20 minutes in one thread. A level that fails still lets the rest run, and the target fails at the end. It runs
 # outside CI, takes hours, and runs two jobs of NUM_CORES threads side by side.
 SIGNOFF_STATUS = build/signoff/status
 PART_BASE_SIGNOFF = build/signoff/demod_part-base
-TOP_BASE_SIGNOFF = build/signoff/demod_top-base
-TOP_ECO_FINAL = $(PROJECT_DIR)/build/top/results/ihp-sg13g2/demod_top/eco
 PART_ECO_VIEWS = $(PROJECT_DIR)/build/part/results/ihp-sg13g2/demod_part/eco
-SIGNOFF_FINAL = PART_FINAL=$(PART_ECO_VIEWS) SIM_PART_RESULTS=$(PART_ECO_VIEWS) PART_FINAL_VARIANT=eco \
-	TOP_FINAL=$(TOP_ECO_FINAL) SIM_TOP_RESULTS=$(TOP_ECO_FINAL)
-.PHONY: signoff signoff-part-base signoff-part-eco signoff-part signoff-top-gds signoff-top-base signoff-top-eco \
-	signoff-top signoff-checks
+SIGNOFF_FINAL = PART_FINAL=$(PART_ECO_VIEWS) SIM_PART_RESULTS=$(PART_ECO_VIEWS) PART_FINAL_VARIANT=eco
+.PHONY: signoff signoff-part-base signoff-part-eco signoff-part signoff-top-gds signoff-top signoff-checks
 
 # the base run's verdict is kept apart: the ECO exists to repair what it finds
 signoff-part-base: part-gds
@@ -107,19 +103,9 @@ signoff-part: signoff-part-eco
 signoff-top-gds: signoff-part-eco
 	$(MAKE) --no-print-directory top-gds PART_VIEW_STAGE=6_final PART_VIEW_VARIANT=eco PART_VIEWS=$(PART_ECO_VIEWS)
 
-# the routed top's parasitics for its ECO, as at the partition
-signoff-top-base: signoff-top-gds
-	mkdir -p build/signoff/base-status
-	$(SIGNOFF) run signoff/demod_top.toml --only parasitics,slack,electrical -j $(NUM_CORES) \
-		-D part_views=$(PART_ECO_VIEWS) --out $(TOP_BASE_SIGNOFF); echo $$? > build/signoff/base-status/demod_top-base
-
-signoff-top-eco: signoff-top-base
-	$(MAKE) --no-print-directory top-eco PART_VIEW_STAGE=6_final PART_VIEW_VARIANT=eco PART_VIEWS=$(PART_ECO_VIEWS) \
-		TOP_ECO_SPEF=$(PROJECT_DIR)/$(TOP_BASE_SIGNOFF)/parasitics
-
-signoff-top: signoff-top-eco signoff-part
+signoff-top: signoff-top-gds signoff-part
 	mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) -D part_views=$(PART_ECO_VIEWS) -D variant=eco --record \
+	$(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) -D part_views=$(PART_ECO_VIEWS) --record \
 		--out build/signoff/demod_top; echo $$? > $(SIGNOFF_STATUS)/demod_top
 
 signoff-checks: signoff-top
