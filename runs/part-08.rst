@@ -1,0 +1,34 @@
+part-08: the partition from a clean clone, by make signoff
+=========================================================
+
+part-08 is the partition that ``make signoff`` built in a clean clone of the repository, on seven and eight
+threads with the machine shared. Its inputs are those of part-07 but for two changes:
+
+- The flow's SDC loads every output with 0.5 pF (flow/part/flow.sdc; sign-off keeps the specification's
+  30 fF), since in top-08 a north partition's sg13g2_buf_1 port driver gave 4.7 ns of slew on its net
+  through the channel.
+- The ECO gives each load over its slew limit, and each driver over its load limit, with sign-off's
+  parasitics a buffer of its own (flow/part/eco.tcl). Run on part-07's database, the first of these cleared
+  the one slew miss at ``u_ctx`` ``A_DIN[56]`` (0.6064 ns against 0.5952): a run of parasitics, slack and
+  electrical on that ECO passed slack and electrical.
+
+The clone's partition was built by ``make signoff-part-eco`` (commits bbd83d0, then 69b5597 for the ECO's
+driver buffers), and its ``make signoff`` (commit 1557948, the same partition inputs) took those stages as
+built and ran the rest. Stage times: synthesis 1 min, placement 11 min, tree 3 min, global route 9 min,
+detailed route 36 min (9,006 violations after the first pass, none after the last). After the tree the
+partition holds 41,399 cells and 633,496 um2 of standard cells, 54.88% of its free area
+(scripts/utilization.tcl on 4_cts.odb).
+
+The first sign-off run (``--only parasitics,slack,electrical``, the ECO's input) printed:
+
+::
+
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.29951 ns, u_correlator/res_slot[2] to
+                      u_framer/a_peak_value[8]; 7 of 12332 endpoints miss, by 1.077 ns in all
+   FAIL  electrical   capacitance/func/slow_1p08V_125C: 2 pins over; worst u_hist/u_macro/A_DOUT[27]
+                      69.83 fF (at most 64), u_hist/u_macro/A_DOUT[25] 65.38 fF
+   PASS  parasitics
+
+The ECO buffered both memory outputs, resized three cells for setup (13 endpoints, -0.300 ns to +0.102 ns on
+its own estimate), added three buffers in its slew and load repair and routed 110 nets again; its detailed
+route ended with no violation.
