@@ -19,9 +19,10 @@ partition nearest 18,000 cells. The first synthesis gave 37,802 cells at ``LANES
 amended, the partition stands at 34,217 cells and 4,014 flip-flops at synthesis. The plan's 18,000 cells was an
 estimate that the correlator lanes alone (12,118 cells at six lanes) exceed.
 
-Scan, the clock tree and repair bring the partition to 41,252 cells and 631,226 um2 of standard cells after
-the tree (run part-07). The top's own logic is 15,204 cells at synthesis and 20,019 cells, 353,178 um2, after
-the tree (run top-08). The counts measured at each stage are recorded in the run records.
+Scan, the clock tree and repair bring the partition to 41,399 cells and 633,496 um2 of standard cells after
+the tree (run part-08; 41,252 cells and 631,226 um2 in run part-07). The top's own logic is 15,204 cells at
+synthesis and 20,087 cells, 353,939 um2, after the tree (run top-10; 20,019 cells and 353,178 um2 in run
+top-08). The counts measured at each stage are recorded in the run records.
 
 RTL freeze
 ----------
@@ -317,8 +318,8 @@ The plan's outline, 1209.60 x 805.14 um, was sized for about 350,000 um2 of synt
 follows the measured area. The routed partition of run part-06 held 617,888 um2 of standard cells, and the
 repair margins that sign-off called for add about 3%, about 635,000 um2. At 55%, which leaves room under the
 56% limit, that needs 1,154,000 um2 of free area, and with the macros and their halos a core of about
-1,404,000 um2, which at 1.5:1 gives the outline above. After the tree, run part-07 holds 631,226 um2, 54.7% of
-the free area.
+1,404,000 um2, which at 1.5:1 gives the outline above. After the tree, run part-07 held 631,226 um2, 54.7% of
+the free area, and run part-08 holds 633,496 um2, 54.88%.
 
 .. list-table:: Partition area
    :header-rows: 1
@@ -344,9 +345,9 @@ the free area.
    * - at 56% utilization
      -
      - 646,465
-   * - standard cells after the tree (part-07)
+   * - standard cells after the tree (part-08)
      -
-     - 631,226 (54.7%)
+     - 633,496 (54.88%)
 
 Utilization is the standard-cell area (without fill, decap and taps) over the core area less the macro
 footprints and halos, measured by the project's own scripts (``make part-check`` at placement and
@@ -359,8 +360,10 @@ Top
 ~~~
 
 The die follows from the partition's outline, the channels, the strip and the east column, and is
-3141.60 x 2373.84 um (1.32:1) for the partition above. After the tree the top's own cells take 33.1% of the
-core that the partitions, channels, SRAMs and the PLL's ring leave free (run top-08). The partitions form a
+3141.60 x 2373.84 um (1.32:1) for the partition above. After the tree the top's own cells take 33.67% of the
+core that the partitions, channels, SRAMs and the PLL's ring leave free (run top-10, 353,939 um2). The top's
+rows stop one row (3.78 um) short of the partitions' array and four sites (1.92 um) short of its sides, so
+that no rail, well or diffusion of the top meets a partition's own at its edge. The partitions form a
 2 x 2 array above a south strip 370.44 um tall, ``u_part0`` (south-west) and ``u_part2`` (north-west) in R0,
 ``u_part1`` (south-east) and ``u_part3`` (north-east) in MY, so all four pin zones face the vertical channel.
 The vertical channel is 39.84 um wide and

@@ -62,4 +62,16 @@ Flat, with part-07's routed netlist and parasitics (``make check-clock``, ``make
 - Flat timing: setup met in both modes (worst +0.050 ns, func, slow); hold -0.339 ns (func, slow, 24
   endpoints), -0.146 ns (func, fast, 16) and -0.593 ns (shift, slow, 59).
 
-The top's ECO (``make top-eco``, flow/top/eco.tcl) read this run's sign-off parasitics.
+The top's ECO (``make top-eco``, flow/top/eco.tcl, two threads) read this run's sign-off parasitics. On its
+own estimate it took functional mode from -0.75 ns setup and -0.33 ns hold to +0.01 and +0.05 ns, with 25
+loads and 6 drivers given buffers of their own, 50 buffers and 9 resized cells from repair_design, 13 resized
+for setup and 38 hold buffers; in its shift session 115 hold buffers took hold from -0.573 to -0.060 ns
+(RSZ-0064 on the rest). Legalisation then moved one cell 950.6 um (1.5 um on average), and 828 nets lost
+their wires. ``global_route -end_incremental`` was still in FastRoute's maze routing, on one thread, after 35
+minutes, and the run was stopped there: the ECO has no routed result, and make signoff leaves it out. A
+first ECO on top-08's database had stopped the same way (2,048 nets, 25 minutes), after its load buffers at
+the partitions' pins had been legalised up to 962 um away; the ECO now buffers no partition pin.
+
+Two ECO drafts were seen to fail before that: reading the shift constraints before sign-off's parasitics
+gave port budgets from ideal clocks (shift hold -5.6 ns at the sample inputs), and ``delete_generated_clock``
+on the functional clocks crashed OpenSTA, so the ECO's shift session keeps them beside clk_scan.
