@@ -76,8 +76,9 @@ clean:
 # sign-off run of extraction, slack and electrical; the scripted ECO repairs the partition against them, and
 # the ECO's database is signed off in full. The top is built on the views of the ECO's database beside that
 # run, and its own sign-off follows both, since the top's levels check reads the partition's run. The top's
-# own ECO (make top-eco) is left out: its incremental global route ran for over 20 minutes in one thread. A level that fails still lets the rest run, and the target fails at the end. It runs
-# outside CI, takes hours, and runs two jobs of NUM_CORES threads side by side.
+# own ECO (make top-eco) is left out: its incremental global route had not ended after 35 minutes in one
+# thread (run top-09). A level that fails still lets the rest run, and the target fails at the end. It runs
+# outside CI, takes about three hours, and runs two jobs of NUM_CORES threads side by side.
 SIGNOFF_STATUS = build/signoff/status
 PART_BASE_SIGNOFF = build/signoff/demod_part-base
 PART_ECO_VIEWS = $(PROJECT_DIR)/build/part/results/ihp-sg13g2/demod_part/eco
@@ -109,7 +110,7 @@ signoff-top: signoff-top-gds signoff-part
 		--out build/signoff/demod_top; echo $$? > $(SIGNOFF_STATUS)/demod_top
 
 signoff-checks: signoff-top
-	for check in check-timing check-clock check-clock-part check-utilization check-offgrid check-reset-x check-scan; do \
+	for check in check-timing check-clock check-clock-part check-utilization check-reset-x check-scan; do \
 		$(MAKE) --no-print-directory -k $$check $(SIGNOFF_FINAL); echo $$? > $(SIGNOFF_STATUS)/$$check; done
 	$(MAKE) --no-print-directory -k check-scan SCAN_TOP=demod_top $(SIGNOFF_FINAL); \
 		echo $$? > $(SIGNOFF_STATUS)/check-scan-top

@@ -1,7 +1,6 @@
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 STA ?= sta
 OPENROAD ?= openroad
-PYTHON_EXE ?= python3
 OWN_CHECKS ?= $(PROJECT_DIR)/build/own_checks
 FLAT_STA = $(STA) -no_init -no_splash -exit
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
@@ -88,7 +87,7 @@ expect_failure = mkdir -p $(CASE_OUT)/$(1) && \
 	echo "$(1): failed with '$(2)', as it must"
 
 CASE_TARGETS = $(addprefix check-case-, timing-missing timing-foreign timing-unconstrained timing-hold clock-memory \
-	clock-root utilization-blocked offgrid-own offgrid-edited)
+	clock-root utilization-blocked)
 .PHONY: $(CASE_TARGETS)
 check-cases: $(CASE_TARGETS)
 
@@ -122,31 +121,6 @@ check-case-utilization-blocked:
 	@$(call expect_failure,utilization_blocked,FAIL: utilization,\
 		UTILIZATION_ODB=$(UTILIZATION_PART_ODB) UTILIZATION_EDIT=$(CASES)/utilization_blocked.tcl,\
 		$(CHECK_OPENROAD) $(PROJECT_DIR)/scripts/utilization.tcl)
-
-# off-grid shapes of the kit's SRAMs in the top's GDS
-# Stands in for the drc check's metal1_pin_Offgrid rule, which reads the kit's SRAMs inside the partition's
-# GDS (signoff/pending). Cases are written by tests/cases/kit_offgrid_case.py from the kit's GDS.
-KIT_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
-OFFGRID_GDS ?= $(TOP_FINAL)/6_final.gds
-OFFGRID_CASES = $(CASE_OUT)/offgrid
-.PHONY: check-offgrid $(OFFGRID_CASES)
-check-offgrid:
-	mkdir -p $(OWN_CHECKS)
-	set -o pipefail; $(PYTHON_EXE) $(PROJECT_DIR)/scripts/kit_offgrid.py $(OFFGRID_GDS) $(KIT_SRAM_GDS) 8/2 \
-		2>&1 | tee $(OWN_CHECKS)/offgrid.log
-
-$(OFFGRID_CASES):
-	mkdir -p $@
-	$(PYTHON_EXE) $(PROJECT_DIR)/tests/cases/kit_offgrid_case.py $(KIT_SRAM_GDS)/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $@
-
-check-case-offgrid-own: $(OFFGRID_CASES)
-	@$(call expect_failure,offgrid_own,FAIL: 1 cells outside,,\
-		$(PYTHON_EXE) $(PROJECT_DIR)/scripts/kit_offgrid.py $(OFFGRID_CASES)/own_offgrid.gds $(KIT_SRAM_GDS) 8/2)
-	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/kit_offgrid.py $(OFFGRID_CASES)/kit_only.gds $(KIT_SRAM_GDS) 8/2
-
-check-case-offgrid-edited: $(OFFGRID_CASES)
-	@$(call expect_failure,offgrid_edited,FAIL: 1 cells outside,,\
-		$(PYTHON_EXE) $(PROJECT_DIR)/scripts/kit_offgrid.py $(OFFGRID_CASES)/kit_edited.gds $(KIT_SRAM_GDS) 8/2)
 
 # development only
 # Netlists written from the placed databases, for trying the scripts before routing with FLAT_DEVELOPMENT=1

@@ -32,3 +32,19 @@ The first sign-off run (``--only parasitics,slack,electrical``, the ECO's input)
 The ECO buffered both memory outputs, resized three cells for setup (13 endpoints, -0.300 ns to +0.102 ns on
 its own estimate), added three buffers in its slew and load repair and routed 110 nets again; its detailed
 route ended with no violation.
+
+Sign-off of the ECO's database (``signoff run signoff/demod_part.toml -D variant=eco --record``, 7 threads,
+beside the top's flow; the DRC with the kit's extra rules took 73 min of it) ended in **SIGNOFF PASS**:
+
+::
+
+   SIGNOFF PASS demod_part: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+   PASS  slack        36 of 36 items passed (setup +0.124 ns, hold +0.086 ns, worst over corners and modes)
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          ran 862 KLayout rules, main and extra (0 markers); lvs 12 of 12; routing, antenna
+   PASS  gatesim 22 of 22, rtl, equiv, mutants (27 of 30, 15 of 20 in control), coverage (lines 98.247%,
+         branches 98.59%), ir (0.074%), power (38.38 mW, typ, workload), bench, structure, crossings,
+         placement, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, design, size
+
+lock is not applicable in the clone, which has no locked copies beside it; the project's own tree passes
+``signoff lock``. The figures went to runs/signoff.csv (cell area 636,751 um2, wire length 1,853,052 um).

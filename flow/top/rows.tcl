@@ -45,14 +45,16 @@ proc cut_rows_at {boxes} {
 }
 
 # keep-outs
-# The top's rows stop a row short of the partitions' array and four sites short of its sides, so that no
+# The top's rows stop a row short of the partitions' array and six sites short of its sides, so that no
 # rail, well or diffusion of the top's rows meets the partitions' own at their edges (run top-08 had
-# shorts, Act.b, M1.b, NW.b and edge faults in LVS where the rows abutted them).
+# shorts, Act.b, M1.b, NW.b and edge faults in LVS where the rows abutted them). The partitions' edge cells
+# reach 0.24 um outside the outline in N-well, and so do the top's, so four sites (1.92 um) left 1.44 um of
+# P-well between them against NW.b1's 1.8 um along the east edge (run top-10); six sites leave 2.40 um.
 set row_height [um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 set site_width [um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
 lassign [partition_array_box] array_x0 array_y0 array_x1 array_y1
-set array_keepout [list [expr {$array_x0 - 4 * $site_width}] [expr {$array_y0 - $row_height}] \
-  [expr {$array_x1 + 4 * $site_width}] [expr {$array_y1 + $row_height}]]
+set array_keepout [list [expr {$array_x0 - 6 * $site_width}] [expr {$array_y0 - $row_height}] \
+  [expr {$array_x1 + 6 * $site_width}] [expr {$array_y1 + $row_height}]]
 set keepouts [list $array_keepout [pll_keepout_box]]
 foreach pattern {*u_pkt0* *u_pkt1*} {
   lappend keepouts [bloat [inst_box [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist $pattern]] $sram_halo]
