@@ -183,6 +183,36 @@ their figures at the partition pins are estimates too.
      - 0 (router); 2 shorts at the partitions' edge
      - 358,955 (33.67%)
      - `top-08`_
+   * - top-09
+     - top
+     - GDS, sign-off of parasitics, slack, electrical, clocks, routing, ir, lvs, antenna; ECO stopped
+     - -0.613
+     - -0.613
+     - -0.330 (func), -0.581 (shift)
+     - 0
+     - 0 (router); deck not run
+     - not measured
+     - `top-09`_
+   * - part-08
+     - partition
+     - make signoff from a clean clone: GDS, ECO, SIGNOFF PASS
+     - -0.300, +0.124 after the ECO
+     - -1.077, 0 after the ECO
+     - +0.086
+     - 0
+     - 0
+     - 636,751 (55.16%)
+     - `part-08`_
+   * - top-10
+     - top
+     - make signoff from a clean clone: GDS and sign-off on part-08's views
+     - -0.646
+     - -1.681
+     - -0.057 (func), -0.380 (shift)
+     - 0
+     - 257 (M2.b 1, NW.b1 256)
+     - 359,024 (34.15%)
+     - `top-10`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
@@ -194,3 +224,6 @@ their figures at the partition pins are estimates too.
 .. _part-06: part-06.rst
 .. _part-07: part-07.rst
 .. _top-08: top-08.rst
+.. _top-09: top-09.rst
+.. _part-08: part-08.rst
+.. _top-10: top-10.rst

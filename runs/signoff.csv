@@ -1,29 +1,29 @@
 name,figure,value
 demod_part,bench_sample_rate_msps,96
-demod_part,cell_area_um2,634372
+demod_part,cell_area_um2,636751
 demod_part,core_area_um2,1.40414e+06
 demod_part,die_area_um2,1.40414e+06
 demod_part,excepted_endpoints,11540
 demod_part,exceptions,4
-demod_part,hold_slack_ns,0.109398
+demod_part,hold_slack_ns,0.085674
 demod_part,max_delays_ns,19.3332
 demod_part,period_ns,8.333
-demod_part,power_mw,38.3176
-demod_part,setup_slack_ns,0.074042
+demod_part,power_mw,38.3848
+demod_part,setup_slack_ns,0.124004
 demod_part,synth_cells,34217
 demod_part,timed_endpoints,30486
-demod_part,wire_length_um,1.83575e+06
+demod_part,wire_length_um,1.85305e+06
 demod_top,bench_sample_rate_msps,96
-demod_top,cell_area_um2,358955
+demod_top,cell_area_um2,359024
 demod_top,core_area_um2,7.34016e+06
 demod_top,die_area_um2,7.45766e+06
-demod_top,excepted_endpoints,1830
+demod_top,excepted_endpoints,1834
 demod_top,exceptions,25
-demod_top,hold_slack_ns,-3.36457
+demod_top,hold_slack_ns,-0.379569
 demod_top,max_delays_ns,38.333
 demod_top,period_ns,24.999
-demod_top,power_mw,34.5383
-demod_top,setup_slack_ns,-2.37541
+demod_top,power_mw,187.645
+demod_top,setup_slack_ns,-0.645605
 demod_top,synth_cells,15195
-demod_top,timed_endpoints,17795
-demod_top,wire_length_um,1.66411e+06
+demod_top,timed_endpoints,17797
+demod_top,wire_length_um,1.65297e+06
