@@ -60,7 +60,7 @@ finding or a failing test.
 - The partition: SIGNOFF PASS in run part-08, DRC with the kit's extra rules and LVS included.
 - The top's rows stop a row short of the partitions, which cleared its routing shorts, LVS edge faults and
   IR drop (0.165% against 19.34%); the PLL's reference pin is kept off the tree, and the reference and APB
-  trees are aligned to the core's for shift (port skew in shift 0.62 ns against 4.57 ns).
+  trees are aligned to the core's for shift (port skew in shift 0.69 ns against 4.57 ns in top-08).
 - The project's own checks, each seen to fail on a bad input (runs/checks-01 and checks-02): the floorplan
   check, the scan shift of every chain, the four-state reset simulation, flat timing of both routed levels,
   clock insertion and skew measured flat, and utilization.
@@ -85,7 +85,7 @@ finding or a failing test.
   diagnosed.
 - Flat skew met in top-10 (0.646 ns) but not in top-09 (1.080 ns) with the same hooks: the tree's balance
   reads the global routes' estimate, and one branch of top-09 came out 0.6 ns early once routed; the
-  partition's views also give 0.34 ns less clock latency than its flat tree. A balance on the routed
+  partition's views of part-07 gave 0.34 ns less clock latency than its flat tree. A balance on the routed
   parasitics is missing.
 - The partition holds 3,971 scan flip-flops in two chains of 1,986 and 1,985 against 1,500
   (`floorplan_chain_length`): a third chain per partition or fewer flip-flops is a plan decision.
