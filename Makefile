@@ -83,13 +83,14 @@ clean:
 SIGNOFF_STATUS = build/signoff/status
 PART_BASE_SIGNOFF = build/signoff/demod_part-base
 TOP_BASE_SIGNOFF = build/signoff/demod_top-base
+TOP_ECO_SIGNOFF = build/signoff/demod_top-eco
 PART_ECO_VIEWS = $(PROJECT_DIR)/build/part/results/ihp-sg13g2/demod_part/eco
-TOP_ECO_FINAL = $(PROJECT_DIR)/build/top/results/ihp-sg13g2/demod_top/eco
+TOP_ECO_FINAL = $(PROJECT_DIR)/build/top/results/ihp-sg13g2/demod_top/eco2
 SIGNOFF_FINAL = PART_FINAL=$(PART_ECO_VIEWS) SIM_PART_RESULTS=$(PART_ECO_VIEWS) PART_FINAL_VARIANT=eco \
-	TOP_FINAL=$(TOP_ECO_FINAL) SIM_TOP_RESULTS=$(TOP_ECO_FINAL) TOP_FINAL_VARIANT=eco
+	TOP_FINAL=$(TOP_ECO_FINAL) SIM_TOP_RESULTS=$(TOP_ECO_FINAL) TOP_FINAL_VARIANT=eco2
 SIGNOFF_CHECKS = check-timing check-views check-clock check-clock-part check-utilization check-reset-x check-scan
 .PHONY: signoff signoff-part-base signoff-part-eco signoff-part signoff-top-gds signoff-top-base signoff-top-eco \
-	signoff-top signoff-checks
+	signoff-top-eco-base signoff-top-eco2 signoff-top signoff-checks
 
 # the base runs' verdicts are kept apart: the ECOs exist to repair what they find
 signoff-part-base: part-gds
@@ -118,9 +119,18 @@ signoff-top-base: signoff-top-gds
 signoff-top-eco: signoff-top-base
 	$(MAKE) --no-print-directory top-eco PART_VIEWS=$(PART_ECO_VIEWS) TOP_ECO_SPEF=$(PROJECT_DIR)/$(TOP_BASE_SIGNOFF)/parasitics
 
-signoff-top: signoff-top-eco signoff-part
+# the second round repairs the first's database against sign-off's parasitics of it
+signoff-top-eco-base: signoff-top-eco
+	$(SIGNOFF) run signoff/demod_top.toml --only parasitics,slack,electrical -j $(NUM_CORES) \
+		-D part_views=$(PART_ECO_VIEWS) -D variant=eco --out $(TOP_ECO_SIGNOFF); \
+		echo $$? > build/signoff/base-status/demod_top-eco
+
+signoff-top-eco2: signoff-top-eco-base
+	$(MAKE) --no-print-directory top-eco2 PART_VIEWS=$(PART_ECO_VIEWS) TOP_ECO2_SPEF=$(PROJECT_DIR)/$(TOP_ECO_SIGNOFF)/parasitics
+
+signoff-top: signoff-top-eco2 signoff-part
 	mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) -D part_views=$(PART_ECO_VIEWS) -D variant=eco --record \
+	$(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) -D part_views=$(PART_ECO_VIEWS) -D variant=eco2 --record \
 		--out build/signoff/demod_top; echo $$? > $(SIGNOFF_STATUS)/demod_top
 
 signoff-checks: signoff-top
@@ -145,9 +155,9 @@ release:
 	{ $(SIGNOFF) run signoff/demod_part.toml -j $(NUM_CORES) -D variant=eco --release \
 		--out build/signoff/demod_part-release > build/signoff/demod_part-release.log 2>&1; \
 		echo $$? > $(SIGNOFF_STATUS)/demod_part-release; } & \
-	{ $(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) -D part_views=$(PART_ECO_VIEWS) -D variant=eco --release \
+	{ $(SIGNOFF) run signoff/demod_top.toml -j $(NUM_CORES) -D part_views=$(PART_ECO_VIEWS) -D variant=eco2 --release \
 		--out build/signoff/demod_top-release > build/signoff/demod_top-release.log 2>&1; \
 		echo $$? > $(SIGNOFF_STATUS)/demod_top-release; } ; wait
 	tail -n 3 build/signoff/demod_part-release.log build/signoff/demod_top-release.log
-	$(MAKE) --no-print-directory handoff PART_FINAL_VARIANT=eco TOP_FINAL_VARIANT=eco PART_VIEWS=$(PART_ECO_VIEWS) \
+	$(MAKE) --no-print-directory handoff PART_FINAL_VARIANT=eco TOP_FINAL_VARIANT=eco2 PART_VIEWS=$(PART_ECO_VIEWS) \
 		HANDOFF_RUN=$(RELEASE_RUN)

@@ -116,31 +116,19 @@ foreach {check side} {setup max hold min} {
 }
 
 # forwarded clocks
-# The channelizer launches the samples and takes smp_ready on sample_clk, and the DMA's stream port runs on
-# stream_clk, so the interface's budgets (3.3 ns on smp_*, 4.2 ns on m_axis_*, at least 0 ns) hold against
-# those clocks at their ports too. Each group gets them beside the constraints' own, and as nothing else
-# launches or captures on a forwarded clock, the group's paths are found by its clock. The session holds
-# one corner, since with several a generated clock's latency mixes them.
+# The interface's budgets against sample_clk and stream_clk (scripts/forwarded_budgets.tcl) stand beside the
+# constraints' own, and as nothing else launches or captures on a forwarded clock, the group's paths are
+# found by its clock. The session holds one corner, since with several a generated clock's latency mixes
+# them.
 if {$design eq "demod_top" && $mode eq "func"} {
-  set forwarded {
-    sample_inputs sample_clk input 3.3 {smp_valid smp_i[*] smp_q[*] smp_tag[*]}
-    sample_ready sample_clk output 3.3 {smp_ready}
-    stream_outputs stream_clk output 4.2 {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid}
-    stream_ready stream_clk input 4.2 {m_axis_tready}
-  }
+  source [file join [file dirname [info script]] forwarded_budgets.tcl]
+  set forwarded $::forwarded_budgets
   foreach {group clock direction budget ports} $forwarded {
     if {![llength [get_clocks -quiet $clock]]} {
       fail forwarded "the constraints create no clock $clock"
       continue
     }
-    set ports [get_ports $ports]
-    if {$direction eq "input"} {
-      set_input_delay -clock $clock -max $budget -add_delay $ports
-      set_input_delay -clock $clock -min 0.0 -add_delay $ports
-    } else {
-      set_output_delay -clock $clock -max $budget -add_delay $ports
-      set_output_delay -clock $clock -min 0.0 -add_delay $ports
-    }
+    apply_forwarded_budgets $group $clock $direction $budget $ports
   }
   puts [format "%-16s %-12s %-7s %9s %9s" group clock budget setup hold]
   foreach {group clock direction budget ports} $forwarded {

@@ -2,7 +2,7 @@ include = "signoff/demod_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# the routed top, or its ECO (-D variant=eco), on the partition's views in part_views
+# the routed top, or its ECO's first or second round (-D variant=eco or eco2), on the partition's views in part_views
 [vars]
 part_views = "build/part/results/ihp-sg13g2/demod_part/base"
 variant = "base"

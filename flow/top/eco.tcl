@@ -37,17 +37,12 @@ eco_timed "setup repair" {
   eco_keep_on_rows $instances
   eco_parasitics
 }
-# The nets that the ECO changes are timed on estimates from placement, which on the long nets from the
-# APB inputs read hold up to 0.12 ns better at fast and 0.20 ns better at slow than sign-off does on
-# their routes (run top-14), so the shift mode, whose hold misses lie on those nets, repairs to a margin
-# of its own.
-set hold_margin $::env(ECO_HOLD_MARGIN)
-if {$mode eq "shift"} {
-  set hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
-}
 eco_timed "hold repair" {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   eco_keep_on_rows $instances
+}
+eco_timed "hold on estimated nets" {
+  eco_estimated_hold $::env(ECO_ESTIMATE_HOLD_MARGIN) $instances
 }
 eco_timed "legalisation" {
   eco_legalize $instances

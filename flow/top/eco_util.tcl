@@ -327,3 +327,86 @@ proc eco_release_wires {before} {
   }
   utl::info FLW 1107 "$released nets lost their wires"
 }
+
+# hold on estimated nets
+# The nets that the ECO changes are timed on estimates from placement, which on the long nets from the APB
+# inputs read hold up to 0.12 ns better at fast and 0.20 ns better at slow than sign-off does on their
+# routes (run top-14), so repair_timing's margin left five endpoints short there. Each endpoint whose hold
+# path crosses such a net, with less than the given margin, gets delay cells at its own pin, where only
+# its own paths see them, as long as its setup slack keeps room for the same cells at slow.
+proc eco_changed_nets {} {
+  set changed [dict create]
+  dict for {name pins} [eco_net_signatures] {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] eq "NULL" || ![dict exists $::eco_start_nets $name] || [dict get $::eco_start_nets $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+proc eco_path_crosses {path_end changed} {
+  foreach point [get_property $path_end points] {
+    if {[catch {get_property $point pin} pin] || $pin eq "NULL" || [catch {get_nets -of_objects $pin} nets]} continue
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      if {[dict exists $changed [get_full_name $net]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc eco_estimated_hold {margin instances} {
+  # delays at fast; the slow delays are about 2.5 times these
+  set cells {{0.22 sg13g2_dlygate4sd3_1} {0.11 sg13g2_dlygate4sd2_1} {0.06 sg13g2_dlygate4sd1_1} {0.03 sg13g2_buf_2}}
+  set inserted 0
+  set skipped {}
+  eco_parasitics
+  for {set round 1} {$round <= 5} {incr round} {
+    set changed [eco_changed_nets]
+    # the path ends are read out before any edit or new search, which leaves them dangling
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack] {
+      set endpoint [get_property $path_end endpoint]
+      if {[catch {get_cells -of_objects $endpoint} cell] || ![llength $cell]} continue
+      if {![eco_path_crosses $path_end $changed]} continue
+      lappend candidates [list [get_full_name $endpoint] [get_property $path_end slack]]
+    }
+    set short 0
+    foreach candidate $candidates {
+      lassign $candidate name slack
+      if {$name in $skipped} continue
+      set endpoint [get_pins $name]
+      set cell [get_cells -of_objects $endpoint]
+      set need [expr {$margin - $slack}]
+      set cell_name [lindex $cells end 1]
+      set delay [lindex $cells end 0]
+      foreach entry $cells {
+        if {[lindex $entry 0] <= $need} {
+          lassign $entry delay cell_name
+          break
+        }
+      }
+      set setup [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+      set setup_slack [expr {$setup eq "" || $setup eq "NULL" ? "inf" : [get_property $setup slack]}]
+      if {$setup_slack ne "inf" && $setup_slack < 2.5 * $delay + 0.1} {
+        lappend skipped $name
+        utl::warn FLW 1131 [format "%s: hold %.3f ns on an estimated net, setup %.3f ns leaves no room" \
+          $name $slack $setup_slack]
+        continue
+      }
+      incr short
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      insert_buffer -buffer_cell $cell_name -load_pins $endpoint -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+        -buffer_name eco_estimate_hold_$inserted -net_name eco_estimate_hold_net_$inserted
+      incr inserted
+    }
+    utl::info FLW 1130 "round $round: $short endpoints on estimated nets under the margin of $margin ns, $inserted delay cells in all"
+    if {$short == 0} break
+    eco_keep_on_rows $instances
+    eco_parasitics
+  }
+}

@@ -72,45 +72,71 @@ TOP_GDS_EMPTY = RM_IHPSG13_.P_BITKIT_.*|demod_pll
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_GDS)
 	$(TOP_ORFS) do-gds 'GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)'
 
-# ECO on the routed top, against sign-off's parasitics of the routed database, as its own variant
+# ECO on the routed top, against sign-off's parasitics of the routed database, in two rounds, each a
+# variant of its own
 # One session reads the shift mode's figures of the routed database, one repairs the functional mode and
-# one the shift mode, each against sign-off's constraints of its mode (flow/top/eco.tcl), one reads the
-# functional mode again after the shift repair, and the last routes the nets that the repairs changed
-# (flow/top/eco_route.tcl). The figures and step times of every session are gathered in 6_eco_figures.log.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/demod_top/eco
-TOP_ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/demod_top/eco
-TOP_ECO_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/demod_top/eco
+# one the shift mode, each against sign-off's constraints of its mode at slow and fast (flow/top/eco.tcl),
+# one repairs hold at the forwarded clocks' output ports at fast alone and one reads those ports at slow
+# alone (flow/top/eco_forwarded.tcl), two read both modes again, and the last routes the nets that the
+# repairs changed (flow/top/eco_route.tcl). The figures and step times of every session are gathered in
+# 6_eco_figures.log. The repairs time the nets they change on estimates from placement, and the detailed
+# router moves some neighbours too, so the first round (eco, on the flow's database) left shift hold misses
+# of up to 0.033 ns that its estimate did not show; the second (eco2) repairs the first's database against
+# sign-off's parasitics of that database, where only the few nets it changes are estimated.
 TOP_ECO_SPEF ?= $(SIGNOFF_OUT)/demod_top-base/parasitics
-TOP_ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/top/, eco.tcl eco_util.tcl eco_route.tcl)
-TOP_ECO = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-	FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) PART_VIEWS=$(PART_VIEWS)
-TOP_ECO_ARGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_SHIFT_HOLD_MARGIN=0.2 ECO_LOAD_BUFFER=sg13g2_buf_4 ECO_ROW_REACH=20 'CORNERS=slow fast'
-TOP_ECO_RUN = $(TOP_ECO) run ECO_SPEF_DIR=$(TOP_ECO_SPEF) ECO_CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints $(TOP_ECO_ARGS)
-TOP_ECO_REPAIR = $(TOP_ECO_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/top/eco.tcl
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb \
-		$(call content_stamp,$(TOP_STAMPS)/eco,$(TOP_ECO_SCRIPTS) $(wildcard $(PROJECT_DIR)/constraints/demod_top.*.sdc),$(TOP_ECO_ARGS)) \
-		| $(TOP_ECO_SCRIPTS)
-	rm -f $(TOP_ECO_RESULTS)/6_eco_*.odb
-	$(TOP_ECO_REPAIR) RUN_LOG_NAME_STEM=6_eco_1_shift_before ECO_MODE=shift ECO_INPUT=$(TOP_RESULTS)/6_final.odb
-	$(TOP_ECO_REPAIR) RUN_LOG_NAME_STEM=6_eco_2_func ECO_MODE=func ECO_INPUT=$(TOP_RESULTS)/6_final.odb \
-		ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_eco_func.odb
-	$(TOP_ECO_REPAIR) RUN_LOG_NAME_STEM=6_eco_3_shift ECO_MODE=shift ECO_INPUT=$(TOP_ECO_RESULTS)/6_eco_func.odb \
-		ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_eco_shift.odb
-	$(TOP_ECO_REPAIR) RUN_LOG_NAME_STEM=6_eco_4_func_after ECO_MODE=func ECO_INPUT=$(TOP_ECO_RESULTS)/6_eco_shift.odb
-	$(TOP_ECO_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_5_route \
-		ECO_INPUT=$(TOP_ECO_RESULTS)/6_eco_shift.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc
-	mkdir -p $(TOP_ECO_REPORTS)
-	grep -h -e FLW-1101 -e FLW-1104 -e FLW-1105 $(TOP_ECO_LOGS)/6_eco_[1-5]_*.log > $(TOP_ECO_REPORTS)/6_eco_figures.log
+TOP_ECO2_SPEF ?= $(SIGNOFF_OUT)/demod_top-eco/parasitics
+TOP_ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/top/, eco.tcl eco_util.tcl eco_forwarded.tcl eco_route.tcl) \
+	$(PROJECT_DIR)/scripts/forwarded_budgets.tcl
+TOP_ECO_ARGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_ESTIMATE_HOLD_MARGIN=0.2 \
+	ECO_FORWARD_HOLD_MARGIN=0.15 ECO_LOAD_BUFFER=sg13g2_buf_4 ECO_ROW_REACH=20
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ECO) do-6_report
+# $(1): the ECO's variant, $(2): the routed database it repairs, $(3): sign-off's parasitics of that database
+define top_eco_rules
+TOP_ECO_RESULTS_$(1) = $$(TOP_WORK)/results/ihp-sg13g2/demod_top/$(1)
+TOP_ECO_REPORTS_$(1) = $$(TOP_WORK)/reports/ihp-sg13g2/demod_top/$(1)
+TOP_ECO_LOGS_$(1) = $$(TOP_WORK)/logs/ihp-sg13g2/demod_top/$(1)
+TOP_ECO_$(1) = $$(MAKE) -j1 --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(TOP_CONFIG) WORK_HOME=$$(TOP_WORK) \
+	FLOW_VARIANT=$(1) NUM_CORES=$$(NUM_CORES) PART_VIEWS=$$(PART_VIEWS)
+TOP_ECO_RUN_$(1) = $$(TOP_ECO_$(1)) run ECO_SPEF_DIR=$(3) ECO_CONSTRAINTS_DIR=$$(PROJECT_DIR)/constraints \
+	$$(TOP_ECO_ARGS)
+TOP_ECO_REPAIR_$(1) = $$(TOP_ECO_RUN_$(1)) RUN_SCRIPT=$$(PROJECT_DIR)/flow/top/eco.tcl 'CORNERS=slow fast'
+TOP_ECO_FORWARDED_$(1) = $$(TOP_ECO_RUN_$(1)) RUN_SCRIPT=$$(PROJECT_DIR)/flow/top/eco_forwarded.tcl
+$$(TOP_ECO_RESULTS_$(1))/6_1_fill.odb: $(2) \
+		$$(call content_stamp,$$(TOP_STAMPS)/$(1),$$(TOP_ECO_SCRIPTS) $$(wildcard $$(PROJECT_DIR)/constraints/demod_top.*.sdc),$$(TOP_ECO_ARGS) $(2)) \
+		| $$(TOP_ECO_SCRIPTS)
+	rm -f $$(TOP_ECO_RESULTS_$(1))/6_eco_*.odb $$(TOP_ECO_LOGS_$(1))/6_eco_*.log
+	$$(TOP_ECO_REPAIR_$(1)) RUN_LOG_NAME_STEM=6_eco_1_shift_before ECO_MODE=shift ECO_INPUT=$(2)
+	$$(TOP_ECO_REPAIR_$(1)) RUN_LOG_NAME_STEM=6_eco_2_func ECO_MODE=func ECO_INPUT=$(2) \
+		ECO_OUTPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_func.odb
+	$$(TOP_ECO_REPAIR_$(1)) RUN_LOG_NAME_STEM=6_eco_3_shift ECO_MODE=shift ECO_INPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_func.odb \
+		ECO_OUTPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_shift.odb
+	$$(TOP_ECO_FORWARDED_$(1)) RUN_LOG_NAME_STEM=6_eco_4_forwarded_fast CORNERS=fast \
+		ECO_INPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_shift.odb ECO_OUTPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_forwarded.odb
+	$$(TOP_ECO_FORWARDED_$(1)) RUN_LOG_NAME_STEM=6_eco_5_forwarded_slow CORNERS=slow \
+		ECO_INPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_forwarded.odb
+	$$(TOP_ECO_REPAIR_$(1)) RUN_LOG_NAME_STEM=6_eco_6_func_after ECO_MODE=func \
+		ECO_INPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_forwarded.odb
+	$$(TOP_ECO_REPAIR_$(1)) RUN_LOG_NAME_STEM=6_eco_7_shift_after ECO_MODE=shift \
+		ECO_INPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_forwarded.odb
+	$$(TOP_ECO_RUN_$(1)) 'CORNERS=slow fast' RUN_SCRIPT=$$(PROJECT_DIR)/flow/top/eco_route.tcl \
+		RUN_LOG_NAME_STEM=6_eco_8_route ECO_INPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_forwarded.odb ECO_SDC=$$(TOP_RESULTS)/6_final.sdc
+	mkdir -p $$(TOP_ECO_REPORTS_$(1))
+	grep -h -e FLW-1101 -e FLW-1104 -e FLW-1105 -e FLW-1122 -e FLW-1126 -e FLW-1130 $$(TOP_ECO_LOGS_$(1))/6_eco_[1-8]_*.log \
+		> $$(TOP_ECO_REPORTS_$(1))/6_eco_figures.log
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(PART_GDS)
-	$(TOP_ECO) do-gds 'GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)'
+$$(TOP_ECO_RESULTS_$(1))/6_final.odb: $$(TOP_ECO_RESULTS_$(1))/6_1_fill.odb
+	cp $$(TOP_ECO_RESULTS_$(1))/6_1_fill.sdc $$(TOP_ECO_RESULTS_$(1))/6_final.sdc
+	$$(TOP_ECO_$(1)) do-6_report
 
-.PHONY: top-eco
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+$$(TOP_ECO_RESULTS_$(1))/6_final.gds: $$(TOP_ECO_RESULTS_$(1))/6_final.odb $$(PART_GDS)
+	$$(TOP_ECO_$(1)) do-gds 'GDS_ALLOW_EMPTY=$$(TOP_GDS_EMPTY)'
+
+.PHONY: top-$(1)
+top-$(1): $$(TOP_ECO_RESULTS_$(1))/6_final.gds
+endef
+$(eval $(call top_eco_rules,eco,$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_SPEF)))
+$(eval $(call top_eco_rules,eco2,$(TOP_WORK)/results/ihp-sg13g2/demod_top/eco/6_final.odb,$(TOP_ECO2_SPEF)))
+TOP_ECO_RESULTS = $(TOP_ECO_RESULTS_eco)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-report top-early top-feeds
 top-synth: $(TOP_RESULTS)/1_synth.odb
