@@ -16,15 +16,16 @@ and the east column, and the north partitions' nets along the horizontal channel
 
 ## Status
 
-Since runs part-08 and top-10, the top's flow has changed after runs top-11 to top-13 (records in runs/):
-corner wire parasitics with TopMetal1 and TopMetal2, the lookup banks at the strip's west end and the packet
-buffers at its east end, repeaters and clock buffers at the channel's mouth for the north partitions, branch
-buffers beside their sinks, forwarded clocks balanced to the core registers, shift hold repair after the
-tree, and the top's scripted ECO in `make signoff`. Run top-13 reached global route with no overflow, setup
-+0.004 ns and hold -0.153 ns (19 endpoints) at the top's own estimate; no `make signoff` has run on these
-flows yet, so the table below still gives the figures of runs part-08 and top-10, and release 1.0 has not
-been made. The flows' commit is the one this paragraph landed in; CI (`.ci/run`, with an empty HOME) passed
-on its parent in 1,051 s.
+Run top-14 (records in runs/) was the first `make signoff` on the flows since top-10, in a clean clone of
+commit 4a367ae: the partition again signed off with part-08's figures to the last digit, and its release run
+passed; the top's sign-off on its ECO had no drc, clocks or electrical miss left (the NW.b1 and M2.b markers
+are gone, setup +0.028 ns at slow) but hold in shift at five APB input endpoints (-0.019 ns at slow to
+-0.057 ns at fast), and the project's checks found the stream outputs' hold against `stream_clk` missed
+by 0.753 ns, the flat clock insertion at 5.392 ns and skew at 0.905 ns at slow, and the partitions' views
+off flat timing by up to 0.094 ns of clock latency. The top's ECO now runs in two rounds with hold repair at
+the forwarded clocks' ports (commit 0d71dc1); a `make signoff` of that commit in a clean clone is the
+closing run. Until it lands, the table below gives the figures of runs part-08 and top-10, and release 1.0
+has not been made. CI (`.ci/run`, with an empty HOME) passed on commit 0d71dc1 in 712 s.
 
 Second pass, at RTL freeze. `make signoff` has built both levels from a clean clone to GDS and run the
 sign-off of each and the project's checks (runs part-08 and top-10). The partition is signed off:
