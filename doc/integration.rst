@@ -8,12 +8,12 @@ hardened partition ``demod_part`` is placed four times (``u_part0`` to ``u_part3
 GDS, the LEF abstract, Liberty for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, the netlist, the SPEF
 and the SDC of each mode, and the PLL's LEF, Liberty and behavioural model. ``make handoff`` builds them.
 
-The partition is signed off (SIGNOFF PASS in run part-08). The top is not (SIGNOFF OPEN in run top-10), and
-its open items are listed under Known misses below. Both runs are ``make signoff`` from a clean clone. Every
-measured figure in this document names the run it comes from, and figures that rest on an abstract view are
-marked as estimates. The ports and registers are specified in the interface document (Gemmiform-DEMOD
-interface), and the floorplan and power plan are derived in the specification (Gemmiform-DEMOD
-specification).
+The partition is signed off (SIGNOFF PASS in run part-08). The top is not (SIGNOFF FAIL in run top-14), and
+its open items are listed under Known misses below. Both runs are ``make signoff`` from a clean clone, and
+run top-14 built the partition again with part-08's figures. Every measured figure in this document names the
+run it comes from, and figures that rest on an abstract view are marked as estimates. The ports and registers
+are specified in the interface document (Gemmiform-DEMOD interface), and the floorplan and power plan are
+derived in the specification (Gemmiform-DEMOD specification).
 
 Floorplan and pins
 ------------------
@@ -44,33 +44,40 @@ Its GDS in this block is a phantom (outline and pins) until the analog layout re
      - MY
 
 Every partition's pins lie on its south edge at the end nearest the vertical channel, so all four pin zones
-face that channel. The top's rows stop one row short of the partitions' array and four sites short of its
-sides in run top-10. The block routes signals up to TopMetal1 and its grid on TopMetal1 and TopMetal2.
+face that channel. The top's rows stop one row short of the partitions' array and six sites (2.88 um) short
+of its east side in run top-14, whose DRC of the main rules found no marker. The block routes signals up to
+TopMetal1 and its grid on TopMetal1 and TopMetal2.
 
 The pin sides follow the data flow, and the port budgets below assume the channelizer against the west edge and
 the DMA and the APB master on the east edge.
 
-.. list-table:: Pin placement (run top-10)
+.. list-table:: Pin placement (run top-14)
    :header-rows: 1
 
    * - Edge
      - Ports
      - Position
+     - Pin centres (um)
    * - west
      - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``, ``smp_ready``, ``sample_clk``
      - in the strip, between the PLL's ring and the partitions' array, beside the sample input stage
+     - y = 301.14 to 380.10
    * - south
      - ``ref_clk``, ``rst_n``
      - between the PLL's ring and the lookup banks ``u_aa0`` and ``u_aa1``
+     - x = 351.84 and 371.04
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - between the lookup banks and the packet buffers ``u_pkt0`` and ``u_pkt1``
+     - x = 1181.28 to 2082.72
    * - east
      - ``m_axis_*``, ``stream_clk``, ``stream_reset_n``
-     - from the south end of the edge up to 200 um above the partitions' array
+     - from the strip's east end up to 200 um above the bottom of the partitions' array
+     - y = 124.74 to 585.06
    * - east
      - ``pclk``, ``presetn``, ``s_apb_*``
-     - from 220 to 900 um above the bottom of the partitions' array
+     - in the east column, from 220 um above the bottom of the partitions' array
+     - y = 606.06 to 674.94
 
 Supplies
 --------
@@ -135,8 +142,8 @@ and those straps. The PLL's view gives the analog supply a draw of 4 mA.
      - 38.38
      - part-08
    * - the whole block, each partition counted at its own run's figure (estimate)
-     - 187.6
-     - top-10
+     - 188.1
+     - top-14
 
 Clocks
 ------
@@ -180,11 +187,55 @@ The copies add their buffer and the SoC's clock wiring between the mean arrival 
 channelizer and the DMA. If the outside's clock arrives later than the mean arrival, the difference is taken
 from the input budgets (3.3 ns on ``smp_*``, 4.2 ns on ``m_axis_tready``) and from the hold margin of the
 outputs. If it arrives earlier, the difference is taken from the output budgets and from the hold margin of the
-inputs. No run on record measures the phase of ``sample_clk`` or ``stream_clk`` at its port (see Known
-misses).
+inputs.
 
-The clock tree from ``u_pll/CLKOUT`` to every core register, the partitions' included, has at most 5.1 ns of
-insertion delay and 0.8 ns of skew, measured flat with both levels' routed netlists and parasitics.
+Flat timing checks these ports against the copies, with the budgets given under Budgets. In run top-14 the
+core registers' mean arrival was 5.658 ns at slow_1p08V_125C, and the ``m_axis_*`` output registers were
+clocked at 4.846 ns. The port's buffer and wire put ``stream_clk`` at its port 0.55 ns after the mean arrival
+(6.208 ns), so the stream outputs miss hold against it (see Known misses).
+
+.. list-table:: Forwarded clocks, flat (run top-14)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ns)
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``
+     - ``sample_clk``
+     - 3.3
+     - +2.010
+     - +0.624
+     - +3.743
+     - +0.189
+   * - ``smp_ready``
+     - ``sample_clk``
+     - 3.3
+     - +3.336
+     - +0.255
+     - +4.203
+     - +0.043
+   * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - ``stream_clk``
+     - 4.2
+     - +3.170
+     - -0.753
+     - +3.600
+     - -0.361
+   * - ``m_axis_tready``
+     - ``stream_clk``
+     - 4.2
+     - +0.238
+     - +1.064
+     - +2.431
+     - +0.376
+
+The clock tree from ``u_pll/CLKOUT`` to every core register, the partitions' included, must have at most
+5.1 ns of insertion delay and 0.8 ns of skew, measured flat with both levels' routed netlists and parasitics.
+Run top-14 exceeds both at slow_1p08V_125C (see Known misses).
 
 .. list-table:: Core clock tree, flat
    :header-rows: 1
@@ -195,25 +246,25 @@ insertion delay and 0.8 ns of skew, measured flat with both levels' routed netli
      - Limit
      - Run
    * - insertion from ``u_pll/CLKOUT``
-     - 3.866 to 4.512 ns
-     - 1.760 to 2.231 ns
+     - 4.487 to 5.392 ns
+     - 2.044 to 2.449 ns
      - 5.1 ns
-     - top-10
+     - top-14
    * - skew
-     - 0.646 ns
-     - 0.471 ns
+     - 0.905 ns
+     - 0.405 ns
      - 0.8 ns
-     - top-10
+     - top-14
    * - top's registers
-     - 3.866 to 4.271 ns
+     - 4.487 to 5.071 ns
+     - 2.044 to 2.254 ns
      -
-     -
-     - top-10
+     - top-14
    * - partitions' registers
-     - 4.072 to 4.512 ns
+     - 4.795 to 5.392 ns
+     - 2.141 to 2.449 ns
      -
-     -
-     - top-10
+     - top-14
 
 Budgets
 -------
@@ -346,7 +397,7 @@ constraints.
      - Dir
      - Wired to
      - Partition's share, part-08
-     - Flat, top-10
+     - Flat, top-14
    * - sample bus
      - ``smp_valid``, ``smp_part`` (2), ``smp_slot`` (3), ``smp_i`` (8), ``smp_q`` (8)
      - in
@@ -382,7 +433,7 @@ constraints.
      - in
      - all four partitions
      - met
-     - met, but the path into the top's down-bus register misses by 0.015 ns
+     - met
    * - reset
      - ``rst_n``
      - in
@@ -411,8 +462,8 @@ constraints.
 "Met" means that no failing endpoint of the run lies on the group. The runs on record give the worst slack of
 each check over all endpoints, not the slack of each group, which is listed below. The release of ``rst_n``
 into the partitions' flip-flops is seen only flat, since the top's sign-off times the partition by its views
-and the partition's sign-off by its budget. Run top-08 missed it by 0.422 ns (recovery), and run top-10 names
-no such miss.
+and the partition's sign-off by its budget. Run top-08 missed it by 0.422 ns (recovery), and runs top-10 and
+top-14 name no such miss.
 
 .. list-table:: Slack against the budgets
    :header-rows: 1
@@ -428,69 +479,75 @@ no such miss.
      - none
      - part-08
    * - top's sign-off, functional (partition by its views, estimate at its pins)
-     - -0.646 (slow)
-     - -0.026 (slow), -0.057 (fast)
-     - setup at 8 endpoints, ``u_aa_lookup.u_aa0.rdata[11]`` to ``u_down_bus.dn_data[9]``, and hold at
-       ``smp_i[7]`` into ``u_smp_in.capture[15]``
-     - top-10
-   * - top's sign-off, shift
-     - no miss recorded
-     - -0.380 (slow)
-     - 35, at the APB inputs and from ``u_apb_regs.pll_req`` into the reference domain's synchronizer
-     - top-10
-   * - flat, functional, slow
-     - -0.015
-     - met
-     - 2, ``u_aa_lookup.u_aa0.rdata[11]`` to ``u_down_bus.dn_data[9]``
-     - top-10
-   * - flat, functional, fast
-     - no miss recorded
-     - met
+     - +0.028 (slow)
+     - +0.023 (fast)
      - none
-     - top-10
+     - top-14
+   * - top's sign-off, shift
+     - +3.694 (slow)
+     - -0.019 (slow), -0.043 (typ), -0.057 (fast)
+     - 1 at slow and typ and 5 at fast, all at the APB inputs of ``u_apb_regs``, the worst ``s_apb_pwdata[10]``
+       into ``u_apb_regs.wdata_q[10]``
+     - top-14
+   * - flat, functional, slow
+     - +0.028
+     - +0.191
+     - none but the stream outputs against ``stream_clk`` (Clocks)
+     - top-14
+   * - flat, functional, fast
+     - +2.628
+     - +0.023
+     - none but the stream outputs against ``stream_clk`` (Clocks)
+     - top-14
    * - flat, shift, slow
-     - no miss recorded
-     - -0.349
-     - 34, from ``u_apb_regs.pll_req`` into ``u_pll_ctrl.u_req_sync.stage1`` and at the APB inputs
-     - top-10
+     - +3.694
+     - +0.005
+     - none
+     - top-14
    * - flat, shift, fast
-     - no miss recorded
-     - -0.155
-     - 35, the same paths
-     - top-10
+     - +7.707
+     - -0.004
+     - 1, ``s_apb_pwdata[10]`` into ``u_apb_regs.wdata_q[10]``
+     - top-14
    * - port registers' skew in shift, slow (at most 1.2)
-     - 0.694
+     - 0.500
      -
      -
-     - top-10
+     - top-14
 
 Flat timing reads the top's and the partitions' routed netlists with each level's extracted parasitics and the
-PLL's views, one corner a session, and found no unconstrained endpoint in run top-10.
+PLL's views, one corner a session, and found no unconstrained endpoint in run top-14.
 
 Clock latency of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's Liberty views carry the latency of its own clock tree on the ``clk`` pin, and the top's tree
-is balanced to the partitions' pins with that latency added. A view that reads short of the routed tree lets the
-top's registers arrive early against the partitions'.
+is balanced to the partitions' pins with that latency added. A view whose latency differs from the routed tree
+moves the partitions' registers against the top's in the top's sign-off. The project's check compares the
+views with flat timing at each partition's ``clk`` pin and allows 0.05 ns. A positive difference means that
+the view puts the clock later than flat timing does.
 
-.. list-table::
+.. list-table:: Clock latency at the partitions' registers, view against flat (run top-14)
    :header-rows: 1
 
-   * - Figure
-     - slow_1p08V_125C
-     - Run
-   * - latency in the views of part-07
-     - 1.619 to 1.883 ns
-     - top-09
-   * - part-07's own tree, flat
-     - 1.954 to 2.220 ns
-     - top-09
-   * - skew of the partition alone
-     - 0.340 ns
-     - top-10
+   * - Instance
+     - slow_1p08V_125C, late and early (ns)
+     - fast_1p32V_m40C, late and early (ns)
+   * - ``u_part0``
+     - +0.086, +0.094
+     - +0.022, +0.029
+   * - ``u_part1``
+     - +0.081, +0.091
+     - +0.018, +0.024
+   * - ``u_part2``
+     - -0.053, -0.053
+     - -0.040, -0.045
+   * - ``u_part3``
+     - +0.017, +0.022
+     - -0.010, -0.010
 
-The latency in the views of part-08 is not on record.
+The partition's own tree, timed alone from its ``clk`` pin, has 2.010 to 2.346 ns of insertion delay and
+0.336 ns of skew at slow_1p08V_125C, and 0.881 to 1.031 ns and 0.150 ns at fast_1p32V_m40C (run top-14).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -507,35 +564,40 @@ partitions' pins and its own cells.
      - Limit
      - Measured
      - Run
-   * - not named
+   * - VDD
+     - partition
+     - 1.5%
+     - 0.055%
+     - top-14
+   * - VSS
      - partition
      - 1.5%
      - 0.074%
-     - part-08
+     - top-14
    * - VDD
      - top (estimate)
      - 1.5%
-     - 0.165%
-     - top-10
+     - 0.166%
+     - top-14
    * - VSS
      - top (estimate)
      - 1.5%
      - 0.149%
-     - top-09
+     - top-14
    * - VDDA
      - top (estimate)
      - 1.5%
      - 0.148%
-     - top-09
+     - top-14
    * - VSSA
      - top (estimate)
      - 1.5%
      - 0.139%
-     - top-09
+     - top-14
 
-The top's figures count each partition at its pins at the power of its own run (38.38 mW in run part-08).
-Run part-08 records one figure for the partition without naming its rail, and run top-09 used the views of
-part-07.
+The top's figures count each partition at its pins at the power of its own run (38.38 mW in run part-08). The
+partition's figures come from its sign-off in run top-14, whose figures equal run part-08's. Run part-08
+records 0.074% without naming the rail.
 
 Resets
 ------
@@ -628,9 +690,9 @@ clock mux. Every reset synchronizer is bypassed from its reset pin and lock is i
 scan flip-flop, and the clock gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en``. The chains
 shift on ``ref_clk`` at up to 25 MHz with ``scan_en`` at 1, and ``rst_n`` and ``presetn`` must be held at 1
 during shift. The tester drives ``scan_en`` and ``scan_in`` and strobes ``scan_out`` at a quarter of the shift
-period (10 ns) from the mean clock arrival at the registers. In run top-10 that mean arrival stood 5.852 ns
-after the ``ref_clk`` edge at its port at slow_1p08V_125C, on the global routes' estimate, and 0.495 ns of it
-is the PLL's bypass arc (estimate).
+period (10 ns) from the mean clock arrival at the registers. In run top-14 the mean arrival at the top's
+registers stood 5.309 ns after the ``ref_clk`` edge at its port at slow_1p08V_125C in sign-off, and the PLL's
+bypass arc takes 0.408 to 0.451 ns of it (estimate).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -644,21 +706,22 @@ is the PLL's bypass arc (estimate).
      - ``u_part0`` to ``u_part3``, two chains each
      - 1,986 and 1,985 in each partition
      - none
-     - part-08, top-10
+     - part-08, top-14
    * - 8, 9
      - the top
-     - 1,484 and 1,466
+     - 1,482 and 1,468
      - two on each chain
-     - top-08, top-10
+     - top-14
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and chains ``2p`` and ``2p+1`` pass through
 ``u_partp``.
 A full load takes 1,986 shift cycles, 79.44 us at 25 MHz. A lockup latch (``sg13g2_dllrq_1``, open on the low
-phase) is placed wherever a chain changes clock tree, between the core and APB trees on chain 8 and between
-the core and reference trees on chain 9 (run top-08). The reference and APB trees are aligned to the core
+phase) is placed wherever a chain changes clock tree, between the core and reference trees on chain 8 and
+between the core and APB trees on chain 9 (run top-14). The reference and APB trees are aligned to the core
 tree's mean arrival in shift, which brought the port registers' skew in shift from 4.570 ns (run top-08) to
-0.694 ns (run top-10). The scan shift simulation of the routed top with the routed partition in its four
-places shifts all ten chains, each at the length of its chain report (run top-10).
+0.500 ns (run top-14). The scan shift simulation of the routed top with the routed partition in its four
+places shifted all ten chains, each at the length of its chain report, in run top-10. Run top-14 shifted the
+partition's two chains alone and did not reach the top's.
 
 Estimates
 ---------
@@ -682,6 +745,9 @@ every SRAM. The memories have no -40 C view, so their -55 C view stands in at th
 Known misses and weaknesses
 ---------------------------
 
+Run top-14 no longer shows the misses of run top-10 at the lookup read, at the sample inputs and in slew, load,
+fanout, clock slew and DRC, and its ECO was routed without violations.
+
 .. list-table::
    :header-rows: 1
 
@@ -689,60 +755,46 @@ Known misses and weaknesses
      - Figure
      - Run
      - Cause and state
-   * - top setup, lookup read to the down bus
-     - -0.646 ns at slow, 8 endpoints (sign-off), and -0.015 ns, 2 endpoints (flat)
-     - top-10
-     - ``u_aa_lookup.u_aa0.rdata[11]`` to ``u_down_bus.dn_data[9]``. Open.
-   * - top hold at a sample input
-     - -0.026 ns (slow) to -0.057 ns (fast), one or two endpoints a corner (sign-off), met flat
-     - top-10
-     - ``smp_i[7]`` into ``u_smp_in.capture[15]``. Open.
-   * - top hold in shift
-     - -0.380 ns at slow, 35 endpoints (sign-off), and -0.349 ns at slow and -0.155 ns at fast (flat)
-     - top-10
-     - At the APB inputs and from ``u_apb_regs.pll_req`` into the reference domain's synchronizer. The flow
-       times the functional mode alone, and the ECO that repairs shift hold did not finish.
-   * - top slew, load and fanout
-     - 10 pins over slew (worst ``u_aa_lookup.read_address[1]/D``, 3.004 ns against 2.507), 6 over load
-       (worst ``u_smp_router.bus_q[2]/Q``, 721.4 fF against 600, a line to all four partitions), one over
-       fanout (11 against 8)
-     - top-10
-     - Long nets of the strip and the lines to the four partitions. The flow repairs on its own parasitic
-       estimate. Open.
-   * - clock slew at one register
-     - 246 ps at typ against 150 ps
-     - top-10
-     - ``u_aa_lookup.compare_address[17]/CLK``. Open.
-   * - top DRC
-     - 256 NW.b1 markers at x = 2947.6 um and one M2.b marker at (1724.42, 385.33) um
-     - top-10
-     - The partitions' and the top's edge cells both reach 0.24 um outside their rows in N-well, leaving
-       1.44 um of P-well against 1.8. The rows now stop six sites from the partitions' sides, which no run
-       has used yet. The M2.b marker under ``u_part1``'s pin zone is not diagnosed.
-   * - top's ECO
-     - no routed result
-     - top-09
-     - Its incremental global route had not ended after 35 minutes in one thread, so ``make signoff`` leaves
-       it out.
-   * - flat skew rests on the global routes' estimate
-     - 0.646 ns (top-10) against 1.080 ns (top-09) with the same hooks
-     - top-09, top-10
-     - The tree is balanced on the global routes' estimate, and one branch of top-09 came out 0.6 ns early
-       once routed. A balance on the routed parasitics is missing.
-   * - views' clock latency short of the routed tree
-     - 0.34 ns (part-07's views)
-     - top-09
-     - The top's registers are balanced to the partitions' pins too early. Not recorded for part-08's views.
+   * - top hold in shift at the APB inputs
+     - -0.019 ns (slow), -0.043 ns (typ) and -0.057 ns (fast) in sign-off, at 1, 1 and 5 endpoints, and
+       -0.004 ns at fast, 1 endpoint (flat)
+     - top-14
+     - ``s_apb_pwdata[10]`` into ``u_apb_regs.wdata_q[10]`` is the worst. The ECO times the nets that it changes
+       on estimates from placement, which read that net 0.12 ns (fast) to 0.20 ns (slow) slower than its
+       route, and its hold repair relied on them. ``word_q[0]`` and ``word_q[6]`` lie on nets that the ECO did
+       not change and moved with the route of the neighbouring changed nets. The ECO now runs a second round
+       against sign-off's parasitics of the first round's database, and adds delay cells at the pins of
+       endpoints whose hold paths cross a net that it estimates. No run of these changes is given here yet.
+   * - hold of the stream outputs against ``stream_clk``
+     - -0.753 ns (slow), -0.361 ns (fast), flat
+     - top-14
+     - ``stream_clk`` is balanced to the core registers' mean arrival (5.658 ns at slow), the ``m_axis_*``
+       output registers are clocked at 4.846 ns, and the port's buffer and wire add 0.55 ns to the forwarded
+       clock. The clock cannot move instead, because at fast the outputs need it 0.361 ns earlier and the hold
+       of ``m_axis_tready`` allows 0.376 ns. The ECO now repairs hold at the forwarded clocks' output ports in
+       sessions of one corner. No run of this change is given here yet.
+   * - flat clock insertion and skew
+     - insertion 5.392 ns (limit 5.1) and skew 0.905 ns (limit 0.8) at slow
+     - top-14
+     - The top's registers span 4.487 to 5.071 ns and those of ``u_part2`` reach 5.392 ns. The tree was balanced
+       to 4.857 ns at slow on the tree stage's estimate. The clock paths to the partitions carry 1.2 ns of delay
+       cells and reach the partitions' pins 0.5 ns later once routed than the balance expected. Open.
+   * - views against flat timing at the partitions' pins
+     - clock latency up to 0.094 ns off at slow (limit 0.05), data times up to 0.187 ns (arrival) and
+       0.580 ns (required) off at slow and 0.208 ns at fast (limit 0.10)
+     - top-14
+     - The view gives one clock latency for one clock transition, while each partition's clock pin sees its
+       own. The cause of the differences in data times is not diagnosed. Open.
+   * - top's scan chains in simulation
+     - not run
+     - top-14
+     - The run was stopped during the scan shift of the project's checks, after the partition's chains. The
+       top's ten chains were last shifted in run top-10.
    * - partition scan chains over length
      - 1,986 and 1,985 flip-flops against 1,500
      - part-08
      - The partition holds 3,971 scan flip-flops, and two chains per partition cannot hold them. A third chain
        or fewer flip-flops is a plan decision.
-   * - phase of the forwarded clocks
-     - not recorded
-     -
-     - The design review's row S1 names flat timing of ``sample_clk`` and ``stream_clk`` against the port
-       budgets as its cover. No run on record gives their phase at the ports.
    * - slack of each partition port group
      - not recorded
      -

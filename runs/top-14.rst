@@ -110,10 +110,20 @@ Run on the ECO's database (``make signoff``'s signoff-checks):
   registers 0.34 ns, and u_part2's reach 5.392 ns. The tree was balanced to 4.857 ns at slow on the tree
   stage's estimate; the clock paths to the partitions carry 1.2 ns of delay cells (u_part2: 0.396, 0.336,
   0.311 and 0.162 ns) and reach the partitions' pins 0.5 ns later once routed than the balance expected.
-- check-views: FAIL. The views give the partitions' clock latency within 0.094 ns of flat timing at slow
-  (limit 0.05; u_part0 +0.086 and +0.094, u_part1 +0.081 and +0.091, u_part2 -0.053), and data times at
-  the partitions' pins within 0.21 ns at fast (limit 0.10), over 100 items in all. The view's clock latency
-  is one figure for one clock transition, while each partition's clock pin sees its own.
+- check-views: FAIL, over 100 items. The largest differences of view against flat:
+
+  ::
+
+     slow  latency  +0.094 ns at u_part0/clk (latency_early), limit 0.050 ns
+     slow  arrival  +0.187 ns at u_part3/up_data[6] (arrival_late), limit 0.100 ns
+     slow  required +0.580 ns at u_part0/up_credit (required_late), limit 0.100 ns
+     fast  latency  -0.045 ns at u_part2/clk (latency_early)
+     fast  arrival  +0.063 ns at u_part3/up_data[6] (arrival_late)
+     fast  required +0.208 ns at u_part3/smp_i[2] (required_late)
+
+  The view's clock latency is one figure for one clock transition, while each partition's clock pin sees
+  its own (u_part0 and u_part1 +0.08 to +0.09 ns, u_part2 -0.053 ns at slow). The data differences are not
+  diagnosed.
 - check-clock-part, check-utilization (top 34.76%) and check-reset-x: pass. check-scan: the partition's two
   chains shifted (1,986 and 1,985 flip-flops, every bit as in the chain report); the top's ten chains were
   not run, since the run was stopped there.
