@@ -275,4 +275,5 @@ check-case-handoff-manifest: $(HANDOFF_FILES)
 .PHONY: top-picture
 top-picture: $(TOP_FINAL_DIR)/6_final.odb
 	mkdir -p $(PROJECT_DIR)/doc/images
-	convert $(TOP_REPORTS)/final_routing.webp.png -resize 800x $(PROJECT_DIR)/doc/images/top_routed.png
+	convert $(TOP_WORK)/reports/ihp-sg13g2/demod_top/$(TOP_FINAL_VARIANT)/final_routing.webp.png -resize 800x \
+		$(PROJECT_DIR)/doc/images/top_routed.png

@@ -244,6 +244,37 @@ their figures at the partition pins are estimates too.
      -
      - `top-13`_
 
+   * - top-14
+     - top
+     - make signoff from a clean clone: GDS, ECO, SIGNOFF FAIL (shift hold at five APB inputs, three stale pending rows)
+     - -0.132, +0.028 after the ECO
+     -
+     - -0.221 (shift), -0.057 (shift) after the ECO
+     - 0
+     - 0
+     - 364,725 (34.76%)
+     - `top-14`_
+   * - part-09
+     - partition
+     - make signoff from a clean clone: GDS, ECO, SIGNOFF PASS, release PASS
+     - -0.300, +0.124 after the ECO
+     - -1.077, 0 after the ECO
+     - +0.086
+     - 0
+     - 0
+     - 636,751
+     - `part-09`_
+   * - top-15
+     - top
+     - make signoff from a clean clone: GDS, two ECO rounds, SIGNOFF PASS
+     - -0.132, +0.175 after the second round
+     -
+     - -0.221 (shift), +0.023 after the second round
+     - 0
+     - 0
+     - 366,697 (34.94%)
+     - `top-15`_
+
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
 .. _part-03: part-03.rst
@@ -260,3 +291,6 @@ their figures at the partition pins are estimates too.
 .. _top-11: top-11.rst
 .. _top-12: top-12.rst
 .. _top-13: top-13.rst
+.. _top-14: top-14.rst
+.. _part-09: part-09.rst
+.. _top-15: top-15.rst
