@@ -138,9 +138,9 @@ finding, the row says so.
      - high
      - ``sample_clk`` (west) and ``stream_clk`` (east) are copies of ``clk_core`` from the tree, declared as
        generated clocks on their ports.
-     - Not covered. Every bench run drives samples on ``sample_clk`` and takes the stream on ``stream_clk``, but
-       no run measures their phase at the ports against the registers' mean arrival, which the port budgets
-       count from.
+     - flat timing of the routed top (``make check-timing``) with the ``smp_*`` and ``m_axis_*`` budgets
+       against ``sample_clk`` and ``stream_clk`` at their ports, slow and fast (run top-15, every group met,
+       the least hold +0.158 ns at the stream outputs at fast)
    * - S2
      - Loss of lock or ``CTRL.CORE_HOLD`` clears the packet buffer while ``rst_n`` stays high, so the DMA
        appends the next packet to a cut one.

@@ -8,9 +8,11 @@ hardened partition ``demod_part`` is placed four times (``u_part0`` to ``u_part3
 GDS, the LEF abstract, Liberty for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, the netlist, the SPEF
 and the SDC of each mode, and the PLL's LEF, Liberty and behavioural model. ``make handoff`` builds them.
 
-The partition is signed off (SIGNOFF PASS in run part-08). The top is not (SIGNOFF FAIL in run top-14), and
-its open items are listed under Known misses below. Both runs are ``make signoff`` from a clean clone, and
-run top-14 built the partition again with part-08's figures. Every measured figure in this document names the
+Release 1.0 is signed off at both levels (SIGNOFF PASS in runs part-09 and top-15). Both runs are
+``make signoff`` from a clean clone of commit 0d71dc1. The release runs of both levels passed on the same
+databases, and the hand-off views come from run release-01. Two of the project's own checks still fail, the
+flat clock insertion and skew and the partition's views against flat timing, and they are listed under Known
+misses with the other weaknesses. Every measured figure in this document names the
 run it comes from, and figures that rest on an abstract view are marked as estimates. The ports and registers
 are specified in the interface document (Gemmiform-DEMOD interface), and the floorplan and power plan are
 derived in the specification (Gemmiform-DEMOD specification).
@@ -45,13 +47,13 @@ Its GDS in this block is a phantom (outline and pins) until the analog layout re
 
 Every partition's pins lie on its south edge at the end nearest the vertical channel, so all four pin zones
 face that channel. The top's rows stop one row short of the partitions' array and six sites (2.88 um) short
-of its east side in run top-14, whose DRC of the main rules found no marker. The block routes signals up to
-TopMetal1 and its grid on TopMetal1 and TopMetal2.
+of its east side in run top-14, and the DRC of the main rules found no marker in run top-15. The block routes
+signals up to TopMetal1 and its grid on TopMetal1 and TopMetal2.
 
 The pin sides follow the data flow, and the port budgets below assume the channelizer against the west edge and
 the DMA and the APB master on the east edge.
 
-.. list-table:: Pin placement (run top-14)
+.. list-table:: Pin placement (run top-15)
    :header-rows: 1
 
    * - Edge
@@ -140,10 +142,10 @@ and those straps. The PLL's view gives the analog supply a draw of 4 mA.
      - Run
    * - one partition
      - 38.38
-     - part-08
+     - part-09
    * - the whole block, each partition counted at its own run's figure (estimate)
      - 188.1
-     - top-14
+     - top-15
 
 Clocks
 ------
@@ -189,12 +191,14 @@ from the input budgets (3.3 ns on ``smp_*``, 4.2 ns on ``m_axis_tready``) and fr
 outputs. If it arrives earlier, the difference is taken from the output budgets and from the hold margin of the
 inputs.
 
-Flat timing checks these ports against the copies, with the budgets given under Budgets. In run top-14 the
-core registers' mean arrival was 5.658 ns at slow_1p08V_125C, and the ``m_axis_*`` output registers were
-clocked at 4.846 ns. The port's buffer and wire put ``stream_clk`` at its port 0.55 ns after the mean arrival
-(6.208 ns), so the stream outputs miss hold against it (see Known misses).
+Flat timing checks these ports against the copies, with the budgets given under Budgets. The port's buffer
+and wire put ``stream_clk`` at its port later than the clock of the ``m_axis_*`` output registers. In run
+top-15 at slow_1p08V_125C, the output register of the stream outputs' worst hold path was clocked at 4.864 ns
+and ``stream_clk`` reached its port at 6.201 ns. The ECO therefore places delay cells ahead of the stream
+output ports (120 cells ahead of 39 ports in the first ECO round of run top-15), and every forwarded port
+meets its budget and hold.
 
-.. list-table:: Forwarded clocks, flat (run top-14)
+.. list-table:: Forwarded clocks, flat (run top-15)
    :header-rows: 1
 
    * - Ports
@@ -207,35 +211,35 @@ clocked at 4.846 ns. The port's buffer and wire put ``stream_clk`` at its port 0
    * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``
      - ``sample_clk``
      - 3.3
-     - +2.010
-     - +0.624
-     - +3.743
-     - +0.189
+     - +2.008
+     - +0.632
+     - +3.742
+     - +0.192
    * - ``smp_ready``
      - ``sample_clk``
      - 3.3
-     - +3.336
-     - +0.255
-     - +4.203
-     - +0.043
+     - +3.000
+     - +0.610
+     - +4.073
+     - +0.183
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
      - ``stream_clk``
      - 4.2
-     - +3.170
-     - -0.753
-     - +3.600
-     - -0.361
+     - +1.940
+     - +0.438
+     - +3.093
+     - +0.158
    * - ``m_axis_tready``
      - ``stream_clk``
      - 4.2
-     - +0.238
-     - +1.064
-     - +2.431
-     - +0.376
+     - +0.258
+     - +1.054
+     - +2.438
+     - +0.371
 
 The clock tree from ``u_pll/CLKOUT`` to every core register, the partitions' included, must have at most
 5.1 ns of insertion delay and 0.8 ns of skew, measured flat with both levels' routed netlists and parasitics.
-Run top-14 exceeds both at slow_1p08V_125C (see Known misses).
+Run top-15 exceeds both at slow_1p08V_125C (see Known misses).
 
 .. list-table:: Core clock tree, flat
    :header-rows: 1
@@ -246,25 +250,25 @@ Run top-14 exceeds both at slow_1p08V_125C (see Known misses).
      - Limit
      - Run
    * - insertion from ``u_pll/CLKOUT``
-     - 4.487 to 5.392 ns
-     - 2.044 to 2.449 ns
+     - 4.484 to 5.392 ns
+     - 2.042 to 2.448 ns
      - 5.1 ns
-     - top-14
+     - top-15
    * - skew
-     - 0.905 ns
-     - 0.405 ns
+     - 0.907 ns
+     - 0.406 ns
      - 0.8 ns
-     - top-14
+     - top-15
    * - top's registers
-     - 4.487 to 5.071 ns
-     - 2.044 to 2.254 ns
+     - 4.484 to 5.068 ns
+     - 2.042 to 2.252 ns
      -
-     - top-14
+     - top-15
    * - partitions' registers
-     - 4.795 to 5.392 ns
-     - 2.141 to 2.449 ns
+     - 4.791 to 5.392 ns
+     - 2.138 to 2.448 ns
      -
-     - top-14
+     - top-15
 
 Budgets
 -------
@@ -396,8 +400,8 @@ constraints.
      - Ports (width)
      - Dir
      - Wired to
-     - Partition's share, part-08
-     - Flat, top-14
+     - Partition's share, part-09
+     - Flat, top-15
    * - sample bus
      - ``smp_valid``, ``smp_part`` (2), ``smp_slot`` (3), ``smp_i`` (8), ``smp_q`` (8)
      - in
@@ -462,8 +466,8 @@ constraints.
 "Met" means that no failing endpoint of the run lies on the group. The runs on record give the worst slack of
 each check over all endpoints, not the slack of each group, which is listed below. The release of ``rst_n``
 into the partitions' flip-flops is seen only flat, since the top's sign-off times the partition by its views
-and the partition's sign-off by its budget. Run top-08 missed it by 0.422 ns (recovery), and runs top-10 and
-top-14 name no such miss.
+and the partition's sign-off by its budget. Run top-08 missed it by 0.422 ns (recovery), and runs top-10,
+top-14 and top-15 name no such miss.
 
 .. list-table:: Slack against the budgets
    :header-rows: 1
@@ -477,46 +481,45 @@ top-14 name no such miss.
      - +0.124
      - +0.086
      - none
-     - part-08
+     - part-09
    * - top's sign-off, functional (partition by its views, estimate at its pins)
-     - +0.028 (slow)
+     - +0.175 (slow)
      - +0.023 (fast)
      - none
-     - top-14
+     - top-15
    * - top's sign-off, shift
-     - +3.694 (slow)
-     - -0.019 (slow), -0.043 (typ), -0.057 (fast)
-     - 1 at slow and typ and 5 at fast, all at the APB inputs of ``u_apb_regs``, the worst ``s_apb_pwdata[10]``
-       into ``u_apb_regs.wdata_q[10]``
-     - top-14
-   * - flat, functional, slow
-     - +0.028
-     - +0.191
-     - none but the stream outputs against ``stream_clk`` (Clocks)
-     - top-14
-   * - flat, functional, fast
-     - +2.628
-     - +0.023
-     - none but the stream outputs against ``stream_clk`` (Clocks)
-     - top-14
-   * - flat, shift, slow
-     - +3.694
-     - +0.005
+     - +3.663 (slow)
+     - +0.191 (slow), +0.070 (typ), +0.023 (fast)
      - none
-     - top-14
+     - top-15
+   * - flat, functional, slow
+     - +0.112
+     - +0.191
+     - none
+     - top-15
+   * - flat, functional, fast
+     - +2.637
+     - +0.023
+     - none
+     - top-15
+   * - flat, shift, slow
+     - +3.663
+     - +0.191
+     - none
+     - top-15
    * - flat, shift, fast
-     - +7.707
-     - -0.004
-     - 1, ``s_apb_pwdata[10]`` into ``u_apb_regs.wdata_q[10]``
-     - top-14
+     - +7.713
+     - +0.023
+     - none
+     - top-15
    * - port registers' skew in shift, slow (at most 1.2)
-     - 0.500
+     - 0.502
      -
      -
-     - top-14
+     - top-15
 
 Flat timing reads the top's and the partitions' routed netlists with each level's extracted parasitics and the
-PLL's views, one corner a session, and found no unconstrained endpoint in run top-14.
+PLL's views, one corner a session, and found no unconstrained endpoint in run top-15.
 
 Clock latency of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,7 +530,7 @@ moves the partitions' registers against the top's in the top's sign-off. The pro
 views with flat timing at each partition's ``clk`` pin and allows 0.05 ns. A positive difference means that
 the view puts the clock later than flat timing does.
 
-.. list-table:: Clock latency at the partitions' registers, view against flat (run top-14)
+.. list-table:: Clock latency at the partitions' registers, view against flat (run top-15)
    :header-rows: 1
 
    * - Instance
@@ -540,14 +543,14 @@ the view puts the clock later than flat timing does.
      - +0.081, +0.091
      - +0.018, +0.024
    * - ``u_part2``
-     - -0.053, -0.053
+     - -0.054, -0.053
      - -0.040, -0.045
    * - ``u_part3``
-     - +0.017, +0.022
+     - +0.016, +0.022
      - -0.010, -0.010
 
 The partition's own tree, timed alone from its ``clk`` pin, has 2.010 to 2.346 ns of insertion delay and
-0.336 ns of skew at slow_1p08V_125C, and 0.881 to 1.031 ns and 0.150 ns at fast_1p32V_m40C (run top-14).
+0.336 ns of skew at slow_1p08V_125C, and 0.881 to 1.031 ns and 0.150 ns at fast_1p32V_m40C (run top-15).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -568,36 +571,35 @@ partitions' pins and its own cells.
      - partition
      - 1.5%
      - 0.055%
-     - top-14
+     - part-09
    * - VSS
      - partition
      - 1.5%
      - 0.074%
-     - top-14
+     - part-09
    * - VDD
      - top (estimate)
      - 1.5%
      - 0.166%
-     - top-14
+     - top-15
    * - VSS
      - top (estimate)
      - 1.5%
      - 0.149%
-     - top-14
+     - top-15
    * - VDDA
      - top (estimate)
      - 1.5%
      - 0.148%
-     - top-14
+     - top-15
    * - VSSA
      - top (estimate)
      - 1.5%
      - 0.139%
-     - top-14
+     - top-15
 
-The top's figures count each partition at its pins at the power of its own run (38.38 mW in run part-08). The
-partition's figures come from its sign-off in run top-14, whose figures equal run part-08's. Run part-08
-records 0.074% without naming the rail.
+The top's figures count each partition at its pins at the power of its own run (38.38 mW in run part-09). The
+partition's figures come from its sign-off in run part-09.
 
 Resets
 ------
@@ -690,9 +692,9 @@ clock mux. Every reset synchronizer is bypassed from its reset pin and lock is i
 scan flip-flop, and the clock gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en``. The chains
 shift on ``ref_clk`` at up to 25 MHz with ``scan_en`` at 1, and ``rst_n`` and ``presetn`` must be held at 1
 during shift. The tester drives ``scan_en`` and ``scan_in`` and strobes ``scan_out`` at a quarter of the shift
-period (10 ns) from the mean clock arrival at the registers. In run top-14 the mean arrival at the top's
-registers stood 5.309 ns after the ``ref_clk`` edge at its port at slow_1p08V_125C in sign-off, and the PLL's
-bypass arc takes 0.408 to 0.451 ns of it (estimate).
+period (10 ns) from the mean clock arrival at the registers. In run top-15 the mean arrival at the top's
+registers stood 5.303 ns after the ``ref_clk`` edge at its port at slow_1p08V_125C in sign-off, and the PLL's
+bypass arc takes 0.406 to 0.449 ns of it (estimate).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -706,22 +708,22 @@ bypass arc takes 0.408 to 0.451 ns of it (estimate).
      - ``u_part0`` to ``u_part3``, two chains each
      - 1,986 and 1,985 in each partition
      - none
-     - part-08, top-14
+     - part-09, top-15
    * - 8, 9
      - the top
      - 1,482 and 1,468
      - two on each chain
-     - top-14
+     - top-15
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and chains ``2p`` and ``2p+1`` pass through
 ``u_partp``.
 A full load takes 1,986 shift cycles, 79.44 us at 25 MHz. A lockup latch (``sg13g2_dllrq_1``, open on the low
 phase) is placed wherever a chain changes clock tree, between the core and reference trees on chain 8 and
-between the core and APB trees on chain 9 (run top-14). The reference and APB trees are aligned to the core
+between the core and APB trees on chain 9 (run top-15). The reference and APB trees are aligned to the core
 tree's mean arrival in shift, which brought the port registers' skew in shift from 4.570 ns (run top-08) to
-0.500 ns (run top-14). The scan shift simulation of the routed top with the routed partition in its four
-places shifted all ten chains, each at the length of its chain report, in run top-10. Run top-14 shifted the
-partition's two chains alone and did not reach the top's.
+0.502 ns (run top-15). In run top-15 the scan shift simulation shifted the partition's two chains alone, and
+then all ten chains of the routed top with the routed partition in its four places, each at the length of its
+chain report. Every bit matched on all ten chains.
 
 Estimates
 ---------
@@ -745,8 +747,10 @@ every SRAM. The memories have no -40 C view, so their -55 C view stands in at th
 Known misses and weaknesses
 ---------------------------
 
-Run top-14 no longer shows the misses of run top-10 at the lookup read, at the sample inputs and in slew, load,
-fanout, clock slew and DRC, and its ECO was routed without violations.
+Run top-15 shows none of the misses of run top-10 at the lookup read, at the sample inputs and in slew, load,
+fanout, clock slew and DRC. Its second ECO round and the hold repair at the forwarded clocks' output ports
+removed the shift hold misses at the APB inputs and the stream outputs' hold miss of run top-14. Both ECO
+rounds were routed without violations.
 
 .. list-table::
    :header-rows: 1
@@ -755,44 +759,30 @@ fanout, clock slew and DRC, and its ECO was routed without violations.
      - Figure
      - Run
      - Cause and state
-   * - top hold in shift at the APB inputs
-     - -0.019 ns (slow), -0.043 ns (typ) and -0.057 ns (fast) in sign-off, at 1, 1 and 5 endpoints, and
-       -0.004 ns at fast, 1 endpoint (flat)
-     - top-14
-     - ``s_apb_pwdata[10]`` into ``u_apb_regs.wdata_q[10]`` is the worst. The ECO times the nets that it changes
-       on estimates from placement, which read that net 0.12 ns (fast) to 0.20 ns (slow) slower than its
-       route, and its hold repair relied on them. ``word_q[0]`` and ``word_q[6]`` lie on nets that the ECO did
-       not change and moved with the route of the neighbouring changed nets. The ECO now runs a second round
-       against sign-off's parasitics of the first round's database, and adds delay cells at the pins of
-       endpoints whose hold paths cross a net that it estimates. No run of these changes is given here yet.
-   * - hold of the stream outputs against ``stream_clk``
-     - -0.753 ns (slow), -0.361 ns (fast), flat
-     - top-14
-     - ``stream_clk`` is balanced to the core registers' mean arrival (5.658 ns at slow), the ``m_axis_*``
-       output registers are clocked at 4.846 ns, and the port's buffer and wire add 0.55 ns to the forwarded
-       clock. The clock cannot move instead, because at fast the outputs need it 0.361 ns earlier and the hold
-       of ``m_axis_tready`` allows 0.376 ns. The ECO now repairs hold at the forwarded clocks' output ports in
-       sessions of one corner. No run of this change is given here yet.
    * - flat clock insertion and skew
-     - insertion 5.392 ns (limit 5.1) and skew 0.905 ns (limit 0.8) at slow
-     - top-14
-     - The top's registers span 4.487 to 5.071 ns and those of ``u_part2`` reach 5.392 ns. The tree was balanced
-       to 4.857 ns at slow on the tree stage's estimate. The clock paths to the partitions carry 1.2 ns of delay
-       cells and reach the partitions' pins 0.5 ns later once routed than the balance expected. Open.
+     - insertion 4.484 to 5.392 ns (limit 5.1) and skew 0.907 ns (limit 0.8) at slow
+     - top-15
+     - The top's registers span 4.484 to 5.068 ns and those of ``u_part2`` reach 5.392 ns. The tree was balanced
+       to 4.857 ns at slow on the tree stage's estimate. The clock paths to the partitions carry about 1.2 ns of
+       delay cells and reach the partitions' pins 0.5 ns later once routed than the balance expected. Open.
    * - views against flat timing at the partitions' pins
-     - clock latency up to 0.094 ns off at slow (limit 0.05), data times up to 0.187 ns (arrival) and
+     - clock latency up to 0.094 ns off at slow (limit 0.05), data times up to 0.188 ns (arrival) and
        0.580 ns (required) off at slow and 0.208 ns at fast (limit 0.10)
-     - top-14
+     - top-15
      - The view gives one clock latency for one clock transition, while each partition's clock pin sees its
        own. The cause of the differences in data times is not diagnosed. Open.
-   * - top's scan chains in simulation
-     - not run
-     - top-14
-     - The run was stopped during the scan shift of the project's checks, after the partition's chains. The
-       top's ten chains were last shifted in run top-10.
+   * - top's Liberty in the hand-off
+     - 86 signal ports without an arc, the ``m_axis_*`` outputs among them
+     - release-01
+     - ``clk_core`` is generated inside the block, and the model has no arc from ``ref_clk`` to those ports.
+       The port budgets under Budgets stand in for them.
+   * - hand-off SPEF
+     - capacitance and resistance scaled by the kit's corner ratios
+     - release-01
+     - Sign-off scales capacitance alone, so the hand-off parasitics differ from those that were signed off.
    * - partition scan chains over length
      - 1,986 and 1,985 flip-flops against 1,500
-     - part-08
+     - part-09
      - The partition holds 3,971 scan flip-flops, and two chains per partition cannot hold them. A third chain
        or fewer flip-flops is a plan decision.
    * - slack of each partition port group

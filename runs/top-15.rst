@@ -129,7 +129,7 @@ sign-off runs that feed the ECOs, whose misses the ECOs repair.
      -
    * - views against flat (check-views)
      - FAIL
-     - largest at slow: latency +0.094 ns (limit 0.05), arrival +0.187 ns, required +0.580 ns (limit 0.10);
+     - largest at slow: latency +0.094 ns (limit 0.05), arrival +0.188 ns, required +0.580 ns (limit 0.10);
        at fast: latency -0.045 ns, arrival +0.063 ns, required +0.208 ns
    * - utilization (check-utilization)
      - pass
