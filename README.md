@@ -25,7 +25,7 @@ release-01). Flat timing of both modes and corners passes, the forwarded clocks'
 the project's checks fail and are listed under Open with signoff/pending's project rows: the flat clock
 insertion (5.392 ns against 5.1) and skew (0.907 ns against 0.8) at slow, and the partition's views against
 flat timing, so `make signoff` exits 1. Every figure below comes from the run named beside it. CI
-(`.ci/run`, with an empty HOME) passed on commit 0d71dc1 in 712 s. Later RTL changes need a reason from a
+(`.ci/run`, with an empty HOME) passed on commits 0d71dc1 and 12c3603. Later RTL changes need a reason from a
 report, a review finding or a failing test.
 
 | Target | Specification | Measured | Run |
@@ -106,8 +106,8 @@ kit, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy
 | `make model-check` | the reference model against the packets the generator sent |
 | `make cases` | regenerates tests/cases from the generator |
 
-From a clean clone of commit 530aa88 with an empty HOME, the test command took 17 min 4 s and exited 0 on
-this machine while a sign-off run shared it (18 min 32 s for commit b5abdda beside a flow as well).
+From a clean clone of commit 12c3603 with an empty HOME, `.ci/run` took 11 min 48 s and exited 0 on this
+machine (11 min 52 s for commit 0d71dc1 beside the first 12 minutes of a `make signoff`).
 
 The documents are in doc/: the specification, the interface (ports, buses, registers), the design review and
 the integration notes.
