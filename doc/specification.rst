@@ -6,37 +6,65 @@ Coded (S=2 and S=8) and IEEE 802.15.4 O-QPSK from the channelizer as time-multip
 and decodes packets on every channel, and delivers them to the SoC's DMA over a 32-bit AXI4-Stream. It is built
 on IHP SG13G2 at 120 MHz in two levels. The top ``demod_top`` holds the shared units, four SRAMs and the PLL.
 The hardened partition ``demod_part`` is built once and placed four times as ``u_part0`` to ``u_part3``, and
-each partition demodulates six channels. The ports, buses and registers are given in the interface document
-(Gemmiform-DEMOD interface), and the review of this plan in the design review document.
+each partition demodulates six channels. The ports, buses and registers are specified in Gemmiform-DEMOD
+interface, and the findings against this plan are kept in Design review.
 
 Size
 ----
 
 The plan is 18,000 cells in each partition and 12,000 in the top, 84,000 in all, with 16 SRAMs. The correlator
 lane count ``LANES`` (6 to 12) is the sizing parameter. It is set after the first synthesis to bring the
-partition nearest 18,000 cells. The first synthesis gave 37,802 cells at ``LANES`` = 8 and 33,568 at 6, so
-``LANES`` is 6. After the framer's per-slot estimates moved into ``u_ctx`` and its synchronization was
-amended, the partition stands at 34,217 cells and 4,014 flip-flops at synthesis. The plan's 18,000 cells was an
-estimate that the correlator lanes alone (12,118 cells at six lanes) exceed.
+partition nearest 18,000 cells. The first synthesis gave 37,802 cells at ``LANES`` = 8 and 33,568 at 6, and
+``LANES`` was set to 6. The partition synthesis below was made after the framer's per-slot estimates were
+moved into ``u_ctx`` and its synchronization was amended. The plan's 18,000 cells was an estimate that the
+correlator lanes alone (12,118 cells at six lanes) exceed. Scan, the clock tree and repair account for the
+growth after synthesis. The counts measured at each stage are recorded in the run records.
 
-Scan, the clock tree and repair bring the partition to 41,399 cells and 633,496 um2 of standard cells after
-the tree (run part-08; 41,252 cells and 631,226 um2 in run part-07). The top's own logic is 15,204 cells at
-synthesis and 20,087 cells, 353,939 um2, after the tree (run top-10; 20,019 cells and 353,178 um2 in run
-top-08). The counts measured at each stage are recorded in the run records.
+.. list-table:: Measured size
+   :header-rows: 1
 
-RTL freeze
-----------
-
-The RTL is frozen as of the first full pass of both levels through routing and sign-off. A later change to the
-RTL needs a reason from a report, a review finding or a failing test, and is recorded with that reason in the
-commit and in the run records.
+   * - Level
+     - Stage
+     - Cells
+     - Standard-cell area (um2)
+     - Run
+   * - partition
+     - synthesis
+     - 34,217 (4,014 flip-flops)
+     -
+     -
+   * - partition
+     - after the clock tree
+     - 41,252
+     - 631,226
+     - part-07
+   * - partition
+     - after the clock tree
+     - 41,399
+     - 633,496
+     - part-08
+   * - top logic without the partitions
+     - synthesis
+     - 15,204
+     -
+     -
+   * - top logic without the partitions
+     - after the clock tree
+     - 20,019
+     - 353,178
+     - top-08
+   * - top logic without the partitions
+     - after the clock tree
+     - 20,087
+     - 353,939
+     - top-10
 
 Data flow
 ---------
 
 The channelizer delivers one sample per transfer at up to one a cycle, 96 Msps in all (0.8 a cycle). Tag ``c``
-goes to partition ``c mod 4`` as slot ``c div 4``, so each partition receives 24 Msps, one sample every five
-cycles, and each slot one sample every 30 cycles. A partition's datapath is shared by its six slots in turn,
+goes to partition ``c mod 4`` as slot ``c div 4``. Each partition therefore receives 24 Msps, one sample every
+five cycles, and each slot one sample every 30 cycles. A partition's datapath is shared by its six slots in turn,
 and each slot's state is held in the context memory and in per-slot registers.
 
 .. list-table:: Top units
@@ -53,7 +81,7 @@ and each slot's state is held in the context memory and in per-slot registers.
      - Shared sample bus to the four partitions, a credit count of eight for each
    * - ``drift_tracker``
      - core
-     - Combines up to four frequency estimates a cycle into the common correction, sent on its own lines
+     - Combines up to four frequency estimates a cycle into the common correction, sent on dedicated lines
    * - ``aa_lookup``
      - core
      - Access-address hash and four-way compare over ``u_aa0`` and ``u_aa1``, round-robin over the
@@ -83,7 +111,7 @@ and each slot's state is held in the context memory and in per-slot registers.
    * - Unit
      - Function
    * - ``derotator``, ``discriminator``
-     - Phase of each sample, the slot's phase step less its own and the common correction, the 4-bit soft
+     - Phase of each sample, the phase step less the slot correction and the common correction, the 4-bit soft
        value, and a frequency estimate every 64 samples of a slot
    * - ``correlator_bank``
      - ``LANES`` lanes, each a 32-term correlation a cycle, over a window register file of the newest 32 soft
@@ -105,8 +133,8 @@ A lane runs one 32-term test a cycle, so a partition runs ``5 x LANES`` tests pe
 on every sample. The remaining tests are hard-decision tests of the two preambles with a threshold ``h``, run
 only while the slot searches. A frequency offset shifts every soft value by the same amount, which a soft test
 of a balanced pattern does not see until the values saturate at the 4-bit limit. A hard test whose threshold
-sits at the shifted centre still sees the full pattern, so each pair of hypotheses widens the capture range by
-one soft-value step (1024 phase units, 62.5 kHz at 4 Msps).
+sits at the shifted centre still sees the full pattern, and each pair of hypotheses therefore widens the
+capture range by one soft-value step (1024 phase units, 62.5 kHz at 4 Msps).
 
 .. list-table:: Tests per sample
    :header-rows: 1
@@ -137,16 +165,15 @@ one soft-value step (1024 phase units, 62.5 kHz at 4 Msps).
      - +-1 to +-7, then +7 and -8 repeated
      - +-1 to +-7, then +7 and -8 repeated
 
-Thresholds are clamped to the 4-bit range, so lanes beyond ten add no new hypothesis. A threshold of -8 gives the
-constant sum of the weights (0 for ``le_pre``, 3 for ``zb[0]``) and detects nothing. One threshold step is 1024
-phase units, 62.5 kHz at 4 Msps, so at ``LANES`` = 6 the LE thresholds reach 187 kHz and the 802.15.4
-thresholds 125 kHz beyond what the soft tests already capture.
+Thresholds are clamped to the 4-bit range, and lanes beyond ten add no new hypothesis. A threshold of -8 gives
+the constant sum of the weights (0 for ``le_pre``, 3 for ``zb[0]``) and detects nothing. At ``LANES`` = 6 the LE
+thresholds reach 187 kHz and the 802.15.4 thresholds 125 kHz beyond what the soft tests already capture.
 
 Sample schedule
 ---------------
 
 Each sample of a partition takes one period of five cycles, phases 0 to 4, counted by a free-running counter in
-``part_ctrl``. A sample starts only in phase 0. The SRAM wrappers register read data beside the macro, so a
+``part_ctrl``. A sample starts only in phase 0. The SRAM wrappers register read data beside the macro, and a
 read issued in cycle ``t`` is usable from cycle ``t+2``.
 
 .. list-table:: ``u_ctx`` port table
@@ -171,8 +198,8 @@ no decoder step, so both of the framer's writes land within their period. Words 
 store of a slot's latest estimate. At the symbol timing the word that holds the latest one is frozen with
 ``fc`` in its upper half, and the end message reads it once.
 
-The phase of a sample comes from an 8-step CORDIC, two steps a cycle, which ends in phase 3 of the sample's own
-period, so its word 0 is written in phase 4 of the next period. Two samples of one slot may start in consecutive
+The phase of a sample comes from an 8-step CORDIC, two steps a cycle, which ends in phase 3 of the sample's
+period. Its word 0 is therefore written in phase 4 of the next period. Two samples of one slot may start in consecutive
 periods, and the second then reads a word 0 that is one sample old. A bypass register in the discriminator
 holds the newer word and replaces the read data in that case. A decoder step of one slot follows the previous
 one by at least eight samples of that slot (240 cycles), and a bypass in the decoder covers two steps in
@@ -185,10 +212,10 @@ consecutive periods, which only a test of the decoder alone produces.
      - Access
    * - 1 to 3
      - three reads of older soft values at chip stride, eight values to a word
-   * - 5 (phase 0 of the next period)
-     - write of the new soft value, with bit mask
    * - 4
      - free
+   * - 5 (phase 0 of the next period)
+     - write of the new soft value, with bit mask
 
 Each slot keeps two rings of 32 soft values, one for each sample parity, in eight words of its 85-word region
 (slot ``s`` at word ``85 s`` rounded up to a multiple of eight, word ``4p + w`` for parity ``p``). Entry
@@ -204,9 +231,9 @@ metrics keep bits 9 to 2 of the correlator's values. After each step the smalles
 results saturate at 255. A block starts from cost 0 in state 0 and 255 elsewhere. Survivor bits of slot ``s``
 fill words ``32 s`` to ``32 s + 31`` of ``u_surv``, a ring of 128 steps at four steps a word. When a slot has 32
 undecided steps, the decoder traces back 32 steps from the best state (the lowest on a tie) and releases the
-oldest eight bits. At the last step of a block it traces back from state 0 and releases every remaining bit. A
-bit is therefore released at most 31 steps after its own step, and a slot's next step is held until the bits
-that its traceback releases have left, so the framer has them before that step. The 16 header bits of block 2
+oldest eight bits. At the last step of a block it traces back from state 0 and releases all remaining bits. A
+bit is therefore released at most 31 steps after the step that produced it. The next step of a slot is held
+until the bits that its traceback releases have left, and the framer has them before that step. The 16 header bits of block 2
 are all released by step 41, and block 2 has at least 43 steps.
 
 Round trips
@@ -241,18 +268,18 @@ Cycles count clock edges from the launching register to the capturing register.
 
 An estimate waits at most two cycles behind a lookup on its partition's up bus, 8 cycles in all. A lookup waits
 at most three cycles for the other partitions, 9 cycles in all, because a partition sends at most one lookup in
-any five cycles. Earlier plans allowed one outstanding lookup per partition, which made a second channel of the
-same partition wait for the first response and gave up to 14 cycles. Each slot may now have one lookup
-outstanding, and responses carry the slot. Configuration beats never delay a response.
+any five cycles. With one outstanding lookup per partition, a second channel of the same partition would wait
+for the first response, up to 14 cycles (Design review, S4). Each slot can therefore have one lookup
+outstanding, and responses carry the slot. Configuration beats do not delay a response.
 
 Resets
 ------
 
-What a reset of one domain alone does is given in the interface document (Clocks and resets). The core reset has
-three causes (``rst_n``, loss of lock, ``CTRL.CORE_HOLD``), and all three also hold ``stream_reset_n`` low, so
-the DMA's stream port sees every core reset. The reference-domain registers that drive the PLL are reset
-synchronously by ``rst_n`` alone, so their outputs change only on a ``ref_clk`` edge and meet the PLL's setup and
-hold.
+What a reset of one domain alone does is specified in Gemmiform-DEMOD interface (Clocks and resets). The core
+reset has three causes (``rst_n``, loss of lock, ``CTRL.CORE_HOLD``), and all three also hold
+``stream_reset_n`` low to let the DMA's stream port see every core reset. The reference-domain registers that
+drive the PLL are reset synchronously by ``rst_n`` alone. Their outputs then change only on a ``ref_clk`` edge
+and meet the setup and hold of the PLL.
 
 Clocks and modes
 ----------------
@@ -289,7 +316,7 @@ so that their edges stand near the mean arrival at the registers, against which 
 
 Setup closes at slow_1p08V_125C with 5% OCV and 250 ps of uncertainty, hold at fast_1p32V_m40C with 50 ps. The
 clock tree from ``u_pll/CLKOUT`` to every core register, inside the partitions too, has at most 5.1 ns of
-insertion delay and 0.8 ns of skew, measured flat by the project's own script.
+insertion delay and 0.8 ns of skew, measured flat by a project script.
 
 Partition port budgets
 ----------------------
@@ -299,7 +326,7 @@ to a top register, 0.6 x 8.333 = 5.0 ns, which covers the register's clock-to-ou
 channel and its buffers. The partition gets the remaining 3.33 ns for the path from its port to its pin-zone
 register (or from that register to its port), less the setup time and uncertainty. Every partition input
 therefore has an input delay of 5.0 ns and every output an output delay of 5.0 ns in the partition's
-constraints, counted from the mean clock arrival at its registers.
+constraints, counted from the mean clock arrival at the partition's registers.
 
 Floorplan
 ---------
@@ -318,8 +345,8 @@ The plan's outline, 1209.60 x 805.14 um, was sized for about 350,000 um2 of synt
 follows the measured area. The routed partition of run part-06 held 617,888 um2 of standard cells, and the
 repair margins that sign-off called for add about 3%, about 635,000 um2. At 55%, which leaves room under the
 56% limit, that needs 1,154,000 um2 of free area, and with the macros and their halos a core of about
-1,404,000 um2, which at 1.5:1 gives the outline above. After the tree, run part-07 held 631,226 um2, 54.7% of
-the free area, and run part-08 holds 633,496 um2, 54.88%.
+1,404,000 um2, which at 1.5:1 gives the outline above. After the tree the cells took 54.7% of the free area in
+run part-07 and take 54.88% in run part-08.
 
 .. list-table:: Partition area
    :header-rows: 1
@@ -350,33 +377,42 @@ the free area, and run part-08 holds 633,496 um2, 54.88%.
      - 633,496 (54.88%)
 
 Utilization is the standard-cell area (without fill, decap and taps) over the core area less the macro
-footprints and halos, measured by the project's own scripts (``make part-check`` at placement and
-``make check-utilization`` on the routed levels). Signals use Metal1 to Metal5.
-The grid uses Metal5 stripes over the SRAMs, which cross their Metal4 supply pins, a second grid of Metal5
+footprints and halos, measured by the project scripts ``make part-check`` (at placement) and
+``make check-utilization`` (on the routed levels).
+
+Signals use Metal1 to Metal5. The grid uses Metal5 stripes over the SRAMs, which cross their Metal4 supply pins, a second grid of Metal5
 stripes over the core (2.0 um wide, 37.8 um pitch, set between the rows' rails because Metal5 runs parallel to
 them and cannot join them directly), and TopMetal1 stripes, which are the partition's supply pins.
 
 Top
 ~~~
 
-The die follows from the partition's outline, the channels, the strip and the east column, and is
-3141.60 x 2373.84 um (1.32:1) for the partition above. After the tree the top's own cells take 33.67% of the
-core that the partitions, channels, SRAMs and the PLL's ring leave free (run top-10, 353,939 um2). The top's
-rows stop one row (3.78 um) short of the partitions' array and six sites (2.88 um) short of its sides, so
-that no rail, well or diffusion of the top meets a partition's own at its edge. The partitions form a
-2 x 2 array above a south strip 370.44 um tall, ``u_part0`` (south-west) and ``u_part2`` (north-west) in R0,
-``u_part1`` (south-east) and ``u_part3`` (north-east) in MY, so all four pin zones face the vertical channel.
-The vertical channel is 39.84 um wide and
-the horizontal channel 37.80 um. An east column of 190.08 um holds ``apb_regs`` and the stream output stage.
-The strip holds, from west to east, the PLL with its 30 um keep-out ring, a 30 um gap for ``ref_clk``,
-``u_aa0`` on the south edge (MX) and ``u_aa1`` above it (R0), face to face with a 40 um band for the read
-registers and compare, the hub around the vertical channel's mouth, and ``u_pkt0`` and ``u_pkt1`` side by side
-on the south edge (MX) against the east column, next to the stream output and APB logic. The lookup banks'
-east end lies 315 um from the channel's mouth, where the down bus leaves for all four partitions. With the
-banks at the strip's east end (run top-10), the read registers lay up to 1,470 um from the channel, and the
-path from them to the down bus missed setup by 0.646 ns. Centred under the mouth (run top-11), the stack left
-the strip's east-west traffic only the 80 um of rows above it, where global routing could not clear its
-overflow. The packet buffers' stream leaves on the east edge, so they take the east end.
+The die follows from the partition outline, the channels, the strip and the east column, and is
+3141.60 x 2373.84 um (1.32:1) for the partition above. The partitions form a 2 x 2 array above a south strip
+370.44 um tall. ``u_part0`` (south-west) and ``u_part2`` (north-west) are placed R0, and ``u_part1``
+(south-east) and ``u_part3`` (north-east) MY, which turns all four pin zones towards the vertical channel. The
+vertical channel is 39.84 um wide and the horizontal channel 37.80 um. An east column of 190.08 um contains
+``apb_regs`` and the stream output stage. After the tree the cells of the top take 33.67% of the core that the
+partitions, channels, SRAMs and the PLL ring leave free (run top-10). The rows of the top stop one row
+(3.78 um) short of the partition array and six sites (2.88 um) short of its sides. This keeps the rails, wells
+and diffusion of the top away from those of a partition at its edge.
+
+The strip contains, from west to east:
+
+- the PLL with its 30 um keep-out ring
+- a 30 um gap for ``ref_clk``
+- ``u_aa0`` on the south edge (MX) and ``u_aa1`` above it (R0), face to face with a 40 um band for the read
+  registers and compare
+- the hub around the mouth of the vertical channel
+- ``u_pkt0`` and ``u_pkt1`` side by side on the south edge (MX) against the east column, next to the stream
+  output and APB logic.
+
+The east end of the lookup banks lies 315 um from the mouth of the channel, where the down bus leaves for all
+four partitions. With the banks at the east end of the strip (run top-10), the read registers lay up to
+1,470 um from the channel, and the path from them to the down bus missed setup by 0.646 ns. Centred under the
+mouth (run top-11), the stack left the east-west traffic of the strip only the 80 um of rows above it, where
+global routing could not clear its overflow. The packet buffers take the east end because their stream
+leaves on the east edge.
 
 .. list-table:: Vertical channel tracks (39.84 um)
    :header-rows: 1
@@ -397,15 +433,16 @@ overflow. The packet buffers' stream leaves on the east edge, so they take the e
      -
      - 183
 
-The two north partitions reach the hub through the vertical channel. Each has 29 signals of its own (the up bus
-of 23, ``smp_credit``, ``up_credit`` and four scan signals) and they share 66 (the sample bus of 22, the
+The two north partitions reach the hub through the vertical channel. Each has 29 signals that serve it alone
+(the up bus of 23, ``smp_credit``, ``up_credit`` and four scan signals) and they share 66 (the sample bus of 22, the
 correction of 17, the down bus of 24, and ``clk``, ``rst_n`` and ``scan_en``), 124 in all against 183 tracks.
 ``part_id`` is tied beside each partition. The south partitions' pins open straight into the hub.
 
 The PLL's signal pins and VDDA/VSSA are on its north edge on TopMetal1 and are reached across the ring on
-TopMetal1 only. VDDA and VSSA each run on their own TopMetal2 strap to a feed point on the west edge, never
-touching the digital grid, which is blocked over the PLL, its ring and those straps. The top's grid is TopMetal1
-and TopMetal2. TopMetal2 stripes join the partitions' TopMetal1 pins and, by via stacks, the top SRAMs' Metal4
+TopMetal1 only. VDDA and VSSA each run on a separate TopMetal2 strap to a feed point on the west edge and do
+not touch the digital grid, which is blocked over the PLL, its ring and those straps.
+
+The grid of the top is TopMetal1 and TopMetal2. TopMetal2 stripes join the partitions' TopMetal1 pins and, by via stacks, the top SRAMs' Metal4
 pins. VDD and VSS are fed at the ends of the TopMetal2 stripes on the west and east edges and at the south ends
 of the strip's TopMetal1 stripes.
 
@@ -414,7 +451,7 @@ Power
 
 The static IR-drop limit of 3% of 1.2 V per rail is shared between the levels, since their drops add: 1.5%
 (18 mV) inside the partition from its TopMetal1 pins, and 1.5% (18 mV) in the top from its feed points to the
-partitions' pins and its own cells.
+partitions' pins and to the cells of the top.
 
 Memories
 --------
@@ -449,7 +486,7 @@ Memories
 
 Every SRAM sits behind a wrapper with the BIST pins inactive and A_DLY (and B_DLY) tied to 1. Read data is
 registered beside the macro before any logic, because the slow-corner clock-to-output is 5.2 ns for the 256x64
-and 6.5 ns for the 512x32. Every schedule counts that extra cycle. A read of an address written in the same
+and 6.5 ns for the 512x32. The schedules count that extra cycle. A read of an address written in the same
 cycle is avoided by design and covered by an assertion in the two-port wrapper.
 
 Verification
@@ -457,10 +494,10 @@ Verification
 
 The reference model reads a sample stream and a register script and gives the packets on the stream and the
 expected counters. The stimulus generator writes LE Coded S=2 and S=8 and 802.15.4 packets with frequency
-offset, drift and noise into the test cases, and the model's own check decodes every packet the generator sent,
-with its offset estimate within 200 units of the true offset. The self-checking testbench drives ``demod_top``
-at its ports, matches every packet with the model's (all fields exact, the offset estimate within 64 units,
-or exact in ``test=decisions``) and reads the counters at the end. Each run starts with ``test_mode`` high for
+offset, drift and noise into the test cases. A self-check of the model decodes all packets that the
+generator sent, with the offset estimate within 200 units of the true offset. The self-checking testbench
+drives ``demod_top`` at its ports, matches each packet with that of the model (all fields exact, the offset
+estimate within 64 units, or exact in ``test=decisions``) and reads the counters at the end. Each run starts with ``test_mode`` high for
 100 ns while the resets fall, so that every asynchronous reset sees its edge in simulation from any start
 state. The partition is tested in place.
 
@@ -473,7 +510,7 @@ state. The partition is tested in place.
    * - ``test=workload``
      - workload
      - all 24 channels at 96 Msps in round-robin order with invalid tags, large offsets, a lookup miss and two
-       bad CRCs; the sample rate figure; the counters
+       bad CRCs, the sample rate figure and the counters
    * - ``test=stalls``
      - workload
      - the same under random ``m_axis_tready`` stalls, with the hold rule checked every cycle
@@ -482,7 +519,7 @@ state. The partition is tested in place.
      - ``rst_n`` alone in mid-traffic, outputs during the reset, a register read in the first cycle after it
        (a configuration value kept through it), the PLL register's reset value and ``LOCK_LOST``, counters,
        FC and the table cleared, the first sample taken in the first cycle that ``smp_ready`` is high again,
-       every packet and counter of a second pass
+       all packets and counters of a second pass
    * - ``test=reset_apb``
      - short
      - ``presetn`` alone in mid-traffic and in the middle of an ``AA_DATA`` write, an access in the first cycle
@@ -491,7 +528,7 @@ state. The partition is tested in place.
      - short
      - ``CTRL.CORE_HOLD`` alone while a packet is part-way out on the stream, the cut packet, an ``AA_DATA``
        write refused in the first cycle after the hold, counters and FC cleared, the PLL and ``LOCK_LOST``
-       unchanged, the first sample taken in the first cycle after it, every packet of a second pass
+       unchanged, the first sample taken in the first cycle after it, all packets of a second pass
    * - ``test=contention``
      - contention
      - estimates and lookups of all four partitions in the same cycles and two lookups of one partition close
@@ -518,5 +555,12 @@ state. The partition is tested in place.
        ``rst_n``, and ``rst_n`` at 16 points of the configuration resend
    * - ``test=decisions``
      - decisions
-     - four 802.15.4 packets whose symbol tests tie exactly, where the lower symbol must win, with the offset
-       estimate compared exactly
+     - four 802.15.4 packets whose symbol tests tie, where the lower symbol must win, with no tolerance on the
+       offset estimate
+
+RTL freeze
+----------
+
+The RTL is frozen as of the first full pass of both levels through routing and sign-off. A later change to the
+RTL needs a reason from a report, a review finding or a failing test, and is recorded with that reason in the
+commit and in the run records.
