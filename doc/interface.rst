@@ -4,8 +4,7 @@ Gemmiform-DEMOD interface
 Gemmiform-DEMOD demodulates 24 channels of Bluetooth LE Coded (S=2 and S=8) and IEEE 802.15.4 O-QPSK. The
 channelizer delivers time-multiplexed complex samples, the design finds and decodes packets on every channel,
 and complete packets leave on a 32-bit AXI4-Stream to the SoC's DMA. Software controls the design over APB3.
-This document gives what is seen at the ports of both levels and in the registers, enough to verify the design
-from. Times are in cycles of ``clk_core`` (8.333 ns) unless a clock is named.
+Times are in cycles of ``clk_core`` (8.333 ns) unless a clock is named.
 
 Clocks and resets
 -----------------
@@ -31,7 +30,7 @@ Clocks and resets
      - APB register file, asynchronous to the others
 
 ``rst_n`` resets the core and reference domains and ``presetn`` the APB domain. Both are asserted
-asynchronously and released on the domain's own clock through a two-stage synchronizer. The core domain is also
+asynchronously and released on the clock of the domain through a two-stage synchronizer. The core domain is also
 held in reset while the PLL is not locked and while ``CTRL.CORE_HOLD`` is 1. Lock and ``CORE_HOLD`` are
 synchronized to ``ref_clk`` and then assert the core reset asynchronously, because ``clk_core`` stops without
 lock. The core reset is released about three ``ref_clk`` cycles and two ``clk_core`` cycles after the last
@@ -51,7 +50,7 @@ cause has gone.
      - The same as ``rst_n`` for the core domain only. The PLL controls are unchanged. A loss of lock also sets
        ``STATUS.LOCK_LOST``.
    * - ``presetn`` alone
-     - Returns every register of the register file to its reset value, which is then sent to the core domain.
+     - Returns the register file to its reset values, which are then sent to the core domain.
        The AA table, the PLL controls, the counters and traffic in the core domain are unchanged, except that the
        new configuration takes effect as it arrives.
 
@@ -174,7 +173,7 @@ hold. A packet is two header words followed by its payload.
      - channel tag
    * -
      - [26:25]
-     - protocol: 0 is 802.15.4, 1 is LE Coded S=8, 2 is LE Coded S=2
+     - protocol (0 for 802.15.4, 1 for LE Coded S=8, 2 for LE Coded S=2)
    * -
      - [24]
      - CRC correct (CRC-24 for LE, FCS for 802.15.4)
@@ -206,25 +205,24 @@ the PHR's frame length less 2. ``m_axis_tkeep`` is ``4'b1111`` on every word but
 valid bytes from bit 0 (``0001``, ``0011``, ``0111`` or ``1111``). A packet without payload is its two header
 words, with ``m_axis_tlast`` on word 1.
 
-The offset estimate is the sum of the common correction, the channel's own correction and the channel's
-latest 64-sample estimate at the last passing preamble test (LE), or at the last preamble symbol decided
+The offset estimate is the sum of the common correction, the correction of the channel and the latest
+64-sample estimate of the channel at the last passing preamble test (LE), or at the last preamble symbol decided
 (802.15.4, less 1024, the mean frequency step of the 802.15.4 preamble itself). A window that ends at such a
 test lies within the preamble (see Signal processing).
 
-The buffer holds 32 pages of 32 words. A packet of ``W`` words takes ``ceil(W/32)`` pages from its first
-payload beat (or its end, when it has no payload) until its last word has been read for the stream, at most
-four words before that word leaves on the stream. A packet that
-needs a page when none is free is dropped whole, its pages are freed, and ``PKT_DROPS`` counts it. Packets of
-other channels are not affected. A maximum-length LE packet (257 bytes) is 67 words and takes three pages, so
-at most ten such packets can be held at once.
+The buffer holds 32 pages of 32 words. A packet of ``W`` words takes ``ceil(W/32)`` pages from its first payload
+beat (or its end, when it has no payload) until its last word has been read for the stream, at most four words
+before that word leaves on the stream. A packet that needs a page when none is free is dropped whole, its pages
+are freed, and ``PKT_DROPS`` counts it. Packets of other channels are not affected. A maximum-length LE packet
+(257 bytes) is 67 words and takes three pages, so at most ten such packets can be held at once.
 
 Registers
 ---------
 
 The register file is an APB3 slave on ``pclk``. Addresses are byte addresses, and accesses are 32 bits wide
 (``s_apb_paddr[1:0]`` is ignored). Reserved bits read as 0 and ignore writes, and a write to a read-only
-register completes without error and changes nothing. An access to an address not in
-the table completes with ``s_apb_pslverr`` set, reads 0 and changes nothing.
+register completes without error and changes nothing. An access to an address not in the table completes with
+``s_apb_pslverr`` set, reads 0 and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +317,11 @@ the table completes with ``s_apb_pslverr`` set, reads 0 and changes nothing.
 
 Registers marked config are held in the register file and copied to the core domain. A write completes in the
 APB domain at once, whatever the state of the core, and its value is sent to the core domain through a
-request/acknowledge handshake, then to the partitions on the down bus. After ``presetn`` ends and after every
-core reset ends, every config register is sent again. The values in use in the core domain therefore always
-equal the values read once ``STATUS.CONFIG_BUSY`` is 0. Each config register has a pending flag, set by a write
-and by the events above, and cleared when its value is taken for sending. A write during a resend sets the flag
-again, so the newest value is always the last one sent, and the order of sending among registers is free.
+request/acknowledge handshake, then to the partitions on the down bus. After ``presetn`` ends and after each
+core reset ends, all config registers are sent again. The values in use in the core domain therefore equal the
+values read once ``STATUS.CONFIG_BUSY`` is 0. Each config register has a pending flag, set by a write and by the
+events above, and cleared when its value is taken for sending. A write during a resend sets the flag again,
+which makes the newest value the last one sent. The order of sending among registers is free.
 
 Registers marked core are read (and ``AA_DATA`` written) in the core domain through the same handshake. The
 access holds ``s_apb_pready`` low until the core domain answers. If the core domain is in reset when the
@@ -335,13 +333,13 @@ side ignores a request that was already high when its reset ended, until that re
 
 A write to ``PLL`` while ``CTRL.CORE_HOLD`` is 0 completes with ``s_apb_pslverr`` and changes nothing. With
 ``CORE_HOLD`` at 1, the write is carried to the reference domain by a handshake and ``EN``, ``BYPASS`` and
-``DIV`` are loaded on one ``ref_clk`` edge. ``s_apb_pready`` stays low until that is done. A change of ``EN``
-or ``DIV`` makes the PLL lock again, which sets ``STATUS.LOCK_LOST``, and so does ``rst_n`` when it returns
-``DIV`` to 3 from another value. Reads of ``PLL`` also pass through the reference-domain handshake, and an access
-to ``PLL`` while the reference domain is in reset completes with ``s_apb_pslverr``. The PLL's pins meet
-its 2 ns setup and 1 ns hold to ``ref_clk`` because they come straight from these registers. ``rst_n`` returns
-them to ``EN`` 1, ``BYPASS`` 0, ``DIV`` 3 on a ``ref_clk`` edge, and ``presetn`` leaves them unchanged. In test
-mode the PLL gets ``EN`` 1, ``DIV`` 3 and ``BYPASS`` 1 whatever the registers hold.
+``DIV`` are loaded on one ``ref_clk`` edge. ``s_apb_pready`` stays low until that is done. A change of ``EN`` or
+``DIV`` makes the PLL lock again, which sets ``STATUS.LOCK_LOST``, and so does ``rst_n`` when it returns ``DIV``
+to 3 from another value. Reads of ``PLL`` also pass through the reference-domain handshake, and an access to
+``PLL`` while the reference domain is in reset completes with ``s_apb_pslverr``. The PLL's pins meet its 2 ns
+setup and 1 ns hold to ``ref_clk`` because they come straight from these registers. ``rst_n`` returns them to
+``EN`` 1, ``BYPASS`` 0, ``DIV`` 3 on a ``ref_clk`` edge, and ``presetn`` leaves them unchanged. In test mode the
+PLL gets ``EN`` 1, ``DIV`` 3 and ``BYPASS`` 1 whatever the registers hold.
 
 Access-address table
 --------------------
@@ -370,7 +368,7 @@ ended.
      - The sweep clears all 256 buckets in 256 cycles after every core reset. Lookups and ``AA_DATA`` accesses
        wait until it ends, and ``STATUS.SWEEP_BUSY`` is 1 meanwhile.
    * - A config resend meets an APB write to the same register
-     - The newest value is the last one sent (pending flags above).
+     - The newest value is the last one sent (see the pending flags under Registers).
    * - A ``PLL`` write while the core runs
      - ``s_apb_pslverr``, nothing changes.
    * - A packet that finds no free page
@@ -383,8 +381,8 @@ ended.
 Partition ports
 ---------------
 
-The partition ``demod_part`` is placed four times. All its ports are on its south edge. Every input is captured
-by a register in the pin zone and every output comes from one, so each transfer below takes effect one cycle
+The partition ``demod_part`` is placed four times. All its ports are on its south edge. Each input is captured
+by a register in the pin zone and each output comes from one. A transfer below therefore takes effect one cycle
 after it is seen at the port. Flow control is by credits, and no output depends on an input in the same cycle.
 
 .. list-table::
@@ -435,9 +433,9 @@ after it is seen at the port. Flow control is by credits, and no output depends 
      - 1, 2, 2, 3, 16
      - shared down bus from the top
 
-A partition takes every sample bus beat with ``smp_part`` equal to ``part_id`` into its eight-entry input FIFO
+A partition takes each sample bus beat with ``smp_part`` equal to ``part_id`` into its eight-entry input FIFO
 and pulses ``smp_credit`` for each entry it frees. The top starts with eight credits for each partition and
-never sends a sample without one. A partition takes every ``fc_valid`` beat.
+never sends a sample without one. A partition takes all ``fc_valid`` beats.
 
 .. list-table:: Up bus messages
    :header-rows: 1
@@ -471,7 +469,7 @@ messages may come between them. Packet data of different slots may interleave be
 carries its slot. A lookup request therefore leaves at most one cycle after the framer raises it, and an
 estimate at most two cycles after it is ready. Each packet beat (types 2 and 3) uses one credit, the partition
 starts with four, and the top returns one on ``up_credit`` for each beat it takes. The top takes estimate and
-lookup messages in every cycle. A partition sends at most one lookup request in any five cycles and has at
+lookup messages in any cycle. A partition sends at most one lookup request in any five cycles and has at
 most one outstanding for each slot.
 
 .. list-table:: Down bus messages
@@ -527,25 +525,25 @@ the values it started with.
 Signal processing
 -----------------
 
-Each partition serves six channels (slots), one sample every five cycles. Every sample goes through the same
-steps with its slot's state.
+Each partition serves six channels (slots), one sample every five cycles. A sample goes through the same
+steps with the state of its slot.
 
 Discriminator
 ~~~~~~~~~~~~~
 
 The derotated phase step of sample ``n`` of a slot is ``d[n] = wrap16(phi[n] - phi[n-1] - f_slot - fc)``, where
-``phi`` is the sample's phase in units of 2 pi / 65536, ``f_slot`` is the slot's own correction and ``fc`` the
+``phi`` is the sample's phase in units of 2 pi / 65536, ``f_slot`` is the correction of the slot and ``fc`` the
 common correction from the tracker. The soft value is ``v[n] = clamp((d[n] + 512) >>> 10, -8, 7)``. At the
 nominal deviation LE Coded gives about +-4 (250 kHz) and 802.15.4 saturates (+-500 kHz). Every 64 samples of a
 slot, counted from its first sample after the core reset, its estimate ``e = (sum of d over those 64 samples)
 >>> 6`` is sent to the tracker.
 
 The tracker keeps the running sum ``A`` of the estimates that arrive while ``TRACK.EN`` is 1, in 31 bits,
-saturating once a cycle on the sum of that cycle's estimates. In each cycle that adds estimates to ``A``,
-``fc`` becomes ``A >>> TRACK.SHIFT``, saturating at 16 bits, and while ``TRACK.EN`` is 0 it holds. Shifting the sum rather than each estimate
-keeps rounding from biasing ``fc``. It broadcasts ``fc`` to all four partitions three cycles after
-those estimates reach it, whether or not ``fc`` changed. All partitions apply a new ``fc`` from the same cycle,
-within 8 cycles of the cycle in which the estimate was ready.
+saturating once a cycle on the sum of that cycle's estimates. In each cycle that adds estimates to ``A``, ``fc``
+becomes ``A >>> TRACK.SHIFT``, saturating at 16 bits, and while ``TRACK.EN`` is 0 it holds. The sum is shifted
+rather than each estimate to keep rounding from biasing ``fc``. The tracker broadcasts ``fc`` to all four
+partitions three cycles after those estimates reach it, whether or not ``fc`` changed. All partitions apply a
+new ``fc`` from the same cycle, within 8 cycles of the cycle in which the estimate was ready.
 
 Correlator tests
 ~~~~~~~~~~~~~~~~
@@ -594,8 +592,8 @@ starts, and an 802.15.4 detection in that time takes the slot over. When both ar
 and the three after it (the first one on a tie) as its symbol timing. When a hypothesis triggered and the soft
 test did not, ``f_slot`` becomes ``1024 h`` of the hypothesis with the largest value (the first in the order
 +1, -1, +2 on a tie) at the symbol timing. The hypothesis tests run while a slot searches and, for 802.15.4,
-while it keeps testing 802.15.4 after an LE detection. An 802.15.4 takeover clears ``f_slot`` before its own
-hypothesis applies. ``f_slot`` returns to 0 whenever the slot returns to searching.
+while it keeps testing 802.15.4 after an LE detection. An 802.15.4 takeover clears ``f_slot`` before the
+802.15.4 hypothesis applies. ``f_slot`` returns to 0 whenever the slot returns to searching.
 
 LE Coded
 ~~~~~~~~
@@ -607,27 +605,28 @@ code has rate 1/2 and constraint length 4, ``a0 = b[n] ^ b[n-1] ^ b[n-2] ^ b[n-3
 At S=8 each coded bit 0 becomes symbols 0011 and 1 becomes 1100. At S=2 each coded bit is one symbol. Bits are
 sent least significant first within each field.
 
-From the symbol timing, a slot tests the preamble every 32 samples. Each test looks at the five samples from
-two before to two after the expected one and takes the one with the largest ``s8[1]`` (the earliest on a
-tie). The preamble goes on
-while that ``s8[1]`` is at least three quarters of the LE soft threshold and exceeds ``|s8[0]|``, and the
-sample taken becomes the new timing. This corrects a timing that a trigger on noise or on a half-filled window
-put one symbol early. When the test fails, the values of the expected sample are used. Block 1 starts at the
-first failing test after at least four passing ones, and the search starts again if the test fails earlier or
-if the preamble lasts more than 12 periods. The slot's latest 64-sample estimate at the sample taken by the last passing test is
-added to ``f_slot`` when block 1 starts, which removes the residual offset that the unbalanced S=2 pattern
-``s2[0]`` would otherwise turn into a bias of the branch metrics. The decoder then takes one step every 32
-samples with the branch metrics
-``s8[0]`` for 00, ``-s8[0]`` for 11, ``s8[1]`` for 01 and ``-s8[1]`` for 10 (at S=2, every 8 samples with
-``s2``). Block 1 is 37 steps and block 2 is ``16 + 8 L + 24 + 3`` steps for a PDU length field ``L``.
+From the symbol timing, a slot tests the preamble every 32 samples. Each test looks at the five samples from two
+before to two after the expected one and takes the one with the largest ``s8[1]`` (the earliest on a tie). The
+preamble goes on while that ``s8[1]`` is at least three quarters of the LE soft threshold and exceeds
+``|s8[0]|``, and the sample taken becomes the new timing. This corrects a timing that a trigger on noise or on a
+half-filled window put one symbol early. When the test fails, the values of the expected sample are used. Block
+1 starts at the first failing test after at least four passing ones, and the search starts again if the test
+fails earlier or if the preamble lasts more than 12 periods. When block 1 starts, the latest 64-sample estimate
+of the slot at the sample taken by the last passing test is added to ``f_slot``. This removes the residual
+offset that the unbalanced S=2 pattern ``s2[0]`` would otherwise turn into a bias of the branch metrics. The
+decoder then takes one step every 32 samples with the branch metrics ``s8[0]`` for 00, ``-s8[0]`` for 11,
+``s8[1]`` for 01 and ``-s8[1]`` for 10 (at S=2, every 8 samples with ``s2``). Block 1 is 37 steps and block 2 is
+``16 + 8 L + 24 + 3`` steps for a PDU length field ``L``.
 
 The access address is looked up in the table when block 1 is decoded, whatever the CI. On a miss, or on a CI
-other than 00 and 01, the slot searches again and no packet is emitted. Block 2 is dewhitened with the 7-bit whitening register ``w``, which starts with ``w[0]`` = 1
-and ``w[6:1]`` the whitening channel index from ``CHAN_CFG`` (``w[1]`` the most significant bit). For each bit
-``d``, the output is ``d ^ w[6]``, then ``w`` shifts up by one with ``w[0] = w[6]`` and ``w[4] = w[3] ^ w[6]``.
-The CRC register ``r`` starts at ``CRC_INIT``. For each PDU bit ``d``, ``f = r[23] ^ d``, ``r`` shifts up by
-one, and ``r`` is XORed with 0x00065B when ``f`` is 1. The 24 CRC bits follow the PDU ``r[23]`` first, and the
-CRC is correct when they equal ``r``.
+other than 00 and 01, the slot searches again and no packet is emitted.
+
+Block 2 is dewhitened with the 7-bit whitening register ``w``, which starts with ``w[0]`` = 1 and ``w[6:1]`` the
+whitening channel index from ``CHAN_CFG`` (``w[1]`` the most significant bit). For each bit ``d``, the output is
+``d ^ w[6]``, then ``w`` shifts up by one with ``w[0] = w[6]`` and ``w[4] = w[3] ^ w[6]``. The CRC register
+``r`` starts at ``CRC_INIT``. For each PDU bit ``d``, ``f = r[23] ^ d``, ``r`` shifts up by one, and ``r`` is
+XORed with 0x00065B when ``f`` is 1. The 24 CRC bits follow the PDU ``r[23]`` first, and the CRC is correct when
+they equal ``r``.
 
 802.15.4
 ~~~~~~~~
@@ -644,13 +643,13 @@ Test mode
 ---------
 
 With ``test_mode`` at 1, the PLL is bypassed, so ``ref_clk`` clocks the core domain, and the APB domain takes
-the same clock through a test clock mux. Every reset synchronizer is bypassed from its reset pin and lock is
-ignored. Every flip-flop is a scan flip-flop on one of ten chains from ``scan_in[k]`` to ``scan_out[k]``, two
-in each partition (``k`` = 2p and 2p+1 for ``u_partp``) and two for the top's own flip-flops (8 and 9), with
+the same clock through a test clock mux. Each reset synchronizer is bypassed from its reset pin and lock is
+ignored. All flip-flops are scan flip-flops, on ten chains from ``scan_in[k]`` to ``scan_out[k]``, two
+in each partition (``k`` = 2p and 2p+1 for ``u_partp``) and two for the flip-flops of the top (8 and 9), with
 no chain longer than 2,000 flip-flops. ``scan_en`` at 1 shifts the chains on ``ref_clk`` at up to 25 MHz.
 ``rst_n`` and ``presetn`` must be held at 1 during shift.
 
-The limit was 1,500 flip-flops until the partition was built. The partition holds 3,971 scan flip-flops
-(runs part-07 and part-08), which its two chains hold as 1,986 and 1,985. Adding a third chain to each partition would add four scan ports to the partition and eight to the top, so
-the limit follows the chains instead. A chain of 2,000 flip-flops takes 80 us to load at 25 MHz, which is
-the time of one pattern.
+The limit was 1,500 flip-flops until the partition was built. The partition holds 3,971 scan flip-flops (runs
+part-07 and part-08), which its two chains hold as 1,986 and 1,985. A third chain in each partition would add
+four scan ports to the partition and eight to the top, and the limit follows the chains instead. A chain of
+2,000 flip-flops takes 80 us to load at 25 MHz, which is the time of one pattern.
