@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Each row gives the
-failing case, its severity, the fix now in the specification or the reason for none, and the test or run that
-covers it. Bench runs are named by their plusargs (``test=workload``), RTL assertions by their module, flow
-runs by their record in runs/ and the project's own checks by their make target. Where nothing covers a
-finding, the row says so.
+The plan was reviewed against the requirements by working concrete cases through it. Each fault found is
+listed with its failing case, its severity, the fix now in the specification or the reason for none, and the
+test or run that covers it. Testbench runs are named by their plusargs (``test=workload``), RTL assertions by
+their module, flow runs by their run record and project checks by their make target. A finding that nothing
+covers is marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +23,15 @@ finding, the row says so.
      - Window register file of the newest 32 values per slot, older stride-2 values from ``u_hist`` eight to a
        word, at most four accesses a sample (``u_hist`` port table).
      - ``test=workload`` at 96 Msps with all 24 channels, where the input never holds a sample back
-       (``FIGURE sample_rate_msps``) and every packet matches the model. ``part_ctrl`` asserts the phases of the
+       (``FIGURE sample_rate_msps``) and all packets match the model. ``part_ctrl`` asserts the phases of the
        context port and ``correlator_bank`` the sample phase. The single-port wrappers have no assertion, and
        none counts the ``u_hist`` accesses of a sample.
    * - R2
      - Corrections had priority on the shared down bus, four in a row after round-robin estimates, and a lookup
        of ``u_part3`` arrived in cycle 13 against 10.
      - high
-     - The correction has its own lines (``fc_valid``, ``fc_value``), 124 channel signals against 183 tracks.
+     - The correction has dedicated lines (``fc_valid``, ``fc_value``), 124 channel signals against 183
+       tracks.
      - ``test=contention``, with estimates and lookups of all four partitions in the same cycles, under
        ``part_ctrl``'s assertions of 8 cycles to the correction and 10 cycles to the lookup response
    * - R3
@@ -39,22 +40,22 @@ finding, the row says so.
      - high
      - ``m_axis_tready`` drives only the load enables of the output and skid registers. Up bus and sample bus
        use credits.
-     - ``test=stalls``, with random ``m_axis_tready`` stalls, every packet compared with the model and the hold
-       rule checked every cycle
+     - ``test=stalls``, with random ``m_axis_tready`` stalls, all packets compared with the model and the hold
+       rule checked in each cycle
    * - R4
      - 24 maximum-length LE packets need 1,608 words against 1,024, and a circular buffer fragments behind a
        long S=8 packet.
      - medium
-     - 32-word pages with a page table, whole-packet drop counted in ``PKT_DROPS``, limit stated in the
-       interface document.
+     - 32-word pages with a page table, whole-packet drop counted in ``PKT_DROPS``, limit stated in
+       Gemmiform-DEMOD interface (Packet stream).
      - ``test=overflow``, with 48 short packets against 32 pages and the stream stalled, 16 dropped and counted
-       and every delivered packet whole. Maximum-length packets on all 24 slots take 4.7 ms of traffic, beyond
-       the bench's time budget, and are not run.
+       and each delivered packet whole. Maximum-length packets on all 24 slots take 4.7 ms of traffic, beyond
+       the testbench's time budget, and are not run.
    * - R5
      - In shift mode the reset synchronizers are scan flops whose outputs clear the chains, the core waited for
        lock, and EN and DIV took chain data while the PLL carried the scan clock.
      - high
-     - Test muxes bypass every synchronizer from its reset pin, lock is ignored, ``pll_ctrl`` holds EN and DIV
+     - Test muxes bypass each synchronizer from its reset pin, lock is ignored, ``pll_ctrl`` holds EN and DIV
        fixed, resets held inactive during shift.
      - ``make check-scan`` through every chain of both routed levels, the partition's two and the top's ten
        (runs part-08 and top-10), with its bad inputs in checks-02
@@ -75,13 +76,13 @@ finding, the row says so.
      - medium
      - PLL writes only while ``CTRL.CORE_HOLD`` holds the core in reset, PSLVERR otherwise. Loss of lock
        asserts the core reset and sets ``STATUS.LOCK_LOST``.
-     - ``test=pll``: a divider write with the core running gets PSLVERR, a divider change under
+     - ``test=pll``, with a divider write answered by PSLVERR while the core runs, a divider change under
        ``CTRL.CORE_HOLD`` in mid-traffic, and a loss of lock in the PLL model with a packet on the stream
    * - R8
      - After a reset of one domain the registers and the partitions disagree, and a read-modify-write sends
        other fields' defaults.
      - medium
-     - Every config register is sent again after either reset ends, with a pending flag per register.
+     - All config registers are sent again after either reset ends, with a pending flag per register.
        ``STATUS.CORE_RESET`` records a core reset.
      - ``test=reset_core`` (``rst_n``), ``test=reset_apb`` (``presetn``), ``test=reset_hold``
        (``CTRL.CORE_HOLD``) and ``test=pll`` (loss of lock): each reset alone in mid-traffic, an access in the
@@ -106,7 +107,7 @@ finding, the row says so.
    * - R11
      - The 512x32 read (about 6.85 ns with OCV) left about 1.3 ns.
      - medium
-     - Every SRAM read registered beside the macro, the schedules count the extra cycle.
+     - SRAM read data registered beside each macro, and the schedules count the extra cycle.
      - sign-off's slack on both routed levels. The partition passes (run part-08, setup +0.124 ns). The top
        misses setup at 8 endpoints, worst on the lookup path of R10 (run top-10).
    * - R12
@@ -130,16 +131,16 @@ finding, the row says so.
      - low
      - Feed points at the TopMetal2 stripe ends on the west and east edges and at the south ends of the strip's
        TopMetal1 stripes, widths sized from the workload's power.
-     - sign-off's ir check of the routed top with those feed points, written by ``make top-feeds`` (run top-10,
-       0.165% on VDD against 1.5%)
+     - sign-off's IR-drop check of the routed top with those feed points, written by ``make top-feeds``
+       (run top-10, 0.165% on VDD against 1.5%)
    * - S1
      - No port gives the channelizer and the DMA the clock that the ``smp_*`` and ``m_axis_*`` budgets count
-       from. A second PLL on the same reference has an unknown phase, so a 5 ns late edge leaves no setup time.
+       from. A second PLL on the same reference has an unknown phase, and a 5 ns late edge leaves no setup time.
      - high
      - ``sample_clk`` (west) and ``stream_clk`` (east) are copies of ``clk_core`` from the tree, declared as
        generated clocks on their ports.
      - flat timing of the routed top (``make check-timing``) with the ``smp_*`` and ``m_axis_*`` budgets
-       against ``sample_clk`` and ``stream_clk`` at their ports, slow and fast (run top-15, every group met,
+       against ``sample_clk`` and ``stream_clk`` at their ports, slow and fast (run top-15, all groups met,
        the least hold +0.158 ns at the stream outputs at fast)
    * - S2
      - Loss of lock or ``CTRL.CORE_HOLD`` clears the packet buffer while ``rst_n`` stays high, so the DMA
@@ -147,8 +148,8 @@ finding, the row says so.
      - high
      - ``stream_reset_n`` is low during every core reset whatever its cause, and the DMA's stream port is reset
        by it.
-     - ``test=reset_hold`` and ``test=pll``: ``CTRL.CORE_HOLD`` and a loss of lock each cut a packet held
-       part-way out on the stream, ``stream_reset_n`` is low during each, and every packet after it matches
+     - ``test=reset_hold`` and ``test=pll``, in which ``CTRL.CORE_HOLD`` and a loss of lock each cut a packet
+       held part-way out on the stream, ``stream_reset_n`` is low during each, and the packets after it match
        the model
    * - S3
      - ``presetn`` during a register handshake clears the payload before the core captures it, writing a wrong
@@ -157,8 +158,8 @@ finding, the row says so.
      - Payload registers without reset, held until acknowledge. ``presetn`` withdraws only the request, and no
        new request is raised until the acknowledge is seen low. The core side ignores a request that was high
        when its reset ended.
-     - ``test=reset_apb``: ``presetn`` during an ``AA_DATA`` write, which lands whole or not at all, then an
-       access in the first cycle after it
+     - ``test=reset_apb``, with ``presetn`` during an ``AA_DATA`` write, which lands whole or not at all, and
+       an access in the first cycle after it
    * - S4
      - With one outstanding lookup per partition, a second channel of the same partition waits for the first
        response, up to 14 cycles against 10.
