@@ -10,12 +10,11 @@ and the SDC of each mode, and the PLL's LEF, Liberty and behavioural model. ``ma
 
 Release 1.0 is signed off at both levels (SIGNOFF PASS in runs part-09 and top-15). Both runs are
 ``make signoff`` from a clean clone of commit 0d71dc1. The release runs of both levels passed on the same
-databases, and the hand-off views come from run release-01. Two of the project's own checks still fail, the
-flat clock insertion and skew and the partition's views against flat timing, and they are listed under Known
-misses with the other weaknesses. Every measured figure in this document names the
-run it comes from, and figures that rest on an abstract view are marked as estimates. The ports and registers
-are specified in the interface document (Gemmiform-DEMOD interface), and the floorplan and power plan are
-derived in the specification (Gemmiform-DEMOD specification).
+databases, and the hand-off views come from run release-01. Two project checks still fail (the flat clock
+insertion and skew, and the partition's views against flat timing). They are listed under Known misses with
+the other weaknesses. Figures that rest on an abstract view are marked as estimates. The ports and registers
+are specified in Gemmiform-DEMOD interface, and the floorplan and power plan are derived in Gemmiform-DEMOD
+specification.
 
 Floorplan and pins
 ------------------
@@ -45,10 +44,10 @@ Its GDS in this block is a phantom (outline and pins) until the analog layout re
      - north-east
      - MY
 
-Every partition's pins lie on its south edge at the end nearest the vertical channel, so all four pin zones
-face that channel. The top's rows stop one row short of the partitions' array and six sites (2.88 um) short
-of its east side in run top-14, and the DRC of the main rules found no marker in run top-15. The block routes
-signals up to TopMetal1 and its grid on TopMetal1 and TopMetal2.
+The pins of each partition lie on its south edge at the end nearest the vertical channel, which turns all four
+pin zones towards that channel. The top's rows stop one row short of the partitions' array and six sites (2.88
+um) short of its east side in run top-14, and the DRC of the main rules found no marker in run top-15. The block
+routes signals up to TopMetal1 and its grid on TopMetal1 and TopMetal2.
 
 The pin sides follow the data flow, and the port budgets below assume the channelizer against the west edge and
 the DMA and the APB master on the east edge.
@@ -130,9 +129,9 @@ uses these feed points.
      - 1
      - y = 285.36
 
-VDDA and VSSA of the PLL leave its north edge on TopMetal1 and each runs on its own TopMetal2 strap to its feed
-point on the west edge. They must never be tied to the digital grid, which is blocked over the PLL, its ring
-and those straps. The PLL's view gives the analog supply a draw of 4 mA.
+VDDA and VSSA of the PLL leave its north edge on TopMetal1 and each run on a separate TopMetal2 strap to a feed
+point on the west edge. They must never be tied to the digital grid, which is blocked over the PLL, its ring and
+those straps. The PLL's view gives the analog supply a draw of 4 mA.
 
 .. list-table:: Power at typ_1p20V_25C under the workload
    :header-rows: 1
@@ -143,7 +142,7 @@ and those straps. The PLL's view gives the analog supply a draw of 4 mA.
    * - one partition
      - 38.38
      - part-09
-   * - the whole block, each partition counted at its own run's figure (estimate)
+   * - the whole block, each partition counted at the figure of its run (estimate)
      - 188.1
      - top-15
 
@@ -276,12 +275,11 @@ Budgets
 Ports of the block
 ~~~~~~~~~~~~~~~~~~
 
-Every budget counts from the mean clock arrival at the block's registers. A maximum delay is the time the
-outside takes of the period. Every minimum delay is 0 ns, so data launched outside must not change before the
-mean arrival, and the outside's registers must need no hold time beyond it. Inputs are driven by
-``sg13g2_buf_4`` and outputs load 30 fF in every check. Every output comes from a register except the two
-clock copies, and every input is registered before any logic except ``m_axis_tready``, which drives only the
-load enables of the stream's output and skid registers.
+The budgets count from the mean clock arrival at the block's registers. A maximum delay is the time that the
+logic outside the block takes of the period. All minimum delays are 0 ns. Data launched outside must
+therefore not change before the mean arrival, and the registers outside must need no hold time beyond it.
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 30 fF in all checks. Which ports are registered is
+given in Gemmiform-DEMOD interface (Top ports).
 
 .. list-table::
    :header-rows: 1
@@ -347,20 +345,16 @@ load enables of the stream's output and skid registers.
      - at most 20.0 to its synchronizer, no hold check
      - held at 1, at most 10.0
 
-In shift the functional inputs are held and the functional outputs are ignored, and they keep the scan ports'
-budget so that every port stays constrained. Setup to ``scan_out`` is timed in shift only, because nothing
+In shift the functional inputs are held and the functional outputs are ignored. They keep the budget of the
+scan ports to leave no port unconstrained. Setup to ``scan_out`` is timed in shift only, because nothing
 outside reads it in functional use.
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
-A partition port's path runs from a register in the top to a register in the partition's pin zone, or the
-other way. The top takes 60% of the period for its part of it, which covers its register's clock-to-output
-(or its setup), the wire across the channel and the wire's buffers. The partition takes the remaining 40% for
-the path between its port and its pin-zone register, less that register's setup and the uncertainty. The
-partition's constraints give every input an input delay and every output an output delay equal to the top's
-share, counted from the mean clock arrival at the partition's registers. Hold is budgeted at 0 ns on both
-sides, so each level meets hold without credit for the other's delay.
+The period is divided between the top's wire and the partition's logic as derived in Gemmiform-DEMOD
+specification (Partition port budgets). Hold is budgeted at 0 ns on both sides, so each level meets hold
+without credit for the delay of the other.
 
 .. list-table:: Division of the period
    :header-rows: 1
@@ -384,14 +378,11 @@ sides, so each level meets hold without credit for the other's delay.
      - 16.0, less setup and 0.25
      - at most 16.0
 
-The top's wire is longest for the two north partitions, whose pin zones lie a partition's height and the
+The top's wire is longest for the two north partitions, whose pin zones lie a partition height and the
 horizontal channel (967.68 + 37.80 = 1,005.48 um) above the strip. Their signals run down the vertical
-channel, 29 of each partition's own (the up bus of 23, ``smp_credit``, ``up_credit`` and four scan signals)
-and 66 common to both (the sample bus of 22, the correction of 17, the down bus of 24, ``clk``, ``rst_n`` and
-``scan_en``), 124 in all against 183 vertical tracks (83 on Metal2, 83 on Metal4 and 17 on TopMetal1). The
-partition's flow sizes its output stage for a load of 0.5 pF, because a ``sg13g2_buf_1`` port driver gave
-4.7 ns of slew on its channel net in run top-08. The partition's sign-off keeps the 30 fF load of its
-constraints.
+channel, and the track count is given in Gemmiform-DEMOD specification (Top). The partition flow sizes the
+output stage for a load of 0.5 pF, because a ``sg13g2_buf_1`` port driver gave 4.7 ns of slew on its channel
+net in run top-08. The partition sign-off keeps the 30 fF load of its constraints.
 
 .. list-table:: Partition port groups
    :header-rows: 1
@@ -411,7 +402,7 @@ constraints.
    * - sample credit
      - ``smp_credit``
      - out
-     - its own partition
+     - its partition
      - met
      - met
    * - correction
@@ -423,13 +414,13 @@ constraints.
    * - up bus
      - ``up_valid``, ``up_type`` (2), ``up_slot`` (3), ``up_data`` (16), ``up_last``
      - out
-     - its own partition
+     - its partition
      - met
      - met
    * - up credit
      - ``up_credit``
      - in
-     - its own partition
+     - its partition
      - met
      - met
    * - down bus
@@ -447,7 +438,7 @@ constraints.
    * - scan
      - ``scan_en``, ``scan_in`` (2), ``scan_out`` (2)
      - in, out
-     - ``scan_en`` all four, the rest its own partition
+     - ``scan_en`` all four, the rest its partition
      - met
      - met
    * - clock
@@ -524,11 +515,11 @@ PLL's views, one corner a session, and found no unconstrained endpoint in run to
 Clock latency of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's Liberty views carry the latency of its own clock tree on the ``clk`` pin, and the top's tree
-is balanced to the partitions' pins with that latency added. A view whose latency differs from the routed tree
-moves the partitions' registers against the top's in the top's sign-off. The project's check compares the
-views with flat timing at each partition's ``clk`` pin and allows 0.05 ns. A positive difference means that
-the view puts the clock later than flat timing does.
+The partition's Liberty views carry the latency of the partition clock tree on the ``clk`` pin, and the top's
+tree is balanced to the partitions' pins with that latency added. A view whose latency differs from the routed
+tree moves the partitions' registers against the top's in the top's sign-off. The project's check compares the
+views with flat timing at each partition's ``clk`` pin and allows 0.05 ns. A positive difference means that the
+view puts the clock later than flat timing does.
 
 .. list-table:: Clock latency at the partitions' registers, view against flat (run top-15)
    :header-rows: 1
@@ -549,15 +540,14 @@ the view puts the clock later than flat timing does.
      - +0.016, +0.022
      - -0.010, -0.010
 
-The partition's own tree, timed alone from its ``clk`` pin, has 2.010 to 2.346 ns of insertion delay and
+The partition clock tree, timed alone from its ``clk`` pin, has 2.010 to 2.346 ns of insertion delay and
 0.336 ns of skew at slow_1p08V_125C, and 0.881 to 1.031 ns and 0.150 ns at fast_1p32V_m40C (run top-15).
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The limit of 3% of 1.2 V per rail is split between the levels, since their drops add. The partition gets
-1.5% (18 mV) from its TopMetal1 pins to its cells, and the top 1.5% (18 mV) from its feed points to the
-partitions' pins and its own cells.
+The limit of 3% of 1.2 V per rail is split between the levels as derived in Gemmiform-DEMOD specification
+(Power).
 
 .. list-table::
    :header-rows: 1
@@ -598,68 +588,23 @@ partitions' pins and its own cells.
      - 0.139%
      - top-15
 
-The top's figures count each partition at its pins at the power of its own run (38.38 mW in run part-09). The
-partition's figures come from its sign-off in run part-09.
+The top's figures count each partition at its pins at the power of its run (see Supplies). The partition's
+figures come from its sign-off in run part-09.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` may be asserted at any time and are released on the block's own clocks through
-two-stage synchronizers. The core domain is also held in reset while the PLL is not locked and while
-``CTRL.CORE_HOLD`` is 1, and is released about three ``ref_clk`` cycles and two ``clk_core`` cycles after the
-last cause has gone. No port accepts a transfer while the logic behind it is in reset.
+``rst_n`` and ``presetn`` can be asserted at any time. The effect of each reset, the other causes of a core
+reset and the release of each are specified in Gemmiform-DEMOD interface (Clocks and resets).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Effect
-   * - ``rst_n``
-     - Resets the core and reference domains. The partitions, the drift tracker, the lookup engine and the
-       packet buffer with its counters are cleared, and the access-address table is swept clear. The PLL
-       controls return to ``EN`` 1, ``BYPASS`` 0, ``DIV`` 3 on one ``ref_clk`` edge. The register file keeps its
-       contents and sends its configuration again once the core is out of reset.
-   * - loss of lock, ``CTRL.CORE_HOLD``
-     - The same as ``rst_n`` for the core domain alone. The PLL controls are unchanged. A loss of lock also sets
-       ``STATUS.LOCK_LOST``.
-   * - ``presetn``
-     - Returns the register file to its reset values, which are then sent to the core domain. The table, the
-       PLL controls, the counters and traffic are unchanged, except that the new configuration takes effect as
-       it arrives.
-   * - ``stream_reset_n`` (output)
-     - Low during every core reset whatever its cause.
-
-While the core domain is in reset ``smp_ready`` and ``m_axis_tvalid`` are 0, and a packet cut by the reset ends
-the stream without ``m_axis_tlast``. The DMA's stream port must therefore be reset by ``stream_reset_n``, not
+A packet cut by a core reset ends the stream without ``m_axis_tlast``, and ``stream_reset_n`` is low during
+each core reset whatever its cause. The DMA's stream port must therefore be reset by ``stream_reset_n``, not
 by ``rst_n``. It takes ``stream_reset_n`` as an asynchronous reset and must synchronize its release itself.
 
 Software
 --------
 
-The sequences below use these registers. Their full definition is in the interface document (Registers).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Register
-     - Fields used here
-   * - 0x004
-     - ``CTRL``
-     - [0] ``CORE_HOLD``
-   * - 0x008
-     - ``STATUS``
-     - [0] ``LOCK``, [1] ``LOCK_LOST`` (W1C), [2] ``CORE_RESET`` (W1C), [3] ``SWEEP_BUSY``, [4] ``CONFIG_BUSY``,
-       [5] ``CORE_READY``
-   * - 0x00C
-     - ``PLL``
-     - [0] ``EN``, [1] ``BYPASS``, [7:4] ``DIV``, reset value 0x31
-   * - 0x040
-     - ``AA_INDEX``
-     - [9:0] table index
-   * - 0x044
-     - ``AA_DATA``
-     - [31:0] table entry
+The registers named below are defined in Gemmiform-DEMOD interface (Registers).
 
 After power-up and after every core reset (``STATUS.CORE_RESET`` set), software waits for ``STATUS.SWEEP_BUSY``
 to be 0, loads the access-address table through ``AA_INDEX`` and ``AA_DATA``, and clears ``STATUS.CORE_RESET``.
@@ -675,26 +620,20 @@ The PLL is changed only while the core is held:
    ``STATUS.LOCK_LOST``, which is cleared by writing 1 to it.
 #. Clear ``CTRL.CORE_HOLD``, wait for ``STATUS.CORE_READY``, and reload the table as after any core reset.
 
-A write to ``PLL`` while ``CTRL.CORE_HOLD`` is 0 completes with ``s_apb_pslverr`` and changes nothing. The
-block is timed with ``DIV`` at 3 (120 MHz from 40 MHz) alone. With ``BYPASS`` at 1 the core runs at 40 MHz,
+The block is timed with ``DIV`` at 3 (120 MHz from 40 MHz) alone. With ``BYPASS`` at 1 the core runs at 40 MHz,
 where the partitions serve 8 Msps against the 24 Msps that arrive.
 
-The packet buffer holds 32 pages of 32 words, so the DMA must drain the stream faster than packets complete. A
-packet that finds no free page is dropped whole and counted in ``PKT_DROPS``. At most ten maximum-length LE
-packets (67 words each) can be held at once.
+The DMA must drain the stream faster than packets complete, because a packet that finds no free page in the
+buffer is dropped whole. The capacity of the buffer is given in Gemmiform-DEMOD interface (Packet stream).
 
 Test
 ----
 
-With ``test_mode`` at 1 the PLL gets ``BYPASS`` 1, ``EN`` 1 and ``DIV`` 3 whatever its registers hold, so
-``ref_clk`` clocks the core domain through the bypass, and the APB domain takes the same clock through a test
-clock mux. Every reset synchronizer is bypassed from its reset pin and lock is ignored. Every flip-flop is a
-scan flip-flop, and the clock gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en``. The chains
-shift on ``ref_clk`` at up to 25 MHz with ``scan_en`` at 1, and ``rst_n`` and ``presetn`` must be held at 1
-during shift. The tester drives ``scan_en`` and ``scan_in`` and strobes ``scan_out`` at a quarter of the shift
-period (10 ns) from the mean clock arrival at the registers. In run top-15 the mean arrival at the top's
-registers stood 5.303 ns after the ``ref_clk`` edge at its port at slow_1p08V_125C in sign-off, and the PLL's
-bypass arc takes 0.406 to 0.449 ns of it (estimate).
+Test mode, the chains and the shift rules are specified in Gemmiform-DEMOD interface (Test mode). The clock
+gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en``. The tester drives ``scan_en`` and
+``scan_in`` and strobes ``scan_out`` at a quarter of the shift period (10 ns) from the mean clock arrival at the
+registers. In run top-15 the mean arrival at the top's registers stood 5.303 ns after the ``ref_clk`` edge at
+its port at slow_1p08V_125C in sign-off, and the PLL's bypass arc takes 0.406 to 0.449 ns of it (estimate).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -715,8 +654,6 @@ bypass arc takes 0.406 to 0.449 ns of it (estimate).
      - two on each chain
      - top-15
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and chains ``2p`` and ``2p+1`` pass through
-``u_partp``.
 A full load takes 1,986 shift cycles, 79.44 us at 25 MHz. A lockup latch (``sg13g2_dllrq_1``, open on the low
 phase) is placed wherever a chain changes clock tree, between the core and reference trees on chain 8 and
 between the core and APB trees on chain 9 (run top-15). The reference and APB trees are aligned to the core
@@ -732,16 +669,16 @@ The figures below rest on views that were not characterized from a layout, and a
 
 - Every figure that passes through the PLL's pins. Its abstract and timing views are written from the figures
   of the requirements (2 ns setup and 1 ns hold of its control pins to ``ref_clk``, 4 mA on VDDA, an
-  asynchronous lock) and from drive and delay chosen against the kit's standard cells. This covers the
+  asynchronous lock) and from drive and delay chosen against the PDK's standard cells. This covers the
   bypass arc in shift, the timing of ``EN``, ``BYPASS`` and ``DIV``, and the analog rails' IR drop. The
   insertion delays above start at ``u_pll/CLKOUT`` and leave the PLL out.
 - The top's sign-off figures at the partitions' pins, and the top's power and IR drop. The top's sign-off
-  reads each partition through its LEF abstract and Liberty views, and counts its power at its own run's
-  figure. Flat timing and the flat clock figures read the routed partition instead.
+  reads each partition through its LEF abstract and Liberty views, and counts its power at the figure of its
+  run. Flat timing and the flat clock figures read the routed partition instead.
 - Figures at placement in the run records, which use ideal clocks and placement parasitics, and the top's runs
   up to top-05, which used placeholder views of the partition.
 
-No figure here rests on a typical-only SRAM model. The flows read the kit's slow, typical and fast views of
+No figure here rests on a typical-only SRAM model. The flows read the PDK's slow, typical and fast views of
 every SRAM. The memories have no -40 C view, so their -55 C view stands in at the fast corner.
 
 Known misses and weaknesses
@@ -769,15 +706,15 @@ rounds were routed without violations.
      - clock latency up to 0.094 ns off at slow (limit 0.05), data times up to 0.188 ns (arrival) and
        0.580 ns (required) off at slow and 0.208 ns at fast (limit 0.10)
      - top-15
-     - The view gives one clock latency for one clock transition, while each partition's clock pin sees its
-       own. The cause of the differences in data times is not diagnosed. Open.
+     - The view gives one clock latency for one clock transition, while the clock pin of each partition sees
+       a different one. The cause of the differences in data times is not diagnosed. Open.
    * - top's Liberty in the hand-off
      - 86 signal ports without an arc, the ``m_axis_*`` outputs among them
      - release-01
      - ``clk_core`` is generated inside the block, and the model has no arc from ``ref_clk`` to those ports.
        The port budgets under Budgets stand in for them.
    * - hand-off SPEF
-     - capacitance and resistance scaled by the kit's corner ratios
+     - capacitance and resistance scaled by the PDK's corner ratios
      - release-01
      - Sign-off scales capacitance alone, so the hand-off parasitics differ from those that were signed off.
    * - partition scan chains over length
@@ -793,7 +730,7 @@ rounds were routed without violations.
      - not run
      -
      - Maximum-length packets on all 24 channels take 4.7 ms of traffic, beyond the testbench's time budget
-       (design review R4). The overflow run uses 48 short packets against 32 pages.
+       (Design review, R4). The overflow run uses 48 short packets against 32 pages.
    * - offset estimate
      - within 64 units of the reference model's (exact in ``test=decisions``)
      - testbench
