@@ -1,12 +1,14 @@
 Runs
 ====
 
-Each row is one run of a flow or a model check that decided something. The records checks-01 and
-checks-02 show the project's own checks failing on planted faults. Figures at placement are from the
-slow_1p08V_125C corner with ideal clocks and placement parasitics, so they are estimates of the final timing.
-Figures of routed runs are sign-off's, worst over its corners and modes, and the cell area is the project's
-utilization script on the final database. signoff's own figures of each recorded run are in runs/signoff.csv.
-The top's runs up to top-05 used placeholder views of the partition (its size and pins, invented timing), so
+The table lists the runs of a flow or a model check that decided something, each with the record that describes
+it. The records checks-01 and checks-02 show the project checks failing on planted faults.
+
+Figures at placement are from the slow_1p08V_125C corner with ideal clocks and placement parasitics, and are
+therefore estimates of the final timing. Figures of routed runs are those of sign-off, worst over its corners
+and modes, and the cell area is measured by the project's utilization script on the final database. The
+figures that ``signoff`` reports for each recorded run are kept in signoff.csv beside this table. The top's
+runs up to top-05 used placeholder views of the partition (its size and pins with invented timing), and
 their figures at the partition pins are estimates too.
 
 .. list-table::
@@ -112,7 +114,6 @@ their figures at the partition pins are estimates too.
      -
      -
      - `top-04`_
-
    * - part-04
      - partition
      - placement, outline 1329.60 x 888.30
@@ -160,7 +161,7 @@ their figures at the partition pins are estimates too.
      - -2.241
      - -0.080
      - 0
-     - 0 (router); 2 rules at 4 shorted pins
+     - 0 (router), 2 rules at 4 shorted pins
      - 617,888 (56.6%)
      - `part-06`_
    * - part-07
@@ -180,17 +181,18 @@ their figures at the partition pins are estimates too.
      - -4.015
      - -0.175 (func), -3.365 (shift)
      - 0
-     - 0 (router); 2 shorts at the partitions' edge
+     - 0 (router), 2 shorts at the partitions' edge
      - 358,955 (33.67%)
      - `top-08`_
    * - top-09
      - top
-     - GDS, sign-off of parasitics, slack, electrical, clocks, routing, ir, lvs, antenna; ECO stopped
+     - GDS and sign-off of parasitics, slack, electrical, clocks, routing, ir, lvs and antenna, with the ECO
+       stopped
      - -0.613
      - -0.613
      - -0.330 (func), -0.581 (shift)
      - 0
-     - 0 (router); deck not run
+     - 0 (router), deck not run
      - not measured
      - `top-09`_
    * - part-08
@@ -243,10 +245,10 @@ their figures at the partition pins are estimates too.
      -
      -
      - `top-13`_
-
    * - top-14
      - top
-     - make signoff from a clean clone: GDS, ECO, SIGNOFF FAIL (shift hold at five APB inputs, three stale pending rows)
+     - make signoff from a clean clone: GDS, ECO, SIGNOFF FAIL (shift hold at five APB inputs, three stale
+       pending rows)
      - -0.132, +0.028 after the ECO
      -
      - -0.221 (shift), -0.057 (shift) after the ECO
