@@ -28,7 +28,9 @@ puts $channel [join $kept \n]
 close $channel
 read_sdc $sdc
 
-# The level above derates the view's arcs itself, so the view is written without this level's derates.
+# write_timing_model sets this level's derates aside in any case, and the top's derates reach only the
+# view's delay arcs. The setup and hold arcs therefore lack the 5% on the partition's own tree and input
+# paths, which flat timing applies, about 0.15 ns each at slow (make check-views on run top-15).
 unset_timing_derate
 
 # parasitics, extracted from the routes once the level is routed, at the corner's capacitance
@@ -92,5 +94,25 @@ foreach port [expr {$stage >= 4 ? $::env(VIEW_CLOCK_PORTS) : {}}] {
   utl::info FLW 954 [format "%s at %s: transition %.3f ns rising and %.3f ns falling, the driver's %.3f ns taken off" \
     $port $corner $rise $fall [expr {$driven - [latest_load $port]}]]
 }
+
+# data inputs' transition for the setup arcs
+# The view's setup and hold arcs are scalars taken at the transition on each input, and the top drives the
+# partitions' data pins over long nets, with a median transition of 0.476, 0.291 and 0.198 ns at slow, typical
+# and fast on run top-15 against 0.03 ns from the buffer of the constraints. Taken at that buffer, the setup
+# arcs were up to 0.21 ns optimistic at slow (make check-views). The setup arcs are taken at the median, and
+# the hold arcs keep the buffer, the faster edge.
+set data_transition [dict get {slow 0.48 typ 0.29 fast 0.20} $corner]
+set data_ports {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $::env(VIEW_CLOCK_PORTS)} {
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall max
+    lappend data_ports [get_full_name $port]
+  }
+}
+set_input_transition -max $data_transition [get_ports $data_ports]
+set channel [open $sdc a]
+puts $channel [format "set_input_transition -max %.4f \[get_ports {%s}\]" $data_transition $data_ports]
+close $channel
+utl::info FLW 955 [format "data inputs at %s: setup arcs at %.3f ns of transition" $corner $data_transition]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_OUT)/$::env(DESIGN_NAME)_$corner.lib
