@@ -74,7 +74,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_GDS)
 
 # ECO on the routed top, against sign-off's parasitics of the routed database, in two rounds, each a
 # variant of its own
-# One session reads the shift mode's figures of the routed database, one repairs the functional mode and
+# One session reads the shift mode's figures of the routed database, one balances the core tree on the
+# extraction at slow (flow/top/eco_clock.tcl), one repairs the functional mode and
 # one the shift mode, each against sign-off's constraints of its mode at slow and fast (flow/top/eco.tcl),
 # one repairs hold at the forwarded clocks' output ports at fast alone and one reads those ports at slow
 # alone (flow/top/eco_forwarded.tcl), two read both modes again, and the last routes the nets that the
@@ -85,10 +86,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_GDS)
 # sign-off's parasitics of that database, where only the few nets it changes are estimated.
 TOP_ECO_SPEF ?= $(SIGNOFF_OUT)/demod_top-base/parasitics
 TOP_ECO2_SPEF ?= $(SIGNOFF_OUT)/demod_top-eco/parasitics
-TOP_ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/top/, eco.tcl eco_util.tcl eco_forwarded.tcl eco_route.tcl) \
+TOP_ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/top/, eco.tcl eco_util.tcl eco_clock.tcl eco_forwarded.tcl eco_route.tcl) \
 	$(PROJECT_DIR)/scripts/forwarded_budgets.tcl
 TOP_ECO_ARGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_ESTIMATE_HOLD_MARGIN=0.2 \
-	ECO_FORWARD_HOLD_MARGIN=0.15 ECO_LOAD_BUFFER=sg13g2_buf_4 ECO_ROW_REACH=20
+	ECO_FORWARD_HOLD_MARGIN=0.15 ECO_LOAD_BUFFER=sg13g2_buf_4 ECO_ROW_REACH=20 ECO_CLOCK_TARGET=4.95
 
 # $(1): the ECO's variant, $(2): the routed database it repairs, $(3): sign-off's parasitics of that database
 define top_eco_rules
@@ -101,12 +102,14 @@ TOP_ECO_RUN_$(1) = $$(TOP_ECO_$(1)) run ECO_SPEF_DIR=$(3) ECO_CONSTRAINTS_DIR=$$
 	$$(TOP_ECO_ARGS)
 TOP_ECO_REPAIR_$(1) = $$(TOP_ECO_RUN_$(1)) RUN_SCRIPT=$$(PROJECT_DIR)/flow/top/eco.tcl 'CORNERS=slow fast'
 TOP_ECO_FORWARDED_$(1) = $$(TOP_ECO_RUN_$(1)) RUN_SCRIPT=$$(PROJECT_DIR)/flow/top/eco_forwarded.tcl
+TOP_ECO_CLOCK_$(1) = $$(TOP_ECO_RUN_$(1)) RUN_SCRIPT=$$(PROJECT_DIR)/flow/top/eco_clock.tcl CORNERS=slow
 $$(TOP_ECO_RESULTS_$(1))/6_1_fill.odb: $(2) \
 		$$(call content_stamp,$$(TOP_STAMPS)/$(1),$$(TOP_ECO_SCRIPTS) $$(wildcard $$(PROJECT_DIR)/constraints/demod_top.*.sdc),$$(TOP_ECO_ARGS) $(2)) \
 		| $$(TOP_ECO_SCRIPTS)
 	rm -f $$(TOP_ECO_RESULTS_$(1))/6_eco_*.odb $$(TOP_ECO_LOGS_$(1))/6_eco_*.log
-	$$(TOP_ECO_REPAIR_$(1)) RUN_LOG_NAME_STEM=6_eco_1_shift_before ECO_MODE=shift ECO_INPUT=$(2)
-	$$(TOP_ECO_REPAIR_$(1)) RUN_LOG_NAME_STEM=6_eco_2_func ECO_MODE=func ECO_INPUT=$(2) \
+	$$(TOP_ECO_REPAIR_$(1)) RUN_LOG_NAME_STEM=6_eco_0_shift_before ECO_MODE=shift ECO_INPUT=$(2)
+	$$(TOP_ECO_CLOCK_$(1)) RUN_LOG_NAME_STEM=6_eco_1_clock ECO_INPUT=$(2) ECO_OUTPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_clock.odb
+	$$(TOP_ECO_REPAIR_$(1)) RUN_LOG_NAME_STEM=6_eco_2_func ECO_MODE=func ECO_INPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_clock.odb \
 		ECO_OUTPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_func.odb
 	$$(TOP_ECO_REPAIR_$(1)) RUN_LOG_NAME_STEM=6_eco_3_shift ECO_MODE=shift ECO_INPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_func.odb \
 		ECO_OUTPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_shift.odb
@@ -121,7 +124,8 @@ $$(TOP_ECO_RESULTS_$(1))/6_1_fill.odb: $(2) \
 	$$(TOP_ECO_RUN_$(1)) 'CORNERS=slow fast' RUN_SCRIPT=$$(PROJECT_DIR)/flow/top/eco_route.tcl \
 		RUN_LOG_NAME_STEM=6_eco_8_route ECO_INPUT=$$(TOP_ECO_RESULTS_$(1))/6_eco_forwarded.odb ECO_SDC=$$(TOP_RESULTS)/6_final.sdc
 	mkdir -p $$(TOP_ECO_REPORTS_$(1))
-	grep -h -e FLW-1101 -e FLW-1104 -e FLW-1105 -e FLW-1122 -e FLW-1126 -e FLW-1130 $$(TOP_ECO_LOGS_$(1))/6_eco_[1-8]_*.log \
+	grep -h -e FLW-1101 -e FLW-1104 -e FLW-1105 -e FLW-1122 -e FLW-1126 -e FLW-1130 -e FLW-1142 -e FLW-1143 -e FLW-1144 \
+		$$(TOP_ECO_LOGS_$(1))/6_eco_[0-8]_*.log \
 		> $$(TOP_ECO_REPORTS_$(1))/6_eco_figures.log
 
 $$(TOP_ECO_RESULTS_$(1))/6_final.odb: $$(TOP_ECO_RESULTS_$(1))/6_1_fill.odb
