@@ -56,9 +56,9 @@ proc is_delay_cell {inst} {
 
 # sink times from the PLL's output, a partition's with its view's latency
 # The view's latency is one figure, while the partition's first clock buffer slows with the transition at
-# its pin. On run top-15 flat timing gave the partitions' latest registers 0.015, 0.019, 0.088 and
-# 0.161 ns after pin arrival plus view latency, at 0.086, 0.087, 0.222 and 0.455 ns of transition on
-# u_part0 to u_part3, so 0.39 ns for each ns of transition over 0.045 ns is added.
+# its pin. On run top-15 flat timing gave the latest registers of u_part0 to u_part3 0.015, 0.019, 0.161
+# and 0.088 ns after pin arrival plus view latency, at 0.086, 0.087, 0.455 and 0.222 ns of transition, so
+# 0.39 ns for each ns of transition over 0.045 ns is added.
 proc sink_time {pin} {
   set arrival [expr {[get_property $pin arrival_max_rise] - [get_property $::root arrival_max_rise]}]
   if {[get_property [get_cells -of_objects $pin] ref_name] eq "demod_part"} {
