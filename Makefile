@@ -55,8 +55,8 @@ model-check:
 # constraints before routing
 early: part-early top-early
 
-# the partition's views come from its placed database, so the top's early run follows the partition; run with
-# make -j3 so that the two benches and the flow go side by side, each on NUM_CORES threads
+# the top's early run reads the partition's views from its placed database, so it follows the partition
+# run with make -j3 to put the two benches and the flow side by side, each on NUM_CORES threads
 ci: lock bench-top bench-part ci-flow check-reset-x
 
 # after placement, the scan shift of the placed partition runs beside the rest
@@ -74,12 +74,10 @@ clean:
 	rm -rf build/part build/top build/signoff
 
 # full sign-off
-# Each level is built to GDS from the committed files. Each routed level's parasitics come from a first
-# sign-off run of extraction, slack and electrical; the scripted ECO of each level repairs it against them,
-# and the ECO's database is signed off in full. The top is built on the views of the partition's ECO beside
-# the partition's full sign-off, and its own sign-off follows both, since the top's levels check reads the
-# partition's run. A level that fails still lets the rest run, and the target fails at the end. It runs
-# outside CI, takes about four hours, and runs two jobs of NUM_CORES threads side by side.
+# Each level's ECO repairs it against the parasitics of a first sign-off run of extraction, slack and
+# electrical, and the ECO's database is signed off in full. The top's sign-off waits for the partition's,
+# because the top's levels check reads the partition's run. A level that fails still lets the rest run, and
+# the target fails at the end. Two jobs of NUM_CORES threads run side by side.
 SIGNOFF_STATUS = build/signoff/status
 PART_BASE_SIGNOFF = build/signoff/demod_part-base
 TOP_BASE_SIGNOFF = build/signoff/demod_top-base
@@ -92,7 +90,7 @@ SIGNOFF_CHECKS = check-timing check-views check-clock check-clock-part check-uti
 .PHONY: signoff signoff-part-base signoff-part-eco signoff-part signoff-top-gds signoff-top-base signoff-top-eco \
 	signoff-top-eco-base signoff-top-eco2 signoff-top signoff-checks
 
-# the base runs' verdicts are kept apart: the ECOs exist to repair what they find
+# the base runs' verdicts are kept apart, since the ECOs repair what they find
 signoff-part-base: part-gds
 	mkdir -p build/signoff/base-status
 	$(SIGNOFF) run signoff/demod_part.toml --only parasitics,slack,electrical -j $(NUM_CORES) \
@@ -145,9 +143,7 @@ signoff:
 	@for status in build/signoff/base-status/* $(SIGNOFF_STATUS)/*; do echo "$$(basename $$status): exit $$(cat $$status)"; done
 	@test -d $(SIGNOFF_STATUS) && ! grep -L -x 0 $(SIGNOFF_STATUS)/* | grep -q .
 
-# release
-# After make signoff, the release bars at each level on the same databases, side by side, then the
-# hand-off views.
+# release bars and hand-off on the databases of make signoff
 RELEASE_RUN ?= release
 .PHONY: release
 release:

@@ -1,4 +1,4 @@
-# abstract of a level, from the database that its views target names
+# abstract
 read_db $::env(VIEW_SOURCE).odb
 set lef $::env(VIEW_OUT)/$::env(DESIGN_NAME).lef
 write_abstract_lef -bloat_occupied_layers $lef

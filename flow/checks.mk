@@ -45,9 +45,7 @@ $(TIMING_TARGETS): check-timing-%: $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 		| tee $(OWN_CHECKS)/timing_$*.log
 
 # the partition's views against flat timing, at the partitions' pins
-# Each corner loads the top once with the partition's Liberty view of that corner and once flat, in sta
-# sessions of their own, and compares their tables. The views are those beside the partition's final
-# database, where the top's flow finds them.
+# Each corner is timed once on the partition's Liberty view and once flat, in sessions of their own.
 VIEW_LIB_DIR ?= $(PART_FINAL)
 VIEW_COMPARE = $(FLAT_STA) $(PROJECT_DIR)/scripts/view_compare.tcl
 VIEW_CHECK = $(SHELL) -c 'VIEW_SIDE=view $(VIEW_COMPARE) && VIEW_SIDE=flat $(VIEW_COMPARE) && VIEW_SIDE=compare $(VIEW_COMPARE)'

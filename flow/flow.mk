@@ -18,14 +18,13 @@ PART_SETTINGS = $(PART_CONFIG) $(PART_DESIGN) $(addprefix $(PROJECT_DIR)/flow/pa
 	$(wildcard $(PROJECT_DIR)/constraints/demod_part.*.sdc)
 
 # content stamps
-# A stage depends on a stamp that holds the checksums of its own inputs, which make rewrites while it reads
-# this file and only when a checksum has changed. A stage is therefore redone when the content of an input
-# changes, whatever the dates, and not when a file is only touched. Its inputs stay order-only prerequisites,
-# so a missing one still stops make. The databases that one stage hands to the next are compared by date.
-# Paths inside the project are recorded relative to it, so a checkout elsewhere keeps its stamps.
+# A stage depends on a stamp of its inputs' checksums, which make rewrites only when a checksum changes. A
+# stage is redone when an input's content changes, and not when a file is only touched. The inputs stay
+# order-only prerequisites, so a missing one still stops make. Databases passed between stages are compared
+# by date. Paths are recorded relative to the project, so a checkout elsewhere keeps its stamps.
 # call: $(call content_stamp,STAMP,FILES,TEXT) gives STAMP
-# Each make writes its checksums to a file of its own first, since makes that run side by side read the
-# same stamps, and a shared scratch file let one of them take a half-written copy for a change.
+# Each make writes its checksums to a file of its own first, because makes running side by side read the
+# same stamps and a shared scratch file let one of them read a half-written copy as a change.
 content_stamp = $(shell mkdir -p $(dir $(1)) && cd $(PROJECT_DIR) && \
 	{ sha1sum $(patsubst $(PROJECT_DIR)/%,%,$(sort $(2))) 2>&1; echo '$(3)'; } > $(1).new.$$$$ && \
 	{ cmp -s $(1).new.$$$$ $(1) && rm $(1).new.$$$$ || mv $(1).new.$$$$ $(1); })$(1)
@@ -67,7 +66,7 @@ $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(PART_ORFS) do-gds
 
-# ECO on the routed partition, against sign-off's parasitics of the routed database, as its own variant
+# ECO against sign-off's parasitics, as a variant of its own
 PART_ECO_RESULTS = $(PART_WORK)/results/ihp-sg13g2/demod_part/eco
 PART_ECO_SPEF ?= $(SIGNOFF_OUT)/demod_part/parasitics
 PART_ECO_SCRIPT = $(PROJECT_DIR)/flow/part/eco.tcl
@@ -99,9 +98,9 @@ part-final: $(PART_RESULTS)/6_final.odb
 part-gds: $(PART_RESULTS)/6_final.gds
 
 # abstract and timing views for the top
-# They are written from the placed partition until the routed one exists (PART_VIEW_STAGE=6_final, and
-# PART_VIEW_VARIANT=eco after an ECO), each corner in an openroad session of its own, beside the database they
-# come from, where the top finds them (PART_VIEWS).
+# They come from the placed partition until the routed one exists (PART_VIEW_STAGE=6_final, and
+# PART_VIEW_VARIANT=eco after an ECO). Each corner is written in an openroad session of its own, beside the
+# database it comes from, where the top finds it (PART_VIEWS).
 PART_VIEW_STAGE ?= 3_place
 PART_VIEW_VARIANT ?= base
 PART_VIEW_DIR = $(PART_WORK)/results/ihp-sg13g2/demod_part/$(PART_VIEW_VARIANT)

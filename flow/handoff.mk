@@ -1,9 +1,5 @@
-# hand-off views
-# Both levels' views come from each level's final database (base, or eco after an ECO), the PLL's from its
-# generator. Every view is read back by the tool that takes it, and the manifest lists each file with its
-# checksum, level, source, the commit and the run (HANDOFF_RUN). The top's views are built on the
-# partition's hand-off views, and the partition's abstract must be the one the top was built on
-# (PART_VIEWS).
+# The top's views are built on the partition's hand-off views, and the partition's abstract must be the one
+# the top was built on (PART_VIEWS).
 HANDOFF ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_WORK ?= $(HANDOFF)-work
 HANDOFF_RUN ?=
@@ -144,7 +140,7 @@ $(HANDOFF_PLL_VIEWS): $(HANDOFF_PLL)/%: $(PROJECT_DIR)/views/pll/%
 	mkdir -p $(dir $@)
 	cp $< $@
 
-# read-back
+# read-back by the tool that takes each view
 # call: $(call handoff_check,LOG,COMMAND) runs COMMAND into LOG, which is kept only when it passes
 handoff_check = mkdir -p $(HANDOFF_READBACK) && set -o pipefail && $(2) 2>&1 | tee $(1).new && mv $(1).new $(1)
 
@@ -196,7 +192,6 @@ $(HANDOFF_PLL_LOGS): $(HANDOFF_READBACK)/pll_%.log: $(HANDOFF_PLL_VIEWS) $(HANDO
 	$(call handoff_check,$@,HANDOFF_CORNER=$* HANDOFF_OUT=$(HANDOFF_READBACK)/pll $(HANDOFF_PLL_CHECK))
 
 # manifest
-# Every file of the hand-off with its level and source: the database, constraint or generator it came from.
 # call: $(call handoff_entries,LEVEL,DATABASE) gives FILE|LEVEL|SOURCE for each of a level's files
 handoff_entries = $(foreach file,$(1).lef $(1).v $(1).extraction.txt \
 		$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef),$(1)/$(file)|$(1)|$(2)) \

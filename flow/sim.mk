@@ -5,9 +5,8 @@ SIM_THREADS ?= 2
 .PHONY: check-scan check-reset-x check-sim-cases
 
 # scan shift
-# check-scan shifts every chain of SCAN_TOP's netlists and compares each length with the flow's chain
-# reports. The top's chains 0 to 7 are the partitions' two chains in turn, and its report numbers its own
-# chains by their scan ports. SCAN_LENGTHS (L0,L1,...) stands in for the reports of a netlist that has none.
+# The top's chains 0 to 7 are the partitions' two chains in turn, and its report numbers its own chains by
+# their scan ports. SCAN_LENGTHS (L0,L1,...) stands in for the reports of a netlist that has none.
 SIM_PART_RESULTS ?= $(SIM_PROJECT)/build/part/results/ihp-sg13g2/demod_part/base
 SIM_PART_REPORTS ?= $(SIM_PROJECT)/build/part/reports/ihp-sg13g2/demod_part/base
 SIM_TOP_RESULTS ?= $(SIM_PROJECT)/build/top/results/ihp-sg13g2/demod_top/base
@@ -52,8 +51,7 @@ check-scan: $(SCAN_SOURCES) $(SCAN_REPORT_FILES)
 	$(SCAN_SHIFT) -top $(SCAN_TOP) -work $(SIM_WORK)/$(SCAN_TOP) $(SCAN_REPORTS) $(SCAN_SOURCES)
 
 # four-state reset simulation
-# Icarus runs the RTL of each level with the kit's cell and SRAM models and the PLL model in place of its
-# black box.
+# The PLL model takes the place of the PLL's black box.
 SIM_RTL := $(filter-out demod_pll.v,$(notdir $(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_PROJECT)/design.json)))
 SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -80,8 +78,7 @@ check-reset-x:
 	cat $(SIM_WORK)/reset_x/top.log
 
 # bad inputs
-# Each must fail, and for its own reason: a cut chain delivers nothing, a chain without one flop is one short,
-# and a register without its reset leaves a control output unknown. The scan cases edit SCAN_PART_NETLIST.
+# Each case must fail, and for the reason that it plants. The scan cases edit SCAN_PART_NETLIST.
 SIM_CASES = $(SIM_WORK)/cases
 SIM_CASE_LENGTHS = $(if $(SCAN_LENGTHS),-lengths $(SCAN_LENGTHS),-report $(SCAN_PART_REPORT))
 

@@ -1,5 +1,4 @@
-# timing view of one corner: the views targets run this once for each corner, with CORNERS holding that corner
-# alone, since with several corners loaded every view gets the slow corner's clock-to-output
+# one corner a session, because with several corners loaded every view gets the slow corner's clock-to-output
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -28,7 +27,7 @@ puts $channel [join $kept \n]
 close $channel
 read_sdc $sdc
 
-# The level above derates the view's arcs itself, so the view is written without this level's derates.
+# the level above derates the view's arcs itself, so the view is written without this level's derates
 unset_timing_derate
 
 # parasitics, extracted from the routes once the level is routed, at the corner's capacitance

@@ -1,7 +1,5 @@
-# timing and electrical repair on the routed partition, with sign-off's parasitics
 # The flow's own extraction reads the routed partition faster than sign-off does, so the last misses are
-# repaired here against sign-off's extraction of each corner, and only the nets around a changed cell are
-# routed again.
+# repaired against sign-off's extraction of each corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -56,8 +54,9 @@ foreach name [sign_off_violators max_slew] {
   }
 }
 
-# drivers over their load limit with sign-off's parasitics, which repair_design may read under it: each
-# such net gets a buffer beside its driver, which then drives only that buffer's input
+# drivers over their load limit with sign-off's parasitics
+# repair_design may read such a net under the limit, so each one gets a buffer beside its driver, which then
+# drives only that buffer's input.
 set load_drivers {}
 foreach name [sign_off_violators max_capacitance] {
   set pin [get_pins $name]

@@ -1,4 +1,4 @@
-# tracks on the cells' pin grid: 0.48 across and 0.42 along the 3.78 um rows
+# tracks on the cells' pin grid, 0.48 um across and 0.42 um along the rows
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

@@ -19,7 +19,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # macros
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-# The 512x32 memory is not in the platform folder, so both top SRAMs come from the kit.
+# the 512x32 memory is not in the platform folder, so both top SRAMs come from the kit
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 PLL_VIEWS = $(PROJECT_DIR)/views/pll
 export ADDITIONAL_LEFS = $(PLL_VIEWS)/demod_pll.lef $(PART_LEF) $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
@@ -41,8 +41,7 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# The outline follows the partition's abstract and the plan's channels, strip and east column, and the
-# macro script derives every position from the core's edges and the macros' sizes.
+# the outline follows from the partition's abstract, the channels, the strip and the east column
 export TOP_VERTICAL_CHANNEL = 39.84
 export TOP_HORIZONTAL_CHANNEL = 37.80
 export TOP_STRIP_HEIGHT = 370.0
@@ -72,7 +71,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/move_off_array.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/move_off_array.tcl
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
-# repair margins: run top-08 left 100 slew and 41 load misses at sign-off on long nets
+# repair margins, since run top-08 left 100 slew and 41 load misses at sign-off on long nets
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
@@ -92,7 +91,7 @@ export SHIFT_HOLD_MARGIN = 0.1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
-# Metal1 is left to the detailed router for pin access.
+# Metal1 is left to the detailed router for pin access
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -1,10 +1,7 @@
-# timing and electrical repair of the routed top in one mode, against sign-off's parasitics
 # The flow times the functional mode alone, and its extraction reads the long nets of the strip and the
-# channels faster than sign-off does. Each mode is repaired in a session of its own, with the constraints
-# that sign-off reads: OpenSTA fails with both modes in one session (ORD-2018 once a second mode's port
-# budgets have reference pins) and crashes on delete_generated_clock, so neither a second mode nor a
-# change of constraints inside one session serves. The nets that a session changes lose their wires, and
-# flow/top/eco_route.tcl routes them once both modes are repaired.
+# channels faster than sign-off does, so each mode is repaired here with sign-off's constraints and
+# parasitics. Each mode takes a session of its own, because OpenSTA fails with both modes in one session
+# (ORD-2018 once a second mode's port budgets have reference pins) and crashes on delete_generated_clock.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

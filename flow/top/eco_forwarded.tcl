@@ -1,14 +1,11 @@
-# hold at the forwarded clocks' output ports, one corner a session
-# Flat timing checks the interface's budgets against sample_clk and stream_clk at their ports
-# (scripts/forwarded_budgets.tcl), and in run top-14 the stream outputs missed hold against stream_clk by
-# 0.753 ns at slow and 0.361 ns at fast: stream_clk is balanced to the core registers' mean arrival, the
-# m_axis registers are clocked 0.8 ns (slow) before that mean, and the port's buffer and wire add 0.5 ns
-# to the forwarded clock. The clock cannot move instead: at fast, the outputs' hold and m_axis_tready's
-# hold against the same clock leave a window of 15 ps. Each output port that misses gets delay cells ahead
-# of its port buffer, where its setup budget has 3 ns to spare. With both corners loaded the forwarded
-# clocks' latency mixes them (hold -3.900 ns at fast where flat timing reads -0.361), so the session holds
-# one corner, CORNERS, and flow/top/eco.tcl's repair_timing, which needs both, leaves these ports alone.
-# Without ECO_OUTPUT the session prints the groups' figures alone.
+# In run top-14 the stream outputs missed hold against stream_clk by 0.753 ns at slow and 0.361 ns at fast.
+# stream_clk is balanced to the core registers' mean arrival, the m_axis registers are clocked 0.8 ns (slow)
+# before that mean, and the port's buffer and wire add 0.5 ns to the forwarded clock. The clock cannot move
+# instead, because at fast the outputs' hold and m_axis_tready's hold against the same clock leave a window
+# of 15 ps. Each output port that misses gets delay cells ahead of its port buffer, where its setup budget
+# has 3 ns to spare. With both corners loaded the forwarded clocks' latency mixes them (hold -3.900 ns at
+# fast where flat timing reads -0.361), so a session holds one corner, and eco.tcl's repair_timing, which
+# needs both, leaves these ports alone.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -46,6 +43,8 @@ proc forwarded_figures {label} {
   }
 }
 forwarded_figures "before the repair"
+
+# without ECO_OUTPUT the session only reads the figures
 if {![info exists ::env(ECO_OUTPUT)]} {
   exit
 }

@@ -1,10 +1,7 @@
-# routing of the ECO's nets, antenna repair and fill
-# The repair sessions (flow/top/eco.tcl) leave every net they changed without wires and every other net
-# routed. The global router takes only nets without wires and keeps the others' guides, so here it
-# routes the ECO's nets alone, with the routing layers and layer adjustments of the flow's global route
-# stage (flow/top/pre_global_route.tcl), which the database keeps, as it keeps the tracks of
-# flow/top/tracks.tcl. Those adjustments, not the floorplan's (flow/top/fastroute.tcl), keep Metal4 and
-# TopMetal1 whole in the vertical channel.
+# The repair sessions leave every net they changed without wires. The global router takes only nets
+# without wires and keeps the others' guides, so it routes the ECO's nets alone, with the tracks and the
+# layer adjustments of the flow's global route stage (pre_global_route.tcl), which the database keeps.
+# Those adjustments, not fastroute.tcl's, keep Metal4 and TopMetal1 whole in the vertical channel.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -166,8 +166,8 @@ proc eco_keep_on_rows {before} {
 # misses that repair_design leaves
 # On run top-10's database repair_design left a driver 300 um from its load over the slew limit, an SRAM
 # input over its own 0.6 ns limit, an SRAM output over its load limit and a buffer driving 11 SRAM pins,
-# all of which sign-off's parasitics put over a limit. Each such pin is mended directly: a driver over its
-# slew or load limit, or a load whose driver is, gets a buffer beside the driver, and a macro input a
+# all of which sign-off's parasitics put over a limit. Each such pin is mended directly. A driver over its
+# slew or load limit, or a load whose driver is, gets a buffer beside the driver, and a macro input gets a
 # buffer beside the input. A driver over the fanout limit hands its farther half of the loads to a
 # buffer among them. Ports and pins more than ECO_ROW_REACH um from a row, such as the partitions' pins
 # on the channels, are left as they are.
@@ -359,7 +359,7 @@ proc eco_path_crosses {path_end changed} {
 }
 
 proc eco_estimated_hold {margin instances} {
-  # delays at fast; the slow delays are about 2.5 times these
+  # delays at fast, which are about 2.5 times longer at slow
   set cells {{0.22 sg13g2_dlygate4sd3_1} {0.11 sg13g2_dlygate4sd2_1} {0.06 sg13g2_dlygate4sd1_1} {0.03 sg13g2_buf_2}}
   set inserted 0
   set skipped {}

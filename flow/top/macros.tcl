@@ -21,7 +21,7 @@ proc place {inst x y orientation {exact {}}} {
 }
 
 # partitions
-# All four pin zones face the vertical channel: the east ones are mirrored about the y axis. The rows
+# All four pin zones face the vertical channel, so the east ones are mirrored about the y axis. The rows
 # start on the row grid above the strip, so the mirrored copies stay on the track grid.
 set parts {}
 foreach index {0 1 2 3} {

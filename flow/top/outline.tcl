@@ -1,4 +1,4 @@
-# die and core of the top (DIE_AREA then CORE_AREA, in um) from the size of the partition's abstract
+# partition size from its abstract
 lassign $argv lef vertical_channel horizontal_channel strip_height east_column
 
 set channel [open $lef]
@@ -12,10 +12,10 @@ proc round_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
-# Across: two partitions, the vertical channel and the east column, widened to the Metal2 pitch. Up: the
-# south strip, grown to whole rows so that the partitions start on a row, then two partitions with the
-# horizontal channel between them. The margins outside the core hold the pins (ten Metal2 pitches at the
-# sides, four rows at the bottom and top).
+# Across, the core holds two partitions, the vertical channel and the east column widened to the Metal2
+# pitch. Upward it holds the south strip, grown to whole rows so that the partitions start on a row, then
+# two partitions with the horizontal channel between them. The margins outside the core hold the pins (ten
+# Metal2 pitches at the sides, four rows at the bottom and top).
 set pitch 0.48
 set row 3.78
 set margin_x [expr {10 * $pitch}]
@@ -24,5 +24,7 @@ set core_width [expr {2 * $part_width + $vertical_channel + [round_up $east_colu
 set core_height [expr {[round_up $strip_height $row] + 2 * $part_height + $horizontal_channel}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+
+# DIE_AREA then CORE_AREA, in um
 puts [format "0 0 %.2f %.2f %.2f %.2f %.2f %.2f" $die_width $die_height $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -3,8 +3,8 @@
 # capacitance unless they are set, so the strip and channel nets that the router takes up to TopMetal1
 # were timed as ideal wires until extraction. Each routing layer is set here for every corner, from the
 # platform's figures or, where it has none, from the technology LEF. Capacitance follows sign-off's RC
-# corners: the parasitics of run top-10's sign-off are the flow's extraction at 1.12 times its
-# capacitance at slow and 0.88 times at fast.
+# corners, whose parasitics in run top-10 were the flow's extraction at 1.12 times its capacitance at slow
+# and 0.88 times at fast.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -31,10 +31,10 @@ set packet_x0 [lindex [inst_box [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist *u_p
 # west, beside the sample input stage above the PLL ring
 pin_region left [expr {$ring_y1 + 5.0}] [expr {$array_y0 - 5.0}] {smp_* sample_clk}
 
-# south: the reference and reset between the ring and the lookup banks, the test controls under the hub
+# south, the reference and reset between the ring and the lookup banks, the test controls under the hub
 pin_region bottom [expr {$ring_x1 + 5.0}] [expr {$lookup_x0 - 5.0}] {ref_clk rst_n}
 pin_region bottom [expr {$lookup_x1 + 20.0}] [expr {$packet_x0 - 20.0}] {test_mode scan_en scan_in* scan_out*}
 
-# east: the stream beside the strip's east end, APB in the column above it
+# east, the stream beside the strip's east end, APB in the column above it
 pin_region right [expr {$core_y0 + 10.0}] [expr {$array_y0 + 200.0}] {m_axis_* stream_clk stream_reset_n}
 pin_region right [expr {$array_y0 + 220.0}] [expr {$array_y0 + 900.0}] {pclk presetn s_apb_*}

@@ -30,9 +30,8 @@ utl::info FLW 992 "u_pll/REF held out of the tree of [$::pll_ref_net getName]"
 # The north partitions' inputs are reached up the vertical channel and along the horizontal one, about
 # 1,660 um from the mouth, and the channels hold no rows. A shared line driven from the strip carried all
 # four partitions' loads and both channel runs (u_smp_router.bus_q[2] at 721 fF against 600 at sign-off in
-# run top-10), while the flow's estimate kept it under the repair's limit. Each
-# net into u_part2 and u_part3 gets a buffer in the strip's top rows under the mouth, which takes the north
-# loads off the strip's driver.
+# run top-10), while the flow's estimate kept it under the repair's limit. Each net into u_part2 and u_part3
+# gets a buffer in the strip's top rows under the mouth, which takes the north loads off the strip's driver.
 source $::env(DESIGN_DIR)/floorplan_util.tcl
 set block [ord::get_db_block]
 lassign [partition_array_box] array_x0 array_y0 array_x1 array_y1

@@ -1,8 +1,8 @@
 source $::env(DESIGN_DIR)/floorplan_util.tcl
 
 # routing resources by layer
-# Metal2 and Metal3 take most of the cells' pin access, so they are derated most where cells are: in the
-# strip and the east column. The channels hold no cells, and the vertical one carries the north
+# Metal2 and Metal3 take most of the cells' pin access, so they are derated most where the cells are, in
+# the strip and the east column. The channels hold no cells, and the vertical one carries the north
 # partitions' 124 nets and their clocks on 83 tracks each of Metal2 and Metal4 and 17 of TopMetal1, so
 # every layer keeps all its tracks in the channels. With Metal2 derated there as well (run top-12),
 # global routing took u_part3's clock round by the east column, 3,400 um, and estimated 3.65 ns of slew

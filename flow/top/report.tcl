@@ -1,5 +1,4 @@
-# placed timing at one corner, macro legality and channel tracks: make top-report runs this through ORFS with
-# CORNERS set to that corner alone
+# placed timing at the one corner in CORNERS
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(DESIGN_DIR)/floorplan_util.tcl

@@ -65,9 +65,9 @@ foreach pattern {*u_aa0* *u_aa1*} {
 cut_rows_at $keepouts
 
 # placement blockages
-# Every stretch of the core without rows gets a hard blockage: the partitions' array with both
-# channels, the PLL ring and the SRAMs with their halos. Stretches with the same ends in successive rows
-# make one rectangle.
+# Every stretch of the core without rows (the partitions' array with both channels, the PLL ring and the
+# SRAMs with their halos) gets a hard blockage. Stretches with the same ends in successive rows make one
+# rectangle.
 proc spans_without_rows {y0 y1} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

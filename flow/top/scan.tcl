@@ -152,7 +152,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
   lappend chains $chain
 }
 
-# a tree is named by its source: the clock port or the driving pin
+# a tree is named by its source, the clock port or the driving pin
 proc ::tree_name {net} {
   foreach bterm [$net getBTerms] {
     return [$bterm getName]

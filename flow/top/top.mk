@@ -72,17 +72,11 @@ TOP_GDS_EMPTY = RM_IHPSG13_.P_BITKIT_.*|demod_pll
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_GDS)
 	$(TOP_ORFS) do-gds 'GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)'
 
-# ECO on the routed top, against sign-off's parasitics of the routed database, in two rounds, each a
-# variant of its own
-# One session reads the shift mode's figures of the routed database, one repairs the functional mode and
-# one the shift mode, each against sign-off's constraints of its mode at slow and fast (flow/top/eco.tcl),
-# one repairs hold at the forwarded clocks' output ports at fast alone and one reads those ports at slow
-# alone (flow/top/eco_forwarded.tcl), two read both modes again, and the last routes the nets that the
-# repairs changed (flow/top/eco_route.tcl). The figures and step times of every session are gathered in
-# 6_eco_figures.log. The repairs time the nets they change on estimates from placement, and the detailed
-# router moves some neighbours too, so the first round (eco, on the flow's database) left shift hold misses
-# of up to 0.033 ns that its estimate did not show; the second (eco2) repairs the first's database against
-# sign-off's parasitics of that database, where only the few nets it changes are estimated.
+# ECO against sign-off's parasitics, in two rounds, each a variant of its own
+# The repairs time the nets they change on estimates from placement, and the detailed router moves some
+# neighbours too, so the first round (eco, on the flow's database) left shift hold misses of up to 0.033 ns
+# that its estimate did not show. The second round (eco2) repairs the first's database against sign-off's
+# parasitics of that database, where only the few nets it changes are estimated.
 TOP_ECO_SPEF ?= $(SIGNOFF_OUT)/demod_top-base/parasitics
 TOP_ECO2_SPEF ?= $(SIGNOFF_OUT)/demod_top-eco/parasitics
 TOP_ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/top/, eco.tcl eco_util.tcl eco_forwarded.tcl eco_route.tcl) \
@@ -90,7 +84,8 @@ TOP_ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/top/, eco.tcl eco_util.tcl eco
 TOP_ECO_ARGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_ESTIMATE_HOLD_MARGIN=0.2 \
 	ECO_FORWARD_HOLD_MARGIN=0.15 ECO_LOAD_BUFFER=sg13g2_buf_4 ECO_ROW_REACH=20
 
-# $(1): the ECO's variant, $(2): the routed database it repairs, $(3): sign-off's parasitics of that database
+# call: $(eval $(call top_eco_rules,VARIANT,DATABASE,SPEF)) gives the rules that repair DATABASE against
+# sign-off's parasitics SPEF as VARIANT
 define top_eco_rules
 TOP_ECO_RESULTS_$(1) = $$(TOP_WORK)/results/ihp-sg13g2/demod_top/$(1)
 TOP_ECO_REPORTS_$(1) = $$(TOP_WORK)/reports/ihp-sg13g2/demod_top/$(1)
