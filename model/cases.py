@@ -118,9 +118,9 @@ def contention():
     rng = scenario.rng
     used = set()
 
-    # channels 0 to 7 carry the same waveform with the same noise and phase, so every slot 0 and slot 1 finishes
-    # its access address in the same sample, one partition sample (five cycles) apart; channels 8 to 11 follow
-    # two samples later
+    # Channels 0 to 7 carry the same waveform with the same noise and phase, so every slot 0 and slot 1 finishes
+    # its access address in the same sample, one partition sample (five cycles) apart. Channels 8 to 11 follow
+    # two samples later.
     for group, start, noise in ((range(0, 4), 60.25, 101), (range(4, 8), 60.25, 101), (range(8, 12), 62.25, 102)):
         for c, address in zip(group, bucket_addresses(rng, used, 4)):
             scenario.place(address)
@@ -191,8 +191,8 @@ def acquisition():
     rng = scenario.rng
     used = set()
 
-    # two slots of each partition, with soft thresholds above what le_pre and zb[0] reach, so that every
-    # detection comes from a hypothesis; the tracker is off so that the offsets stay as sent. The signals are
+    # Two slots of each partition have soft thresholds above what le_pre and zb[0] reach, so that every
+    # detection comes from a hypothesis. The tracker is off so that the offsets stay as sent. The signals are
     # weak, 14 of the input's 127 steps, so that the low bits of every sample carry its phase.
     scenario.active = list(range(8))
     scenario.writes += [(0x010, 0x800), (0x030, 0x03FF0082)]

@@ -1,5 +1,4 @@
-# openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_ODB (placed partition), CHECK_CONFIG (its
-# flow settings, one or more files) and optionally CHECK_EDIT (a script applied to the database before the check) in the environment
+# floorplan targets
 set halo 10.0
 set zone_width 300.0
 set zone_slack 20.0
@@ -9,7 +8,7 @@ set chain_count 2
 set signal_layers {Metal2 Metal5}
 set pin_layers {Metal2 Metal4}
 set supply_pin_layer TopMetal1
-# master, orientation, and where it sits: north or south edge, west or east end
+# each SRAM's master, orientation, edge and end
 set placements {
   RM_IHPSG13_1P_512x32_c2_bm_bist R0 north west
   RM_IHPSG13_2P_256x32_c2_bm_bist R0 north east
@@ -138,7 +137,7 @@ foreach row [$block getRows] {
   }
 }
 
-# utilization: standard cells over the core less the macros and their halos
+# utilization over the core less the macros and their halos
 set cell_area 0.0
 set keepout_area 0.0
 foreach keepout $keepouts {

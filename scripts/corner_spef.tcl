@@ -2,7 +2,7 @@
 # The kit's extraction rules hold one corner. Sign-off times slow with the maximum RC and fast with the
 # minimum, which are the flow's extraction with its capacitance at 1.12 and 0.88 times (the C_UNIT line of
 # sign-off's parasitics in runs part-08 and top-10, whose bodies equal the flow's SPEF). The copy differs
-# from the SPEF in that line alone, and is written once for each source and corner, and again when the source is newer.
+# from the SPEF in that line alone, and is written again only when the source is newer.
 proc corner_spef {spef corner folder} {
   set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   if {$scale == 1.0} {

@@ -1,12 +1,10 @@
-# openroad -no_init -exit scripts/feed_points.tcl, with FEEDS_ODB (the top after its floorplan) and FEEDS_TOML
-# (the top's sign-off configuration) in the environment: rewrites the configuration's [power] table
 read_db $::env(FEEDS_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set um [expr {double([$block getDbUnitsPerMicron])}]
 
-# digital supplies: the TopMetal2 stripes' ends on the west and east edges and the TopMetal1 stripes' south ends,
-# each 1 um inside the die
+# digital supplies at the TopMetal2 stripes' ends on the west and east edges and the TopMetal1 stripes'
+# south ends, each 1 um inside the die
 proc point {layer x y} {
   return [format {["%s", %.2f, %.2f]} $layer $x $y]
 }
@@ -33,7 +31,7 @@ foreach name {VDD VSS} {
   lappend sources $name [lsort -unique $points]
 }
 
-# analog supplies: their own pins on the west edge
+# analog supplies at their own pins on the west edge
 foreach name {VDDA VSSA} {
   set points {}
   foreach bpin [[$block findBTerm $name] getBPins] {

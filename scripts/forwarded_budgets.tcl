@@ -1,9 +1,8 @@
 # the interface's budgets against the forwarded clocks
 # The channelizer launches the samples and takes smp_ready on sample_clk, and the DMA's stream port runs on
 # stream_clk, so the interface's budgets (3.3 ns on smp_*, 4.2 ns on m_axis_*, at least 0 ns) hold against
-# those clocks at their ports too. Each group is {name clock direction budget ports}. Flat timing
-# (scripts/flat_timing.tcl) checks them and the top's ECO (flow/top/eco_forwarded.tcl) repairs hold
-# against them, each with one corner loaded, since with several a generated clock's latency mixes them.
+# those clocks at their ports too. Each group is {name clock direction budget ports}. Flat timing and the
+# top's ECO load one corner when they use them, since with several a generated clock's latency mixes them.
 set ::forwarded_budgets {
   sample_inputs sample_clk input 3.3 {smp_valid smp_i[*] smp_q[*] smp_tag[*]}
   sample_ready sample_clk output 3.3 {smp_ready}

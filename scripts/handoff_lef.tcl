@@ -11,8 +11,8 @@ proc fail {message} {
 }
 
 # what each level's abstract must show
-# supply: pin, use, layer and the edges that the pin must reach
-# blocked: layers whose obstruction covers the whole outline
+# supply gives each pin's use, layer and the edges that it must reach, and blocked the layers whose
+# obstruction covers the whole outline.
 switch $level {
   demod_part {
     set supply {VDD POWER TopMetal1 {south north} VSS GROUND TopMetal1 {south north}}

@@ -9,7 +9,7 @@ proc fail {message} {
   puts "FAIL (pll): $message"
 }
 
-# figures of the specification
+# the PLL's figures
 set width 280.0
 set height 220.0
 set setup_ns 2.0
@@ -103,7 +103,7 @@ foreach pin $controls {
   }
 }
 
-# arcs: the control checks above, the bypass from REF to CLKOUT, and none at LOCK
+# arcs of the control checks above, the bypass from REF to CLKOUT, and none at LOCK
 foreach arc_set [$cell timing_arc_sets] {
   set from [[$arc_set from] name]
   set to [[$arc_set to] name]

@@ -182,7 +182,7 @@ if {[llength $endpoints]} {
   fail unconstrained "[llength $endpoints] unconstrained endpoints: [lrange $endpoints 0 4]"
 }
 
-# slack, for the record only: closure is sign-off's and flat timing's
+# slack, for the record only, since sign-off and flat timing judge closure
 set slack {}
 foreach side {max min} {
   lappend slack [format %.3f [expr {[sta::worst_slack_cmd $side] * 1e9}]]
@@ -236,7 +236,7 @@ if {!$arcs} {
   fail liberty "$level_liberty has no timing arc"
 }
 
-# coverage of the model, for the record: ports that no arc reaches, and arcs that start at an output
+# coverage of the model for the record, with the ports that no arc reaches and the arcs that start at an output
 set timed {}
 set from_outputs {}
 # A clock pin's insertion delay is an arc without a start.

@@ -1,5 +1,4 @@
 #!/usr/bin/env tclsh
-# Writes the abstract (LEF) and timing views (Liberty) of the PLL black box demod_pll into views/pll.
 # usage: tclsh scripts/make_pll_views.tcl [output folder]
 
 set out [expr {$argc > 0 ? [lindex $argv 0] : "views/pll"}]
@@ -25,12 +24,12 @@ set supply_depth 10.0
 # TopMetal1 is kept off the body below the pin band, with the layer's 1.64 um spacing to the pins
 set pin_band 8.0
 
-# electrical figures, chosen against the kit's typical Liberty:
+# electrical figures, chosen against the kit's typical Liberty
 # REF loads like the input of sg13g2_buf_8 (8.6 fF), EN, BYPASS and DIV like sg13g2_buf_4 (3.7 fF).
 # CLKOUT drives like sg13g2_buf_8 (its drive and slope per corner below) and is limited to 1.2 pF, half of
 # that cell's limit, so the tree's root buffer stays close. The bypass arc adds the mux and output buffer
 # to that (intrinsic delay). The control pins have 2 ns setup and 1 ns hold to REF rising at every corner.
-# LOCK has no arc: it is asynchronous and is synchronized in the core domain.
+# LOCK has no arc, because it is asynchronous and is synchronized in the core domain.
 # The analog supply draws 4 mA at every corner, given as the cell's leakage at that corner's voltage.
 set ref_cap 0.0086
 set control_cap 0.0037
@@ -228,7 +227,7 @@ dict for {corner figures} $corners {
     puts -nonewline $lib [constraint hold $hold_ns]
     puts $lib "    }"
 
-    # the bypass path is the only arc to CLKOUT; the multiplied clock is created on CLKOUT by the SDC
+    # the bypass path is the only arc to CLKOUT, and the SDC creates the multiplied clock on CLKOUT
     puts $lib "    pin (CLKOUT) {"
     puts $lib "      direction : output;"
     puts $lib "      max_capacitance : $clkout_max_cap;"

@@ -1,4 +1,3 @@
-# builds and runs the scan shift testbench on a gate-level netlist with Verilator
 # usage: tclsh scripts/scan_shift.tcl -top MODULE -work DIR [-clock PORT] [-resets "PORT ..."] [-threads N]
 #          [-report FILE[@FIRST_CHAIN]] ... [-lengths L0,L1,...] VERILOG ...
 set project [file dirname [file dirname [file normalize [info script]]]]

@@ -16,7 +16,7 @@ set um [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
-# keep-outs: each macro with its halo, and every hard placement blockage
+# keep-outs of each macro with its halo, and every hard placement blockage
 set halo 10.0
 if {[info exists ::env(UTILIZATION_HALO)] && $::env(UTILIZATION_HALO) ne ""} {
   set halo $::env(UTILIZATION_HALO)

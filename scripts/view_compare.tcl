@@ -228,8 +228,8 @@ if {$side eq "view"} {
 }
 
 # points that stand for a partition's pin
-# Flat, a pin has no timing node of its own, so the cells inside the partition on its net stand for it:
-# the loads of an input and the driver of an output. A pin without them has no times, and one that the
+# Flat, a pin has no timing node of its own, so the cells inside the partition on its net stand for it (the
+# loads of an input and the driver of an output). A pin without them has no times, and one that the
 # view times then fails as found on one side only.
 proc points {cell port direction} {
   set pin [get_pins [get_full_name $cell]/$port]

@@ -363,7 +363,7 @@ module demod_tb;
     last_edge_ns = $realtime;
   end
 
-  // stream sink with the DMA's behaviour: a partial packet is dropped on stream_reset_n
+  // stream sink that drops a partial packet on stream_reset_n, as the DMA does
   reg [39:0] received [0:4095];
   integer    received_length = 0;
   integer    packets_received = 0;
@@ -581,7 +581,7 @@ module demod_tb;
     end
   endtask
 
-  // reset helpers
+  // tasks of the reset tests
   task automatic drive_invalid_tags(input integer count);
     integer taken;
     begin
@@ -747,7 +747,7 @@ module demod_tb;
     end
   endtask
 
-  // every detection of the case comes from a hypothesis, which must also set the slot's own correction.
+  // Every detection of the case comes from a hypothesis, which must also set the slot's own correction.
   // Before the judged pass, rst_n lands at a different point of each configuration resend, after which the
   // pass must give every packet.
   task automatic test_acquisition;
@@ -817,8 +817,8 @@ module demod_tb;
     end
   endtask
 
-  // exact ties between 802.15.4 tests, decided for the lower symbol; the samples lie on exact angles, so the
-  // offset estimates must equal the model's
+  // exact ties between 802.15.4 tests, decided for the lower symbol
+  // The samples lie on exact angles, so the offset estimates must equal the model's.
   task automatic test_decisions;
     begin
       offset_tolerance = 0;
@@ -1271,7 +1271,7 @@ module demod_tb;
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    // the reference stays at 25 ns: the PLL makes the core clock from it, so a period given for the
+    // the reference stays at 25 ns, since the PLL makes the core clock from it and a period given for the
     // partition's clock or the reference is met either way
     if ($value$plusargs("period_ns=%f", period_ns))
       $display("period_ns %0.3f given, reference kept at 25 ns", period_ns);

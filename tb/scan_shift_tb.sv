@@ -6,8 +6,8 @@ module scan_shift_tb;
   parameter int BOUND = 4096;
   parameter real PERIOD = 40.0;
 
-  // stream: zeros to flush every chain, a walking one, zeros, then a random stream longer than twice
-  // the longest chain searched for, and zeros until its last bit has left
+  // zeros to flush every chain, a walking one, zeros, then a random stream longer than twice the longest
+  // chain searched for, and zeros until its last bit has left
   localparam int WALK = BOUND + 16;
   localparam int RANDOM_START = WALK + BOUND + 1;
   localparam int RANDOM_LENGTH = 2 * BOUND + 64;
@@ -126,7 +126,7 @@ module scan_shift_tb;
 endmodule
 
 // clock gates
-// read_liberty leaves out the integrated clock gates, so their models are written here: a latch open
+// read_liberty leaves out the integrated clock gates, so their models are written here. A latch open
 // while CLK is low holds the enable through the high phase.
 module sg13g2_slgcp_1 (
   input  GATE,

@@ -1,4 +1,4 @@
-# chain 0 lengthened to 2,001 flops: the first flops of chain 1 are moved to its end
+# chain 0 lengthened to 2,001 flops by moving the first flops of chain 1 to its end
 set block [ord::get_db_block]
 
 proc scan_loads {net} {

@@ -1,7 +1,7 @@
 # copy of a netlist with one scan chain cut or one flop taken out of it
 # usage: tclsh scan_chain_edit.tcl cut|skip NETLIST COPY
-# cut ties the scan input of a flop in the middle of the netlist low, so nothing passes it; skip gives that
-# flop the scan input of the flop before it, so its chain is one flop shorter.
+# With cut, the scan input of a flop in the middle of the netlist is tied low, so nothing passes it. With
+# skip, that flop takes the scan input of the flop before it, so its chain is one flop shorter.
 lassign $argv edit source copy
 set channel [open $source]
 set lines [split [read $channel] \n]
