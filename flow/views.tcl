@@ -1,5 +1,4 @@
-# timing view of one corner: the views targets run this once for each corner, with CORNERS holding that corner
-# alone, since with several corners loaded every view gets the slow corner's clock-to-output
+# one corner a session, because with several corners loaded every view gets the slow corner's clock-to-output
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
