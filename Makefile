@@ -12,9 +12,10 @@ include flow/handoff.mk
 .PHONY: help ci ci-flow ci-flow-rest ci-scan lock bench bench-top bench-part early model-check cases clean
 
 help:
-	@echo "make ci            what CI runs: lock, design and bench at both levels, the partition to placement with"
-	@echo "                   its floorplan check, early sign-off and views, the top's synthesis and early sign-off"
-	@echo "make bench         signoff's lock, design, bench and mutants at both levels"
+	@echo "make ci            what CI runs: lock, design, bench, mutants and coverage at both levels, the four-state reset"
+	@echo "                   simulation, the partition to placement with its floorplan check, scan shift, early"
+	@echo "                   sign-off and views, the top's synthesis, floorplan and early sign-off"
+	@echo "make bench         signoff's lock, design, bench, mutants and coverage at both levels"
 	@echo "make cases         regenerate tests/cases from the stimulus generator"
 	@echo "make model-check   the reference model against the generator's packets"
 	@echo "make part-place    the partition through placement (also part-synth, part-floorplan, part-cts)"
