@@ -58,7 +58,7 @@ covers is marked as such.
      - Test muxes bypass each synchronizer from its reset pin, lock is ignored, ``pll_ctrl`` holds EN and DIV
        fixed, resets held inactive during shift.
      - ``make check-scan`` through every chain of both routed levels, the partition's two and the top's ten
-       (runs part-08 and top-10), with its bad inputs in checks-02
+       (runs part-10 and top-16), with its bad inputs in checks-02
    * - R6
      - ``presetn`` alone returned EN to its default and stopped ``clk_core``. ``rst_n`` reset the PLL pin
        registers asynchronously against the PLL's setup and hold. DIV bits synchronized one by one could show 7
@@ -68,7 +68,7 @@ covers is marked as such.
        synchronously by ``rst_n`` alone.
      - ``test=reset_apb`` (PLL controls and lock unchanged by ``presetn`` in mid-traffic), ``test=reset_core``
        (controls back to their reset values after ``rst_n``), ``test=pll``. Sign-off's crossings check holds the
-       PLL payload to the qualified scheme, so it is loaded on one ``ref_clk`` edge (run top-10). No test
+       PLL payload to the qualified scheme, so it is loaded on one ``ref_clk`` edge (run top-16). No test
        observes the PLL's pins, and nothing checks that their registers take ``rst_n`` synchronously.
    * - R7
      - BYPASS written in mid-traffic drops the core clock to 40 MHz, and a DIV write relocks the PLL under a
@@ -94,37 +94,38 @@ covers is marked as such.
      - medium
      - ``u_pkt0`` and ``u_pkt1`` side by side on the south edge, ``u_aa0`` and ``u_aa1`` face to face with a
        40 um band at the east of the strip.
-     - sign-off's placement and macros checks and the global route without overflow (run top-10)
+     - sign-off's placement and macros checks and the global route without overflow (run top-16)
    * - R10
      - The 256x64 read (5.55 ns with OCV) left about 2.5 ns for wires, a 32-bit compare and a four-way combine
        across 1,567 um, about 2.7 ns needed.
      - medium
      - Read data registered beside the banks, and the face-to-face stack lines the ways up. The lookup still
        returns in 9 cycles.
-     - sign-off's slack on the routed top (run top-10), which still misses setup by 0.646 ns on this path
-       (``u_aa_lookup.u_aa0.rdata[11]`` to ``u_down_bus.dn_data[9]``), and ``make check-timing`` flat, by
-       0.015 ns. Both misses are listed as open. ``test=contention`` under ``part_ctrl``'s 10-cycle assertion.
+     - sign-off's slack on the routed top (run top-16, setup +0.145 ns) and ``make check-timing`` flat
+       (+0.112 ns). The misses of run top-10 on this path (``u_aa_lookup.u_aa0.rdata[11]`` to
+       ``u_down_bus.dn_data[9]``, 0.646 ns in sign-off, 0.015 ns flat) were removed in runs top-11 to top-15.
+       ``test=contention`` under ``part_ctrl``'s 10-cycle assertion.
    * - R11
      - The 512x32 read (about 6.85 ns with OCV) left about 1.3 ns.
      - medium
      - SRAM read data registered beside each macro, and the schedules count the extra cycle.
-     - sign-off's slack on both routed levels. The partition passes (run part-08, setup +0.124 ns). The top
-       misses setup at 8 endpoints, worst on the lookup path of R10 (run top-10).
+     - sign-off's slack on both routed levels. The partition passes (run part-10, setup +0.124 ns), and so
+       does the top (run top-16, setup +0.145 ns).
    * - R12
      - About 349,500 um2 of cells fills the planned 56%, and the tree and repair add 15 to 20%.
      - medium
      - Partition core 1209.60 x 805.14 um for about 405,000 um2 at 56%, recomputed at RTL freeze. The first
        synthesis held 1.5 times the planned logic, and at RTL freeze the outline is 1451.04 x 967.68 um,
        54.7% after the tree (runs part-02, part-06 and part-07).
-     - ``make check-utilization`` on part-08's routed partition, 55.16% (recorded in top-10), and the same
-       script after its tree, 54.88% (run part-08)
+     - ``make check-utilization`` on the routed partition, 55.16% (run part-10), and the same script after
+       its tree, 54.88% (run part-08)
    * - R13
      - 2,464 / 1,976 gives 1.25:1 against about 1.3:1, and the channels cannot widen.
      - low
      - East column widened to about 190 um, die about 2660 x 2050 um, now derived from the partition's
        outline by the top's floorplan script (3141.60 x 2373.84 um, 1.32:1).
      - Not covered by a check. ``make part-check`` holds the partition's outline alone, and sign-off's goals
-       check holds only the top's die area (run top-10).
+       check holds only the top's die area (run top-16).
    * - R14
      - North feed points cannot exist, and the strip's lower TopMetal2 stripes, cut by the PLL, would be fed
        from the east alone.
@@ -132,7 +133,7 @@ covers is marked as such.
      - Feed points at the TopMetal2 stripe ends on the west and east edges and at the south ends of the strip's
        TopMetal1 stripes, widths sized from the workload's power.
      - sign-off's IR-drop check of the routed top with those feed points, written by ``make top-feeds``
-       (run top-10, 0.165% on VDD against 1.5%)
+       (run top-16, 0.166% on VDD against 1.5%)
    * - S1
      - No port gives the channelizer and the DMA the clock that the ``smp_*`` and ``m_axis_*`` budgets count
        from. A second PLL on the same reference has an unknown phase, and a 5 ns late edge leaves no setup time.
@@ -140,8 +141,8 @@ covers is marked as such.
      - ``sample_clk`` (west) and ``stream_clk`` (east) are copies of ``clk_core`` from the tree, declared as
        generated clocks on their ports.
      - flat timing of the routed top (``make check-timing``) with the ``smp_*`` and ``m_axis_*`` budgets
-       against ``sample_clk`` and ``stream_clk`` at their ports, slow and fast (run top-15, all groups met,
-       the least hold +0.158 ns at the stream outputs at fast)
+       against ``sample_clk`` and ``stream_clk`` at their ports, slow and fast (run top-16, all groups met,
+       the least hold +0.160 ns at the sample inputs at fast)
    * - S2
      - Loss of lock or ``CTRL.CORE_HOLD`` clears the packet buffer while ``rst_n`` stays high, so the DMA
        appends the next packet to a cut one.

@@ -276,6 +276,37 @@ their figures at the partition pins are estimates too.
      - 0
      - 366,697 (34.94%)
      - `top-15`_
+   * - release-01
+     - both
+     - release runs of part-09 and top-15 PASS, hand-off written
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release-01`_
+   * - part-10
+     - partition
+     - make signoff from a clean clone: GDS, ECO, SIGNOFF PASS (part-09's figures)
+     - -0.300, +0.124 after the ECO
+     - -1.077, 0 after the ECO
+     - +0.086
+     - 0
+     - 0
+     - 636,751
+     - `part-10`_
+   * - top-16
+     - top
+     - make signoff from a clean clone: GDS, two ECO rounds with the tree balanced on the extraction,
+       SIGNOFF PASS, flat clock insertion and skew met
+     - -0.132, +0.145 after the second round
+     -
+     - -0.221 (shift), +0.043 after the second round
+     - 0
+     - 0
+     - 366,482 (34.92%)
+     - `top-16`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
@@ -296,3 +327,6 @@ their figures at the partition pins are estimates too.
 .. _top-14: top-14.rst
 .. _part-09: part-09.rst
 .. _top-15: top-15.rst
+.. _release-01: release-01.rst
+.. _part-10: part-10.rst
+.. _top-16: top-16.rst
