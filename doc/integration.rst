@@ -714,12 +714,12 @@ violations.
        partition's tree or the top's channel nets needs them measured again.
    * - top's Liberty in the hand-off
      - 86 signal ports without an arc, the ``m_axis_*`` outputs among them
-     - release-01
+     - release-02
      - ``clk_core`` is generated inside the block, and the model has no arc from ``ref_clk`` to those ports.
        The port budgets under Budgets stand in for them.
    * - hand-off SPEF
      - capacitance and resistance scaled by the PDK's corner ratios
-     - release-01
+     - release-02
      - Sign-off scales capacitance alone, so the hand-off parasitics differ from those that were signed off.
    * - slack of each partition port group
      - not recorded

@@ -307,6 +307,16 @@ their figures at the partition pins are estimates too.
      - 0
      - 366,482 (34.92%)
      - `top-16`_
+   * - release-02
+     - both
+     - release runs of part-10 and top-16 PASS, hand-off written
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release-02`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
@@ -330,3 +340,4 @@ their figures at the partition pins are estimates too.
 .. _release-01: release-01.rst
 .. _part-10: part-10.rst
 .. _top-16: top-16.rst
+.. _release-02: release-02.rst

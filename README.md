@@ -84,8 +84,9 @@ records only. Later RTL changes need a reason from a report, a review finding or
   view cannot match the four placements' different transitions at the clock and data pins. Flat timing,
   which reads the routed partition itself, passes.
 - The top's Liberty in the hand-off leaves 86 of its signal ports without an arc (the `m_axis_*` outputs
-  among them), since `clk_core` is generated inside the block (run release-01). The hand-off SPEF scales
-  capacitance and resistance by the PDK's corner ratios, while sign-off scales capacitance alone.
+  among them), since `clk_core` is generated inside the block (runs release-01 and release-02). The
+  hand-off SPEF scales capacitance and resistance by the PDK's corner ratios, while sign-off scales
+  capacitance alone.
 - The top's ECO balances the tree with the views' latency plus a correction for the clock pins' transition
   measured on run top-15 (0.39 ns per ns), which a change of the partition's tree would need measured again.
   The views' setup arcs rest in the same way on the data pins' median transition of run top-15.
