@@ -32,7 +32,7 @@ growth after synthesis. The counts measured at each stage are recorded in the ru
      - synthesis
      - 34,217 (4,014 flip-flops)
      -
-     -
+     - part-10
    * - partition
      - after the clock tree
      - 41,252
@@ -45,9 +45,9 @@ growth after synthesis. The counts measured at each stage are recorded in the ru
      - part-08
    * - top logic without the partitions
      - synthesis
-     - 15,204
+     - 15,195
      -
-     -
+     - top-16
    * - top logic without the partitions
      - after the clock tree
      - 20,019

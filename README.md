@@ -26,8 +26,8 @@ timing of both modes and corners, the forwarded clocks' budgets, clock insertion
 all ten chains, the four-state reset simulation and utilization pass. One of the project's checks fails, the
 partition's views against flat timing at its pins, after three attempts, so `make signoff` exits 1 and the
 design is **not signed off** by the project's rule. The miss stands in signoff/pending with its figure and
-cause, and the release runs and the hand-off went on from the signed-off databases (run release-02). Every
-figure below comes from the run named beside it. Later commits change comments, help text, documents and
+cause, and the release runs and the hand-off went on from the databases that passed sign-off (run
+release-02). Every figure below comes from the run named beside it. Later commits change comments, help text, documents and
 records only. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 | Target | Specification | Measured | Run |
