@@ -1,5 +1,5 @@
-checks-01: the flow's own checks fail on bad inputs
-===================================================
+checks-01: the flow's checks fail on bad inputs
+===============================================
 
 Each fault below was planted in a scratch copy of the project and the CI chain (partition synthesis to
 placement, floorplan check, early sign-off, views, top synthesis and early sign-off) was run on it. Each one
@@ -23,7 +23,7 @@ stopped the chain where the table says.
    * - a top constraint that names a port that does not exist
      - top synthesis, STA-0366
 
-The floorplan check (``make part-check``) exits 1 on the two bad cases in tests/cases, a routing-layer setting
-of TopMetal1 and ``u_ctx`` turned to R0, and ``make part-check-cases`` runs both in CI. On the placed partition
-it reports its two misses, utilization and chain length, as open while signoff/pending lists them, and fails
+The floorplan check (``make part-check``) exits 1 on the two bad cases in tests/cases (a routing-layer setting
+of TopMetal1, and ``u_ctx`` turned to R0). ``make part-check-cases`` runs both in CI. On the placed partition
+it reports its two misses (utilization and chain length) as open while signoff/pending lists them, and fails
 on a listed item that passes.

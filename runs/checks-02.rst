@@ -47,7 +47,7 @@ tree.
      - a placement blockage over most of the core
      - 128.61% against 56%
 
-A case whose base also fails proves nothing about that base. On the trial top the flat hold and skew already
-failed, so the hold, skew and utilization cases discriminate only on the routed partition, where the base
-passes. A reset whose absence shows only under traffic is not caught by the four-state run: the phase counter
-of ``part_ctrl`` without its reset left every control output known with idle inputs.
+A case whose base also fails proves nothing about that base. Because the flat hold and skew already failed on
+the trial top, the hold, skew and utilization cases discriminate only on the routed partition, where the base
+passes. A reset whose absence shows only under traffic is not caught by the four-state run. With the phase
+counter of ``part_ctrl`` left without its reset, all control outputs stayed known with idle inputs.

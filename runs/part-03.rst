@@ -1,9 +1,9 @@
 part-03: the partition at six lanes with fewer flip-flops
-==========================================================
+=========================================================
 
-A synthesis of the partition alone (ORFS's Yosys script, slow corner, flat counts by module) after ``LANES``
-went from 8 to 6 and flip-flops were taken out where the function allows. Timing of the synthesized netlist in
-OpenSTA at slow_1p08V_125C had no violation (worst slack 1.18 ns, an SRAM read).
+part-03 is a synthesis of the partition alone (the Yosys script of ORFS, slow corner, flat counts by module),
+run after ``LANES`` went from 8 to 6 and flip-flops were taken out where the function allows. Timing of the
+synthesized netlist in OpenSTA at slow_1p08V_125C had no violation (worst slack 1.18 ns, an SRAM read).
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +52,8 @@ Six lanes alone give 4,346 flip-flops and 33,568 cells. The rest came from these
 - Each slot's latest estimates and frozen offset (192 flip-flops) live in words 2 and 3 of ``u_ctx``, at a cost
   of about 91 flip-flops of control.
 
-The partition still holds 3,790 flip-flops against 3,000, so its two scan chains would be 1,895 long against
-1,500. What remains is the window register file (768), the decoder (530), the framer's per-slot state that
-every decoded bit or sample touches (about 850, which one ``u_ctx`` access a period cannot serve, since
-decoded bits come in bursts of up to 32), the front end (282), the SRAM read registers (128) and the two
+The partition still holds 3,790 flip-flops against 3,000, which would make its two scan chains 1,895 long
+against 1,500. What remains is the window register file (768), the decoder (530), the per-slot state of the
+framer that each decoded bit or sample touches (about 850, which one ``u_ctx`` access a period cannot serve,
+since decoded bits come in bursts of up to 32), the front end (282), the SRAM read registers (128) and the two
 FIFOs (250). The limit is listed as open.

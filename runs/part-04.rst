@@ -3,8 +3,8 @@ part-04 and top-06: the recomputed outline and the real partition views
 
 part-04 placed the partition of part-03's RTL, with the framer's amended synchronization, on the recomputed
 outline of 1329.60 x 888.30 um (die 2898.72 x 2215.08 um at the top). The partition's abstract and its three
-Liberty views were written from this placement, each corner in a session of its own, and top-06 placed the
-top with them. The CI chain (partition synthesis to placement, floorplan check, early sign-off, views, top
+Liberty views were written from this placement, each corner in a separate session, and top-06 placed the top
+with them. The CI chain (partition synthesis to placement, floorplan check, early sign-off, views, top
 synthesis and its early sign-off) took 533 s at 8 threads from a clean build.
 
 .. list-table::
@@ -35,9 +35,9 @@ synthesis and its early sign-off) took 533 s at 8 threads from a clean build.
      -
      - 82 / 82 / 16 for 129 north-partition nets
 
-The partition's worst paths end at the correlator's symbol registers: the 802.15.4 symbol decision, which
-part-03 moved into the bank as a running best over the ``zb`` tests, is too deep for one cycle after placement.
-The area came out 69,000 um2 above the estimate behind the outline, so utilization after the tree will be
-above 56% and the outline grows again at RTL freeze. The chain length needs a third chain per partition or
-about 950 fewer flip-flops, and is listed as open. The top's hold misses are at ``u_pkt1``'s address pins
-before the tree.
+The worst paths of the partition end at the symbol registers of the correlator. The 802.15.4 symbol decision,
+which part-03 moved into the bank as a running best over the ``zb`` tests, is too deep for one cycle after
+placement. Because the area came out 69,000 um2 above the estimate behind the outline, utilization after the
+tree will be above 56%, and the outline grows again at RTL freeze. The chain length needs a third chain per
+partition or about 950 fewer flip-flops, and is listed as open. The hold misses of the top are at the address
+pins of ``u_pkt1`` before the tree.

@@ -11,11 +11,11 @@ counter (3.6 ns) and three 10-bit compare-and-select levels in one cycle:
    settled[0]/Q 0.758 -> nor3_1 (0.111 pF) +2.011 -> 3.582 ... tree levels at 5.6 / 7.3 / 8.8 -> 9.045
 
 The tree is now registered after its second level and at its root, and each leaf takes its valid from a
-flip-flop of its own. Every test still enters the running best before the bundle's ``res_valid`` cycle, and
-a bench of the old and the new bank side by side (300,000 cycles at 6, 8 and 12 lanes) found no difference.
+separate flip-flop. Each test still enters the running best before the bundle's ``res_valid`` cycle, and a
+testbench of the old and the new bank side by side (300,000 cycles at 6, 8 and 12 lanes) found no difference.
 The next run met every path between registers (worst +0.387 ns, in the derotator) but missed by 1.135 ns on
-the nets of ``scan_en`` and ``rst_n``: each reaches every flip-flop, and the placement's ``repair_design``
-built their trees of ``buf_1``, which the 5.0 ns port budget cannot carry.
+the nets of ``scan_en`` and ``rst_n``. Each reaches all flip-flops, and ``repair_design`` in placement built
+their trees of ``buf_1``, which the 5.0 ns port budget cannot carry.
 
 ::
 
@@ -46,6 +46,6 @@ found 621 failing endpoints and took 13 seconds.
 
 One slew miss remains at ``u_ctx`` ``A_DIN[44]`` (0.61 ns against 0.60 ns). Hold is repaired after the tree.
 
-top-07 placed the top on the views written from part-05: setup WNS -0.044 ns (TNS -0.044 ns), hold -0.293 ns
-(TNS -1.359 ns) at slow_1p08V_125C with ideal clocks, and max-slew misses at ``u_pkt0``'s bit-mask pins
-(0.97 ns against 0.60 ns), which repair after the tree is expected to take.
+top-07 placed the top on the views written from part-05. At slow_1p08V_125C with ideal clocks it gave setup
+WNS -0.044 ns (TNS -0.044 ns) and hold -0.293 ns (TNS -1.359 ns), with max-slew misses at the bit-mask pins of
+``u_pkt0`` (0.97 ns against 0.60 ns), which repair after the tree is expected to take.

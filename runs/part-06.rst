@@ -1,5 +1,5 @@
-part-06: the partition's first routed pass and sign-off
-=======================================================
+part-06: the first routed pass and sign-off of the partition
+============================================================
 
 The partition was taken from synthesis to GDS on a core of 1420.32 x 945.00 um, sized from part-05 for
 56% after the tree, with global-route reserves of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, and fill cells
@@ -7,8 +7,8 @@ only. Stage times on eight threads: placement 7 min, tree 1.7 min, global route 
 detailed route 37 min (9,504 violations after the first pass, none after the tenth, with 29 antenna diodes),
 finishing and GDS 3 min.
 
-``signoff run signoff/demod_part.toml`` (all checks, 66 min, of which the DRC's extra rules took 60) ended
-in SIGNOFF FAIL. Its lines:
+``signoff run signoff/demod_part.toml`` (all checks, 66 min, of which the DRC's extra rules took 60) ended in
+SIGNOFF FAIL with these lines:
 
 ::
 
@@ -30,22 +30,23 @@ Diagnosis, each with its change for the next run:
 
 - The shorts, the DRC markers and the LVS short are one fault. The pin placer put four Metal2 pins under a
   TopMetal1 stripe, whose via stack lands on the rail along the south edge. flow/part/pins.tcl now keeps the
-  pins clear of every stripe that crosses the pin zone.
+  pins clear of all stripes that cross the pin zone.
 - Sign-off reads setup about 0.3 ns worse than the flow (its slow corner takes the extraction rules'
   capacitance times 1.12), and hold at the context memory's inputs 0.13 ns worse at the fast corner. The
   repairs now aim 0.3 ns (setup) and 0.15 ns (hold) beyond zero, with 15% slew and 20% load margins.
-- gatesim starts every register at a random value. The bench held rst_n low from time 0, so no edge reached
+- gatesim starts each register at a random value. The testbench held rst_n low from time 0, so no edge reached
   the asynchronous resets, the core clock did not run before lock, and the top's reset synchroniser kept a
-  random 1 until the first core edges, when pkt_buffer's assertion saw its unreset state. The bench's resets
-  now start high and fall 1 ns in.
+  random 1 until the first core edges, when pkt_buffer's assertion saw its unreset state. The resets of the
+  testbench now start high and fall 1 ns in.
 - rst_n is the top's synchronised reset, listed as such, and test_mode, which the plan's port list carries
   to the partition, is read only at the top.
 
-The routed partition's tree, measured by ``make check-clock-part``: insertion 1.706 to 2.061 ns at slow (skew
-0.355 ns over 3,975 sinks), 0.788 to 0.934 ns at fast. ``make check-utilization-part``: 617,888 um2 of cells
-in 1,092,461 um2, 56.56%, over the 56% target, so the outline grows to 1451.04 x 967.68 um (part-07).
+The tree of the routed partition, measured by ``make check-clock-part``, has an insertion delay of 1.706 to
+2.061 ns at slow (skew 0.355 ns over 3,975 sinks) and 0.788 to 0.934 ns at fast.
+``make check-utilization-part`` reports 617,888 um2 of cells in 1,092,461 um2 (56.56%), over the 56% target.
+The outline therefore grows to 1451.04 x 967.68 um (part-07).
 
-The scripted ECO (``make part-eco``) was tried on this database against sign-off's parasitics: it took setup
-from -0.311 to +0.052 ns and hold from -0.080 to +0.050 ns by 9 resized cells, 7 slew buffers and 26 hold
-buffers, and routed the 261 touched nets again to no violation. Its result was not signed off, since part-07
-replaces this database.
+The scripted ECO (``make part-eco``) was tried on this database against the parasitics of sign-off. It took
+setup from -0.311 to +0.052 ns and hold from -0.080 to +0.050 ns by 9 resized cells, 7 slew buffers and 26
+hold buffers, and routed the 261 touched nets again to no violation. Its result was not signed off, since
+part-07 replaces this database.

@@ -1,16 +1,16 @@
 part-08: the partition from a clean clone, by make signoff
-=========================================================
+==========================================================
 
 part-08 is the partition that ``make signoff`` built in a clean clone of the repository, on seven and eight
 threads with the machine shared. Its inputs are those of part-07 but for two changes:
 
-- The flow's SDC loads every output with 0.5 pF (flow/part/flow.sdc; sign-off keeps the specification's
-  30 fF), since in top-08 a north partition's sg13g2_buf_1 port driver gave 4.7 ns of slew on its net
-  through the channel.
-- The ECO gives each load over its slew limit, and each driver over its load limit, with sign-off's
-  parasitics a buffer of its own (flow/part/eco.tcl). Run on part-07's database, the first of these cleared
-  the one slew miss at ``u_ctx`` ``A_DIN[56]`` (0.6064 ns against 0.5952): a run of parasitics, slack and
-  electrical on that ECO passed slack and electrical.
+- The flow's SDC loads each output with 0.5 pF (flow/part/flow.sdc, while sign-off keeps the specification's
+  30 fF), since in top-08 a north partition's sg13g2_buf_1 port driver gave 4.7 ns of slew on its net through
+  the channel.
+- With the parasitics of sign-off, the ECO gives a separate buffer to each load over its slew limit and to
+  each driver over its load limit (flow/part/eco.tcl). Run on the database of part-07, the first of these
+  cleared the one slew miss at ``u_ctx`` ``A_DIN[56]`` (0.6064 ns against 0.5952). A run of parasitics, slack
+  and electrical on that ECO passed slack and electrical.
 
 The clone's partition was built by ``make signoff-part-eco`` (commits bbd83d0, then 69b5597 for the ECO's
 driver buffers), and its ``make signoff`` (commit 1557948, the same partition inputs) took those stages as
@@ -30,11 +30,12 @@ The first sign-off run (``--only parasitics,slack,electrical``, the ECO's input)
    PASS  parasitics
 
 The ECO buffered both memory outputs, resized three cells for setup (13 endpoints, -0.300 ns to +0.102 ns on
-its own estimate), added three buffers in its slew and load repair and routed 110 nets again; its detailed
-route ended with no violation.
+the estimate of the ECO), added three buffers in its slew and load repair and routed 110 nets again. Its
+detailed route ended with no violation.
 
 Sign-off of the ECO's database (``signoff run signoff/demod_part.toml -D variant=eco --record``, 7 threads,
-beside the top's flow; the DRC with the kit's extra rules took 73 min of it) ended in **SIGNOFF PASS**:
+beside the top's flow, with 73 min of it in the DRC with the extra rules of the PDK) ended in **SIGNOFF
+PASS**:
 
 ::
 
@@ -46,5 +47,6 @@ beside the top's flow; the DRC with the kit's extra rules took 73 min of it) end
          branches 98.59%), ir (0.074%), power (38.38 mW, typ, workload), bench, structure, crossings,
          placement, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, design, size
 
-lock is not applicable in the clone, which has no locked copies beside it; the project's own tree passes
-``signoff lock``. The figures went to runs/signoff.csv (cell area 636,751 um2, wire length 1,853,052 um).
+lock is not applicable in the clone, which has no locked copies beside it. The working tree of the project
+passes ``signoff lock``. The figures went to runs/signoff.csv (cell area 636,751 um2, wire length 1,853,052
+um).

@@ -2,14 +2,14 @@ part-09: the partition of the closing make signoff
 ==================================================
 
 part-09 is the partition that ``make signoff NUM_CORES=8`` built in a clean clone of commit 0d71dc1, with an
-empty build folder, beside a CI run for its first 12 minutes. Its inputs are those of part-08; the flows
-changed since then only at the top.
+empty build folder, beside a CI run for its first 12 minutes. Its inputs are those of part-08. Since then the
+flows changed only at the top.
 
 Stage times: synthesis 0.5 min, placement 6 min, tree 1 min, global route 3 min, detailed route 15 min
 (9,006 violations after the first pass, none after the last), 28 min to GDS.
 
-The first sign-off run (``--only parasitics,slack,electrical``) printed the figures of part-08 again:
-setup -0.299515 ns at slow (7 endpoints), hold +0.084928 ns, and two memory outputs over their load. The ECO
+The first sign-off run (``--only parasitics,slack,electrical``) printed the figures of part-08 again (setup
+-0.299515 ns at slow on 7 endpoints, hold +0.084928 ns, and two memory outputs over their load). The ECO
 buffered the two memory outputs, resized three cells for setup and routed 110 nets again.
 
 Sign-off of the ECO's database (``signoff run signoff/demod_part.toml -D variant=eco --record``):
@@ -46,6 +46,6 @@ Sign-off of the ECO's database (``signoff run signoff/demod_part.toml -D variant
      - 0
      - 0
 
-runs/signoff.csv is unchanged by this run's record, since every figure equals part-08's. The mutant figures
-of this run are 27 of 30 and 15 of 20 in control logic, as in part-08. lock is not applicable in the clone,
-which has no locked copies beside it.
+runs/signoff.csv is unchanged by the record of this run, since all figures equal those of part-08. The mutant
+figures of this run are 27 of 30 and 15 of 20 in control logic, as in part-08. lock is not applicable in the
+clone, which has no locked copies beside it.

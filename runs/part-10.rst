@@ -2,9 +2,9 @@ part-10: the partition of top-16's make signoff
 ===============================================
 
 part-10 is the partition that ``make signoff NUM_CORES=8`` built in a clean clone of commit 1985401, with an
-empty build folder. Its database and sign-off repeat part-09's to the last digit, since only its timing
-views changed: their setup arcs are now taken at the data pins' median transition of run top-15 (0.48, 0.29
-and 0.20 ns at slow, typ and fast), which the views' log gives as
+empty build folder. Its database and sign-off repeat those of part-09 to the last digit, since only its timing
+views changed. Their setup arcs are now taken at the median transition of the data pins in run top-15 (0.48,
+0.29 and 0.20 ns at slow, typ and fast), which the log of the views gives as
 
 ::
 

@@ -21,12 +21,13 @@ both levels side by side on the signed-off databases, then ``make handoff``.
      - 30 passed (record included); not applicable: lock, frozen, rebuilt, faults
      - 16 min
 
-record passed at both levels, so the figures of the release runs equal those in runs/signoff.csv. lock is not
-applicable in the clone, which has no locked copies beside it.
+Because record passed at both levels, the figures of the release runs equal those in runs/signoff.csv. lock is
+not applicable in the clone, which has no locked copies beside it.
 
-The hand-off (7 min on eight threads) wrote 29 files in build/handoff with their manifest (``manifest: 29
-files, commit 19854015d3ab80041daac3cf12d480ba6cbd0b85 (dirty), run release-02``; the clone was dirty only in
-runs/signoff.csv, which the recording sign-off runs rewrite). Its read-backs passed, among them:
+The hand-off (7 min on eight threads) wrote 29 files in build/handoff with their manifest
+(``manifest: 29 files, commit 19854015d3ab80041daac3cf12d480ba6cbd0b85 (dirty), run release-02``). The clone
+was dirty only in runs/signoff.csv, which the recording sign-off runs rewrite. Its read-backs passed, among
+them:
 
 ::
 

@@ -10,13 +10,13 @@ it back in one cycle.
 
 The fix, in three steps with a run after each, kept both round trips at their cycle counts:
 
-- a stage that reads the context into registers before the decision, and results written a cycle later from
-  registers, with the pending write forwarded (top-02, -3.472 ns, worst path ``walk_busy`` to ``next_page``);
-- the next free page chosen a cycle ahead, the drain's SRAM enable and page release from registers, one-hot
+- A stage that reads the context into registers before the decision, and results written a cycle later from
+  registers, with the pending write forwarded (top-02, -3.472 ns, worst path ``walk_busy`` to ``next_page``).
+- The next free page chosen a cycle ahead, the drain's SRAM enable and page release from registers, one-hot
   hold selects, and the tracker's sum split in two stages (top-03, -1.800 ns, worst path ``picked_slot`` to a
-  queue count);
-- registered queue flags and a registered same-channel flag, and in ``aa_lookup`` the high beat of a request
+  queue count).
+- Registered queue flags and a registered same-channel flag, and in ``aa_lookup`` the high beat of a request
   preparing the arbitration and half the hash.
 
-The datapath's unit benches passed after each step (lookup latency at most 10 cycles, estimate to correction
-at most 8, page drops and counts unchanged). The third step's run is top-04.
+The unit testbenches of the datapath passed after each step (lookup latency at most 10 cycles, estimate to
+correction at most 8, page drops and counts unchanged). The third step's run is top-04.

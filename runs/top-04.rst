@@ -8,10 +8,11 @@ detailed placer reported ``max displacement 851.3 u``. Their register output car
 ``nand2_1`` 0.265 pF (4.2 ns) and a ``nor2b_1`` 0.252 pF (4.2 ns).
 
 Global placement had put 56 cells over the partition array and in the channels, where the rows are cut, and
-legalization took them to the nearest row. Hard placement blockages over every stretch without rows changed
-nothing (the same 851.3 um), because global placement lets rowless area overflow. A hook after global placement
-and again before detailed placement now moves each such cell straight into the strip or the east column,
-whichever gives its nets the shorter length (50 down, 6 across, and 9 repair buffers on the second pass).
+legalization took them to the nearest row. Hard placement blockages over all stretches without rows changed
+nothing (the same 851.3 um), because global placement lets rowless area overflow. A hook after global
+placement and again before detailed placement now moves each such cell straight into the strip or the east
+column, whichever gives its nets the shorter length (50 down, 6 across, and 9 repair buffers on the second
+pass).
 
 .. list-table::
    :header-rows: 1

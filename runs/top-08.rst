@@ -5,20 +5,20 @@ The top was built from synthesis to GDS on the part-07 views (die 3141.60 x 2373
 tree from ``u_pll/CLKOUT`` and routing on Metal2 to TopMetal1. Stage times on six threads, with the machine
 shared: placement 4 min, tree 10 min, global route 15 min (no overflow), detailed route 27 min (7,969
 violations after the first pass, none after the seventh, with 384 diodes at the partitions' edges and 52 from
-antenna repair), finishing and GDS 2 min. The top's own chains hold 1,484 and 1,466 flops, each with two lockup
-latches (chain 8 between the core and APB trees, chain 9 between the core and reference trees). After the tree
-the top holds 20,019 cells and 353,178 um2 of standard cells, 33.1% of its free area, and 20,658 cells after
-routing (33.67%, ``make check-utilization-top``).
+antenna repair), finishing and GDS 2 min. The chains in the top logic hold 1,484 and 1,466 flops, each with
+two lockup latches (chain 8 between the core and APB trees, chain 9 between the core and reference trees).
+After the tree the top holds 20,019 cells and 353,178 um2 of standard cells, 33.1% of its free area, and
+20,658 cells after routing (33.67%, ``make check-utilization-top``).
 
-The first global route stopped at pin access (DRT-0073 on ``u_part0/clk`` and ``u_part1/clk``): the abstract's
-obstructions were bloated 0.63 um beyond the partition's edge, which left no way into the clock pin. The
-abstract script now clips them to the outline. The GDS was streamed again with the ECO's partition layout, and
-sign-off read the ECO's views (``-D part_views``); placement and routing used the views of the routed
-partition before its ECO, whose pins and outline are the same.
+The first global route stopped at pin access (DRT-0073 on ``u_part0/clk`` and ``u_part1/clk``). The
+obstructions of the abstract were bloated 0.63 um beyond the edge of the partition, which left no way into the
+clock pin. The abstract script now clips them to the outline. The GDS was streamed again with the ECO's
+partition layout, and sign-off read the views of the ECO (``-D part_views``), while placement and routing used
+the views of the routed partition before its ECO, whose pins and outline are the same.
 
-The top's hooks were still being edited while the run went on (settings in config.mk, pre_cts.tcl and
-clock_balance.tcl, up to 21:35, before its tree was built), so its synthesis read an earlier config.mk than
-the one committed with the flow; every later stage read the committed hooks.
+The hooks of the top were still being edited while the run went on (settings in config.mk, pre_cts.tcl and
+clock_balance.tcl, up to 21:35, before its tree was built). Its synthesis therefore read an earlier config.mk
+than the one committed with the flow, and all later stages read the committed hooks.
 
 ``signoff run signoff/demod_top.toml`` printed:
 
@@ -46,34 +46,35 @@ the one committed with the flow; every later stage read the committed hooks.
 
 Diagnosis:
 
-- ``s_apb_paddr[1:0]`` are ignored by the interface (word-aligned registers), now listed under [[allow]].
-  The crossings get [[crossing]] entries (synchronisers, held handshake payloads, reset synchronisers and the
-  reset bypass of shift). A run of those two checks alone on the same database then passed both
-  (``--only crossings,structure``).
+- ``s_apb_paddr[1:0]`` are ignored by the interface (word-aligned registers) and are now listed under
+  [[allow]]. The crossings get [[crossing]] entries (synchronisers, held handshake payloads, reset
+  synchronisers and the reset bypass of shift). A run of those two checks alone on the same database then
+  passed both (``--only crossings,structure``).
 - The slew and load misses sit on the long nets of the strip (the down bus and the sample router's bus to the
   four partitions, and a wire buffer with its antenna diode), which the flow's repair left over the limits at
-  the slow corner: the top flow repairs without the margins that the partition's needed.
-- The setup miss runs through a lockup latch into a scan input: the flow's constraints cut setup through the
-  lockups at the core period, while sign-off's functional mode times the latch's path. The hold misses in
-  shift are the reference-domain registers (``u_pll_ctrl``) against the APB synchronisers, whose tree the
-  shift clock reaches 4.6 ns apart from the core's (port_skew in clocks); the shift mode needs its own tree
-  balance or a hold repair with the shift constraints loaded.
-- The crossings of the top (reset synchronisers, the APB handshakes, the PLL's lock and its control
-  registers) have no [[crossing]] entries yet; signoff's drafts list them.
-- The shorts, the LVS faults at the partitions' edges and the IR drop are one fault of the rows. The top's
-  rows abut the partitions, so their Metal1 rails reach 0.22 um into the partitions' outline under the south
-  pair and along the east column, and the last row under ``u_part0`` at the west edge is a rail stub that no
-  strap reaches (232 mV). The rows need a gap of one row height, and a strap, at every partition edge.
-- ``inside/demod_part`` and ``levels`` ask for a passing sign-off of the partition's GDS; the ECO's run had
-  not finished when the top was checked, and it fails electrical on one slew.
+  the slow corner. The top flow repairs without the margins that the partition flow needed.
+- The setup miss runs through a lockup latch into a scan input. The constraints of the flow cut setup through
+  the lockups at the core period, while the functional mode of sign-off times the path of the latch. The hold
+  misses in shift are the reference-domain registers (``u_pll_ctrl``) against the APB synchronisers, whose
+  tree the shift clock reaches 4.6 ns apart from the core's (port_skew in clocks). The shift mode needs a
+  separate tree balance or a hold repair with the shift constraints loaded.
+- The crossings of the top (reset synchronisers, the APB handshakes, the PLL's lock and its control registers)
+  have no [[crossing]] entries yet, and the drafts of signoff list them.
+- The shorts, the LVS faults at the partitions' edges and the IR drop are one fault of the rows. Because the
+  rows of the top abut the partitions, their Metal1 rails reach 0.22 um into the partitions' outline under the
+  south pair and along the east column, and the last row under ``u_part0`` at the west edge is a rail stub
+  that no strap reaches (232 mV). The rows need a gap of one row height, and a strap, at each partition edge.
+- ``inside/demod_part`` and ``levels`` ask for a passing sign-off of the partition's GDS. The run of the ECO
+  had not finished when the top was checked. That run fails electrical on one slew.
 - The DRC markers on the partitions' south and east edges come from the same abutting rows. The 6,144
   off-grid Metal1 pin shapes lie inside the north-east partition, one of the two mirrored copies, and were
   not diagnosed in this pass.
 
-Flat, with the routed partition netlist and parasitics in place of the abstract (``make check-clock``, slow
-corner): insertion from ``u_pll/CLKOUT`` 3.619 to 4.527 ns (at most 5.1), skew 0.907 ns (at most 0.8). The
-top's registers arrive at 3.619 to 4.235 ns and the partitions' at 4.086 to 4.527 ns, so the top's tree
-reaches the partitions' clock pins about 0.3 ns too late for the latency the views give.
+Flat clock timing, with the routed partition netlist and parasitics in place of the abstract
+(``make check-clock``, slow corner), gives an insertion delay from ``u_pll/CLKOUT`` of 3.619 to 4.527 ns (at
+most 5.1) and a skew of 0.907 ns (at most 0.8). The registers of the top arrive at 3.619 to 4.235 ns and those
+of the partitions at 4.086 to 4.527 ns. The tree of the top therefore reaches the clock pins of the partitions
+about 0.3 ns too late for the latency that the views give.
 
 Flat timing (``make check-timing``, both levels' routed netlists and parasitics, the PLL's views, one corner
 a session):
@@ -88,7 +89,7 @@ a session):
    * - func, slow
      - -2.328 (789 endpoints, TNS -95.510)
      - -0.104
-     - the lockup latch into ``u_pll_ctrl.div_reg[2]``; the core reset's release into the partitions'
+     - the lockup latch into ``u_pll_ctrl.div_reg[2]``, and the release of the core reset into the partitions'
        flip-flops (recovery, -0.422 ns)
    * - func, fast
      - met
@@ -103,9 +104,9 @@ a session):
      - -1.534
      - the same path
 
-The recovery misses inside the partitions are seen only flat: the top's sign-off times the partition by its
-views, and the partition's own sign-off by its port budget for ``rst_n``.
+The recovery misses inside the partitions are seen only flat, because sign-off of the top times the partition
+by its views, and sign-off of the partition times it by its port budget for ``rst_n``.
 
-Scan shift of the routed top with the routed partition in its four places (``make check-scan
-SCAN_TOP=demod_top``): all ten chains shift, at 1,986 and 1,985 flops through each partition and 1,484 and
-1,466 through the top, each length as in the chain reports.
+In the scan shift of the routed top with the routed partition in its four places
+(``make check-scan SCAN_TOP=demod_top``), all ten chains shift, at 1,986 and 1,985 flops through each
+partition and 1,484 and 1,466 through the top, each length as in the chain reports.

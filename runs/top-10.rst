@@ -1,17 +1,17 @@
 top-10: the top from a clean clone, by make signoff
-==================================================
+===================================================
 
 top-10 is the top that ``make signoff`` built in the clean clone of part-08, on the views of part-08's ECO,
 with the hooks of top-09 (rows clear of the partitions, the PLL's reference pin off the tree, the reference
 and APB trees aligned for shift, 20% repair margins). Its synthesis, floorplan, placement and tree were built
-by a first ``make signoff`` of the same clone at commit d01aa28, which was stopped when the top's ECO was taken
-out of the target; the second, at commit 1557948, whose top flow files are the same, took those stages as
-built and ran the rest. Stage times on seven threads beside the partition's sign-off: placement 2 min, tree
+by a first ``make signoff`` of the same clone at commit d01aa28, which was stopped when the top's ECO was
+taken out of the target. The second, at commit 1557948, whose top flow files are the same, took those stages
+as built and ran the rest. Stage times on seven threads beside the partition's sign-off: placement 2 min, tree
 5 min, global route 23 min (no overflow), detailed route 21 min (8,386 violations after the first pass, none
 after the last), finishing 2 min.
 
 The tree stage balanced the core tree to 4.273 ns at slow with 35 cells, and on the global routes to 4.413 ns
-with 106 cells; there ref_balance.tcl printed:
+with 106 cells. On the global routes, ref_balance.tcl printed:
 
 ::
 
@@ -20,18 +20,19 @@ with 106 cells; there ref_balance.tcl printed:
    [INFO FLW-1021] shift mode at slow: APB registers' mean 5.831 ns against 5.852 ns
 
 After the tree the top holds 20,087 cells and 353,939 um2 of standard cells, 33.67% of its free area
-(scripts/utilization.tcl on 4_cts.odb). The flow's own figures after global routing were setup +0.02 ns and
+(scripts/utilization.tcl on 4_cts.odb). The figures of the flow after global routing were setup +0.02 ns and
 hold -0.03 ns.
 
-Flat clock, with part-08's routed netlist and parasitics (``make check-clock``): insertion 3.866 to 4.512 ns at
-slow and 1.760 to 2.231 ns at fast (at most 5.1), skew 0.646 and 0.471 ns (at most 0.8): passes. The top's
-registers arrive at 3.866 to 4.271 ns and the partitions' at 4.072 to 4.512 ns at slow. top-09, with the same
-hooks on part-07's views, had 1.080 ns, from one branch that its routes left 0.6 ns early: the balance reads
-the global routes' estimate, so flat skew holds only as well as that estimate.
+Flat clock timing with the routed netlist and parasitics of part-08 (``make check-clock``) passes, with an
+insertion delay of 3.866 to 4.512 ns at slow and 1.760 to 2.231 ns at fast (at most 5.1) and a skew of 0.646
+and 0.471 ns (at most 0.8). The top's registers arrive at 3.866 to 4.271 ns and the partitions' at 4.072 to
+4.512 ns at slow. top-09, with the same hooks on part-07's views, had 1.080 ns from one branch that its routes
+left 0.6 ns early. Because the balance reads the estimate of the global routes, flat skew holds only as well
+as that estimate.
 
-Sign-off (``signoff run signoff/demod_top.toml -D part_views=... --record``, 7 threads, after part-08's run,
-31 min; the DRC of the main rules took 25 min, since the partition, signed off in part-08, is now a black
-box there as in LVS):
+Sign-off (``signoff run signoff/demod_top.toml -D part_views=... --record``, 7 threads, after the run of
+part-08) took 31 min. The DRC of the main rules took 25 min of it, since the partition, signed off in part-08,
+is now a black box there as in LVS. It printed:
 
 ::
 
@@ -54,33 +55,35 @@ box there as in LVS):
          20), coverage (lines 98.283%, branches 97.806%), bench, structure, crossings, constrained, sdc,
          exceptions, corners, parasitics, design, size, goals
 
-The off-grid metal1_pin markers of top-08 are gone for the same reason: they were the kit's
-RM_IHPSG13_1P_BLDRV shape inside the partitions' SRAMs, which the top's drc read only while the partition had
-no passing run of its own. The 'tool:' row that top-08's diagnosis had written for them, and the check that
-stood in for it, are withdrawn: signoff reads a macro of the project's own until a run of its own has passed,
-as 'signoff help decks' says. The NW.b1 markers sit where the partitions' edge cells and the top's first
-cells both reach 0.24 um outside their rows in N-well (a KLayout look at the GDS: the partition's
-sg13g2_fill_2 N-well ends at x = 2946.96 um, 0.24 um outside its outline), which left 1.44 um of P-well
-between them against 1.8: the rows now stop six sites from the partitions' sides, which is not yet run.
+The off-grid metal1_pin markers of top-08 are gone for the same reason. They were the RM_IHPSG13_1P_BLDRV
+shape of the PDK inside the SRAMs of the partitions, which the drc of the top read only while no sign-off run
+of the partition had passed. The 'tool:' row that top-08's diagnosis had written for them, and the check that
+stood in for it, are withdrawn. As 'signoff help decks' says, signoff reads a macro built by the project until
+a run of that macro has passed. The NW.b1 markers sit where the partitions' edge cells and the top's first
+cells both reach 0.24 um outside their rows in N-well (in the GDS viewed in KLayout, the sg13g2_fill_2 N-well
+of the partition ends at x = 2946.96 um, 0.24 um outside its outline). That left 1.44 um of P-well between
+them against 1.8. The rows now stop six sites from the sides of the partitions, which is not yet run.
 
 The project's checks in the same ``make signoff`` (runs/signoff statuses):
 
-- ``make check-clock`` and ``check-clock-part``: pass (above; the partition alone 0.340 ns of skew at slow).
-- ``make check-utilization``: partition 55.16% and top 34.15% on the routed databases, both pass.
-- ``make check-scan`` (the partition's two chains) and ``make check-scan SCAN_TOP=demod_top``: all ten chains
-  shift on the routed top, at 1,986 and 1,985 flops through each partition and 1,484 and 1,466 through the
-  top, each length as in the chain reports.
-- ``make check-reset-x``: pass.
-- ``make check-offgrid``, then still in the target, passed; it is withdrawn with the row it stood in for.
-- ``make check-timing`` (exit 2): functional mode meets hold at slow and fast and misses setup by 0.015 ns at
-  slow on two endpoints (``u_aa_lookup.u_aa0.rdata[11]`` to ``u_down_bus.dn_data[9]``); shift misses hold by
+- ``make check-clock`` and ``check-clock-part`` pass (figures above, with 0.340 ns of skew at slow for the
+  partition alone).
+- ``make check-utilization`` passes, with 55.16% for the partition and 34.15% for the top on the routed
+  databases.
+- In ``make check-scan`` (the partition's two chains) and ``make check-scan SCAN_TOP=demod_top``, all ten
+  chains shift on the routed top, at 1,986 and 1,985 flops through each partition and 1,484 and 1,466 through
+  the top, each length as in the chain reports.
+- ``make check-reset-x`` passes.
+- ``make check-offgrid``, then still in the target, passed. It is withdrawn with the row it stood in for.
+- ``make check-timing`` exits 2. Functional mode meets hold at slow and fast and misses setup by 0.015 ns at
+  slow on two endpoints (``u_aa_lookup.u_aa0.rdata[11]`` to ``u_down_bus.dn_data[9]``). Shift misses hold by
   0.349 ns at slow (34 endpoints) and 0.155 ns at fast (35), from ``u_apb_regs.pll_req`` into
   ``u_pll_ctrl.u_req_sync.stage1`` and at the APB inputs. No endpoint is unconstrained.
 
-The whole ``make signoff`` of commit 1557948 took 2 h 1 min (02:21 to 04:22) after the partition's stages
-(the partition's sign-off 73 min, the top's 31 min, the project's checks 15 min),
-and exited 1 for the top's sign-off and check-timing; every other status was 0 but the first sign-off of the
-partition, which fails slack and electrical by design and is kept apart (build/signoff/base-status).
+The whole ``make signoff`` of commit 1557948 took 2 h 1 min (02:21 to 04:22) after the partition's stages (the
+partition's sign-off 73 min, the top's 31 min, the project's checks 15 min), and exited 1 for the top's
+sign-off and check-timing. All other statuses were 0 except the first sign-off of the partition, which fails
+slack and electrical by design and is kept apart (build/signoff/base-status).
 
 With signoff/pending brought up to date (the levels row removed, the clocks row added, the others given
 top-10's figures), a second ``signoff run signoff/demod_top.toml`` on the same databases, without --record

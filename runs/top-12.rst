@@ -1,20 +1,20 @@
 top-12: corner parasitics, the banks at the west end, repeaters at the channel's mouth
-=====================================================================================
+======================================================================================
 
 top-12 carried the fixes that the diagnosis of top-10 and the stop of top-11 gave, on part-08's routed
 views with the abstract's new supply obstructions, from commit 4d682c8 with the flow edits, on eight
 threads, up to global routing:
 
 - The estimator's wire parasitics for each corner (flow/top/parasitics.tcl). With the flow's two corners
-  loaded, OpenROAD gave TopMetal1 and TopMetal2 no resistance and no capacitance, so every strip and
-  channel net that global routing took up to TopMetal1 was timed as an ideal wire. Sign-off's slow
-  parasitics are the flow's extraction at 1.12 times its capacitance (0.88 at fast), and the estimator now
-  follows those corners too.
+  loaded, OpenROAD gave TopMetal1 and TopMetal2 no resistance and no capacitance, and all strip and channel
+  nets that global routing took up to TopMetal1 were timed as ideal wires. Sign-off's slow parasitics are the
+  flow's extraction at 1.12 times its capacitance (0.88 at fast), and the estimator now follows those corners
+  too.
 - The lookup banks against the gap east of the PLL's ring, the packet buffers at the east end.
 - A repeater at the vertical channel's mouth for each net into u_part2 and u_part3 (72 buffers).
 - The balance's branch buffers beside the registers they take, and the reference tree's target without the
   PLL pin's arrival and bypass arc counted twice.
-- Hold repair in shift mode after the tree, in a session of its own.
+- Hold repair in shift mode after the tree, in a separate session.
 
 The tree stage printed:
 
@@ -31,10 +31,10 @@ The tree stage printed:
 The reference tree's fix took shift hold before repair from -0.65 ns (top-11) to -0.13 ns. Functional setup
 after the tree was -0.04 ns on placement parasitics at the corrected capacitance.
 
-Global routing cleared its overflow, but the repair after it found hold misses of up to 2.020 ns at the
-north partitions' inputs (``u_part3/scan_in[0]``, 74 endpoints), and after ten rounds of hold buffers the
-incremental route stopped with GRT-0232 (congestion too high), 35 minutes in. A session of its own on the
-tree's database, with the same global route and its estimate, showed the cause:
+Global routing cleared its overflow, but the repair after it found hold misses of up to 2.020 ns at the north
+partitions' inputs (``u_part3/scan_in[0]``, 74 endpoints), and after ten rounds of hold buffers the
+incremental route stopped with GRT-0232 (congestion too high), 35 minutes in. A separate session on the tree's
+database, with the same global route and its estimate, showed the cause:
 
 ::
 
@@ -43,12 +43,12 @@ tree's database, with the same global route and its estimate, showed the cause:
    Net net5372   Wire capacitance: 0.798   (wire5375/X to u_part3/clk)
 
 The tree had put the driver of u_part3's clock pin at x = 1,919 um, 440 um east of the mouth, and the route
-guide of that net runs east to the east column, up it to the horizontal channel and west along it to the
-pin, about 3,400 um, instead of 1,200 um up the vertical channel. Metal2 carried the same 0.5 derating in the
-empty channels as among the strip's cells, so the vertical channel's 124 nets and the clocks' double-spaced
-rules left the router no room there for this net. The partition's view gives hold at its inputs against the
-clock pin's slew, hence the 2 ns.
+guide of that net runs east to the east column, up it to the horizontal channel and west along it to the pin,
+about 3,400 um, instead of 1,200 um up the vertical channel. Because Metal2 carried the same 0.5 derating in
+the empty channels as among the strip's cells, the 124 nets of the vertical channel and the double-spaced
+rules of the clocks left the router no room there for this net. The partition's view gives hold at its inputs
+against the clock pin's slew, hence the 2 ns.
 
-The next run gives every layer all its tracks in the channels (the derating of Metal2 and Metal3 applies in
-the strip and the east column alone), a buffer of its own at the channel's mouth to each north partition's
-clock pin, the forwarded clocks balanced to the core registers' mean, and the partition's new views.
+The next run gives each layer all its tracks in the channels (the derating of Metal2 and Metal3 applies in the
+strip and the east column alone), a separate buffer at the channel's mouth to the clock pin of each north
+partition, the forwarded clocks balanced to the core registers' mean, and the partition's new views.

@@ -20,8 +20,8 @@ The tree stage printed:
    [INFO FLW-0962] shift mode after the repair
    worst slack min 0.10
 
-The tree is balanced to 4.857 ns where top-12's was 4.380 ns: the new views carry 0.13 ns more latency at
-slow, and the north partitions' clocks now run from the channel's mouth.
+The tree is balanced to 4.857 ns where top-12's was 4.380 ns, because the new views carry 0.13 ns more latency
+at slow, and the north partitions' clocks now run from the channel's mouth.
 
 Global routing ended without overflow, and the repair after it found hold misses at 19 endpoints, the worst
 -0.153 ns (``u_aa_lookup.u_aa0.rdata[16]`` scan input), where top-12 had 74, the worst -2.020 ns at the north

@@ -34,9 +34,9 @@ ECO, round by round
      - +0.022784
      - met
 
-The first round read sign-off's figures exactly before it repaired and, on its own estimate, left shift
-hold +0.023 ns at fast. Its delay cells on estimated nets went to 9 endpoints, and its forwarded session put
-120 delay cells ahead of 39 output ports:
+Before it repaired, the first round read the same figures as sign-off, and on its estimate it left shift hold
++0.023 ns at fast. Its delay cells on estimated nets went to 9 endpoints, and its forwarded session put 120
+delay cells ahead of 39 output ports:
 
 ::
 
@@ -106,9 +106,9 @@ figures went to runs/signoff.csv.
 The project's checks
 --------------------
 
-Run on the second round's database by ``make signoff``, which took 2 h 6 min in all (17:08 to 19:14) and
-exited 1 because check-clock and check-views failed; every other stage exited 0 but the three first
-sign-off runs that feed the ECOs, whose misses the ECOs repair.
+The checks ran on the second round's database in ``make signoff``, which took 2 h 6 min in all (17:08 to
+19:14) and exited 1 because check-clock and check-views failed. All other stages exited 0 except the three
+first sign-off runs that feed the ECOs, whose misses the ECOs repair.
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +172,10 @@ sign-off runs that feed the ECOs, whose misses the ECOs repair.
      - +2.438
      - +0.371
 
-The clock figures equal top-14's within 3 ps, since no ECO touches the clock tree. The misses stand
-as top-14 describes them: the tree was balanced to 4.857 ns at slow on the tree stage's estimate, the
-clock paths to the partitions carry about 1.2 ns of delay cells and reach the partitions' pins 0.5 ns later
-than the balance expected. A session on top-14's database that removed the 0.396 ns delay cell at the root
-of the partitions' branch (clock_delay_775914) moved the partitions' pins 0.234 ns earlier at slow and
-0.041 ns at fast, on the estimate of the merged net, with the worst setup and hold of either corner
-unchanged. That is short of the 0.29 ns that insertion needs, and no run has built it.
+The clock figures equal top-14's within 3 ps, since no ECO touches the clock tree. The misses stand as top-14
+describes them. The tree was balanced to 4.857 ns at slow on the tree stage's estimate, and the clock paths to
+the partitions carry about 1.2 ns of delay cells and reach the partitions' pins 0.5 ns later than the balance
+expected. A session on top-14's database that removed the 0.396 ns delay cell at the root of the partitions'
+branch (clock_delay_775914) moved the partitions' pins 0.234 ns earlier at slow and 0.041 ns at fast, on the
+estimate of the merged net, with the worst setup and hold of either corner unchanged. That is short of the
+0.29 ns that insertion needs, and no run has built it.

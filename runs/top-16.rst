@@ -18,7 +18,7 @@ Cause of the clock miss
 Two sessions on top-15's databases located the miss. The first loaded the global route's database
 (5_1_grt.odb, after the flow's second balance) with ``estimate_parasitics -global_routing`` and grouped the
 core tree's sinks as the flat check does, each partition at its pin's arrival plus its slow view's latency
-(2.088 ns). The second timed every clock buffer of the top on the routed netlist with the flow's extraction
+(2.088 ns). The second timed all clock buffers of the top on the routed netlist with the flow's extraction
 (``make check-clock``'s inputs) and compared each cell's delay and the wire delay behind it.
 
 .. list-table:: Latest sink after the PLL at slow, global route's estimate against flat timing of top-15
@@ -54,12 +54,12 @@ The largest single difference is one net:
                                at y = 7 to 14 um      routed (6_final.spef): 0.1642 pF
 
 Global routing took this net of five leaf buffers round the strip's south edge, about 1,400 um, where the
-detailed router needed about 900 um. The 40 registers behind it (``u_aa_lookup``'s read registers among
-them) arrive 0.46 ns before the estimate and set the earliest sink, 4.484 ns. The flow's balance on the
-global routes saw every sink late against its target and could only add delay, so it balanced to
-5.256 ns (FLW-1002), above the tree stage's 4.857 ns, while the delay cells that the tree stage had sized
-on placement stayed on the partitions' branches (1.33 ns on ``u_part2``'s path). Both the insertion and the
-skew follow from balancing on estimates that the detailed routes do not keep.
+detailed router needed about 900 um. The 40 registers behind it (``u_aa_lookup``'s read registers among them)
+arrive 0.46 ns before the estimate and set the earliest sink, 4.484 ns. The flow's balance on the global
+routes saw all sinks late against its target and could only add delay. It therefore balanced to 5.256 ns
+(FLW-1002), above the tree stage's 4.857 ns, while the delay cells that the tree stage had sized on placement
+stayed on the partitions' branches (1.33 ns on ``u_part2``'s path). Both the insertion and the skew follow
+from balancing on estimates that the detailed routes do not keep.
 
 The views' single latency is a second, smaller error. The partitions' clock pins see 0.086, 0.087, 0.455
 and 0.222 ns of transition at slow, and flat timing gives their latest registers 0.015, 0.019, 0.161 and
@@ -109,9 +109,9 @@ forwarded session put 96 delay cells ahead of 38 output ports (120 ahead of 39 i
    [INFO FLW-1122] forwarded stream_outputs against stream_clk before the repair at fast: setup 3.484 ns, hold -0.194 ns
    [INFO FLW-1126] round 4: 0 output ports under the margin of 0.15 ns, 96 delay cells in all
 
-The first round routed 314 nets and the second 89, each with no violation after the last pass. Sign-off of
-the first round's database (``--only parasitics,slack,electrical``) met setup (+0.163075 ns), hold
-(+0.05242 ns) and every electrical limit, so the second round started with no miss.
+The first round routed 314 nets and the second 89, each with no violation after the last pass. Sign-off of the
+first round's database (``--only parasitics,slack,electrical``) met setup (+0.163075 ns), hold (+0.05242 ns)
+and all electrical limits, and the second round therefore started with no miss.
 
 Sign-off
 --------
@@ -156,8 +156,8 @@ branches), levels and goals passed too. The figures went to runs/signoff.csv.
 The project's checks
 --------------------
 
-``make signoff`` exited 1 because check-views failed. Every other stage exited 0 but the first sign-off
-runs of the flow's databases (``demod_part-base``, ``demod_top-base``), whose misses the ECOs repair.
+``make signoff`` exited 1 because check-views failed. All other stages exited 0 except the first sign-off runs
+of the flow's databases (``demod_part-base``, ``demod_top-base``), whose misses the ECOs repair.
 
 .. list-table::
    :header-rows: 1
@@ -256,13 +256,13 @@ slow, typ and fast) in place of the 0.03 ns of the constraints' buffer, which wa
 at slow. The largest required difference fell from +0.580 to +0.367 ns at slow and from +0.208 to +0.150 ns
 at fast, and the check still fails. Three causes remain, each measured on top-15's databases:
 
-- OpenSTA's ``write_timing_model`` sets the level's derates aside (a view written with them is byte for
-  byte the one written without), and the top's derates reach only the view's delay arcs. The setup and hold
-  arcs therefore lack the 5% on the partition's own tree and input paths, about 0.15 ns each at slow.
+- OpenSTA's ``write_timing_model`` sets the level's derates aside (a view written with them is byte for byte
+  the one written without), and the top's derates reach only the view's delay arcs. The setup and hold arcs
+  therefore lack the 5% on the partition's tree and input paths, about 0.15 ns each at slow.
 - The four placements see different transitions on the same pin (a median spread of 0.11 ns at slow on one
   pin, 0.32 ns at most), so no single view meets 0.10 ns at all four.
 - The view's latency is taken at 0.259 ns of clock transition at slow, while the four clock pins see 0.086,
-  0.087, 0.455 and 0.222 ns, so the one latency lies +0.094 ns from the flat one at ``u_part0`` and
+  0.087, 0.455 and 0.222 ns, and the one latency therefore lies +0.094 ns from the flat one at ``u_part0`` and
   -0.054 ns at ``u_part2`` (top-15 figures, unchanged in top-16).
 
 Flat timing, which reads the routed partition itself, passes, and the views' timing at the top is what
