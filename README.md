@@ -27,8 +27,9 @@ all ten chains, the four-state reset simulation and utilization pass. One of the
 partition's views against flat timing at its pins, after three attempts, so `make signoff` exits 1 and the
 design is **not signed off** by the project's rule. The miss stands in signoff/pending with its figure and
 cause, and the release runs and the hand-off went on from the databases that passed sign-off (run
-release-02). Every figure below comes from the run named beside it. Later commits change comments, help text, documents and
-records only. Later RTL changes need a reason from a report, a review finding or a failing test.
+release-02). Every figure below comes from the run named beside it. Later commits change comments, help
+text, documents and records only. CI (`.ci/run`, with an empty HOME) passed on commit 984f7af. Later RTL
+changes need a reason from a report, a review finding or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -112,8 +113,8 @@ kit, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy
 | `make model-check` | the reference model against the packets the generator sent |
 | `make cases` | regenerates tests/cases from the generator |
 
-From a clean clone of commit 12c3603 with an empty HOME, `.ci/run` took 11 min 48 s and exited 0 on this
-machine (11 min 52 s for commit 0d71dc1 beside the first 12 minutes of a `make signoff`).
+From a clean clone of commit 984f7af with an empty HOME, `.ci/run` took 12 min 26 s and exited 0 on this
+machine.
 
 The documents are in doc/: the specification, the interface (ports, buses, registers), the design review and
 the integration notes.
