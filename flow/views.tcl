@@ -134,12 +134,15 @@ proc port_slacks {ports} {
 }
 
 # a placed level's views serve the top's early runs only, on a coarser grid
+# The data grid reaches 3.0 ns at slow: a hold delay cell that the top's repair puts on a channel net drives
+# it at up to 2.53 ns (u_part3/up_credit, run top-18), and a view read beyond its grid extrapolates (0.148 ns
+# early in required time there).
 set clock_transitions [dict get {slow {0.04 0.12 0.3 0.6} typ {0.03 0.09 0.2 0.45} fast {0.02 0.06 0.15 0.3}} $corner]
-set data_transitions [dict get {slow {0.02 0.1 0.25 0.5 1.0} typ {0.015 0.07 0.18 0.35 0.7} \
-  fast {0.01 0.05 0.12 0.25 0.5}} $corner]
+set data_transitions [dict get {slow {0.02 0.1 0.25 0.5 1.0 3.0} typ {0.015 0.07 0.18 0.35 0.7 2.0} \
+  fast {0.01 0.05 0.12 0.25 0.5 1.5}} $corner]
 if {$stage < 5} {
   set clock_transitions [lrange $clock_transitions 0 end-2]
-  set data_transitions [lrange $data_transitions 0 end-3]
+  set data_transitions [lrange $data_transitions 0 end-4]
 }
 set models {}
 set stream [open $::env(OBJECTS_DIR)/views_${corner}_derates.txt w]

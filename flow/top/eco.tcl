@@ -26,6 +26,7 @@ set instances [eco_instances]
 eco_timed "repair_design" {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   eco_repair_misses
+  eco_macro_outputs $::env(ECO_MACRO_CAP_FRACTION)
   eco_keep_on_rows $instances
   eco_parasitics
 }

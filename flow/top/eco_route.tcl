@@ -25,21 +25,30 @@ for {set level [$block getMinRoutingLayer]} {$level <= [$block getMaxRoutingLaye
 }
 utl::info FLW 1112 "routing layers and adjustments: [join $settings {, }]"
 
-# nets with a non-default rule
+# nets with the channel rule
 # The ECO's detailed router rips up a wide wire that meets its new neighbours and does not route it again
 # whole. In run top-17 that left the north partitions' clock nets open over the vertical channel (1,075 um
-# of Metal2 gone, 0.069 pF extracted against 0.186 pF) while the router reported no violation. Such nets
-# lose their rule and their wires here, and are routed again at the default width with the ECO's nets.
+# of Metal2 gone, 0.069 pF extracted against 0.186 pF) while the router reported no violation. Those nets,
+# the ones with the rule clock_channel (post_cts.tcl), lose their rule and their wires here, and are routed
+# again at the default width with the ECO's nets. The tree's upper nets keep the rules that the tree stage
+# gives them (CTS_NDR_*) and their wires: taking those off as well moved the top's registers up to 0.6 ns
+# later at slow, a flat skew of 1.022 ns in run top-18, and the last round has no tree session to balance
+# them again.
 set released 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+  if {[[$net getNonDefaultRule] getName] ne "clock_channel"} {
+    incr kept
+    continue
+  }
   $net setNonDefaultRule NULL
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   incr released
 }
-utl::info FLW 1115 "$released nets with a non-default rule routed again at the default width"
+utl::info FLW 1115 "$released nets with the channel rule routed again at the default width, $kept with a tree rule kept"
 
 set unrouted {}
 foreach net [$block getNets] {

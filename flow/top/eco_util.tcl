@@ -190,6 +190,61 @@ proc eco_violators {check} {
   return [lsort -unique $pins]
 }
 
+# pins whose capacitance is at least FRACTION of their limit at some corner
+# report_check_types -violators lists no pin that misses its limit by less than the timer's tolerance:
+# u_pkt0's A_DOUT[18] carried 64.2 fF against the SRAM's 64 through three rounds (runs top-17 and top-18),
+# which sign-off fails. The verbose report gives the COUNT worst pins with their limits.
+proc eco_near_limit {fraction count} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -verbose -max_count $count -digits 6
+  set text [sta::redirect_string_end]
+  set pins {}
+  set pin ""
+  set limit ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Pin (\S+) } $line -> name]} {
+      set pin $name
+      set limit ""
+    } elseif {[regexp {^max capacitance\s+(\S+)$} $line -> value]} {
+      set limit $value
+    } elseif {[regexp {^capacitance\s+(\S+)$} $line -> value]} {
+      if {$pin eq "" || ![string is double -strict $limit] || ![string is double -strict $value]} {
+        utl::error FLW 1116 "unparsed capacitance report at: $line"
+      }
+      if {$value >= $fraction * $limit} {
+        lappend pins $pin
+      }
+      set pin ""
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A macro's output pin near its capacitance limit gets a buffer beside it, which then drives the wire.
+# Sign-off extracts the whole net again after each round, and a kept wire's capacitance moves a little
+# with its new neighbours, so the ECO leaves the pin a margin (ECO_MACRO_CAP_FRACTION of the limit).
+proc eco_macro_outputs {fraction} {
+  set ::eco_buffers [expr {[info exists ::eco_buffers] ? $::eco_buffers : 0}]
+  set buffered {}
+  foreach name [eco_near_limit $fraction 200] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      utl::error FLW 1117 "pin $name of the capacitance report not found"
+    }
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      utl::error FLW 1118 "pin $name has no shape"
+    }
+    eco_buffer [get_nets -of_objects $pin] [list $x $y] {}
+    lappend buffered $name
+  }
+  utl::info FLW 1119 "[llength $buffered] macro outputs at [format %.2f $fraction] of their capacitance limit or more buffered: $buffered"
+}
+
 # the database pin behind a timing pin, its place, and whether a buffer can stand beside it
 proc eco_pin_place {pin} {
   set inst [get_cells -quiet -of_objects $pin]

@@ -83,7 +83,8 @@ TOP_ECO2_SPEF ?= $(SIGNOFF_OUT)/demod_top-eco/parasitics
 TOP_ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/top/, eco.tcl eco_util.tcl eco_clock.tcl eco_forwarded.tcl eco_route.tcl) \
 	$(PROJECT_DIR)/scripts/forwarded_budgets.tcl $(PROJECT_DIR)/scripts/view_latency.tcl
 TOP_ECO_ARGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_ESTIMATE_HOLD_MARGIN=0.2 \
-	ECO_FORWARD_HOLD_MARGIN=0.15 ECO_LOAD_BUFFER=sg13g2_buf_4 ECO_ROW_REACH=20 ECO_CLOCK_TARGET=4.95
+	ECO_FORWARD_HOLD_MARGIN=0.15 ECO_LOAD_BUFFER=sg13g2_buf_4 ECO_ROW_REACH=20 ECO_CLOCK_TARGET=4.95 \
+	ECO_MACRO_CAP_FRACTION=0.95
 
 # call: $(eval $(call top_eco_rules,VARIANT,DATABASE,SPEF)) gives the rules that repair DATABASE against
 # sign-off's parasitics SPEF as VARIANT
