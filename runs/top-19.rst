@@ -42,7 +42,7 @@ signoff/demod_top.toml --only parasitics,slack,electrical -D variant=eco3t``), g
    SIGNOFF PARTIAL demod_top (not signed off): 3 passed
    pass capacitance/func/slow_1p08V_125C: 0 pins over; worst u_aa_lookup.u_aa1.u_macro/A_DOUT[23] 58.38 fF (at most 64)
    pass setup/func/slow_1p08V_125C: 0.062233 ns (at least 0)
-   pass hold/func/fast_1p32V_m40C: 0.052945 ns (at least 0)
+   pass hold/shift/fast_1p32V_m40C: 0.052928 ns (at least 0)
    pass slow_1p08V_125C 0 of 21124 loaded nets have no or partial parasitics (unrouted or open?)
 
 .. list-table:: Third round, before and after (sign-off, slow unless named)
@@ -57,9 +57,9 @@ signoff/demod_top.toml --only parasitics,slack,electrical -D variant=eco3t``), g
    * - setup, func
      - +0.062233 ns
      - +0.062233 ns
-   * - hold, fast
+   * - hold, fast (shift)
      - +0.052928 ns
-     - +0.052945 ns
+     - +0.052928 ns
 
 The three buffers sit on the read data of ``u_pkt0``, whose registers are not on the worst setup path, so
 setup stayed to the digit. The other checks of sign-off were not run on this database; the closing run of
