@@ -286,10 +286,22 @@ proc eco_buffer {net location load_pins} {
   incr ::eco_buffers
 }
 
+# A net of the clock network carries the signal type CLOCK in the database, the tree's own and the balance's
+# nets alike.
+proc eco_clock_net {net} {
+  return [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
+}
+
+# Pins of the clock network are left to the tree and its balance. A buffer there delays part of the tree
+# outside any balance, and the third round has none: in run top-20 the second round split
+# clkbuf_6_17_0_clk_core_regs, whose loads' fanout_load sums to 32 against the timer's limit of 8 while
+# sign-off counts its 7 pins against the same 8, and three buffers in a row took its sinks from 4.96 to
+# 5.42 ns at slow, over the tree's 5.1 ns.
 proc eco_repair_misses {} {
   set ::eco_buffers [expr {[info exists ::eco_buffers] ? $::eco_buffers : 0}]
   set first $::eco_buffers
   set left {}
+  set clock_pins {}
   set done {}
   foreach name [lsort -unique [concat [eco_violators max_slew] [eco_violators max_capacitance]]] {
     set pin [get_pins -quiet $name]
@@ -298,6 +310,10 @@ proc eco_repair_misses {} {
       continue
     }
     set net [get_nets -of_objects $pin]
+    if {[eco_clock_net $net]} {
+      lappend clock_pins $name
+      continue
+    }
     set net_name [get_full_name $net]
     if {$net_name in $done} continue
     set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
@@ -321,6 +337,10 @@ proc eco_repair_misses {} {
   }
   foreach name [eco_violators max_fanout] {
     set driver [get_pins -quiet $name]
+    if {$driver ne "" && [eco_clock_net [get_nets -of_objects $driver]]} {
+      lappend clock_pins $name
+      continue
+    }
     set place [expr {$driver eq "" ? {} : [eco_pin_place $driver]}]
     if {![llength $place]} {
       lappend left $name
@@ -350,6 +370,7 @@ proc eco_repair_misses {} {
       [lmap load $farther {lindex $load 1}]
   }
   utl::info FLW 1110 "[expr {$::eco_buffers - $first}] buffers at pins over a limit, left: [lsort -unique $left]"
+  utl::info FLW 1147 "[llength [lsort -unique $clock_pins]] clock network pins over a limit left to the tree: [lsort -unique $clock_pins]"
 }
 
 # legalisation of new and resized cells alone
