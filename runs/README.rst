@@ -391,6 +391,46 @@ their figures at the partition pins are estimates too.
      -
      -
      - `release-03`_
+   * - views-02
+     - top
+     - views of part-12 on the wider data grid, check-views on top-18: pass at slow and fast
+     -
+     -
+     -
+     -
+     -
+     -
+     - `views-02`_
+   * - top-19
+     - top
+     - top-18's third round again with the macro outputs' buffers: slack, parasitics and electrical pass
+     - +0.062
+     -
+     - +0.053
+     -
+     -
+     -
+     - `top-19`_
+   * - part-13
+     - partition
+     - clean run of c96f786: SIGNOFF PASS (28), part-12's figures to the digit
+     - +0.124
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 636,751 (55.16%)
+     - `part-13`_
+   * - top-20
+     - top
+     - clean run of c96f786: SIGNOFF PASS (29), every project check but flat clock insertion and skew at slow
+     - +0.111
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 368,115 (35.08%)
+     - `top-20`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
@@ -422,3 +462,7 @@ their figures at the partition pins are estimates too.
 .. _top-17: top-17.rst
 .. _top-18: top-18.rst
 .. _release-03: release-03.rst
+.. _views-02: views-02.rst
+.. _top-19: top-19.rst
+.. _part-13: part-13.rst
+.. _top-20: top-20.rst
