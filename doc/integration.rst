@@ -476,49 +476,49 @@ timed, and on a port so listed that has slack. It runs its twelve sessions four 
 
 .. port budgets begin
 
-.. Written by make budgets (scripts/port_budgets.tcl) from the databases of runs part-12 and top-18.
+.. Written by make budgets (scripts/port_budgets.tcl) from the databases of runs part-14 and top-21.
    Edit the script, not the tables.
 
 .. csv-table:: Functional mode, slow_1p08V_125C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-12)", "Alone, hold (part-12)", "On views, setup (top-18)", "On views, hold (top-18)", "Flat, setup (top-18)", "Flat, hold (top-18)"
-   "sample bus", "``u_part0``", +1.350, +0.381, +4.979, +1.017, +4.949, +1.049
-   "sample bus", "``u_part1``", +1.350, +0.381, +4.636, +1.177, +4.614, +1.203
-   "sample bus", "``u_part2``", +1.350, +0.381, +4.290, +1.490, +4.288, +1.493
-   "sample bus", "``u_part3``", +1.350, +0.381, +4.359, +1.424, +4.355, +1.429
-   "sample credit", "``u_part0``", +1.588, +1.188, +5.864, +0.930, +5.916, +0.886
-   "sample credit", "``u_part1``", +1.588, +1.188, +5.881, +0.894, +5.923, +0.859
-   "sample credit", "``u_part2``", +1.588, +1.188, +5.501, +1.238, +5.494, +1.250
-   "sample credit", "``u_part3``", +1.588, +1.188, +4.907, +1.755, +4.910, +1.758
-   "correction", "``u_part0``", +0.960, +0.946, +4.330, +1.570, +4.301, +1.601
-   "correction", "``u_part1``", +0.960, +0.946, +4.625, +1.585, +4.602, +1.609
-   "correction", "``u_part2``", +0.960, +0.946, +4.172, +2.088, +4.173, +2.095
-   "correction", "``u_part3``", +0.960, +0.946, +4.231, +2.021, +4.229, +2.029
-   "up bus", "``u_part0``", +1.871, +0.474, +5.737, +0.261, +5.808, +0.210
-   "up bus", "``u_part1``", +1.871, +0.474, +5.791, +0.208, +5.856, +0.158
-   "up bus", "``u_part2``", +1.871, +0.474, +4.920, +0.658, +4.901, +0.632
-   "up bus", "``u_part3``", +1.871, +0.474, +4.913, +0.770, +4.953, +0.759
-   "up credit", "``u_part0``", +1.779, +0.650, +5.134, +1.671, +5.109, +1.704
-   "up credit", "``u_part1``", +1.779, +0.650, +6.011, +0.909, +5.988, +0.934
-   "up credit", "``u_part2``", +1.779, +0.650, +5.248, +1.603, +5.248, +1.604
-   "up credit", "``u_part3``", +1.779, +0.650, +3.317, +3.243, +3.465, +3.124
-   "down bus", "``u_part0``", +1.112, +0.613, +4.001, +1.133, +4.021, +1.163
-   "down bus", "``u_part1``", +1.112, +0.613, +4.143, +1.178, +4.168, +1.202
-   "down bus", "``u_part2``", +1.112, +0.613, +3.818, +1.474, +3.873, +1.476
-   "down bus", "``u_part3``", +1.112, +0.613, +3.868, +1.408, +3.922, +1.413
-   "reset", "``u_part0``", +0.724, not timed, +0.955, not timed, +0.925, +4.008
-   "reset", "``u_part1``", +0.724, not timed, +2.032, not timed, +2.010, +3.019
-   "reset", "``u_part2``", +0.724, not timed, +1.859, not timed, +1.861, +3.163
-   "reset", "``u_part3``", +0.724, not timed, +1.921, not timed, +1.921, +3.097
+   "Group", "Instance", "Alone, setup (part-14)", "Alone, hold (part-14)", "On views, setup (top-21)", "On views, hold (top-21)", "Flat, setup (top-21)", "Flat, hold (top-21)"
+   "sample bus", "``u_part0``", +1.350, +0.381, +4.864, +1.007, +4.834, +1.038
+   "sample bus", "``u_part1``", +1.350, +0.381, +4.564, +1.154, +4.543, +1.179
+   "sample bus", "``u_part2``", +1.350, +0.381, +4.110, +1.473, +4.107, +1.476
+   "sample bus", "``u_part3``", +1.350, +0.381, +4.162, +1.426, +4.157, +1.432
+   "sample credit", "``u_part0``", +1.588, +1.188, +5.867, +0.933, +5.919, +0.889
+   "sample credit", "``u_part1``", +1.588, +1.188, +5.861, +0.919, +5.903, +0.884
+   "sample credit", "``u_part2``", +1.588, +1.188, +5.486, +1.256, +5.478, +1.269
+   "sample credit", "``u_part3``", +1.588, +1.188, +4.910, +1.759, +4.913, +1.762
+   "correction", "``u_part0``", +0.960, +0.946, +4.269, +1.627, +4.240, +1.659
+   "correction", "``u_part1``", +0.960, +0.946, +4.577, +1.645, +4.554, +1.669
+   "correction", "``u_part2``", +0.960, +0.946, +4.119, +2.123, +4.118, +2.131
+   "correction", "``u_part3``", +0.960, +0.946, +4.160, +2.075, +4.158, +2.084
+   "up bus", "``u_part0``", +1.871, +0.474, +5.864, +0.265, +5.929, +0.214
+   "up bus", "``u_part1``", +1.871, +0.474, +5.872, +0.211, +5.937, +0.161
+   "up bus", "``u_part2``", +1.871, +0.474, +5.001, +0.656, +4.983, +0.641
+   "up bus", "``u_part3``", +1.871, +0.474, +5.063, +0.701, +5.102, +0.690
+   "up credit", "``u_part0``", +1.779, +0.650, +5.139, +1.681, +5.111, +1.717
+   "up credit", "``u_part1``", +1.779, +0.650, +5.915, +0.999, +5.892, +1.023
+   "up credit", "``u_part2``", +1.779, +0.650, +5.222, +1.631, +5.220, +1.632
+   "up credit", "``u_part3``", +1.779, +0.650, +3.461, +3.136, +3.455, +3.140
+   "down bus", "``u_part0``", +1.112, +0.613, +4.026, +1.157, +3.986, +1.187
+   "down bus", "``u_part1``", +1.112, +0.613, +4.179, +1.159, +4.146, +1.182
+   "down bus", "``u_part2``", +1.112, +0.613, +3.856, +1.502, +3.845, +1.504
+   "down bus", "``u_part3``", +1.112, +0.613, +3.889, +1.455, +3.877, +1.459
+   "reset", "``u_part0``", +0.724, not timed, +0.939, not timed, +0.909, +4.027
+   "reset", "``u_part1``", +0.724, not timed, +2.014, not timed, +1.992, +3.038
+   "reset", "``u_part2``", +0.724, not timed, +1.849, not timed, +1.850, +3.177
+   "reset", "``u_part3``", +0.724, not timed, +1.893, not timed, +1.892, +3.130
    "scan in", "``u_part0``", +0.374, +0.458, not timed, not timed, not timed, not timed
    "scan in", "``u_part1``", +0.374, +0.458, not timed, not timed, not timed, not timed
    "scan in", "``u_part2``", +0.374, +0.458, not timed, not timed, not timed, not timed
    "scan in", "``u_part3``", +0.374, +0.458, not timed, not timed, not timed, not timed
-   "scan out", "``u_part0``", +2.003, +0.539, not timed, +5.195, not timed, +5.144
-   "scan out", "``u_part1``", +2.003, +0.539, not timed, +5.330, not timed, +5.284
-   "scan out", "``u_part2``", +2.003, +0.539, not timed, +5.588, not timed, +5.590
-   "scan out", "``u_part3``", +2.003, +0.539, not timed, +6.351, not timed, +6.357
+   "scan out", "``u_part0``", +2.003, +0.539, not timed, +5.158, not timed, +5.107
+   "scan out", "``u_part1``", +2.003, +0.539, not timed, +5.304, not timed, +5.258
+   "scan out", "``u_part2``", +2.003, +0.539, not timed, +5.557, not timed, +5.558
+   "scan out", "``u_part3``", +2.003, +0.539, not timed, +6.303, not timed, +6.309
    "identity", "``u_part0``", +1.552, +0.642, not timed, not timed, not timed, not timed
    "identity", "``u_part1``", +1.552, +0.642, not timed, not timed, not timed, not timed
    "identity", "``u_part2``", +1.552, +0.642, not timed, not timed, not timed, not timed
@@ -527,43 +527,43 @@ timed, and on a port so listed that has slack. It runs its twelve sessions four 
 .. csv-table:: Functional mode, fast_1p32V_m40C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-12)", "Alone, hold (part-12)", "On views, setup (top-18)", "On views, hold (top-18)", "Flat, setup (top-18)", "Flat, hold (top-18)"
-   "sample bus", "``u_part0``", +2.415, +0.086, +6.882, +0.307, +6.869, +0.321
-   "sample bus", "``u_part1``", +2.415, +0.086, +6.824, +0.339, +6.819, +0.345
-   "sample bus", "``u_part2``", +2.415, +0.086, +6.673, +0.470, +6.670, +0.472
-   "sample bus", "``u_part3``", +2.415, +0.086, +6.681, +0.469, +6.679, +0.468
-   "sample credit", "``u_part0``", +2.546, +0.395, +7.209, +0.305, +7.231, +0.287
-   "sample credit", "``u_part1``", +2.546, +0.395, +7.192, +0.316, +7.204, +0.306
-   "sample credit", "``u_part2``", +2.546, +0.395, +6.954, +0.534, +6.939, +0.550
-   "sample credit", "``u_part3``", +2.546, +0.395, +6.658, +0.796, +6.644, +0.809
-   "correction", "``u_part0``", +2.284, +0.327, +6.656, +0.543, +6.644, +0.556
-   "correction", "``u_part1``", +2.284, +0.327, +6.807, +0.487, +6.801, +0.492
-   "correction", "``u_part2``", +2.284, +0.327, +6.575, +0.679, +6.575, +0.681
-   "correction", "``u_part3``", +2.284, +0.327, +6.576, +0.670, +6.579, +0.670
-   "up bus", "``u_part0``", +2.578, +0.163, +7.107, +0.089, +7.137, +0.069
-   "up bus", "``u_part1``", +2.578, +0.163, +7.118, +0.084, +7.141, +0.067
-   "up bus", "``u_part2``", +2.578, +0.163, +6.674, +0.313, +6.603, +0.304
-   "up bus", "``u_part3``", +2.578, +0.163, +6.673, +0.312, +6.685, +0.330
-   "up credit", "``u_part0``", +2.547, +0.238, +6.965, +0.551, +6.951, +0.566
-   "up credit", "``u_part1``", +2.547, +0.238, +7.270, +0.286, +7.265, +0.291
-   "up credit", "``u_part2``", +2.547, +0.238, +7.029, +0.492, +7.026, +0.495
-   "up credit", "``u_part3``", +2.547, +0.238, +5.729, +1.572, +5.860, +1.474
-   "down bus", "``u_part0``", +2.334, +0.229, +6.662, +0.380, +6.652, +0.393
-   "down bus", "``u_part1``", +2.334, +0.229, +6.778, +0.373, +6.774, +0.379
-   "down bus", "``u_part2``", +2.334, +0.229, +6.598, +0.423, +6.603, +0.426
-   "down bus", "``u_part3``", +2.334, +0.229, +6.592, +0.421, +6.600, +0.422
-   "reset", "``u_part0``", +2.298, not timed, +5.520, not timed, +5.510, +1.268
-   "reset", "``u_part1``", +2.298, not timed, +5.911, not timed, +5.906, +0.903
-   "reset", "``u_part2``", +2.298, not timed, +5.833, not timed, +5.831, +0.961
-   "reset", "``u_part3``", +2.298, not timed, +5.837, not timed, +5.838, +0.954
+   "Group", "Instance", "Alone, setup (part-14)", "Alone, hold (part-14)", "On views, setup (top-21)", "On views, hold (top-21)", "Flat, setup (top-21)", "Flat, hold (top-21)"
+   "sample bus", "``u_part0``", +2.415, +0.086, +6.850, +0.311, +6.836, +0.324
+   "sample bus", "``u_part1``", +2.415, +0.086, +6.795, +0.338, +6.790, +0.343
+   "sample bus", "``u_part2``", +2.415, +0.086, +6.587, +0.476, +6.587, +0.476
+   "sample bus", "``u_part3``", +2.415, +0.086, +6.595, +0.474, +6.596, +0.473
+   "sample credit", "``u_part0``", +2.546, +0.395, +7.216, +0.302, +7.237, +0.283
+   "sample credit", "``u_part1``", +2.546, +0.395, +7.196, +0.314, +7.208, +0.304
+   "sample credit", "``u_part2``", +2.546, +0.395, +6.957, +0.534, +6.939, +0.553
+   "sample credit", "``u_part3``", +2.546, +0.395, +6.668, +0.789, +6.654, +0.802
+   "correction", "``u_part0``", +2.284, +0.327, +6.624, +0.574, +6.612, +0.588
+   "correction", "``u_part1``", +2.284, +0.327, +6.779, +0.520, +6.773, +0.525
+   "correction", "``u_part2``", +2.284, +0.327, +6.545, +0.713, +6.543, +0.713
+   "correction", "``u_part3``", +2.284, +0.327, +6.547, +0.704, +6.545, +0.704
+   "up bus", "``u_part0``", +2.578, +0.163, +7.157, +0.086, +7.182, +0.065
+   "up bus", "``u_part1``", +2.578, +0.163, +7.152, +0.076, +7.175, +0.059
+   "up bus", "``u_part2``", +2.578, +0.163, +6.719, +0.308, +6.646, +0.300
+   "up bus", "``u_part3``", +2.578, +0.163, +6.742, +0.271, +6.750, +0.289
+   "up credit", "``u_part0``", +2.547, +0.238, +6.956, +0.566, +6.941, +0.579
+   "up credit", "``u_part1``", +2.547, +0.238, +7.232, +0.323, +7.227, +0.328
+   "up credit", "``u_part2``", +2.547, +0.238, +7.008, +0.514, +7.007, +0.515
+   "up credit", "``u_part3``", +2.547, +0.238, +5.843, +1.491, +5.857, +1.481
+   "down bus", "``u_part0``", +2.334, +0.229, +6.646, +0.410, +6.631, +0.423
+   "down bus", "``u_part1``", +2.334, +0.229, +6.765, +0.371, +6.759, +0.377
+   "down bus", "``u_part2``", +2.334, +0.229, +6.590, +0.445, +6.583, +0.446
+   "down bus", "``u_part3``", +2.334, +0.229, +6.585, +0.443, +6.579, +0.444
+   "reset", "``u_part0``", +2.298, not timed, +5.502, not timed, +5.492, +1.287
+   "reset", "``u_part1``", +2.298, not timed, +5.893, not timed, +5.889, +0.922
+   "reset", "``u_part2``", +2.298, not timed, +5.813, not timed, +5.813, +0.980
+   "reset", "``u_part3``", +2.298, not timed, +5.817, not timed, +5.818, +0.975
    "scan in", "``u_part0``", +1.942, +0.154, not timed, not timed, not timed, not timed
    "scan in", "``u_part1``", +1.942, +0.154, not timed, not timed, not timed, not timed
    "scan in", "``u_part2``", +1.942, +0.154, not timed, not timed, not timed, not timed
    "scan in", "``u_part3``", +1.942, +0.154, not timed, not timed, not timed, not timed
-   "scan out", "``u_part0``", +2.671, +0.187, not timed, +2.234, not timed, +2.217
-   "scan out", "``u_part1``", +2.671, +0.187, not timed, +2.293, not timed, +2.277
-   "scan out", "``u_part2``", +2.671, +0.187, not timed, +2.487, not timed, +2.505
-   "scan out", "``u_part3``", +2.671, +0.187, not timed, +2.817, not timed, +2.842
+   "scan out", "``u_part0``", +2.671, +0.187, not timed, +2.214, not timed, +2.196
+   "scan out", "``u_part1``", +2.671, +0.187, not timed, +2.278, not timed, +2.262
+   "scan out", "``u_part2``", +2.671, +0.187, not timed, +2.465, not timed, +2.485
+   "scan out", "``u_part3``", +2.671, +0.187, not timed, +2.795, not timed, +2.820
    "identity", "``u_part0``", +2.463, +0.236, not timed, not timed, not timed, not timed
    "identity", "``u_part1``", +2.463, +0.236, not timed, not timed, not timed, not timed
    "identity", "``u_part2``", +2.463, +0.236, not timed, not timed, not timed, not timed
@@ -572,43 +572,43 @@ timed, and on a port so listed that has slack. It runs its twelve sessions four 
 .. csv-table:: Shift mode, slow_1p08V_125C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-12)", "Alone, hold (part-12)", "On views, setup (top-18)", "On views, hold (top-18)", "Flat, setup (top-18)", "Flat, hold (top-18)"
-   "sample bus", "``u_part0``", +14.017, +0.381, +36.645, +1.017, +36.616, +1.049
-   "sample bus", "``u_part1``", +14.017, +0.381, +36.303, +1.177, +36.281, +1.203
-   "sample bus", "``u_part2``", +14.017, +0.381, +35.957, +1.490, +35.955, +1.493
-   "sample bus", "``u_part3``", +14.017, +0.381, +36.026, +1.424, +36.022, +1.429
-   "sample credit", "``u_part0``", +14.255, +1.188, +37.531, +0.930, +37.583, +0.886
-   "sample credit", "``u_part1``", +14.255, +1.188, +37.548, +0.894, +37.590, +0.859
-   "sample credit", "``u_part2``", +14.255, +1.188, +37.168, +1.238, +37.161, +1.250
-   "sample credit", "``u_part3``", +14.255, +1.188, +36.574, +1.755, +36.577, +1.758
-   "correction", "``u_part0``", +13.627, +0.946, +35.997, +1.569, +35.968, +1.601
-   "correction", "``u_part1``", +13.627, +0.946, +36.292, +1.585, +36.269, +1.609
-   "correction", "``u_part2``", +13.627, +0.946, +35.839, +2.088, +35.840, +2.095
-   "correction", "``u_part3``", +13.627, +0.946, +35.898, +2.021, +35.896, +2.029
-   "up bus", "``u_part0``", +14.538, +0.474, +37.404, +0.261, +37.475, +0.210
-   "up bus", "``u_part1``", +14.538, +0.474, +37.458, +0.208, +37.523, +0.158
-   "up bus", "``u_part2``", +14.538, +0.474, +36.586, +0.658, +36.568, +0.632
-   "up bus", "``u_part3``", +14.538, +0.474, +36.580, +0.770, +36.620, +0.759
-   "up credit", "``u_part0``", +14.446, +0.650, +36.801, +1.671, +36.776, +1.704
-   "up credit", "``u_part1``", +14.446, +0.650, +37.678, +0.909, +37.654, +0.934
-   "up credit", "``u_part2``", +14.446, +0.650, +36.915, +1.603, +36.915, +1.604
-   "up credit", "``u_part3``", +14.446, +0.650, +34.984, +3.243, +35.132, +3.124
-   "down bus", "``u_part0``", +13.779, +0.613, +35.668, +1.133, +35.688, +1.163
-   "down bus", "``u_part1``", +13.779, +0.613, +35.810, +1.178, +35.835, +1.202
-   "down bus", "``u_part2``", +13.779, +0.613, +35.485, +1.474, +35.540, +1.476
-   "down bus", "``u_part3``", +13.779, +0.613, +35.535, +1.408, +35.589, +1.412
-   "reset", "``u_part0``", +13.391, not timed, +5.359, not timed, +3.621, not timed
-   "reset", "``u_part1``", +13.391, not timed, +6.420, not timed, +4.677, not timed
-   "reset", "``u_part2``", +13.391, not timed, +6.387, not timed, +4.529, not timed
-   "reset", "``u_part3``", +13.391, not timed, +6.354, not timed, +4.529, not timed
-   "scan in", "``u_part0``", +13.041, +0.458, +23.096, +1.031, +23.224, +0.923
-   "scan in", "``u_part1``", +13.041, +0.458, +22.882, +1.099, +23.017, +0.979
-   "scan in", "``u_part2``", +13.041, +0.458, +24.660, +1.802, +24.819, +1.655
-   "scan in", "``u_part3``", +13.041, +0.458, +24.728, +1.042, +24.883, +0.903
-   "scan out", "``u_part0``", +14.670, +0.539, +28.486, +0.686, +28.405, +0.773
-   "scan out", "``u_part1``", +14.670, +0.539, +28.364, +0.820, +28.278, +0.913
-   "scan out", "``u_part2``", +14.670, +0.539, +27.977, +1.078, +27.859, +1.219
-   "scan out", "``u_part3``", +14.670, +0.539, +27.282, +1.841, +27.167, +1.986
+   "Group", "Instance", "Alone, setup (part-14)", "Alone, hold (part-14)", "On views, setup (top-21)", "On views, hold (top-21)", "Flat, setup (top-21)", "Flat, hold (top-21)"
+   "sample bus", "``u_part0``", +14.017, +0.381, +36.531, +1.007, +36.501, +1.038
+   "sample bus", "``u_part1``", +14.017, +0.381, +36.231, +1.154, +36.210, +1.179
+   "sample bus", "``u_part2``", +14.017, +0.381, +35.777, +1.473, +35.774, +1.476
+   "sample bus", "``u_part3``", +14.017, +0.381, +35.829, +1.426, +35.824, +1.431
+   "sample credit", "``u_part0``", +14.255, +1.188, +37.534, +0.933, +37.586, +0.889
+   "sample credit", "``u_part1``", +14.255, +1.188, +37.528, +0.919, +37.570, +0.884
+   "sample credit", "``u_part2``", +14.255, +1.188, +37.153, +1.256, +37.145, +1.269
+   "sample credit", "``u_part3``", +14.255, +1.188, +36.578, +1.759, +36.581, +1.761
+   "correction", "``u_part0``", +13.627, +0.946, +35.936, +1.627, +35.907, +1.659
+   "correction", "``u_part1``", +13.627, +0.946, +36.244, +1.645, +36.221, +1.669
+   "correction", "``u_part2``", +13.627, +0.946, +35.785, +2.123, +35.785, +2.131
+   "correction", "``u_part3``", +13.627, +0.946, +35.827, +2.075, +35.825, +2.084
+   "up bus", "``u_part0``", +14.538, +0.474, +37.531, +0.265, +37.596, +0.214
+   "up bus", "``u_part1``", +14.538, +0.474, +37.539, +0.211, +37.604, +0.161
+   "up bus", "``u_part2``", +14.538, +0.474, +36.668, +0.656, +36.650, +0.641
+   "up bus", "``u_part3``", +14.538, +0.474, +36.730, +0.701, +36.769, +0.690
+   "up credit", "``u_part0``", +14.446, +0.650, +36.806, +1.681, +36.778, +1.717
+   "up credit", "``u_part1``", +14.446, +0.650, +37.581, +0.999, +37.559, +1.023
+   "up credit", "``u_part2``", +14.446, +0.650, +36.889, +1.631, +36.887, +1.632
+   "up credit", "``u_part3``", +14.446, +0.650, +35.128, +3.136, +35.122, +3.140
+   "down bus", "``u_part0``", +13.779, +0.613, +35.693, +1.157, +35.653, +1.187
+   "down bus", "``u_part1``", +13.779, +0.613, +35.846, +1.159, +35.813, +1.182
+   "down bus", "``u_part2``", +13.779, +0.613, +35.523, +1.502, +35.512, +1.504
+   "down bus", "``u_part3``", +13.779, +0.613, +35.556, +1.455, +35.544, +1.459
+   "reset", "``u_part0``", +13.391, not timed, +5.362, not timed, +3.624, not timed
+   "reset", "``u_part1``", +13.391, not timed, +6.408, not timed, +4.665, not timed
+   "reset", "``u_part2``", +13.391, not timed, +6.372, not timed, +4.530, not timed
+   "reset", "``u_part3``", +13.391, not timed, +6.356, not timed, +4.530, not timed
+   "scan in", "``u_part0``", +13.041, +0.458, +23.061, +1.061, +23.208, +0.936
+   "scan in", "``u_part1``", +13.041, +0.458, +22.857, +1.108, +23.011, +0.971
+   "scan in", "``u_part2``", +13.041, +0.458, +24.657, +1.802, +24.833, +1.641
+   "scan in", "``u_part3``", +13.041, +0.458, +24.707, +1.088, +24.880, +0.932
+   "scan out", "``u_part0``", +14.670, +0.539, +28.510, +0.664, +28.411, +0.768
+   "scan out", "``u_part1``", +14.670, +0.539, +28.375, +0.811, +28.270, +0.920
+   "scan out", "``u_part2``", +14.670, +0.539, +27.993, +1.064, +27.857, +1.220
+   "scan out", "``u_part3``", +14.670, +0.539, +27.314, +1.810, +27.182, +1.971
    "identity", "``u_part0``", +14.219, +0.642, not timed, not timed, not timed, not timed
    "identity", "``u_part1``", +14.219, +0.642, not timed, not timed, not timed, not timed
    "identity", "``u_part2``", +14.219, +0.642, not timed, not timed, not timed, not timed
@@ -617,43 +617,43 @@ timed, and on a port so listed that has slack. It runs its twelve sessions four 
 .. csv-table:: Shift mode, fast_1p32V_m40C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-12)", "Alone, hold (part-12)", "On views, setup (top-18)", "On views, hold (top-18)", "Flat, setup (top-18)", "Flat, hold (top-18)"
-   "sample bus", "``u_part0``", +15.082, +0.086, +38.548, +0.307, +38.536, +0.321
-   "sample bus", "``u_part1``", +15.082, +0.086, +38.490, +0.339, +38.486, +0.345
-   "sample bus", "``u_part2``", +15.082, +0.086, +38.340, +0.470, +38.337, +0.472
-   "sample bus", "``u_part3``", +15.082, +0.086, +38.348, +0.469, +38.346, +0.468
-   "sample credit", "``u_part0``", +15.213, +0.395, +38.876, +0.305, +38.898, +0.287
-   "sample credit", "``u_part1``", +15.213, +0.395, +38.859, +0.316, +38.871, +0.306
-   "sample credit", "``u_part2``", +15.213, +0.395, +38.621, +0.534, +38.606, +0.550
-   "sample credit", "``u_part3``", +15.213, +0.395, +38.325, +0.796, +38.311, +0.809
-   "correction", "``u_part0``", +14.950, +0.327, +38.323, +0.543, +38.311, +0.556
-   "correction", "``u_part1``", +14.950, +0.327, +38.474, +0.487, +38.468, +0.492
-   "correction", "``u_part2``", +14.950, +0.327, +38.242, +0.679, +38.242, +0.681
-   "correction", "``u_part3``", +14.950, +0.327, +38.243, +0.670, +38.245, +0.670
-   "up bus", "``u_part0``", +15.245, +0.163, +38.774, +0.089, +38.804, +0.069
-   "up bus", "``u_part1``", +15.245, +0.163, +38.785, +0.084, +38.808, +0.067
-   "up bus", "``u_part2``", +15.245, +0.163, +38.341, +0.313, +38.270, +0.304
-   "up bus", "``u_part3``", +15.245, +0.163, +38.340, +0.312, +38.352, +0.330
-   "up credit", "``u_part0``", +15.214, +0.238, +38.632, +0.551, +38.618, +0.566
-   "up credit", "``u_part1``", +15.214, +0.238, +38.937, +0.286, +38.932, +0.291
-   "up credit", "``u_part2``", +15.214, +0.238, +38.696, +0.492, +38.693, +0.495
-   "up credit", "``u_part3``", +15.214, +0.238, +37.396, +1.572, +37.527, +1.474
-   "down bus", "``u_part0``", +15.001, +0.229, +38.328, +0.380, +38.319, +0.393
-   "down bus", "``u_part1``", +15.001, +0.229, +38.445, +0.373, +38.441, +0.379
-   "down bus", "``u_part2``", +15.001, +0.229, +38.265, +0.423, +38.270, +0.426
-   "down bus", "``u_part3``", +15.001, +0.229, +38.259, +0.421, +38.267, +0.422
-   "reset", "``u_part0``", +14.965, not timed, +8.490, not timed, +7.686, not timed
-   "reset", "``u_part1``", +14.965, not timed, +8.863, not timed, +8.055, not timed
-   "reset", "``u_part2``", +14.965, not timed, +8.783, not timed, +7.925, not timed
-   "reset", "``u_part3``", +14.965, not timed, +8.769, not timed, +7.925, not timed
-   "scan in", "``u_part0``", +14.609, +0.154, +27.267, +0.302, +27.248, +0.320
-   "scan in", "``u_part1``", +14.609, +0.154, +27.147, +0.295, +27.132, +0.307
-   "scan in", "``u_part2``", +14.609, +0.154, +27.805, +0.458, +27.795, +0.471
-   "scan in", "``u_part3``", +14.609, +0.154, +27.813, +0.291, +27.805, +0.298
-   "scan out", "``u_part0``", +15.337, +0.187, +29.230, +0.275, +29.270, +0.248
-   "scan out", "``u_part1``", +15.337, +0.187, +29.171, +0.333, +29.205, +0.308
-   "scan out", "``u_part2``", +15.337, +0.187, +28.923, +0.527, +28.941, +0.536
-   "scan out", "``u_part3``", +15.337, +0.187, +28.634, +0.857, +28.654, +0.872
+   "Group", "Instance", "Alone, setup (part-14)", "Alone, hold (part-14)", "On views, setup (top-21)", "On views, hold (top-21)", "Flat, setup (top-21)", "Flat, hold (top-21)"
+   "sample bus", "``u_part0``", +15.082, +0.086, +38.517, +0.311, +38.503, +0.324
+   "sample bus", "``u_part1``", +15.082, +0.086, +38.462, +0.338, +38.457, +0.343
+   "sample bus", "``u_part2``", +15.082, +0.086, +38.254, +0.476, +38.254, +0.476
+   "sample bus", "``u_part3``", +15.082, +0.086, +38.262, +0.474, +38.263, +0.473
+   "sample credit", "``u_part0``", +15.213, +0.395, +38.883, +0.302, +38.904, +0.283
+   "sample credit", "``u_part1``", +15.213, +0.395, +38.863, +0.314, +38.875, +0.304
+   "sample credit", "``u_part2``", +15.213, +0.395, +38.624, +0.534, +38.606, +0.553
+   "sample credit", "``u_part3``", +15.213, +0.395, +38.335, +0.789, +38.321, +0.802
+   "correction", "``u_part0``", +14.950, +0.327, +38.291, +0.574, +38.279, +0.588
+   "correction", "``u_part1``", +14.950, +0.327, +38.446, +0.520, +38.440, +0.525
+   "correction", "``u_part2``", +14.950, +0.327, +38.212, +0.713, +38.210, +0.713
+   "correction", "``u_part3``", +14.950, +0.327, +38.214, +0.704, +38.212, +0.704
+   "up bus", "``u_part0``", +15.245, +0.163, +38.824, +0.086, +38.849, +0.065
+   "up bus", "``u_part1``", +15.245, +0.163, +38.819, +0.076, +38.842, +0.059
+   "up bus", "``u_part2``", +15.245, +0.163, +38.386, +0.308, +38.313, +0.300
+   "up bus", "``u_part3``", +15.245, +0.163, +38.409, +0.271, +38.417, +0.289
+   "up credit", "``u_part0``", +15.214, +0.238, +38.623, +0.566, +38.608, +0.579
+   "up credit", "``u_part1``", +15.214, +0.238, +38.899, +0.323, +38.894, +0.328
+   "up credit", "``u_part2``", +15.214, +0.238, +38.675, +0.514, +38.674, +0.515
+   "up credit", "``u_part3``", +15.214, +0.238, +37.510, +1.491, +37.524, +1.481
+   "down bus", "``u_part0``", +15.001, +0.229, +38.313, +0.410, +38.298, +0.423
+   "down bus", "``u_part1``", +15.001, +0.229, +38.432, +0.371, +38.426, +0.377
+   "down bus", "``u_part2``", +15.001, +0.229, +38.257, +0.445, +38.250, +0.446
+   "down bus", "``u_part3``", +15.001, +0.229, +38.252, +0.443, +38.246, +0.444
+   "reset", "``u_part0``", +14.965, not timed, +8.491, not timed, +7.686, not timed
+   "reset", "``u_part1``", +14.965, not timed, +8.859, not timed, +8.051, not timed
+   "reset", "``u_part2``", +14.965, not timed, +8.777, not timed, +7.925, not timed
+   "reset", "``u_part3``", +14.965, not timed, +8.769, not timed, +7.926, not timed
+   "scan in", "``u_part0``", +14.609, +0.154, +27.247, +0.323, +27.243, +0.327
+   "scan in", "``u_part1``", +14.609, +0.154, +27.131, +0.310, +27.132, +0.308
+   "scan in", "``u_part2``", +14.609, +0.154, +27.791, +0.473, +27.797, +0.470
+   "scan in", "``u_part3``", +14.609, +0.154, +27.798, +0.315, +27.806, +0.307
+   "scan out", "``u_part0``", +15.337, +0.187, +29.249, +0.257, +29.273, +0.245
+   "scan out", "``u_part1``", +15.337, +0.187, +29.185, +0.321, +29.203, +0.310
+   "scan out", "``u_part2``", +15.337, +0.187, +28.943, +0.509, +28.944, +0.533
+   "scan out", "``u_part3``", +15.337, +0.187, +28.653, +0.839, +28.657, +0.868
    "identity", "``u_part0``", +15.130, +0.236, not timed, not timed, not timed, not timed
    "identity", "``u_part1``", +15.130, +0.236, not timed, not timed, not timed, not timed
    "identity", "``u_part2``", +15.130, +0.236, not timed, not timed, not timed, not timed

@@ -431,6 +431,26 @@ their figures at the partition pins are estimates too.
      - 0
      - 368,115 (35.08%)
      - `top-20`_
+   * - part-14
+     - partition
+     - closing run of release 1.2, clean clone of 4e0d732: SIGNOFF PASS (28)
+     - +0.124
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 636,751 (55.16%)
+     - `part-14`_
+   * - top-21
+     - top
+     - closing run of release 1.2, clean clone of 4e0d732: SIGNOFF PASS (29), every project check passes
+     - +0.112
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 367,307 (35.00%)
+     - `top-21`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
@@ -466,3 +486,5 @@ their figures at the partition pins are estimates too.
 .. _top-19: top-19.rst
 .. _part-13: part-13.rst
 .. _top-20: top-20.rst
+.. _part-14: part-14.rst
+.. _top-21: top-21.rst

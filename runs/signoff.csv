@@ -14,16 +14,16 @@ demod_part,synth_cells,34217
 demod_part,timed_endpoints,30486
 demod_part,wire_length_um,1.85305e+06
 demod_top,bench_sample_rate_msps,96
-demod_top,cell_area_um2,368149
+demod_top,cell_area_um2,367307
 demod_top,core_area_um2,7.34016e+06
 demod_top,die_area_um2,7.45766e+06
 demod_top,excepted_endpoints,1846
 demod_top,exceptions,25
-demod_top,hold_slack_ns,0.052928
+demod_top,hold_slack_ns,0.060893
 demod_top,max_delays_ns,38.333
 demod_top,period_ns,24.999
-demod_top,power_mw,188.505
-demod_top,setup_slack_ns,0.062233
+demod_top,power_mw,188.288
+demod_top,setup_slack_ns,0.111523
 demod_top,synth_cells,15195
 demod_top,timed_endpoints,17803
-demod_top,wire_length_um,1.70742e+06
+demod_top,wire_length_um,1.69677e+06
