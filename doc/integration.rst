@@ -9,11 +9,10 @@ GDS, the LEF abstract, Liberty for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V
 and the SDC of each mode, and the PLL's LEF, Liberty and behavioural model. ``make handoff`` builds them, and
 Hand-off views below gives how the top's Liberty and SPEF are meant to be read.
 
-Release 1.2 is not signed off. The partition passes sign-off and its release run (part-12, release-03).
-The top passes every sign-off check but one SRAM output pin's load (run top-18), and the views check fails on
-one pin of one placement. The hand-off views come from run release-03, on the databases of part-12 and
-top-18. Both misses are listed under
-Known misses with the other weaknesses. Figures that rest on an abstract view are marked as estimates. The ports and registers
+Release 1.2 is signed off. One ``make signoff`` from a clean clone gave SIGNOFF PASS at both levels and
+every project check passed (runs part-14 and top-21), and ``make release`` in the same clone passed its
+release runs and wrote the hand-off (run release-04). The weaknesses that remain are listed under Known
+misses and weaknesses. Figures that rest on an abstract view are marked as estimates. The ports and registers
 are specified in Gemmiform-DEMOD interface, and the floorplan and power plan are derived in Gemmiform-DEMOD
 specification.
 
@@ -142,10 +141,10 @@ those straps. The PLL's view gives the analog supply a draw of 4 mA.
      - Run
    * - one partition
      - 38.38
-     - part-10
+     - part-14
    * - the whole block, each partition counted at the figure of its run (estimate)
      - 188.3
-     - top-16
+     - top-21
 
 Clocks
 ------
@@ -198,7 +197,7 @@ and ``stream_clk`` reached its port at 6.201 ns. The ECO therefore places delay 
 output ports (96 cells ahead of 38 ports in the first ECO round of run top-16), and every forwarded port
 meets its budget and hold.
 
-.. list-table:: Forwarded clocks, flat (run top-16)
+.. list-table:: Forwarded clocks, flat (run top-21)
    :header-rows: 1
 
    * - Ports
@@ -211,41 +210,40 @@ meets its budget and hold.
    * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``
      - ``sample_clk``
      - 3.3
-     - +2.169
-     - +0.556
-     - +3.794
-     - +0.160
+     - +2.345
+     - +0.566
+     - +3.831
+     - +0.174
    * - ``smp_ready``
      - ``sample_clk``
      - 3.3
-     - +2.958
-     - +0.644
-     - +4.056
-     - +0.197
+     - +2.953
+     - +0.636
+     - +4.049
+     - +0.201
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
      - ``stream_clk``
      - 4.2
-     - +1.870
-     - +0.599
-     - +3.050
-     - +0.211
+     - +1.786
+     - +0.738
+     - +3.025
+     - +0.285
    * - ``m_axis_tready``
      - ``stream_clk``
      - 4.2
-     - +0.773
-     - +0.762
-     - +2.658
-     - +0.241
+     - +0.191
+     - +1.291
+     - +2.411
+     - +0.468
 
 The clock tree from ``u_pll/CLKOUT`` to every core register, the partitions' included, must have at most
 5.1 ns of insertion delay and 0.8 ns of skew, measured flat with both levels' routed netlists and parasitics.
-Run top-16 met both. Run top-18 misses both at slow_1p08V_125C: its top registers reach 5.637 ns and its
-top memories 5.542 ns, for 1.022 ns of skew, while the partitions' registers lie between 4.615 and 5.047 ns
-(2.051 to 2.427 ns and 0.375 ns at fast_1p32V_m40C, which pass). Its ECO's routing session took the
-non-default rule off the tree's upper nets as well as the north partitions' clock nets and routed them at
-the default width, and its third round has no tree session to balance the tree again (runs/top-18). The
-tree stage and the global route balance the tree on estimates, and the first two rounds of the top's ECO
+Run top-21 meets both. The tree stage and the global route balance the tree on estimates, and the first two rounds of the top's ECO
 balance the routed tree again on sign-off's extraction at slow_1p08V_125C, to a latest sink of 4.95 ns.
+The ECO's repair of slew, capacitance and fanout leaves the nets of the clock network to the tree: the timer
+counts fanout as the sum of the loads' ``fanout_load``, which puts two tree nets at 32 and 11 against 8 while
+sign-off counts their 7 and 6 pins, and a buffer placed there outside the balance took the address lookup's
+registers to 5.641 ns in run top-20.
 
 .. list-table:: Core clock tree, flat
    :header-rows: 1
@@ -256,25 +254,30 @@ balance the routed tree again on sign-off's extraction at slow_1p08V_125C, to a 
      - Limit
      - Run
    * - insertion from ``u_pll/CLKOUT``
-     - 4.526 to 4.968 ns
-     - 2.020 to 2.261 ns
+     - 4.574 to 4.994 ns
+     - 2.029 to 2.277 ns
      - 5.1 ns
-     - top-16
+     - top-21
    * - skew
-     - 0.442 ns
-     - 0.240 ns
+     - 0.420 ns
+     - 0.249 ns
      - 0.8 ns
-     - top-16
+     - top-21
    * - top's registers
-     - 4.784 to 4.968 ns
-     - 2.099 to 2.225 ns
+     - 4.773 to 4.967 ns
+     - 2.097 to 2.233 ns
      -
-     - top-16
+     - top-21
+   * - top's memories
+     - 4.877 to 4.906 ns
+     - 2.122 to 2.147 ns
+     -
+     - top-21
    * - partitions' registers
-     - 4.526 to 4.937 ns
-     - 2.020 to 2.261 ns
+     - 4.574 to 4.994 ns
+     - 2.029 to 2.277 ns
      -
-     - top-16
+     - top-21
 
 Budgets
 -------
@@ -472,7 +475,8 @@ The tables are written into this document by ``make budgets``, with ``PART_FINAL
 the databases and ``BUDGETS_PART_RUN`` and ``BUDGETS_TOP_RUN`` their runs. The target fails on a group or port
 that it cannot find, on a missing database, view or session, on a port without slack that is not listed as not
 timed, and on a port so listed that has slack. It runs its twelve sessions four at a time, which took 5 min
-15 s on the databases of runs part-10 and top-16 (20 min 45 s one after another).
+15 s on the databases of runs part-10 and top-16 (20 min 45 s one after another). The tables below were
+written three sessions at a time on the databases of runs part-14 and top-21, beside the release runs.
 
 .. port budgets begin
 
@@ -685,45 +689,35 @@ timed, and on a port so listed that has slack. It runs its twelve sessions four 
      - +0.124
      - +0.086
      - none
-     - part-10
-   * - top's sign-off, functional (partition by its views, estimate at its pins)
-     - +0.145 (slow)
-     - +0.043 (fast)
+     - part-14
+   * - top's sign-off, every mode and corner (partition by its views, estimate at its pins)
+     - +0.112 (functional, slow)
+     - +0.061 (fast)
      - none
-     - top-16
-   * - top's sign-off, shift
-     - +3.646 (slow)
-     - +0.207 (slow), +0.110 (typ), +0.043 (fast)
-     - none
-     - top-16
+     - top-21
    * - flat, functional, slow
      - +0.112
-     - +0.207
+     - +0.161
      - none
-     - top-16
+     - top-21
    * - flat, functional, fast
-     - +2.751
-     - +0.043
+     - +2.469
+     - +0.059
      - none
-     - top-16
+     - top-21
    * - flat, shift, slow
-     - +3.646
-     - +0.202
+     - +3.562
+     - +0.161
      - none
-     - top-16
+     - top-21
    * - flat, shift, fast
-     - +7.708
-     - +0.025
+     - +7.687
+     - +0.059
      - none
-     - top-16
-   * - port registers' skew in shift, slow (at most 1.2)
-     - 0.325
-     -
-     -
-     - top-16
+     - top-21
 
 Flat timing reads the top's and the partitions' routed netlists with each level's extracted parasitics and the
-PLL's views, one corner a session, and found no unconstrained endpoint in run top-16.
+PLL's views, one corner a session, and found no unconstrained endpoint in run top-21.
 
 Clock latency of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,22 +739,22 @@ the ECO's router did not keep whole otherwise (runs/top-17). The project's check
      - Transition, top-16 (ns)
      - Transition, top-18 (ns)
      - Latency late and early, top-16 (ns)
-     - Latency late and early, top-18 (ns)
+     - Latency late and early, top-21 (ns)
    * - ``u_part0``
      - 0.086
      - 0.082
      - +0.086, +0.094
-     - +0.024, +0.029
+     - +0.024, +0.028
    * - ``u_part1``
      - 0.088
      - 0.094
      - +0.081, +0.091
-     - +0.016, +0.021
+     - +0.015, +0.021
    * - ``u_part2``
      - 0.456
      - 0.495
      - -0.054, -0.053
-     - -0.007, -0.002
+     - -0.006, -0.002
    * - ``u_part3``
      - 0.215
      - 0.350
@@ -768,7 +762,7 @@ the ECO's router did not keep whole otherwise (runs/top-17). The project's check
      - -0.003, +0.000
 
 The partition clock tree, timed alone from its ``clk`` pin, has 2.010 to 2.346 ns of insertion delay and
-0.336 ns of skew at slow_1p08V_125C, and 0.881 to 1.031 ns and 0.150 ns at fast_1p32V_m40C (run part-12).
+0.336 ns of skew at slow_1p08V_125C, and 0.881 to 1.031 ns and 0.150 ns at fast_1p32V_m40C (run part-14).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -788,35 +782,35 @@ The limit of 3% of 1.2 V per rail is split between the levels as derived in Gemm
      - partition
      - 1.5%
      - 0.055%
-     - part-10
+     - part-14
    * - VSS
      - partition
      - 1.5%
      - 0.074%
-     - part-10
+     - part-14
    * - VDD
      - top (estimate)
      - 1.5%
      - 0.166%
-     - top-16
+     - top-21
    * - VSS
      - top (estimate)
      - 1.5%
      - 0.149%
-     - top-16
+     - top-21
    * - VDDA
      - top (estimate)
      - 1.5%
      - 0.148%
-     - top-16
+     - top-21
    * - VSSA
      - top (estimate)
      - 1.5%
      - 0.139%
-     - top-16
+     - top-21
 
 The top's figures count each partition at its pins at the power of its run (see Supplies). The partition's
-figures come from its sign-off in run part-10.
+figures come from its sign-off in run part-14.
 
 Resets
 ------
@@ -874,18 +868,18 @@ its port at slow_1p08V_125C in sign-off, and the PLL's bypass arc takes 0.406 to
      - ``u_part0`` to ``u_part3``, two chains each
      - 1,986 and 1,985 in each partition
      - none
-     - part-10, top-16
+     - part-14, top-21
    * - 8, 9
      - the top
      - 1,482 and 1,468
      - two on each chain
-     - top-16
+     - top-21
 
 A full load takes 1,986 shift cycles, 79.44 us at 25 MHz. A lockup latch (``sg13g2_dllrq_1``, open on the low
 phase) is placed wherever a chain changes clock tree, between the core and reference trees on chain 8 and
 between the core and APB trees on chain 9 (run top-16). The reference and APB trees are aligned to the core
 tree's mean arrival in shift, which brought the port registers' skew in shift from 4.570 ns (run top-08) to
-0.325 ns (run top-16). In run top-16 the scan shift simulation shifted the partition's two chains alone, and
+0.325 ns (run top-16). In run top-21 the scan shift simulation shifted the partition's two chains alone, and
 then all ten chains of the routed top with the routed partition in its four places, each at the length of its
 chain report. Every bit matched on all ten chains.
 
@@ -1068,10 +1062,9 @@ every SRAM. The memories have no -40 C view, so their -55 C view stands in at th
 Known misses and weaknesses
 ---------------------------
 
-Run top-18, on views that follow the transitions at the partitions' pins, meets setup and hold in every mode
-and corner at sign-off and flat, and passes DRC, LVS and IR drop. It misses three items: one SRAM output pin's
-load at sign-off, the flat clock insertion and skew at slow, and the views check on one pin. Each is listed
-below with its cause. Run top-16 met the first two.
+Run top-21 meets setup and hold in every mode and corner at sign-off and flat, meets the flat clock
+insertion and skew, and its views agree with flat timing at every placement. It passes DRC, LVS and IR drop.
+The items below remain, each with its state.
 
 .. list-table::
    :header-rows: 1
@@ -1080,24 +1073,19 @@ below with its cause. Run top-16 met the first two.
      - Figure
      - Run
      - Cause and state
-   * - views against flat timing at the partitions' pins
-     - ``u_part3/up_credit`` required 0.148 ns (slow) and 0.131 ns (fast) early in the view (limit 0.10);
-       every other pin and every clock latency within the limits
-     - top-18
-     - The top's hold repair put a delay cell on that 1,660 um channel net, whose 2.53 ns of transition at
-       slow lies beyond the views' grid of 0.02 to 1.0 ns, so the view extrapolates. A wider grid, or a
-       stronger driver on the net, is the fix.
-   * - SRAM output pin load at the top
-     - ``u_pkt_buffer.u_pkt0.u_macro/A_DOUT[18]`` at 64.2 fF (limit 64 fF), slow, both modes
-     - top-18
-     - The limit is sign-off's, and the top's ECO does not read it, so no round repaired the pin. It is the
-       one item of the top's sign-off that fails.
-   * - flat clock insertion and skew
-     - 5.637 ns and 1.022 ns at slow (limits 5.1 and 0.8 ns)
-     - top-18
-     - The ECO's routing session routed the tree's upper nets again at the default width with the north
-       clock nets, and the third round has no tree session. The rule should come off the two north clock nets
-       only, and the last round should balance the tree.
+   * - hold delay cell on a channel net
+     - ``u_part3/up_credit``'s net, 1,660 um through the channels, sees 2.53 ns of transition at slow
+     - top-18, top-21
+     - The top's hold repair drives the net with a delay cell. It passes sign-off, whose slew limit applies
+       at the partition's pin as a macro input's, and the views' grid now reaches 3.0 ns at slow, so the view
+       agrees with flat timing there within 0.034 ns. A buffer ahead of the delay cell would shorten the
+       transition and was not tried.
+   * - fanout of two tree nets in the timer
+     - ``clkbuf_6_17_0_clk_core_regs`` and ``clkbuf_6_19_0_clk_core_regs`` at 32 and 11 against 8 by the sum of
+       their loads' ``fanout_load``; sign-off counts 7 and 6 pins against 8 and passes
+     - top-21
+     - The ECO leaves the clock network to the tree (FLW-1147), because a buffer there delays part of the
+       tree outside any balance (run top-20).
    * - top's Liberty in the hand-off
      - 23 signal ports without an arc (``scan_in``, ``scan_out``, ``test_mode``, ``s_apb_paddr[1:0]``)
      - release-03
