@@ -984,8 +984,8 @@ slow_1p08V_125C and fast_1p32V_m40C and holds each group's worst slack to flat t
 check-timing``) within 0.10 ns, the limit of the partition's views check on arrival and required times.
 It fails when flat timing is older than either level's database, and when a port of the block without an
 arc is not in the list above. Flat timing has no typical corner, so the arcs at typ_1p20V_25C, which are
-written the same way, are not compared. On the databases of runs part-10 and top-16 the check gave the
-following, against flat timing of run top-16.
+written the same way, are not compared. On the databases of runs part-14 and top-21 the check gave the
+following, against flat timing of run top-21 (run release-04).
 
 .. list-table:: Wrapper on the hand-off Liberty against flat timing (ns)
    :header-rows: 1
@@ -996,32 +996,32 @@ following, against flat timing of run top-16.
      - Setup, fast
      - Hold, fast
    * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``
-     - +2.169 (flat +2.169)
-     - +0.556 (flat +0.556)
-     - +3.794 (flat +3.794)
-     - +0.161 (flat +0.160)
+     - +2.345 (flat +2.345)
+     - +0.566 (flat +0.566)
+     - +3.831 (flat +3.831)
+     - +0.175 (flat +0.174)
    * - ``smp_ready``
-     - +2.958 (flat +2.958)
-     - +0.644 (flat +0.644)
-     - +4.056 (flat +4.056)
-     - +0.197 (flat +0.197)
+     - +2.953 (flat +2.953)
+     - +0.636 (flat +0.636)
+     - +4.049 (flat +4.049)
+     - +0.201 (flat +0.201)
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
-     - +1.870 (flat +1.870)
-     - +0.599 (flat +0.599)
-     - +3.050 (flat +3.050)
-     - +0.211 (flat +0.211)
+     - +1.786 (flat +1.786)
+     - +0.738 (flat +0.738)
+     - +3.025 (flat +3.025)
+     - +0.285 (flat +0.285)
    * - ``m_axis_tready``
-     - +0.773 (flat +0.773)
-     - +0.762 (flat +0.762)
-     - +2.658 (flat +2.658)
-     - +0.241 (flat +0.241)
+     - +0.191 (flat +0.191)
+     - +1.291 (flat +1.291)
+     - +2.411 (flat +2.411)
+     - +0.468 (flat +0.468)
 
 The agreement follows from the arcs being taken from flat timing under the same derates, so the check
 guards the model's form (pin directions, arcs from output pins, late and early files, loads and
 transitions) and its currency against the databases, not an independent characterization. With the
 stream data 0.2 ns later in the late file (tests/cases/handoff_late_stream_output.tcl, ``make
 check-case-handoff-sta``) it fails at ``stream_outputs`` setup. In the wrapper ``stream_reset_n`` has
-+5.825 ns at slow and +7.257 ns at fast against one period from ``stream_clk``, which flat timing does not
++5.916 ns at slow and +7.265 ns at fast against one period from ``stream_clk``, which flat timing does not
 time in this form.
 
 The scan ports have no arc, because a Liberty cell holds one set of arcs and OpenSTA has no command that
@@ -1088,7 +1088,7 @@ The items below remain, each with its state.
        tree outside any balance (run top-20).
    * - top's Liberty in the hand-off
      - 23 signal ports without an arc (``scan_in``, ``scan_out``, ``test_mode``, ``s_apb_paddr[1:0]``)
-     - release-03
+     - release-04
      - The shift mode is timed on the netlist and SPEF with its own constraints (see Hand-off views). The
        release-02 hand-off, written before the interface's arcs, left 86 ports without an arc.
    * - full buffer load

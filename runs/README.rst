@@ -451,6 +451,16 @@ their figures at the partition pins are estimates too.
      - 0
      - 367,307 (35.00%)
      - `top-21`_
+   * - release-04
+     - both
+     - make release after the closing run: release runs PASS (29 and 30), hand-off of 30 files with every read-back and the consuming session passing
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release-04`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
@@ -488,3 +498,4 @@ their figures at the partition pins are estimates too.
 .. _top-20: top-20.rst
 .. _part-14: part-14.rst
 .. _top-21: top-21.rst
+.. _release-04: release-04.rst
