@@ -36,7 +36,7 @@ full-load run. `make release` then ran in the same clone on commit 4fc6cab: SIGN
 runs (29 and 30 checks) and the hand-off written and read back (run release-04). The clean run before it, of
 commit c96f786 (runs part-13 and top-20), passed everything but flat clock insertion at slow (5.641 ns),
 which commit 4e0d732 fixed at its cause (runs/top-20). Every figure below comes from the run named beside it.
-CI (`.ci/run`, with an empty HOME) is reported under Use.
+CI (`.ci/run`, with an empty HOME) passed; see Use.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -132,8 +132,9 @@ kit, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy
 | `make model-check` | the reference model against the packets the generator sent |
 | `make cases` | regenerates tests/cases from the generator |
 
-From a clean clone of commit 12e696c with an empty HOME, `.ci/run` took 12 min 59 s and exited 0 on this
-machine, beside the release runs.
+From a clean clone of commit e7d0d80 (release 1.2's code, with the integration notes of the closing run) with an
+empty HOME, `.ci/run` took 12 min 24 s and exited 0 on this machine, beside the end of the release run. Later
+commits change the README and the run records only.
 
 The documents are in doc/: the specification, the interface (ports, buses, registers), the design review and
 the integration notes.
