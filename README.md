@@ -133,8 +133,9 @@ kit, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy
 | `make cases` | regenerates tests/cases from the generator |
 
 From a clean clone of commit e7d0d80 (release 1.2's code, with the integration notes of the closing run) with an
-empty HOME, `.ci/run` took 12 min 24 s and exited 0 on this machine, beside the end of the release run. Later
-commits change the README and the run records only.
+empty HOME, `.ci/run` took 12 min 24 s and exited 0 on this machine, beside the end of the release run, and
+from a clean clone of commit ed70300 (the README's CI line before this one) it took 13 min 43 s and exited 0.
+Later commits change the README only.
 
 The documents are in doc/: the specification, the interface (ports, buses, registers), the design review and
 the integration notes.
