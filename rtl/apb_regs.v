@@ -74,9 +74,11 @@ module apb_regs (
   wire ref_ready;
   wire sweep_sync;
 
+  // LOCK and SWEEP_BUSY are live, so presetn leaves their synchronizers alone and the first access after it
+  // reads them right
   sync_2ff u_lock_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (pll_lock),
     .q     (lock_sync)
   );
@@ -102,7 +104,7 @@ module apb_regs (
 
   sync_2ff u_sweep_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (sweep_busy),
     .q     (sweep_sync)
   );
