@@ -181,7 +181,8 @@ module framer (
   wire signed [10:0] s8_0_wide = {res_s8_0[9], res_s8_0};
   wire signed [10:0] s8_1_wide = {res_s8_1[9], res_s8_1};
   wire signed [10:0] s8_0_abs = s8_0_wide[10] ? -s8_0_wide : s8_0_wide;
-  wire preamble_on = ($signed({s8_1_wide, 2'b00}) >= $signed({1'b0, {1'b0, thr_le_soft, 1'b0} + {2'b00, thr_le_soft}})) &&
+  wire [9:0] slot_le_soft = frame_acc[32*res_slot +: 10];
+  wire preamble_on = ($signed({s8_1_wide, 2'b00}) >= $signed({1'b0, {1'b0, slot_le_soft, 1'b0} + {2'b00, slot_le_soft}})) &&
                      (s8_1_wide > s8_0_abs);
 
   wire use_s2 = (in_state == SYNC_LE_BLOCK2) && frame_rate_known[res_slot] && frame_s2[res_slot];
@@ -661,7 +662,6 @@ module framer (
       ev_state = bit_valid ? FRAME_AA : FRAME_ZB_PHR;
       ev_count = bit_valid ? 11'd31 : 11'd7;
       ev_acc = 32'd0;
-      ev_length = 9'd0;
       ev_half_full = 1'b0;
       ev_error = 1'b0;
       ev_rate_known = 1'b0;
@@ -673,7 +673,7 @@ module framer (
   wire [14:0] ev_half = frame_half[15*event_slot +: 15];
   wire        header_start = (ev_state == FRAME_HEADER) && (ev_count == 11'd15);
   wire [6:0]  ev_white = frame_white[7*event_slot +: 7];
-  wire [23:0] crc_now = header_start ? crc_init : ev_acc[23:0];
+  wire [23:0] crc_now = header_start ? {ev_length, ev_half} : ev_acc[23:0];
   wire        le_data = (ev_state == FRAME_HEADER) || (ev_state == FRAME_PAYLOAD) || (ev_state == FRAME_CRC);
   wire        plain_bit = le_data ? (event_bit ^ ev_white[6]) : event_bit;
   wire [6:0]  white_next = {ev_white[5], ev_white[4], ev_white[3] ^ ev_white[6], ev_white[2], ev_white[1], ev_white[0], ev_white[6]};
@@ -900,7 +900,7 @@ module framer (
   // the frozen word and the correction may land in either order.
   wire       freeze = a_valid && (take_offset || take_pass || take_zero);
   wire       freeze_word = take_pass ? final_word : latest_word;
-  wire [15:0] freeze_add = take_offset ? 16'd0 : take_pass ? slot_fslot : slot_fslot - 16'd1024;
+  wire [15:0] freeze_add = take_offset ? (cur_zb ? -16'd1024 : 16'd0) : take_pass ? slot_fslot : slot_fslot - 16'd1024;
 
   // estimate write
   reg        estimate_pending;
@@ -1132,20 +1132,14 @@ module framer (
       always @(posedge frame_clk or negedge rst_n)
         if (!rst_n) begin
           count <= 11'd0;
-          acc <= 32'd0;
-          half <= 15'd0;
           half_full <= 1'b0;
-          length <= 9'd0;
           rate_known <= 1'b0;
           s2 <= 1'b0;
           length_known <= 1'b0;
           error <= 1'b0;
         end else begin
           count <= nx_count;
-          acc <= nx_acc;
-          half <= keep_half ? half_next[15:1] : ev_half;
           half_full <= nx_half_full;
-          length <= nx_length;
           rate_known <= nx_rate_known;
           s2 <= nx_s2;
           length_known <= nx_length_known;
@@ -1160,8 +1154,9 @@ module framer (
 
       assign frame_count[11*s +: 11] = count;
       assign frame_acc[32*s +: 32] = acc;
-      // the whitening register takes its start value from the configuration while the slot searches,
-      // when the frame engine has no packet of the slot
+      // while the slot searches, when the frame engine has no packet of it, the whitening register takes its
+      // start value, the idle accumulator the LE soft threshold of the preamble tests, and the length and half
+      // registers CRC_INIT for the first PDU bit, so a packet in progress finishes with the values it started with
       wire search_load = a_valid && (a_slot == s) && (cur_state == SYNC_SEARCH);
       wire white_clk;
       reg [6:0] white;
@@ -1174,12 +1169,22 @@ module framer (
       );
 
       always @(posedge white_clk or negedge rst_n)
-        if (!rst_n)
+        if (!rst_n) begin
           white <= 7'd0;
-        else if (write)
+          acc <= 32'd0;
+          half <= 15'd0;
+          length <= 9'd0;
+        end else if (write) begin
           white <= le_data ? white_next : ev_white;
-        else
+          acc <= nx_acc;
+          half <= keep_half ? half_next[15:1] : ev_half;
+          length <= nx_length;
+        end else begin
           white <= search_white;
+          acc <= {22'd0, thr_le_soft};
+          half <= crc_init[14:0];
+          length <= crc_init[23:15];
+        end
 
       assign frame_white[7*s +: 7] = white;
       assign frame_half[15*s +: 15] = half;
