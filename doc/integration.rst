@@ -837,8 +837,8 @@ The PLL is changed only while the core is held:
 #. Set ``CTRL.CORE_HOLD``. The core domain enters reset and ``stream_reset_n`` falls.
 #. Write ``PLL``. ``s_apb_pready`` stays low until ``EN``, ``BYPASS`` and ``DIV`` have been loaded together on
    one ``ref_clk`` edge.
-#. Wait for ``STATUS.LOCK``. A change of ``EN`` or ``DIV`` makes the PLL lock again and sets
-   ``STATUS.LOCK_LOST``, which is cleared by writing 1 to it.
+#. Wait for ``STATUS.LOCK``. ``STATUS.LOCK_LOST`` is set whenever ``LOCK`` falls, as it does on a change of
+   ``DIV`` or on ``EN`` going to 0, and is cleared by writing 1 to it.
 #. Clear ``CTRL.CORE_HOLD``, wait for ``STATUS.CORE_READY``, and reload the table as after any core reset.
 
 The block is timed with ``DIV`` at 3 (120 MHz from 40 MHz) alone. With ``BYPASS`` at 1 the core runs at 40 MHz,

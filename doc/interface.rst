@@ -207,8 +207,10 @@ words, with ``m_axis_tlast`` on word 1.
 
 The offset estimate is the sum of the common correction, the correction of the channel and the latest
 64-sample estimate of the channel at the last passing preamble test (LE), or at the last preamble symbol decided
-(802.15.4, less 1024, the mean frequency step of the 802.15.4 preamble itself). A window that ends at such a
-test lies within the preamble (see Signal processing).
+(802.15.4, less 1024, the mean frequency step of the 802.15.4 preamble itself). When no symbol 0 is decided
+after the trigger, the symbol at the symbol timing counts. The sample that the last passing LE test takes can be
+up to two samples after the expected one, so its window can hold up to two samples of block 1 (see Signal
+processing).
 
 The buffer holds 32 pages of 32 words. A packet of ``W`` words takes ``ceil(W/32)`` pages from its first payload
 beat (or its end, when it has no payload) until its last word has been read for the stream, at most four words
@@ -246,14 +248,16 @@ register completes without error and changes nothing. An access to an address no
      - ``STATUS``
      - RO, W1C
      - see fields
-     - [0] ``LOCK`` (RO, live), [1] ``LOCK_LOST`` (W1C, sticky), [2] ``CORE_RESET`` (W1C, sticky, set at the
-       end of every core reset), [3] ``SWEEP_BUSY`` (RO), [4] ``CONFIG_BUSY`` (RO), [5] ``CORE_READY`` (RO, the
-       core domain is out of reset)
+     - [0] ``LOCK`` (RO, live), [1] ``LOCK_LOST`` (W1C, sticky, set whenever ``LOCK`` falls), [2]
+       ``CORE_RESET`` (W1C, sticky, set at the end of every core reset), [3] ``SWEEP_BUSY`` (RO, live, 1 while
+       the core domain is in reset), [4] ``CONFIG_BUSY`` (RO), [5] ``CORE_READY`` (RO, the core domain is out of
+       reset). ``LOCK_LOST`` and ``CORE_RESET`` are 0 after ``presetn``.
    * - 0x00C
      - ``PLL``
      - RW
      - 0x31
-     - [0] ``EN``, [1] ``BYPASS``, [7:4] ``DIV``. Reads give the PLL control registers.
+     - [0] ``EN``, [1] ``BYPASS``, [7:4] ``DIV``. With ``BYPASS`` at 0, ``clk_core`` runs at ``DIV`` times
+       ``ref_clk``, and the timing covers ``DIV`` 3 alone. Reads give the PLL control registers.
    * - 0x010
      - ``TRACK``
      - RW, config
@@ -333,9 +337,10 @@ side ignores a request that was already high when its reset ended, until that re
 
 A write to ``PLL`` while ``CTRL.CORE_HOLD`` is 0 completes with ``s_apb_pslverr`` and changes nothing. With
 ``CORE_HOLD`` at 1, the write is carried to the reference domain by a handshake and ``EN``, ``BYPASS`` and
-``DIV`` are loaded on one ``ref_clk`` edge. ``s_apb_pready`` stays low until that is done. A change of ``EN`` or
-``DIV`` makes the PLL lock again, which sets ``STATUS.LOCK_LOST``, and so does ``rst_n`` when it returns ``DIV``
-to 3 from another value. Reads of ``PLL`` also pass through the reference-domain handshake, and an access to
+``DIV`` are loaded on one ``ref_clk`` edge. ``s_apb_pready`` stays low until that is done. ``STATUS.LOCK_LOST``
+is set whenever ``LOCK`` falls, which covers a change of ``DIV``, ``EN`` going to 0, a loss of lock, and
+``rst_n`` returning ``DIV`` to 3 from another value. ``EN`` going from 0 to 1 finds ``LOCK`` already 0 and sets
+nothing. Reads of ``PLL`` also pass through the reference-domain handshake, and an access to
 ``PLL`` while the reference domain is in reset completes with ``s_apb_pslverr``. The PLL's pins meet its 2 ns
 setup and 1 ns hold to ``ref_clk`` because they come straight from these registers. ``rst_n`` returns them to
 ``EN`` 1, ``BYPASS`` 0, ``DIV`` 3 on a ``ref_clk`` edge, and ``presetn`` leaves them unchanged. In test mode the
@@ -533,7 +538,15 @@ Discriminator
 
 The derotated phase step of sample ``n`` of a slot is ``d[n] = wrap16(phi[n] - phi[n-1] - f_slot - fc)``, where
 ``phi`` is the sample's phase in units of 2 pi / 65536, ``f_slot`` is the correction of the slot and ``fc`` the
-common correction from the tracker. The soft value is ``v[n] = clamp((d[n] + 512) >>> 10, -8, 7)``. At the
+common correction from the tracker. ``phi[n-1]`` of a slot's first sample after a core reset is 0.
+
+``phi`` comes from an 8-step vectoring CORDIC in 16 bits, without rounding. When ``I`` is negative, ``I`` and
+``Q`` are negated and ``z`` starts at 32768, else at 0. ``x`` and ``y`` start as ``I`` and ``Q`` times 16 (14
+bits). Step ``k`` (0 to 7) leaves ``x``, ``y`` and ``z`` unchanged when ``y`` is 0. Otherwise, with ``a`` = +1
+for ``y`` positive and -1 for ``y`` negative, ``x`` becomes ``x + a (y >>> k)``, ``y`` becomes
+``y - a (x >>> k)`` (both from the values before the step) and ``z`` becomes ``z + a A[k]``, where ``A`` is 8192,
+4836, 2555, 1297, 651, 326, 163 and 81. ``phi`` is ``z`` after step 7, modulo 65536. The CORDIC gain is not
+removed, because only the angle is used. The soft value is ``v[n] = clamp((d[n] + 512) >>> 10, -8, 7)``. At the
 nominal deviation LE Coded gives about +-4 (250 kHz) and 802.15.4 saturates (+-500 kHz). Every 64 samples of a
 slot, counted from its first sample after the core reset, its estimate ``e = (sum of d over those 64 samples)
 >>> 6`` is sent to the tracker.
@@ -590,10 +603,16 @@ threshold, so a slot enabled for both protocols goes on testing 802.15.4 from an
 starts, and an 802.15.4 detection in that time takes the slot over. When both are found in one sample,
 802.15.4 is taken. It then takes the sample with the largest value of that test among the triggering sample
 and the three after it (the first one on a tie) as its symbol timing. When a hypothesis triggered and the soft
-test did not, ``f_slot`` becomes ``1024 h`` of the hypothesis with the largest value (the first in the order
-+1, -1, +2 on a tie) at the symbol timing. The hypothesis tests run while a slot searches and, for 802.15.4,
-while it keeps testing 802.15.4 after an LE detection. An 802.15.4 takeover clears ``f_slot`` before the
-802.15.4 hypothesis applies. ``f_slot`` returns to 0 whenever the slot returns to searching.
+test did not, the slot keeps the hypothesis that triggered, the one with the largest value at the triggering
+sample (the first in the order +1, -1, +2 on a tie). A later sample competes for the symbol timing only while
+that hypothesis is still the largest, and ``f_slot`` becomes its ``1024 h`` from the sample after the symbol
+timing. The hypothesis tests run while a slot searches and, for 802.15.4, while it keeps testing 802.15.4 after
+an LE detection. An 802.15.4 takeover clears ``f_slot`` before the 802.15.4 hypothesis applies.
+
+``f_slot`` returns to 0 whenever the slot returns to searching. After a packet the slot searches from its first
+sample after the packet's end message has left the partition, which waits for up-bus credits. After a lookup
+miss it searches from the response, and after a CI other than 00 and 01 or a frame length below 2 from that
+decision.
 
 LE Coded
 ~~~~~~~~
@@ -612,7 +631,8 @@ preamble goes on while that ``s8[1]`` is at least three quarters of the LE soft 
 half-filled window put one symbol early. When the test fails, the values of the expected sample are used. Block
 1 starts at the first failing test after at least four passing ones, and the search starts again if the test
 fails earlier or if the preamble lasts more than 12 periods. When block 1 starts, the latest 64-sample estimate
-of the slot at the sample taken by the last passing test is added to ``f_slot``. This removes the residual
+of the slot at the sample taken by the last passing test is added to ``f_slot``, from the first or the second
+sample after the failing test (either may be the first to use it). This removes the residual
 offset that the unbalanced S=2 pattern ``s2[0]`` would otherwise turn into a bias of the branch metrics. The
 decoder then takes one step every 32 samples with the branch metrics ``s8[0]`` for 00, ``-s8[0]`` for 11,
 ``s8[1]`` for 01 and ``-s8[1]`` for 10 (at S=2, every 8 samples with ``s2``). Block 1 is 37 steps and block 2 is
@@ -632,8 +652,8 @@ they equal ``r``.
 ~~~~~~~~
 
 From the symbol timing, a slot decides a symbol every 64 samples as the ``zb`` test with the largest value (the
-lowest number on a tie). It stays in the preamble while symbol 0 is decided, for at most 16 symbols, and
-expects the SFD (symbols 7 then 10, the byte 0xA7 low nibble first), then the PHR and the PSDU, low nibble of
+lowest number on a tie). It stays in the preamble while symbol 0 is decided, for at most 16 decisions of symbol 0
+after the symbol that triggered (the 17th starts the search again), and expects the SFD (symbols 7 then 10, the byte 0xA7 low nibble first), then the PHR and the PSDU, low nibble of
 each byte first. A frame length (PHR bits 6 to 0) below 2 ends the packet and the slot searches again. The FCS
 register ``r`` starts at 0, and for each bit ``d`` of the PSDU without its FCS, ``f = r[0] ^ d``, ``r`` shifts
 down by one and is XORed with 0x8408 when ``f`` is 1. The FCS is the two bytes that follow, low byte first, and
