@@ -61,3 +61,9 @@ reason = "released on clk by the top's reset synchroniser, release timed by set_
 what = "unread_input"
 names = ["test_mode"]
 reason = "the plan's port list carries test_mode to each partition, whose reset bypass sits at the top, so nothing inside reads it"
+
+# the partition at its own ports, with up credits withheld from its first packet beat
+[[extra_bench]]
+top = "part_tb"
+files = ["tb/part_tb.sv"]
+plusargs = ["+hold=20000", "+hold=2000"]
