@@ -53,6 +53,7 @@ bench-part:
 
 cases:
 	$(PYTHON) model/cases.py --out tests/cases
+	$(PYTHON) model/part_cases.py --out tests/cases
 
 model-check:
 	$(PYTHON) model/check_model.py tests/cases
