@@ -184,7 +184,9 @@ module framer (
   wire preamble_on = ($signed({s8_1_wide, 2'b00}) >= $signed({1'b0, {1'b0, thr_le_soft, 1'b0} + {2'b00, thr_le_soft}})) &&
                      (s8_1_wide > s8_0_abs);
 
-  wire use_s2 = (in_state == SYNC_LE_BLOCK2) && frame_rate_known[res_slot] && frame_s2[res_slot];
+  // block 1's last bits must have left the decoder too, so that a step issued now is taken at once
+  wire block1_out = (frame_state[4*res_slot +: 4] != FRAME_TERM1);
+  wire use_s2 = (in_state == SYNC_LE_BLOCK2) && frame_rate_known[res_slot] && frame_s2[res_slot] && block1_out;
 
   reg        a_valid;
   reg [2:0]  a_slot;
@@ -385,12 +387,23 @@ module framer (
             issue_last = 1'b1;
             next_state = SYNC_LE_BLOCK2;
             next_step = 12'd0;
+            next_count = 5'd0;
           end
         end
 
+      // the coding comes from block 1's last traceback, which can end after the 8th sample when the slot's
+      // samples come close together. that sample's s2 metrics then wait in centre, with count set, and
+      // block 2's first step is issued from them once S=2 is known, keeping the spacing from that sample.
       SYNC_LE_BLOCK2:
         if (packet_over) begin
           next_state = SYNC_SEARCH;
+        end else if (a_s2 && (cur_count != 5'd0)) begin
+          next_samples = samples_next - 7'd8;
+          next_count = 5'd0;
+          next_step = 12'd1;
+          issue_step = 1'b1;
+          issue_first = 1'b1;
+          centre_step = 1'b1;
         end else if (a_s2 ? s2_test : le_test) begin
           next_samples = 7'd0;
           next_step = cur_step + 12'd1;
@@ -399,6 +412,9 @@ module framer (
           issue_last = block2_last;
           if (block2_last)
             next_state = SYNC_WAIT;
+        end else if (s2_test && (cur_step == 12'd0)) begin
+          next_count = 5'd1;
+          keep_centre = 1'b1;
         end
 
       SYNC_ZB_PREAMBLE:
@@ -525,7 +541,7 @@ module framer (
 
       always @(posedge sync_clk)
         if (keep_centre)
-          centre <= {res_s8_0, res_s8_1};
+          centre <= (state == SYNC_LE_BLOCK2) ? {res_s2_0, res_s2_1} : {res_s8_0, res_s8_1};
     end
   endgenerate
 
@@ -1251,7 +1267,7 @@ module framer (
         assert (metrics_seen == {res_s8_0, res_s8_1, res_s2_0, res_s2_1}) else $error("framer: branch metrics of slot %0d changed before stage b", a_slot);
         assert (!(issue_step && step_valid && !step_ready)) else $error("framer: step for slot %0d while the last one waits", a_slot);
         assert (!(push_nibble && !nibble_free)) else $error("framer: 802.15.4 nibble of slot %0d overrun", a_slot);
-        assert (!((cur_state == SYNC_LE_BLOCK2) && (cur_step == 12'd0) && s2_test && !frame_rate_known[a_slot] && !packet_over)) else $error("framer: coding of slot %0d not known at block 2", a_slot);
+        assert (!((cur_state == SYNC_LE_BLOCK2) && (cur_step == 12'd0) && (cur_count != 5'd0) && (samples_next == 7'd16) && !(frame_rate_known[a_slot] && !frame_s2[a_slot]) && !packet_over)) else $error("framer: coding of slot %0d not known at block 2", a_slot);
         assert (!((cur_state == SYNC_LE_BLOCK2) && (cur_step >= 12'd42) && !frame_length_known[a_slot] && !packet_over)) else $error("framer: length of slot %0d not known in time", a_slot);
       end
       assert (!(beat_push && beat_full && !beat_pop)) else $error("framer: packet beat fifo overrun");
