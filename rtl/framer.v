@@ -910,10 +910,13 @@ module framer (
   // estimates come every 64 samples of a slot and tests every 32, so a test window sees at most one new
   // estimate and the word it replaced is still the frozen one.
   // estimates arrive in phase 0 and timings are taken in phase 4, at most one of each a period. the store
-  // owns phase 3 and takes phases 1 and 2 when the decoder leaves them free, and a period after a timing
-  // has no new decoder step, so both writes land within their period and a pending one is never
-  // overwritten. the two halves are written under their own masks, so an estimate still on its way to
-  // the frozen word and the correction may land in either order.
+  // takes an estimate in the phase 4 after it arrives, with the timing of that cycle first, because when a
+  // slot's samples come in consecutive periods that timing belongs to the sample before the estimating one
+  // and must not see it. the discriminator holds the estimate until then. the store owns phase 3 and takes
+  // phases 1 and 2 when the decoder leaves them free, and a period after a timing has no new decoder step,
+  // so both writes land within their period and a pending one is never overwritten. the two halves are
+  // written under their own masks, so an estimate still on its way to the frozen word and the correction
+  // may land in either order.
   wire       freeze = a_valid && (take_offset || take_pass || take_zero);
   wire       freeze_word = take_pass ? final_word : latest_word;
   wire [15:0] freeze_add = take_offset ? 16'd0 : take_pass ? slot_fslot : slot_fslot - 16'd1024;
@@ -922,6 +925,10 @@ module framer (
   reg        estimate_pending;
   reg [5:0]  estimate_addr;
   reg [15:0] estimate_value;
+  reg [2:0]  estimate_delay;
+
+  wire       estimate_take = (estimate_delay == 3'd1);
+  wire       estimate_turn = freeze && (a_slot == est_slot);
 
   // correction write, the whole word while the slot has no estimate yet, so that it reads as 0
   reg        correction_pending;
@@ -963,7 +970,7 @@ module framer (
   wire correction_clk;
 
   clock_gate u_estimate_gate (
-    .enable      (est_valid),
+    .enable      (estimate_take),
     .test_enable (scan_en),
     .clk_in      (clk),
     .clk_out     (estimate_clk)
@@ -980,7 +987,7 @@ module framer (
     if (!rst_n)
       estimate_addr <= 6'd0;
     else
-      estimate_addr <= {est_slot, 2'b01, store_word[est_slot]};
+      estimate_addr <= {est_slot, 2'b01, estimate_turn ? !freeze_word : store_word[est_slot]};
 
   always @(posedge estimate_clk)
     estimate_value <= est_value;
@@ -998,11 +1005,19 @@ module framer (
     correction_value <= fc + freeze_add;
 
   always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      estimate_delay <= 3'd0;
+    else if (est_valid)
+      estimate_delay <= 3'd4;
+    else if (estimate_delay != 3'd0)
+      estimate_delay <= estimate_delay - 3'd1;
+
+  always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       estimate_pending <= 1'b0;
       correction_pending <= 1'b0;
     end else begin
-      if (est_valid)
+      if (estimate_take)
         estimate_pending <= 1'b1;
       else if (estimate_done)
         estimate_pending <= 1'b0;
@@ -1020,9 +1035,13 @@ module framer (
           store_fresh[s] <= 1'b0;
           store_frozen[s] <= 1'b0;
           store_known[s] <= 1'b0;
-        end else if (est_valid && (est_slot == s)) begin
+        end else if (estimate_take && (est_slot == s)) begin
           store_fresh[s] <= 1'b1;
           store_known[s] <= 1'b1;
+          if (freeze && (a_slot == s)) begin
+            store_frozen[s] <= freeze_word;
+            store_word[s] <= !freeze_word;
+          end
         end else if (freeze && (a_slot == s)) begin
           store_frozen[s] <= freeze_word;
           store_word[s] <= !freeze_word;
@@ -1272,7 +1291,7 @@ module framer (
       end
       assert (!(beat_push && beat_full && !beat_pop)) else $error("framer: packet beat fifo overrun");
       assert (!(ev_write && a_valid && (a_slot == event_slot) && (cur_state == SYNC_SEARCH))) else $error("framer: frame event of slot %0d while it searches", event_slot);
-      assert (!(est_valid && estimate_pending && !estimate_done)) else $error("framer: estimate of slot %0d overruns the context store", est_slot);
+      assert (!(estimate_take && estimate_pending && !estimate_done)) else $error("framer: estimate of slot %0d overruns the context store", est_slot);
       assert (!(freeze && correction_pending && !correction_done)) else $error("framer: correction of slot %0d overruns the context store", a_slot);
       assert (!(est_valid && freeze)) else $error("framer: estimate and symbol timing in one cycle");
       assert (!(a_valid && read_offset && offset_pending[a_slot])) else $error("framer: block 1 offset of slot %0d read twice", a_slot);
