@@ -185,7 +185,9 @@ module framer (
   wire preamble_on = ($signed({s8_1_wide, 2'b00}) >= $signed({1'b0, {1'b0, slot_le_soft, 1'b0} + {2'b00, slot_le_soft}})) &&
                      (s8_1_wide > s8_0_abs);
 
-  wire use_s2 = (in_state == SYNC_LE_BLOCK2) && frame_rate_known[res_slot] && frame_s2[res_slot];
+  // block 1's last bits must have left the decoder too, so that a step issued now is taken at once
+  wire block1_out = (frame_state[4*res_slot +: 4] != FRAME_TERM1);
+  wire use_s2 = (in_state == SYNC_LE_BLOCK2) && frame_rate_known[res_slot] && frame_s2[res_slot] && block1_out;
 
   reg        a_valid;
   reg [2:0]  a_slot;
@@ -386,12 +388,23 @@ module framer (
             issue_last = 1'b1;
             next_state = SYNC_LE_BLOCK2;
             next_step = 12'd0;
+            next_count = 5'd0;
           end
         end
 
+      // the coding comes from block 1's last traceback, which can end after the 8th sample when the slot's
+      // samples come close together. that sample's s2 metrics then wait in centre, with count set, and
+      // block 2's first step is issued from them once S=2 is known, keeping the spacing from that sample.
       SYNC_LE_BLOCK2:
         if (packet_over) begin
           next_state = SYNC_SEARCH;
+        end else if (a_s2 && (cur_count != 5'd0)) begin
+          next_samples = samples_next - 7'd8;
+          next_count = 5'd0;
+          next_step = 12'd1;
+          issue_step = 1'b1;
+          issue_first = 1'b1;
+          centre_step = 1'b1;
         end else if (a_s2 ? s2_test : le_test) begin
           next_samples = 7'd0;
           next_step = cur_step + 12'd1;
@@ -400,6 +413,9 @@ module framer (
           issue_last = block2_last;
           if (block2_last)
             next_state = SYNC_WAIT;
+        end else if (s2_test && (cur_step == 12'd0)) begin
+          next_count = 5'd1;
+          keep_centre = 1'b1;
         end
 
       SYNC_ZB_PREAMBLE:
@@ -526,7 +542,7 @@ module framer (
 
       always @(posedge sync_clk)
         if (keep_centre)
-          centre <= {res_s8_0, res_s8_1};
+          centre <= (state == SYNC_LE_BLOCK2) ? {res_s2_0, res_s2_1} : {res_s8_0, res_s8_1};
     end
   endgenerate
 
@@ -894,10 +910,13 @@ module framer (
   // estimates come every 64 samples of a slot and tests every 32, so a test window sees at most one new
   // estimate and the word it replaced is still the frozen one.
   // estimates arrive in phase 0 and timings are taken in phase 4, at most one of each a period. the store
-  // owns phase 3 and takes phases 1 and 2 when the decoder leaves them free, and a period after a timing
-  // has no new decoder step, so both writes land within their period and a pending one is never
-  // overwritten. the two halves are written under their own masks, so an estimate still on its way to
-  // the frozen word and the correction may land in either order.
+  // takes an estimate in the phase 4 after it arrives, with the timing of that cycle first, because when a
+  // slot's samples come in consecutive periods that timing belongs to the sample before the estimating one
+  // and must not see it. the discriminator holds the estimate until then. the store owns phase 3 and takes
+  // phases 1 and 2 when the decoder leaves them free, and a period after a timing has no new decoder step,
+  // so both writes land within their period and a pending one is never overwritten. the two halves are
+  // written under their own masks, so an estimate still on its way to the frozen word and the correction
+  // may land in either order.
   wire       freeze = a_valid && (take_offset || take_pass || take_zero);
   wire       freeze_word = take_pass ? final_word : latest_word;
   wire [15:0] freeze_add = take_offset ? (cur_zb ? -16'd1024 : 16'd0) : take_pass ? slot_fslot : slot_fslot - 16'd1024;
@@ -906,6 +925,10 @@ module framer (
   reg        estimate_pending;
   reg [5:0]  estimate_addr;
   reg [15:0] estimate_value;
+  reg [2:0]  estimate_delay;
+
+  wire       estimate_take = (estimate_delay == 3'd1);
+  wire       estimate_turn = freeze && (a_slot == est_slot);
 
   // correction write, the whole word while the slot has no estimate yet, so that it reads as 0
   reg        correction_pending;
@@ -947,7 +970,7 @@ module framer (
   wire correction_clk;
 
   clock_gate u_estimate_gate (
-    .enable      (est_valid),
+    .enable      (estimate_take),
     .test_enable (scan_en),
     .clk_in      (clk),
     .clk_out     (estimate_clk)
@@ -964,7 +987,7 @@ module framer (
     if (!rst_n)
       estimate_addr <= 6'd0;
     else
-      estimate_addr <= {est_slot, 2'b01, store_word[est_slot]};
+      estimate_addr <= {est_slot, 2'b01, estimate_turn ? !freeze_word : store_word[est_slot]};
 
   always @(posedge estimate_clk)
     estimate_value <= est_value;
@@ -982,11 +1005,19 @@ module framer (
     correction_value <= fc + freeze_add;
 
   always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      estimate_delay <= 3'd0;
+    else if (est_valid)
+      estimate_delay <= 3'd4;
+    else if (estimate_delay != 3'd0)
+      estimate_delay <= estimate_delay - 3'd1;
+
+  always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       estimate_pending <= 1'b0;
       correction_pending <= 1'b0;
     end else begin
-      if (est_valid)
+      if (estimate_take)
         estimate_pending <= 1'b1;
       else if (estimate_done)
         estimate_pending <= 1'b0;
@@ -1004,9 +1035,13 @@ module framer (
           store_fresh[s] <= 1'b0;
           store_frozen[s] <= 1'b0;
           store_known[s] <= 1'b0;
-        end else if (est_valid && (est_slot == s)) begin
+        end else if (estimate_take && (est_slot == s)) begin
           store_fresh[s] <= 1'b1;
           store_known[s] <= 1'b1;
+          if (freeze && (a_slot == s)) begin
+            store_frozen[s] <= freeze_word;
+            store_word[s] <= !freeze_word;
+          end
         end else if (freeze && (a_slot == s)) begin
           store_frozen[s] <= freeze_word;
           store_word[s] <= !freeze_word;
@@ -1256,12 +1291,12 @@ module framer (
         assert (metrics_seen == {res_s8_0, res_s8_1, res_s2_0, res_s2_1}) else $error("framer: branch metrics of slot %0d changed before stage b", a_slot);
         assert (!(issue_step && step_valid && !step_ready)) else $error("framer: step for slot %0d while the last one waits", a_slot);
         assert (!(push_nibble && !nibble_free)) else $error("framer: 802.15.4 nibble of slot %0d overrun", a_slot);
-        assert (!((cur_state == SYNC_LE_BLOCK2) && (cur_step == 12'd0) && s2_test && !frame_rate_known[a_slot] && !packet_over)) else $error("framer: coding of slot %0d not known at block 2", a_slot);
+        assert (!((cur_state == SYNC_LE_BLOCK2) && (cur_step == 12'd0) && (cur_count != 5'd0) && (samples_next == 7'd16) && !(frame_rate_known[a_slot] && !frame_s2[a_slot]) && !packet_over)) else $error("framer: coding of slot %0d not known at block 2", a_slot);
         assert (!((cur_state == SYNC_LE_BLOCK2) && (cur_step >= 12'd42) && !frame_length_known[a_slot] && !packet_over)) else $error("framer: length of slot %0d not known in time", a_slot);
       end
       assert (!(beat_push && beat_full && !beat_pop)) else $error("framer: packet beat fifo overrun");
       assert (!(ev_write && a_valid && (a_slot == event_slot) && (cur_state == SYNC_SEARCH))) else $error("framer: frame event of slot %0d while it searches", event_slot);
-      assert (!(est_valid && estimate_pending && !estimate_done)) else $error("framer: estimate of slot %0d overruns the context store", est_slot);
+      assert (!(estimate_take && estimate_pending && !estimate_done)) else $error("framer: estimate of slot %0d overruns the context store", est_slot);
       assert (!(freeze && correction_pending && !correction_done)) else $error("framer: correction of slot %0d overruns the context store", a_slot);
       assert (!(est_valid && freeze)) else $error("framer: estimate and symbol timing in one cycle");
       assert (!(a_valid && read_offset && offset_pending[a_slot])) else $error("framer: block 1 offset of slot %0d read twice", a_slot);
