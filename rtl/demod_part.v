@@ -44,6 +44,8 @@ module demod_part #(
   wire [7:0]  sample_i;
   wire [7:0]  sample_q;
   wire [15:0] fc;
+  wire        beat_hold;
+  wire        intake_quiet;
 
   // context memory
   wire        fe_ctx_ce;
@@ -129,6 +131,8 @@ module demod_part #(
   wire [2:0]  bit_slot;
   wire        bit_value;
   wire        bit_last;
+  wire        release_pause;
+  wire        release_wait;
 
   // lookup and packet beats
   wire        lk_valid;
@@ -184,6 +188,8 @@ module demod_part #(
     .sample_i      (sample_i),
     .sample_q      (sample_q),
     .fc            (fc),
+    .beat_hold     (beat_hold),
+    .intake_quiet  (intake_quiet),
     .fe_ctx_ce     (fe_ctx_ce),
     .fe_ctx_we     (fe_ctx_we),
     .fe_ctx_addr   (fe_ctx_addr),
@@ -316,6 +322,8 @@ module demod_part #(
     .step_bm0      (step_bm0),
     .step_bm1      (step_bm1),
     .step_ready    (step_ready),
+    .release_pause (release_pause),
+    .release_wait  (release_wait),
     .vit_ctx_ce    (vit_ctx_ce),
     .vit_ctx_we    (vit_ctx_we),
     .vit_ctx_addr  (vit_ctx_addr),
@@ -387,6 +395,8 @@ module demod_part #(
     .bit_slot      (bit_slot),
     .bit_value     (bit_value),
     .bit_last      (bit_last),
+    .release_pause (release_pause),
+    .release_wait  (release_wait),
     .lk_valid      (lk_valid),
     .lk_slot       (lk_slot),
     .lk_addr       (lk_addr),
@@ -400,7 +410,9 @@ module demod_part #(
     .pkt_slot      (pkt_slot),
     .pkt_data      (pkt_data),
     .pkt_last      (pkt_last),
-    .pkt_ready     (pkt_ready)
+    .pkt_ready     (pkt_ready),
+    .beat_hold     (beat_hold),
+    .intake_quiet  (intake_quiet)
   );
 
   sram_1p_512x32 u_hist (

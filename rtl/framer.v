@@ -62,6 +62,8 @@ module framer (
   input      [2:0]   bit_slot,
   input              bit_value,
   input              bit_last,
+  output             release_pause,
+  input              release_wait,
 
   // access address lookup
   output reg         lk_valid,
@@ -79,7 +81,11 @@ module framer (
   output     [2:0]   pkt_slot,
   output     [15:0]  pkt_data,
   output             pkt_last,
-  input              pkt_ready
+  input              pkt_ready,
+
+  // hold of the sample intake while beats cannot leave
+  output reg         beat_hold,
+  input              intake_quiet
 );
 
   // synchronization states, advanced once per sample of the slot
@@ -623,7 +629,7 @@ module framer (
       lookup_spacing <= 3'd4;
     else if (lookup_spacing != 3'd0)
       lookup_spacing <= lookup_spacing - 3'd1;
-  wire       take_nibble = !bit_valid && !lookup_load && (nibble_pending != 6'd0);
+  wire       take_nibble = !bit_valid && !lookup_load && (nibble_pending != 6'd0) && !beat_hold;
   wire       event_valid = bit_valid || take_nibble;
   wire [2:0] event_slot = bit_valid ? bit_slot : (lookup_load ? lookup_pick : nibble_slot);
   wire [1:0] event_nibble_bit = frame_nibble_bit[2*nibble_slot +: 2];
@@ -839,6 +845,7 @@ module framer (
   wire        beat_pop;
   wire        beat_empty;
   wire        beat_full;
+  wire [2:0]  beat_used;
   wire [20:0] beat_head;
 
   reg_fifo #(.WIDTH(21), .DEPTH_LOG2(2)) u_beat_fifo (
@@ -850,8 +857,26 @@ module framer (
     .pop       (beat_pop),
     .head      (beat_head),
     .empty     (beat_empty),
-    .full      (beat_full)
+    .full      (beat_full),
+    .used      (beat_used)
   );
+
+  // beat fifo hold
+  // credits may stay away for any time, so two entries in use stop sample starts and 802.15.4 nibbles. samples
+  // already started reach stage b within 16 cycles, and meanwhile the decoder can push at most three beats (an
+  // end, then two releases of eight bits at least twelve cycles apart), which the other entries hold. once
+  // nothing is in flight, released bits wait while three entries are in use, and the intake stays held until
+  // no slot waits for its bits, so that no step can meet a paused traceback.
+  wire intake_drained = intake_quiet && !step_valid;
+  wire beat_room_low = (beat_used >= 3'd2) || ((beat_used == 3'd1) && beat_push);
+
+  assign release_pause = beat_hold && intake_drained && (beat_used >= 3'd3);
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      beat_hold <= 1'b0;
+    else
+      beat_hold <= beat_room_low || (beat_hold && intake_drained && release_wait);
 
   reg [1:0]  end_beat;
   reg        end_offset_ready;
@@ -1255,6 +1280,8 @@ module framer (
         assert (!((cur_state == SYNC_LE_BLOCK2) && (cur_step >= 12'd42) && !frame_length_known[a_slot] && !packet_over)) else $error("framer: length of slot %0d not known in time", a_slot);
       end
       assert (!(beat_push && beat_full && !beat_pop)) else $error("framer: packet beat fifo overrun");
+      assert (!(a_valid && beat_hold && intake_quiet)) else $error("framer: sample of slot %0d reached stage b after the intake drained", a_slot);
+      assert (!(release_pause && step_valid)) else $error("framer: step of slot %0d waits while decoded bits are paused", step_slot);
       assert (!(ev_write && a_valid && (a_slot == event_slot) && (cur_state == SYNC_SEARCH))) else $error("framer: frame event of slot %0d while it searches", event_slot);
       assert (!(est_valid && estimate_pending && !estimate_done)) else $error("framer: estimate of slot %0d overruns the context store", est_slot);
       assert (!(freeze && correction_pending && !correction_done)) else $error("framer: correction of slot %0d overruns the context store", a_slot);

@@ -32,6 +32,8 @@ module part_ctrl (
   output reg [7:0]  sample_i,
   output reg [7:0]  sample_q,
   output reg [15:0] fc,
+  input             beat_hold,
+  output            intake_quiet,
 
   // context memory requests and port
   input             fe_ctx_ce,
@@ -156,7 +158,7 @@ module part_ctrl (
   wire        fifo_full;
   wire [18:0] fifo_head;
 
-  assign fifo_pop = (phase == 3'd4) && !fifo_empty;
+  assign fifo_pop = (phase == 3'd4) && !fifo_empty && !beat_hold;
 
   reg_fifo #(.WIDTH(19), .DEPTH_LOG2(3)) u_input_fifo (
     .clk       (clk),
@@ -167,8 +169,22 @@ module part_ctrl (
     .pop       (fifo_pop),
     .head      (fifo_head),
     .empty     (fifo_empty),
-    .full      (fifo_full)
+    .full      (fifo_full),
+    .used      ()
   );
+
+  // periods without a sample start, three of which empty the pipeline up to the framer's stage b
+  reg [1:0] quiet_periods;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      quiet_periods <= 2'd0;
+    else if (fifo_pop)
+      quiet_periods <= 2'd0;
+    else if ((phase == 3'd4) && (quiet_periods != 2'd3))
+      quiet_periods <= quiet_periods + 2'd1;
+
+  assign intake_quiet = (quiet_periods == 2'd3);
 
   // sample start and credit return
   always @(posedge clk or negedge rst_n)

@@ -10,7 +10,8 @@ module reg_fifo #(
   input                  pop,
   output     [WIDTH-1:0] head,
   output                 empty,
-  output                 full
+  output                 full,
+  output [DEPTH_LOG2:0]  used
 );
 
   localparam DEPTH = 1 << DEPTH_LOG2;
@@ -25,6 +26,7 @@ module reg_fifo #(
   assign empty = (write_pointer == read_pointer);
   assign full = (write_index == read_index) && (write_pointer[DEPTH_LOG2] != read_pointer[DEPTH_LOG2]);
   assign head = entry[WIDTH*read_index +: WIDTH];
+  assign used = write_pointer - read_pointer;
 
   // storage without reset, read only behind the pointers
   genvar e;

@@ -10,6 +10,8 @@ module viterbi (
   input      [9:0]  step_bm0,
   input      [9:0]  step_bm1,
   output            step_ready,
+  input             release_pause,
+  output            release_wait,
 
   output reg        vit_ctx_ce,
   output reg        vit_ctx_we,
@@ -51,6 +53,8 @@ module viterbi (
   assign step_ready = (phase == 3'd0) & ~hold_slot[step_slot];
 
   wire take = step_valid & step_ready;
+
+  assign release_wait = hold_all != 6'd0;
 
   reg        acs_valid;
   reg [2:0]  acs_slot;
@@ -291,6 +295,7 @@ module viterbi (
     .request_state    (start_state_all[3*pick +: 3]),
     .request_flush    (flush_all[pick]),
     .write_next       (acs_now),
+    .pause            (release_pause),
     .surv_b_ce        (surv_b_ce),
     .surv_b_addr      (surv_b_addr),
     .surv_b_rdata     (surv_b_rdata),

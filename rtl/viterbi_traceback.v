@@ -11,6 +11,7 @@ module viterbi_traceback (
   input             request_flush,
 
   input             write_next,
+  input             pause,
 
   output reg        surv_b_ce,
   output reg [7:0]  surv_b_addr,
@@ -112,7 +113,8 @@ module viterbi_traceback (
 
   // the last word read can hold up to three steps older than the traceback needs, so the
   // oldest wanted bit is at offset in the collected bits
-  wire load = done & (emit_count <= 6'd1);
+  wire emit = (emit_count != 6'd0) & ~pause;
+  wire load = done & ~pause & (emit_count <= 6'd1);
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -164,8 +166,8 @@ module viterbi_traceback (
       bit_last <= 1'b0;
       group_end <= 1'b0;
     end else begin
-      bit_valid <= emit_count != 6'd0;
-      if (emit_count != 6'd0) begin
+      bit_valid <= emit;
+      if (emit) begin
         bit_slot <= emit_slot;
         bit_value <= buffer[0];
         bit_last <= emit_flush & (emit_count == 6'd1);
@@ -175,7 +177,7 @@ module viterbi_traceback (
         emit_count <= release_count;
         emit_slot <= slot;
         emit_flush <= flush;
-      end else if (emit_count != 6'd0) begin
+      end else if (emit) begin
         emit_count <= emit_count - 6'd1;
       end
     end
@@ -187,7 +189,7 @@ module viterbi_traceback (
       buffer <= 32'd0;
     else if (load)
       buffer <= collect[offset +: 32];
-    else if (emit_count != 6'd0)
+    else if (emit)
       buffer <= {1'b0, buffer[31:1]};
 
   always @(posedge clk)
