@@ -45,6 +45,7 @@ module demod_part #(
   wire [7:0]  sample_q;
   wire [15:0] fc;
   wire        beat_hold;
+  wire        coding_hold;
   wire        intake_quiet;
 
   // context memory
@@ -188,7 +189,7 @@ module demod_part #(
     .sample_i      (sample_i),
     .sample_q      (sample_q),
     .fc            (fc),
-    .beat_hold     (beat_hold),
+    .intake_hold   (beat_hold || coding_hold),
     .intake_quiet  (intake_quiet),
     .fe_ctx_ce     (fe_ctx_ce),
     .fe_ctx_we     (fe_ctx_we),
@@ -412,6 +413,7 @@ module demod_part #(
     .pkt_last      (pkt_last),
     .pkt_ready     (pkt_ready),
     .beat_hold     (beat_hold),
+    .coding_hold   (coding_hold),
     .intake_quiet  (intake_quiet)
   );
 

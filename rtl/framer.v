@@ -85,6 +85,7 @@ module framer (
 
   // hold of the sample intake while beats cannot leave
   output reg         beat_hold,
+  output reg         coding_hold,
   input              intake_quiet
 );
 
@@ -967,6 +968,26 @@ module framer (
   reg  [2:0] offset_next;
   reg        end_read_busy;
   reg  [1:0] end_read_wait;
+
+  // block 2's first S=2 step must be issued by the 15th sample after block 1's last step, or step 2's sample
+  // is lost. another slot's traceback can hold back the coding that long when the slot's samples come close
+  // together, so from the 10th such sample with the step still waiting the intake stops until the coding is
+  // known. three more samples of the slot can be on their way, and the next one after the hold issues the step.
+  reg coding_late;
+
+  always @(*) begin
+    coding_late = 1'b0;
+    for (m = 0; m < 6; m = m + 1)
+      if ((sync_state[4*m +: 4] == SYNC_LE_BLOCK2) && (sync_count[5*m +: 5] != 5'd0) && (sync_samples[7*m +: 7] >= 7'd10) &&
+          !(frame_rate_known[m] && (!frame_s2[m] || (frame_state[4*m +: 4] != FRAME_TERM1))))
+        coding_late = 1'b1;
+  end
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      coding_hold <= 1'b0;
+    else
+      coding_hold <= coding_late;
 
   always @(*) begin
     offset_next = 3'd0;

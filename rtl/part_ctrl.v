@@ -32,7 +32,7 @@ module part_ctrl (
   output reg [7:0]  sample_i,
   output reg [7:0]  sample_q,
   output reg [15:0] fc,
-  input             beat_hold,
+  input             intake_hold,
   output            intake_quiet,
 
   // context memory requests and port
@@ -158,7 +158,7 @@ module part_ctrl (
   wire        fifo_full;
   wire [18:0] fifo_head;
 
-  assign fifo_pop = (phase == 3'd4) && !fifo_empty && !beat_hold;
+  assign fifo_pop = (phase == 3'd4) && !fifo_empty && !intake_hold;
 
   reg_fifo #(.WIDTH(19), .DEPTH_LOG2(3)) u_input_fifo (
     .clk       (clk),
