@@ -439,7 +439,7 @@ after it is seen at the port. Flow control is by credits, and no output depends 
      - shared down bus from the top
 
 A partition takes each sample bus beat with ``smp_part`` equal to ``part_id`` into its eight-entry input FIFO
-and pulses ``smp_credit`` for each entry it frees. The top starts with eight credits for each partition and
+and pulses ``smp_credit`` for each entry it frees. It frees none while it holds its intake. The top starts with eight credits for each partition and
 never sends a sample without one. A partition takes all ``fc_valid`` beats.
 
 .. list-table:: Up bus messages
@@ -473,7 +473,9 @@ three beats of an end message follow each other among the partition's packet bea
 messages may come between them. Packet data of different slots may interleave between messages, and each beat
 carries its slot. A lookup request therefore leaves at most one cycle after the framer raises it, and an
 estimate at most two cycles after it is ready. Each packet beat (types 2 and 3) uses one credit, the partition
-starts with four, and the top returns one on ``up_credit`` for each beat it takes. The top takes estimate and
+starts with four, and the top returns one on ``up_credit`` for each beat it takes. The top may hold credits back
+for any time, and the partition loses no beat. Once two of its packet beats wait, it starts no sample, so its
+input FIFO fills and ``smp_credit`` stops, and it resumes when the beats drain. The top takes estimate and
 lookup messages in any cycle. A partition sends at most one lookup request in any five cycles and has at
 most one outstanding for each slot.
 
@@ -524,13 +526,14 @@ sent to each partition separately.
      - channel configuration of slot ``dn_slot``: [7] LE enable, [6] 802.15.4 enable, [5:0] whitening index
      - 0xC0
 
-A slot uses its channel configuration as it stands while it searches, and a packet in progress finishes with
-the values it started with.
+A slot takes its channel configuration, the LE soft threshold and the CRC-24 initial value as they stand while
+it searches, and a packet in progress finishes with those values. The detection tests, including the 802.15.4
+tests of a slot that is still watched for 802.15.4 after an LE detection, use the thresholds as they stand.
 
 Signal processing
 -----------------
 
-Each partition serves six channels (slots), one sample every five cycles. A sample goes through the same
+Each partition serves six channels (slots), at most one sample every five cycles. A sample goes through the same
 steps with the state of its slot.
 
 Discriminator
@@ -605,8 +608,8 @@ starts, and an 802.15.4 detection in that time takes the slot over. When both ar
 and the three after it (the first one on a tie) as its symbol timing. When a hypothesis triggered and the soft
 test did not, the slot keeps the hypothesis that triggered, the one with the largest value at the triggering
 sample (the first in the order +1, -1, +2 on a tie). A later sample competes for the symbol timing only while
-that hypothesis is still the largest, and ``f_slot`` becomes its ``1024 h`` from the sample after the symbol
-timing. The hypothesis tests run while a slot searches and, for 802.15.4, while it keeps testing 802.15.4 after
+that hypothesis is still the largest, and ``f_slot`` becomes its ``1024 h`` from the first sample after the symbol timing in the nominal
+order, or from one of the first three when the slot's samples come in consecutive periods. The hypothesis tests run while a slot searches and, for 802.15.4, while it keeps testing 802.15.4 after
 an LE detection. An 802.15.4 takeover clears ``f_slot`` before the 802.15.4 hypothesis applies.
 
 ``f_slot`` returns to 0 whenever the slot returns to searching. After a packet the slot searches from its first
@@ -631,8 +634,8 @@ preamble goes on while that ``s8[1]`` is at least three quarters of the LE soft 
 half-filled window put one symbol early. When the test fails, the values of the expected sample are used. Block
 1 starts at the first failing test after at least four passing ones, and the search starts again if the test
 fails earlier or if the preamble lasts more than 12 periods. When block 1 starts, the latest 64-sample estimate
-of the slot at the sample taken by the last passing test is added to ``f_slot``, from the first or the second
-sample after the failing test (either may be the first to use it). This removes the residual
+of the slot at the sample taken by the last passing test is added to ``f_slot``, from the first or the second sample after the failing test in the nominal order, or
+from one of the first four when the slot's samples come in consecutive periods. This removes the residual
 offset that the unbalanced S=2 pattern ``s2[0]`` would otherwise turn into a bias of the branch metrics. The
 decoder then takes one step every 32 samples with the branch metrics ``s8[0]`` for 00, ``-s8[0]`` for 11,
 ``s8[1]`` for 01 and ``-s8[1]`` for 10 (at S=2, every 8 samples with ``s2``). Block 1 is 37 steps and block 2 is

@@ -64,7 +64,7 @@ Data flow
 
 The channelizer delivers one sample per transfer at up to one a cycle, 96 Msps in all (0.8 a cycle). Tag ``c``
 goes to partition ``c mod 4`` as slot ``c div 4``. Each partition therefore receives 24 Msps, one sample every
-five cycles, and each slot one sample every 30 cycles. A partition's datapath is shared by its six slots in turn,
+five cycles, and each slot one sample every 30 cycles, in the nominal order. A partition's datapath is shared by its six slots in turn,
 and each slot's state is held in the context memory and in per-slot registers.
 
 .. list-table:: Top units
@@ -173,7 +173,8 @@ Sample schedule
 ---------------
 
 Each sample of a partition takes one period of five cycles, phases 0 to 4, counted by a free-running counter in
-``part_ctrl``. A sample starts only in phase 0. The SRAM wrappers register read data beside the macro, and a
+``part_ctrl``. A sample starts only in phase 0, and not while the framer holds the intake (see Decoder). The
+SRAM wrappers register read data beside the macro, and a
 read issued in cycle ``t`` is usable from cycle ``t+2``.
 
 .. list-table:: ``u_ctx`` port table
@@ -193,8 +194,10 @@ read issued in cycle ``t`` is usable from cycle ``t+2``.
      - front end writes word 0 of the sample of the previous period
 
 The framer also uses phases 1 and 2 in periods where the decoder takes no step, and ``part_ctrl`` grants them.
-Estimates are written in phase 0's period and symbol timings in phase 4's, and the period after a timing starts
-no decoder step, so both of the framer's writes land within their period. Words 2 and 3 alternate as the
+An estimate arrives in phase 0, and the framer takes it into its store in phase 4 of that period, after any
+symbol timing of the same cycle, because when a slot's samples come in consecutive periods that timing belongs
+to the sample before the estimating one. The store writes both in the next period, which starts no decoder
+step, so both writes land within that period. Words 2 and 3 alternate as the
 store of a slot's latest estimate. At the symbol timing the word that holds the latest one is frozen with
 ``fc`` in its upper half, and the end message reads it once.
 
@@ -202,8 +205,11 @@ The phase of a sample comes from an 8-step CORDIC, two steps a cycle, which ends
 period. Its word 0 is therefore written in phase 4 of the next period. Two samples of one slot may start in consecutive
 periods, and the second then reads a word 0 that is one sample old. A bypass register in the discriminator
 holds the newer word and replaces the read data in that case. A decoder step of one slot follows the previous
-one by at least eight samples of that slot (240 cycles), and a bypass in the decoder covers two steps in
-consecutive periods, which only a test of the decoder alone produces.
+one by 8 (S=2) or 32 samples of that slot, which is 40 or 160 cycles when they come in consecutive periods.
+Block 2's first S=2 step uses the metrics of the 8th sample after block 1's last step, which wait in the slot's
+``centre`` register when the coding is not yet known, and is issued once the coding is known and block 1 has
+left the decoder, by the 15th sample. The next step can then follow it in the next period, and a bypass in the
+decoder covers two steps in consecutive periods.
 
 .. list-table:: ``u_hist`` port table
    :header-rows: 1
@@ -234,7 +240,16 @@ undecided steps, the decoder traces back 32 steps from the best state (the lowes
 oldest eight bits. At the last step of a block it traces back from state 0 and releases all remaining bits. A
 bit is therefore released at most 31 steps after the step that produced it. The next step of a slot is held
 until the bits that its traceback releases have left, and the framer has them before that step. The 16 header bits of block 2
-are all released by step 41, and block 2 has at least 43 steps.
+are all released by step 41, and block 2 has at least 43 steps. Releases wait while packet beats cannot leave,
+so these bounds are in steps, not in time.
+
+The framer holds the sample intake in two cases, and every slot's samples are then only delayed. When two of
+the four entries of its packet beat FIFO are in use (the top holds up-bus credits back), no sample starts and
+802.15.4 nibbles wait. Once the samples in flight have passed the framer, decoded bits wait while three entries
+are in use, and the intake stays held until no slot waits for its bits, so no step meets a paused traceback. At
+most three beats can still arrive after the hold rises, and they fit. The intake is also held while block 2's
+first S=2 step waits for the coding from the 10th sample after block 1's last step, so that the step leaves by
+the 15th.
 
 Round trips
 -----------
