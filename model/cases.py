@@ -5,10 +5,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from demod_model import run, write_expected  # noqa: E402
-from stimulus import (CHANNELS, LE_S2, LE_S8, SAMPLE_RATE, ZIGBEE, Packet, Scenario,  # noqa: E402
-                      air_time_samples, frequency_signs_formula, write_cfg, write_smp)
+from demod_model import EVENT_APB_RESET, EVENT_WRITE  # noqa: E402
+from stimulus import (CHANNELS, HZ_PER_UNIT, LE_S2, LE_S8, SAMPLE_RATE, ZIGBEE, Packet, Scenario,  # noqa: E402
+                      air_time_samples, frequency_signs_formula, write_cfg, write_evt, write_smp)
 
-CASES = ["workload", "contention", "overflow", "short", "acquisition", "decisions"]
+CASES = ["workload", "contention", "overflow", "short", "acquisition", "decisions", "inflight", "single", "preamble"]
 
 
 def random_address(rng, used):
@@ -269,6 +270,68 @@ def decisions():
     return scenario
 
 
+def block2_sample(packet):
+    """First sample of an LE packet's block 2 on air."""
+    return packet.start + (80 + 37 * 8) * 4
+
+
+def inflight():
+    scenario = Scenario("inflight", samples=5100, seed=7, snr_db=200.0, idle="zero")
+    rng = scenario.rng
+    used = set()
+    other_init = 0x3A5C96
+
+    # Two slots of each partition are active, so that no slot takes samples in consecutive periods. There is
+    # no noise and idle samples are zero, which no test detects, so that no detection on noise lies near a
+    # write, where the model's timing and the design's differ.
+    scenario.active = list(range(8))
+
+    # THRESH_SOFT to 200 and 120 while channel 4 is in its LE preamble tests, and back once it is in block 1
+    tested = le_packet(scenario, 4, LE_S2, 40 + rng.uniform(0, 1), 8, rng.uniform(-50e3, 50e3), used)
+    scenario.events.append((scenario.transfer_of(4, tested.start + 150), EVENT_WRITE, 0x030, 0x007800C8))
+    scenario.events.append((scenario.transfer_of(4, tested.start + 420), EVENT_WRITE, 0x030, 0x00780050))
+
+    # CRC_INIT written once the first of four packets is in block 2, channel 4 being in block 2 as well
+    first = [le_packet(scenario, c, LE_S2, 500 + 15 * c + rng.uniform(0, 1), length, rng.uniform(-50e3, 50e3), used)
+             for c, length in zip(range(4), (8, 12, 16, 20))]
+    scenario.events.append((scenario.transfer_of(0, block2_sample(first[0]) + 240), EVENT_WRITE, 0x038, other_init))
+
+    # packets that start with the written CRC_INIT, and presetn, which returns it to 0x555555, once the first
+    # of them is in block 2
+    start = max(block2_sample(first[0]) + 340, tested.start + air_time_samples(LE_S2, 8) + 60)
+    second = [le_packet(scenario, c, LE_S2, start + 15 * k + rng.uniform(0, 1), length, rng.uniform(-50e3, 50e3),
+                        used, crc_init=other_init)
+              for k, (c, length) in enumerate(zip((4, 5, 6, 7), (12, 8, 10, 8)))]
+    scenario.events.append((scenario.transfer_of(4, block2_sample(second[0]) + 240), EVENT_APB_RESET, 0, 0))
+    return scenario
+
+
+def single():
+    scenario = Scenario("single", samples=4060, seed=8, snr_db=30.0)
+    used = set()
+
+    # One channel alone, offered a sample every cycle, so that its partition starts a sample of the slot in
+    # every period. The registers keep their reset values but for the tracker, which is off because the
+    # model's offsets cannot follow one channel's own corrections sample by sample.
+    scenario.active = [8]
+    scenario.whitening = [0] * CHANNELS
+    scenario.writes += [(0x010, 0x800)]
+    packet = le_packet(scenario, 8, LE_S2, 300.5, 4, 0.0, used)
+    zigbee_packet(scenario, 8, packet.start + air_time_samples(LE_S2, 4) + 300, 2, 0.0)
+    return scenario
+
+
+def preamble():
+    scenario = Scenario("preamble", samples=2160, seed=9, snr_db=200.0, idle="zero")
+    scenario.active = list(range(8))
+    scenario.writes += [(0x010, 0x800)]
+
+    # An 802.15.4 preamble of 18 symbols at 2048 units a sample. The slot finds symbol 1, decides 16 more
+    # and searches again at the 17th, so that it finds symbol 18 with the SFD next.
+    zigbee_packet(scenario, 0, 40.875, 2, 2048 * HZ_PER_UNIT, phase=0.0, preamble=18)
+    return scenario
+
+
 def build(name):
     return globals()[name]()
 
@@ -286,6 +349,8 @@ def main():
         path = os.path.join(args.out, name)
         write_smp(path + ".smp", words, command)
         write_cfg(path + ".cfg", scenario.configuration(), command)
+        if scenario.events:
+            write_evt(path + ".evt", scenario.events, command)
         model, registers, _ = run(path, stall=scenario.stall)
         write_expected(model, registers, path, command)
         air = scenario.samples / SAMPLE_RATE * 1e3

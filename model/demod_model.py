@@ -20,6 +20,9 @@ CORRECTION_WINDOW = 8
 
 ID_VALUE = 0x44454D31
 
+EVENT_WRITE = 1
+EVENT_APB_RESET = 2
+
 
 def wrap16(value):
     return ((value + 0x8000) & 0xFFFF) - 0x8000
@@ -258,6 +261,7 @@ class Slot:
         self.latest = 0
         self.state = "search"
         self.config = None
+        self.settings = None
         self.sample_times = []
         self.phase_steps = []
         self.slot_corrections = []
@@ -285,17 +289,32 @@ class Demodulator:
         self.counters = {"tag_drops": 0, "pkt_drops": 0, "pkt_count": 0, "lookup_misses": 0}
         self.page_requests = []
         self.estimates = []
+        self.events = []
+        self.restore = []
 
     def configure(self):
         config = self.registers.config
-        self.le_soft = config[0x030] & 0x3FF
-        self.zb_soft = (config[0x030] >> 16) & 0x3FF
-        self.le_hard = config[0x034] & 0x3F
-        self.zb_hard = (config[0x034] >> 16) & 0x3F
-        self.crc_init = config[0x038]
         self.track_en = config[0x010] & 1
         self.shift = (config[0x010] >> 8) & 15
         self.slots = [Slot(c, self.length) for c in range(CHANNELS)]
+
+    def settings(self):
+        """The partition configuration in use, which a slot copies while it searches."""
+        config = self.registers.config
+        return {"le_soft": config[0x030] & 0x3FF, "zb_soft": (config[0x030] >> 16) & 0x3FF,
+                "le_hard": config[0x034] & 0x3F, "zb_hard": (config[0x034] >> 16) & 0x3F,
+                "crc_init": config[0x038]}
+
+    # register writes and presetn during traffic, at the transfer where the bench starts them
+
+    def apply_events(self):
+        while self.events and self.events[0][0] <= self.time:
+            _, kind, address, data = self.events.pop(0)
+            if kind == EVENT_WRITE:
+                apply_configuration(self.registers, [(address, data)])
+            elif kind == EVENT_APB_RESET:
+                self.registers.apb_reset()
+                apply_configuration(self.registers, self.restore)
 
     # table and counters
 
@@ -378,6 +397,7 @@ class Demodulator:
     # per sample
 
     def sample(self, tag, i, q):
+        self.apply_events()
         if tag >= CHANNELS:
             self.counters["tag_drops"] = min(0xFFFF, self.counters["tag_drops"] + 1)
             self.time += 1
@@ -439,7 +459,7 @@ class Demodulator:
             best = max(slot.candidates, key=lambda candidate: candidate[1][1])
             centre = slot.candidates[2]
             slot.candidates = []
-            self.le_preamble_test(slot, *(best if self.preamble_goes_on(best[1]) else centre))
+            self.le_preamble_test(slot, *(best if self.preamble_goes_on(slot, best[1]) else centre))
         elif state in ("le_block1", "le_block2"):
             if n - slot.step_time == slot.stride:
                 self.le_step(slot, window, n)
@@ -448,12 +468,12 @@ class Demodulator:
                 tests = WEIGHTS[ZB] @ window
                 self.zb_symbol(slot, int(np.argmax(tests)), n)
 
-    def preamble_goes_on(self, tests):
-        return 4 * tests[1] >= 3 * self.le_soft and tests[1] > abs(tests[0])
+    def preamble_goes_on(self, slot, tests):
+        return 4 * tests[1] >= 3 * slot.settings["le_soft"] and tests[1] > abs(tests[0])
 
     def le_preamble_test(self, slot, n, tests, window, corrections):
         slot.timing = n
-        if self.preamble_goes_on(tests):
+        if self.preamble_goes_on(slot, tests):
             slot.passes += 1
 
             # the estimate is the one in hand at the sample taken, not two samples on when the test ends, because
@@ -477,8 +497,9 @@ class Demodulator:
 
     def trigger(self, slot, window, protocols):
         """(protocol, h) of a detection, h None for the soft test; 802.15.4 wins when both are found."""
-        tests = (("zb", 0, self.zb_soft, self.zb_h, self.zb_hard),
-                 ("le", LE_PRE, self.le_soft, self.le_h, self.le_hard))
+        settings = slot.settings
+        tests = (("zb", 0, settings["zb_soft"], self.zb_h, settings["zb_hard"]),
+                 ("le", LE_PRE, settings["le_soft"], self.le_h, settings["le_hard"]))
         for protocol, row, soft_threshold, levels, hard_threshold in tests:
             if protocol not in protocols:
                 continue
@@ -492,8 +513,8 @@ class Demodulator:
         return None
 
     def search(self, slot, window):
-        if slot.config is None:
-            slot.config = self.registers.channel_config(slot.channel)
+        slot.config = self.registers.channel_config(slot.channel)
+        slot.settings = self.settings()
         protocols = ("le",) * bool(slot.config & 0x80) + ("zb",) * bool(slot.config & 0x40)
         found = self.trigger(slot, window, protocols)
         if found is not None:
@@ -528,8 +549,11 @@ class Demodulator:
         return int(self.hard(window, row, [slot.hypothesis])[0])
 
     def synchronized(self, slot):
-        slot.sync_estimate = wrap16(self.fc + slot.f_slot + slot.latest)
-        slot.estimate_reading = (slot.f_slot, slot.count - 1, (slot.count - 1,))
+        # the detected symbol is a preamble symbol too, so 802.15.4 takes off the preamble's mean step here as
+        # well, for a packet whose next symbol is already the SFD
+        preamble_step = 1024 if slot.protocol == "zb" else 0
+        slot.sync_estimate = wrap16(self.fc + slot.f_slot + slot.latest - preamble_step)
+        slot.estimate_reading = (slot.f_slot - preamble_step, slot.count - 1, (slot.count - 1,))
         slot.sync_time = self.time
         slot.sync_sample = slot.count - 1
         if slot.hypothesis is not None:
@@ -606,7 +630,7 @@ class Demodulator:
         data = [b ^ w for b, w in zip(bits[:count], white)]
         pdu_bits = data[:count - 24]
         pdu = bytes(sum(pdu_bits[8 * j + k] << k for k in range(8)) for j in range(slot.length + 2))
-        register = self.crc_init
+        register = slot.settings["crc_init"]
         for bit in pdu_bits:
             feedback = ((register >> 23) & 1) ^ bit
             register = (register << 1) & 0xFFFFFF
@@ -778,6 +802,15 @@ def read_configuration(path):
     return writes
 
 
+def read_events(path):
+    events = []
+    for value in read_hex(path):
+        if value == (1 << 68) - 1:
+            break
+        events.append(((value >> 44) & 0xFFFFF, value >> 64, (value >> 32) & 0xFFF, value & 0xFFFFFFFF))
+    return sorted(events)
+
+
 def read_samples(path):
     words = []
     for value in read_hex(path):
@@ -795,6 +828,10 @@ def run(case, stall=False):
     length = max(sum(1 for word in words if (word >> 16) & 31 == c) for c in range(CHANNELS)) + 1
     model = Demodulator(registers, stall=stall, length=length)
     model.configure()
+    if os.path.exists(case + ".evt"):
+        model.events = read_events(case + ".evt")
+        model.restore = [(address, data) for address, data in read_configuration(case + ".cfg")
+                         if address not in (0x040, 0x044)]
     for word in words:
         tag = (word >> 16) & 31
         i = ((word >> 8) & 0xFF) - (((word >> 8) & 0x80) << 1)
