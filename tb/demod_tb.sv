@@ -113,10 +113,16 @@ module demod_tb;
   integer stall_percent = 0;
   reg     hold_check_enable = 1'b1;
 
+  // the rule that a phase of a run checks, named in its failures
+  string  rule = "";
+
   task automatic fail(input string message);
     begin
       errors = errors + 1;
-      $display("BENCH FAIL %0t: %s", $realtime, message);
+      if (rule == "")
+        $display("BENCH FAIL %0t: %s", $realtime, message);
+      else
+        $display("BENCH FAIL %0t: %s: %s", $realtime, rule, message);
     end
   endtask
 
@@ -305,6 +311,51 @@ module demod_tb;
         fail({"case ", name, " has no samples"});
       $display("case %s: %0d samples, %0d register writes, %0d expected packets", name, sample_count,
                config_count, expected_count);
+    end
+  endtask
+
+  // register writes and presetn pulses during traffic, {kind, transfer, addr, data} a line
+  localparam integer MAX_EVENTS = 64;
+  localparam [3:0]   EVENT_WRITE = 4'd1;
+  localparam [3:0]   EVENT_APB_RESET = 4'd2;
+
+  reg [67:0] case_events [0:MAX_EVENTS-1];
+  integer    event_count = 0;
+
+  task automatic load_events(input string name);
+    begin
+      for (event_count = 0; event_count < MAX_EVENTS; event_count = event_count + 1)
+        case_events[event_count] = {68{1'b1}};
+      $readmemh({case_folder, name, ".evt"}, case_events);
+      event_count = 0;
+      while (event_count < MAX_EVENTS && case_events[event_count] !== {68{1'b1}})
+        event_count = event_count + 1;
+      if (event_count == 0)
+        fail({"case ", name, " has no events"});
+    end
+  endtask
+
+  // each event starts once its number of transfers has been taken after first_sent
+  task automatic drive_events(input integer first_sent);
+    integer index;
+    begin
+      for (index = 0; index < event_count; index = index + 1) begin
+        wait (sent - first_sent >= case_events[index][63:44]);
+        if (case_events[index][67:64] == EVENT_WRITE) begin
+          $display("%0t: write %h to %h after transfer %0d", $realtime, case_events[index][31:0],
+                   case_events[index][43:32], sent - first_sent);
+          apb_write(case_events[index][43:32], case_events[index][31:0]);
+        end else if (case_events[index][67:64] == EVENT_APB_RESET) begin
+          $display("%0t: presetn after transfer %0d", $realtime, sent - first_sent);
+          @(posedge pclk);
+          presetn = 1'b0;
+          #100;
+          @(posedge pclk);
+          presetn = 1'b1;
+          apply_settings();
+        end else
+          fail($sformatf("event %0d of unknown kind %0d", index, case_events[index][67:64]));
+      end
     end
   endtask
 
@@ -587,8 +638,9 @@ module demod_tb;
       if (same_channel < 0)
         fail($sformatf("unexpected packet on channel %0d, header %h", received[0][31:27], received[0][31:0]));
       else if (candidate < 0) begin
-        fail($sformatf("packet on channel %0d differs from the model: header %h (expected %h), %0d words (expected %0d)",
+        fail($sformatf("packet on channel %0d differs from the model: header %h (expected %h), CRC correct %0b (expected %0b), %0d words (expected %0d)",
                        received[0][31:27], received[0][31:0], expected_words[expected_start[same_channel]][31:0],
+                       received[0][24], expected_words[expected_start[same_channel]][24],
                        received_length, expected_length[same_channel]));
         show_difference(same_channel);
       end
@@ -611,13 +663,20 @@ module demod_tb;
   endtask
 
   task automatic wait_packets(input integer count, input integer limit_us);
-    real start;
+    real    start;
+    integer packet;
     begin
       start = $realtime;
       while (packets_matched < count && $realtime - start < limit_us * 1000.0)
         #100;
-      if (packets_matched < count)
+      if (packets_matched < count) begin
         fail($sformatf("%0d of %0d expected packets arrived", packets_matched, count));
+        for (packet = 0; packet < expected_count; packet = packet + 1)
+          if (!expected_seen[packet])
+            fail($sformatf("packet %0d on channel %0d (header %h, %0d words) was not received as the model gives it", packet,
+                           expected_words[expected_start[packet]][31:27], expected_words[expected_start[packet]][31:0],
+                           expected_length[packet]));
+      end
     end
   endtask
 
@@ -640,6 +699,18 @@ module demod_tb;
       rst_n = 1'b1;
       wait_status(STATUS_CORE_READY, 1'b1, 50);
       wait_status(STATUS_SWEEP_BUSY, 1'b0, 50);
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+    end
+  endtask
+
+  // a further case in the same run, from a fresh start
+  task automatic start_case(input string name);
+    begin
+      load_case(name);
+      clear_matches();
+      tag_drops_added = 0;
+      start_up();
+      apply_config();
       wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
     end
   endtask
@@ -919,6 +990,17 @@ module demod_tb;
       check_registers();
       if (packets_received != packets_matched)
         fail("a packet differs from the model");
+
+      // one channel alone at one transfer a cycle, so that its slot starts a sample in every period
+      rule = "one slot sampled in consecutive periods";
+      start_case("single");
+      full_rate = 1'b1;
+      drive_samples(0, sample_count);
+      wait_packets(expected_count, 200);
+      check_registers();
+      if (packets_received != packets_matched)
+        fail("a packet differs from the model");
+      rule = "";
     end
   endtask
 
@@ -929,6 +1011,18 @@ module demod_tb;
       check_registers();
       if (packets_received != packets_matched)
         fail("a packet differs from the model");
+
+      // an 802.15.4 packet found again on the last of its 18 preamble symbols, at 2048 units a sample
+      rule = "802.15.4 offset of a packet found on its last preamble symbol";
+      start_case("preamble");
+      if (expected_count != 1 || expected_words[1][15:0] !== 16'd2048)
+        fail($sformatf("the case gives offset %0d, not the 2048 units it was sent at", $signed(expected_words[1][15:0])));
+      drive_samples(0, sample_count);
+      wait_packets(expected_count, 200);
+      check_registers();
+      if (packets_received != packets_matched)
+        fail("a packet differs from the model");
+      rule = "";
     end
   endtask
 
@@ -1016,6 +1110,7 @@ module demod_tb;
     bit        error;
     integer    spare;
     integer    delay;
+    integer    first_sent;
     begin
       load_case("short");
       start_up();
@@ -1076,6 +1171,22 @@ module demod_tb;
       check_registers();
       if (packets_received != packets_matched)
         fail("a packet differs from the model after presetn");
+
+      // THRESH_SOFT written during LE preamble tests, CRC_INIT during block 2, and presetn during block 2 of
+      // packets that started with the written CRC_INIT
+      rule = "a packet in progress keeps the configuration it started with";
+      start_case("inflight");
+      load_events("inflight");
+      first_sent = sent;
+      fork
+        drive_samples(0, sample_count);
+        drive_events(first_sent);
+      join
+      wait_packets(expected_count, 200);
+      check_registers();
+      if (packets_received != packets_matched)
+        fail("a packet differs from the model");
+      rule = "";
     end
   endtask
 
@@ -1302,6 +1413,7 @@ module demod_tb;
     reg [31:0] data;
     bit        error;
     integer    channel;
+    integer    reset_cycles [3] = '{2, 13, 31};
     begin
       start_up();
       apb_expect(REG_ID, 32'hFFFFFFFF, 32'h44454D31, "ID");
@@ -1370,6 +1482,23 @@ module demod_tb;
       apb_write(REG_STATUS, 32'h4);
       apb_expect(REG_STATUS, 32'h4, 32'h0, "CORE_RESET cleared by writing 1");
       wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+
+      // presetn alone leaves the PLL locked, so LOCK reads 1 in the first access after it
+      rule = "STATUS.LOCK in the first cycle after presetn";
+      // low for 30, 250 and 610 ns, from a falling edge of pclk to a rising one
+      foreach (reset_cycles[attempt]) begin
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (reset_cycles[attempt]) @(posedge pclk);
+        presetn = 1'b1;
+        apb_access(1'b0, REG_STATUS, 32'd0, data, error);
+        if (error || (data & 32'h2F) !== 32'h21)
+          fail($sformatf("STATUS read in the first cycle after %0d ns of presetn gave %h, pslverr %0b, expected LOCK and CORE_READY alone under mask 2f",
+                         20 * reset_cycles[attempt] - 10, data, error));
+        apb_expect(REG_STATUS, 32'h2F, 32'h21, "STATUS in the second access after presetn");
+        wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
+      end
+      rule = "";
     end
   endtask
 
