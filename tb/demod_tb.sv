@@ -1498,6 +1498,22 @@ module demod_tb;
         apb_expect(REG_STATUS, 32'h2F, 32'h21, "STATUS in the second access after presetn");
         wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
       end
+
+      // SWEEP_BUSY is live too: 1 while the core is held, and presetn releases the hold into a table sweep
+      rule = "STATUS.SWEEP_BUSY in the first cycle after presetn";
+      apb_write(REG_CTRL, 32'h1);
+      #200;
+      apb_expect(REG_STATUS, 32'h8, 32'h8, "SWEEP_BUSY while the core is held");
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (2) @(posedge pclk);
+      presetn = 1'b1;
+      apb_access(1'b0, REG_STATUS, 32'd0, data, error);
+      if (error || data[STATUS_SWEEP_BUSY] !== 1'b1)
+        fail($sformatf("STATUS read in the first cycle after presetn during the sweep gave %h, pslverr %0b, expected SWEEP_BUSY", data, error));
+      wait_status(STATUS_CORE_READY, 1'b1, 50);
+      wait_status(STATUS_SWEEP_BUSY, 1'b0, 50);
+      wait_status(STATUS_CONFIG_BUSY, 1'b0, 50);
       rule = "";
     end
   endtask
