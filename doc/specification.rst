@@ -538,7 +538,7 @@ that the testbench applied to every run before the values were listed, and it is
 cannot be exact. A marked packet beyond 64 units fails. Every packet with ``TRACK.EN`` at 0, and every packet
 with one listed value that no estimate of the tracker precedes, must equal its value. In the cases every
 packet of a run with ``TRACK.EN`` at 1 is marked, so the exact comparison holds in ``test=acquisition`` and
-``test=decisions``. In the other runs 61 packets of eight runs lie outside their listed values, by 1 to 7
+``test=decisions``. In the other runs 62 packets of eight runs lie outside their listed values, by 1 to 7
 units. The counts below come from ``make bench-top`` and ``make bench-part`` and are the same at both levels.
 ``test=registers`` carries no packet.
 
@@ -553,13 +553,13 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
      - Units outside the set (from the model's value)
    * - ``test=acquisition``
      - 0
-     - 8
+     - 10
      - 0
      - 0
      -
    * - ``test=decisions``
      - 0
-     - 4
+     - 5
      - 0
      - 0
      -
@@ -613,10 +613,10 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
      - 1 to 3 (1 to 3)
    * - ``test=reset_apb``
      - 1
-     - 1
+     - 9
      - 4
-     - 1
-     - 1 (2)
+     - 2
+     - 1 (1 to 2)
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -640,7 +640,10 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
    * - ``test=reset_apb``
      - short
      - ``presetn`` alone in mid-traffic and in the middle of an ``AA_DATA`` write, an access in the first cycle
-       after it, reset values, the PLL controls, lock, the table, the counters and traffic unchanged
+       after it, reset values, the PLL controls, lock, the table, the counters and traffic unchanged; then
+       (case inflight) ``THRESH_SOFT`` written during an LE slot's preamble tests, ``CRC_INIT`` written and
+       ``presetn`` returning it to 0x555555 while LE packets are in block 2, each packet decided with the values
+       it started with
    * - ``test=reset_hold``
      - short
      - ``CTRL.CORE_HOLD`` alone while a packet is part-way out on the stream, the cut packet, an ``AA_DATA``
@@ -664,15 +667,26 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
    * - ``test=registers``
      -
      - every register's reset value, fields, write-one-to-clear bits, unmapped addresses, core registers while
-       the core is held
+       the core is held, and ``STATUS.LOCK`` and ``SWEEP_BUSY`` in the first access after ``presetn``
    * - ``test=acquisition``
      - acquisition
      - eight packets found only through the hypothesis tests (tracker off, soft thresholds out of reach),
        an 802.15.4 packet without payload, samples at one transfer a cycle, core and PLL reads cut by
-       ``rst_n``, and ``rst_n`` at 16 points of the configuration resend
+       ``rst_n``, and ``rst_n`` at 16 points of the configuration resend; then (case single) one channel
+       alone at one transfer a cycle, so its slot starts a sample in every period, with an LE Coded S=2 packet
+       and an 802.15.4 packet
    * - ``test=decisions``
      - decisions
-     - four 802.15.4 packets whose symbol tests tie, where the lower symbol must win
+     - four 802.15.4 packets whose symbol tests tie, where the lower symbol must win; then (case preamble) an
+       802.15.4 packet at 2048 units a sample with 18 preamble symbols 0, found again on its last one, whose
+       offset must be exactly 2048
+
+The partition has a second bench at its own ports, ``part_tb``, which the mutant and coverage checks of the
+partition run. It feeds an LE Coded S=2 packet and an 802.15.4 packet of 40 bytes to two slots of one partition
+through the sample credits, answers the lookup requests on the down bus, and holds ``up_credit`` back from the
+first packet beat for 20,000 cycles (``+hold=20000``) or 2,000 cycles (``+hold=2000``). Every packet beat and
+end message must equal the model's (case part_credit), every credit must come back, and no beat may be sent
+without a credit.
 
 RTL freeze
 ----------
