@@ -684,9 +684,14 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
 The partition has a second bench at its own ports, ``part_tb``, which the mutant and coverage checks of the
 partition run. It feeds an LE Coded S=2 packet and an 802.15.4 packet of 40 bytes to two slots of one partition
 through the sample credits, answers the lookup requests on the down bus, and holds ``up_credit`` back from the
-first packet beat for 20,000 cycles (``+hold=20000``) or 2,000 cycles (``+hold=2000``). Every packet beat and
-end message must equal the model's (case part_credit), every credit must come back, and no beat may be sent
-without a credit.
+first packet beat for 20,000 cycles (``+hold=20000``) or 2,000 cycles (``+hold=2000``). A third run
+(``+case=part_coding +hold=0``) returns every up credit at once and sends an LE Coded S=2 packet to each of
+slots 0, 1 and 2. Slots 1 and 2 take their last block 1 steps in the two periods before slot 0 takes its own, so
+both of their tracebacks run ahead of slot 0's. Slot 0 then has the partition alone, a sample in every period,
+until its block 2 is 32 samples old. Its coding is still unknown at the 10th sample, so the intake is held until
+the coding is known, and without that hold block 2's first step would miss the 15th sample and the packet would
+be lost. Every packet beat and end message must equal the model's (case part_credit or part_coding), every
+credit must come back, and no beat may be sent without a credit.
 
 RTL freeze
 ----------

@@ -94,7 +94,7 @@ module part_tb;
     cycle <= cycle + 1;
 
   // case files
-  string     case_name = "tests/cases/part_credit";
+  string     case_name = "part_credit";
   reg [23:0] samples [0:MAX_SAMPLES-1];
   reg [47:0] config_writes [0:MAX_CONFIG-1];
   reg [39:0] expected_words [0:MAX_WORDS-1];
@@ -148,9 +148,9 @@ module part_tb;
         config_writes[index] = 48'hffffffffffff;
       for (index = 0; index < MAX_WORDS; index = index + 1)
         expected_words[index] = 40'hffffffffff;
-      $readmemh({case_name, ".smp"}, samples);
-      $readmemh({case_name, ".cfg"}, config_writes);
-      $readmemh({case_name, ".exp"}, expected_words);
+      $readmemh({"tests/cases/", case_name, ".smp"}, samples);
+      $readmemh({"tests/cases/", case_name, ".cfg"}, config_writes);
+      $readmemh({"tests/cases/", case_name, ".exp"}, expected_words);
 
       while (sample_count < MAX_SAMPLES && samples[sample_count] !== 24'hffffff) begin
         if (samples[sample_count][17:16] != PART)
@@ -257,6 +257,20 @@ module part_tb;
         smp_q <= 8'($urandom);
         sample_credits <= sample_credits + smp_credit;
       end
+    end
+
+  // longest wait for a sample credit with all eight in use, the length of the longest intake hold
+  integer credit_wait = 0;
+  integer credit_wait_longest = 0;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (!sampling || smp_credit || sample_credits != 0 || sample_next == sample_count)
+        credit_wait <= 0;
+      else
+        credit_wait <= credit_wait + 1;
+      if (credit_wait > credit_wait_longest)
+        credit_wait_longest <= credit_wait;
     end
 
   // down bus, lookup responses ahead of configuration
@@ -497,6 +511,7 @@ module part_tb;
       fail("up bus still busy after the last packet");
     $display("cycles %0d, %0d estimates, %0d lookups (%0d hits), %0d packet beats", cycle, estimates, lookups,
              lookup_hits, beats_taken);
+    $display("longest wait for a sample credit %0d cycles", credit_wait_longest);
     if (errors == 0)
       $display("BENCH PASS");
     else
