@@ -67,6 +67,24 @@ foreach name [sign_off_violators max_capacitance] {
   }
 }
 
+# nets over the Liberty fanout limit
+# sign-off passes the partition's fanout, and repair_design reads nets on wire-load estimates here. In run
+# part-15 it hung nine of a reset tree driver's ten loads on a sg13g2_buf_1, which then drove 417 fF and made
+# every reset release miss its recovery by up to 1.72 ns, so such nets are left as they are.
+sta::redirect_string_begin
+report_check_types -max_fanout -violators
+set fanout_text [sta::redirect_string_end]
+foreach line [split $fanout_text "\n"] {
+  if {[string first VIOLATED $line] < 0} {
+    continue
+  }
+  if {![regexp {^\s*(\S+)\s+[0-9]+\s+[0-9]+\s+(-[0-9]+\s+)?\(VIOLATED\)\s*$} $line -> name]} {
+    utl::error FLW 1149 "unparsed line of the max_fanout report: $line"
+  }
+  set_dont_touch [get_nets -of_objects [get_pins $name]]
+  utl::info FLW 1148 "$name: over the fanout limit, its net left to stand"
+}
+
 # cells and places before the repair
 set block [ord::get_db_block]
 set before [dict create]
