@@ -212,11 +212,17 @@ def hypotheses(lanes=LANES):
 
 
 class Viterbi:
-    """Soft-decision decoder of the rate-1/2, K=4 code, metrics maximised."""
+    """Soft-decision decoder of the rate-1/2, K=4 code in the arithmetic of the specification, Decoder.
+
+    Costs are kept relative to the best state and held at 255, and branch metrics lose their two low bits, so
+    that near-ties are decided as the RTL decides them. Bits leave eight at a time from the best state's path
+    once 32 steps are undecided, and the rest from state 0 at the end of the block."""
 
     def __init__(self):
-        self.metrics = [0] + [-(1 << 30)] * 7
+        self.costs = [0] + [255] * 7
+        self.best_state = 0
         self.survivors = []
+        self.released = []
 
     @staticmethod
     def branch(state, bit):
@@ -224,29 +230,42 @@ class Viterbi:
         return bit ^ b1 ^ b2 ^ b3, bit ^ b2 ^ b3
 
     def step(self, bm0, bm1):
-        table = {(0, 0): bm0, (1, 1): -bm0, (0, 1): bm1, (1, 0): -bm1}
-        new = [None] * 8
+        bm0 >>= 2
+        bm1 >>= 2
+        table = {(0, 0): -bm0, (1, 1): bm0, (0, 1): -bm1, (1, 0): bm1}
+
+        # only states 0 to 3 lead anywhere in the first three steps of a block
+        reachable = 4 if len(self.survivors) < 3 else 8
+        raw = [None] * 8
         choice = [0] * 8
-        for state in range(8):
+        for state in range(reachable):
             for bit in (0, 1):
                 target = ((state << 1) | bit) & 7
-                metric = self.metrics[state] + table[self.branch(state, bit)]
-                if new[target] is None or metric > new[target]:
-                    new[target] = metric
+                cost = self.costs[state] + table[self.branch(state, bit)]
+                if raw[target] is None or cost < raw[target]:
+                    raw[target] = cost
                     choice[target] = state
-        self.metrics = new
+        lowest = min(raw)
+        self.costs = [min(255, cost - lowest) for cost in raw]
+        self.best_state = raw.index(lowest)
         self.survivors.append(choice)
 
-    def best(self):
-        top = max(self.metrics)
-        return self.metrics.index(top)
+        if len(self.survivors) - len(self.released) == 32:
+            self.released += self.trace(self.best_state, 32)[:8]
 
-    def traceback(self, state):
+    def best(self):
+        return self.best_state
+
+    def trace(self, state, count):
         bits = []
-        for choice in reversed(self.survivors):
+        for choice in reversed(self.survivors[len(self.survivors) - count:]):
             bits.append(state & 1)
             state = choice[state]
         return bits[::-1]
+
+    def traceback(self, state):
+        """Bits released so far, then the undecided ones traced back from the given state."""
+        return self.released + self.trace(state, len(self.survivors) - len(self.released))
 
 
 class Slot:
