@@ -508,13 +508,14 @@ Verification
 ------------
 
 The reference model reads a sample stream and a register script and gives the packets on the stream and the
-expected counters. The stimulus generator writes LE Coded S=2 and S=8 and 802.15.4 packets with frequency
-offset, drift and noise into the test cases. A self-check of the model decodes all packets that the
-generator sent, with the offset estimate within 200 units of the true offset. The self-checking testbench
+expected counters. Its decoder keeps the costs, branch metrics and releases of the Decoder section, so a packet
+with bit errors is predicted exactly too. The stimulus generator writes LE Coded S=2 and S=8 and 802.15.4 packets
+with frequency offset, drift and noise into the test cases. A self-check of the model decodes all packets that
+the generator sent, with the offset estimate within 200 units of the true offset. The self-checking testbench
 drives ``demod_top`` at its ports, matches each packet with that of the model (all fields exact, the offset
-estimate as given below) and reads the counters at the end. Each run starts with ``test_mode`` high for
-100 ns while the resets fall, so that every asynchronous reset sees its edge in simulation from any start
-state. The partition is tested in place.
+estimate as given below) and reads the counters at the end. Each run starts with ``test_mode`` high for 100 ns
+while the resets fall, so that every asynchronous reset sees its edge in simulation from any start state. The
+partition is tested in place.
 
 The interface leaves two points of timing open in the offset estimate, and the model lists every value
 that they allow for each packet. An estimate is ready once the last sample of its block has been derotated,
@@ -559,7 +560,7 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
      -
    * - ``test=decisions``
      - 0
-     - 5
+     - 8
      - 0
      - 0
      -
@@ -679,7 +680,9 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
      - decisions
      - four 802.15.4 packets whose symbol tests tie, where the lower symbol must win; then (case preamble) an
        802.15.4 packet at 2048 units a sample with 18 preamble symbols 0, found again on its last one, whose
-       offset must be exactly 2048
+       offset must be exactly 2048; then (case noisy) an S=8 and two S=2 LE Coded packets on three slots of
+       partition 3, found at 9 dB with block 2 arriving 7 dB weaker, so that near-ties of the path costs decide
+       the survivors, each packet exact with its CRC flag (two are bad) and offset
 
 The partition has a second bench at its own ports, ``part_tb``, which the mutant and coverage checks of the
 partition run. It feeds an LE Coded S=2 packet and an 802.15.4 packet of 40 bytes to two slots of one partition

@@ -9,7 +9,8 @@ from demod_model import EVENT_APB_RESET, EVENT_WRITE  # noqa: E402
 from stimulus import (CHANNELS, HZ_PER_UNIT, LE_S2, LE_S8, SAMPLE_RATE, ZIGBEE, Packet, Scenario,  # noqa: E402
                       air_time_samples, frequency_signs_formula, write_cfg, write_evt, write_smp)
 
-CASES = ["workload", "contention", "overflow", "short", "acquisition", "decisions", "inflight", "single", "preamble"]
+CASES = ["workload", "contention", "overflow", "short", "acquisition", "decisions", "inflight", "single", "preamble",
+         "noisy"]
 
 
 def random_address(rng, used):
@@ -329,6 +330,24 @@ def preamble():
     # An 802.15.4 preamble of 18 symbols at 2048 units a sample. The slot finds symbol 1, decides 16 more
     # and searches again at the 17th, so that it finds symbol 18 with the SFD next.
     zigbee_packet(scenario, 0, 40.875, 2, 2048 * HZ_PER_UNIT, phase=0.0, preamble=18)
+    return scenario
+
+
+def noisy():
+    scenario = Scenario("noisy", samples=3000, seed=10, snr_db=9.0, idle="zero")
+    rng = scenario.rng
+    used = set()
+
+    # Three slots of partition 3. Each packet is found and its access address decoded at 9 dB, and block 2
+    # arrives 7 dB weaker, so that the decoder's survivors are often decided by costs a unit or two apart and
+    # its arithmetic and releases must follow the RTL's exactly. Three slots of each partition take samples,
+    # zero but for the packets' channels, so that partition 3 gets its nominal share. The tracker is off so
+    # that the offsets are exact.
+    scenario.active = list(range(12))
+    scenario.writes += [(0x010, 0x800)]
+    for c, protocol, length in ((3, LE_S8, 0), (7, LE_S2, 8), (11, LE_S2, 6)):
+        le_packet(scenario, c, protocol, 40 + rng.uniform(0, 20), length, rng.uniform(-50e3, 50e3), used,
+                  block2_gain=10 ** (-7 / 20))
     return scenario
 
 

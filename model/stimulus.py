@@ -113,6 +113,7 @@ class Packet:
     whitening: int = 0
     crc_init: int = CRC_INIT
     preamble: int = 8
+    block2_gain: float = 1.0
     phase: float = None
     chips: dict = field(default_factory=dict)
     symbols: list = field(default_factory=list)
@@ -161,7 +162,10 @@ def le_waveform(packet, fraction):
     pad = int(round(fraction * FINE))
     phase = np.concatenate([np.zeros(pad), phase])
     picked = phase[FINE - 1::FINE]
-    return np.exp(1j * picked)
+    wave = np.exp(1j * picked)
+    if packet.block2_gain != 1.0:
+        wave[(80 + 37 * 8) * 4:] *= packet.block2_gain
+    return wave
 
 
 def zigbee_symbols(packet):

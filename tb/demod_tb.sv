@@ -1022,6 +1022,17 @@ module demod_tb;
       check_registers();
       if (packets_received != packets_matched)
         fail("a packet differs from the model");
+
+      // three LE Coded packets on partition 3 whose block 2 arrives at 2 dB, most with CRC errors
+      rule = "LE Coded block 2 decoded at low signal-to-noise ratio";
+      start_case("noisy");
+      if (expected_count != 3)
+        fail($sformatf("the case gives %0d packets, not the three it sends", expected_count));
+      drive_samples(0, sample_count);
+      wait_packets(expected_count, 200);
+      check_registers();
+      if (packets_received != packets_matched)
+        fail("a packet differs from the model");
       rule = "";
     end
   endtask
