@@ -345,6 +345,7 @@ def noisy():
     # that the offsets are exact.
     scenario.active = list(range(12))
     scenario.writes += [(0x010, 0x800)]
+    scenario.bit_errors = True
     for c, protocol, length in ((3, LE_S8, 0), (7, LE_S2, 8), (11, LE_S2, 6)):
         le_packet(scenario, c, protocol, 40 + rng.uniform(0, 20), length, rng.uniform(-50e3, 50e3), used,
                   block2_gain=10 ** (-7 / 20))

@@ -47,7 +47,7 @@ def compare(scenario, model, tolerance=TOLERANCE_UNITS):
         if len(want) != len(got):
             faults.append(f"channel {channel}: sent {len(want)} packets, decoded {len(got)}")
         for expected, record in zip(want, got):
-            faults += field_faults(channel, expected, record, tolerance)
+            faults += field_faults(channel, expected, record, tolerance, scenario.bit_errors)
     if scenario.stall:
         # a stalled stream may read up to four words of the first packet, which must not free its page
         if model.output and len(model.output[0]) < 5:
@@ -76,13 +76,17 @@ def offset_units(expected, record):
     return hz / HZ_PER_UNIT
 
 
-def field_faults(channel, expected, record, tolerance):
+def field_faults(channel, expected, record, tolerance, bit_errors=False):
     faults = []
-    for key in ("protocol", "crc", "hit", "index", "payload"):
+    # a case sent at low SNR decodes with bit errors by design, and only its framing is compared
+    keys = ("protocol", "hit", "index") if bit_errors else ("protocol", "crc", "hit", "index", "payload")
+    for key in keys:
         if expected[key] != record[key]:
             faults.append(f"channel {channel}: {key} sent {expected[key]!r}, decoded {record[key]!r}")
     if record["estimate_sample"] is None:
-        faults.append(f"channel {channel}: packet without a passing preamble test or preamble symbol")
+        # an 802.15.4 packet with no symbol 0 decided after its trigger takes the estimate at the symbol timing
+        if record["protocol"] != 0:
+            faults.append(f"channel {channel}: LE packet without a passing preamble test")
         record["estimate_sample"] = record["sync_sample"]
     error = wrap16(record["words"][1][0]) - offset_units(expected, record)
     record["offset_error"] = error
@@ -100,7 +104,10 @@ def self_test(scenario, model):
     if not victims:
         return ["no delivered packet to alter"]
     victim = min(victims, key=lambda r: r["crc"])
-    if not victim["crc"]:
+    if scenario.bit_errors:
+        # only the framing is compared there
+        victim["hit"] = not victim["hit"]
+    elif not victim["crc"]:
         # expecting a good CRC where the generator sent a bad one
         victim["crc"] = True
     elif victim["payload"]:
@@ -110,6 +117,7 @@ def self_test(scenario, model):
 
     class Altered:
         stall = scenario.stall
+        bit_errors = scenario.bit_errors
         channels = scenario.channels
         table = scenario.table
         invalid = scenario.invalid

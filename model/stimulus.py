@@ -242,6 +242,7 @@ class Scenario:
         self.whitening = [(11 + 3 * c) % 40 for c in range(CHANNELS)]
         self.invalid = []
         self.stall = False
+        self.bit_errors = False
         self.shared_noise = {}
         self.active = list(range(CHANNELS))
         self.events = []
