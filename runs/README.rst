@@ -451,6 +451,16 @@ their figures at the partition pins are estimates too.
      - 0
      - 367,307 (35.00%)
      - `top-21`_
+   * - part-15
+     - partition
+     - first layout of the mended RTL, clean clone of fdeb99d: the flow's database passes slack, and the ECO's fanout repair broke the reset tree (recovery -1.725 ns); stopped
+     - +0.151
+     - 0
+     - +0.054
+     - 0
+     -
+     -
+     - `part-15`_
    * - release-04
      - both
      - make release after the closing run: release runs PASS (29 and 30), hand-off of 30 files with every read-back and the consuming session passing
@@ -499,3 +509,4 @@ their figures at the partition pins are estimates too.
 .. _part-14: part-14.rst
 .. _top-21: top-21.rst
 .. _release-04: release-04.rst
+.. _part-15: part-15.rst
