@@ -2,7 +2,11 @@ part-16: the partition of the mended RTL
 =========================================
 
 part-16 is the partition that ``make signoff NUM_CORES=8`` built in a clean clone of commit 3c52637, with
-the locked limits beside it and an empty build folder, from 03:51. Its RTL is part-15's, and its flow is
+the locked limits beside it and an empty build folder, from 03:51. Its sign-off in that command read the
+testbench of 3c52637. The clone was then brought to commit 3a21f8d, whose RTL, constraints and flows are those
+of 3c52637 and whose testbench adds the noisy decoder run, and sign-off ran again on the same database with
+the same options (``signoff run signoff/demod_part.toml -D variant=eco -j 4``, out of the command, 05:33 to
+06:25). Its RTL is part-15's, and its flow is
 part-15's with one change: the ECO leaves the nets that the timer finds over the Liberty fanout limit as they
 are (FLW-1148). The flow repeats part-15 to the digit up to the ECO, whose log now reads
 
@@ -44,3 +48,16 @@ um of wire, 37.83 mW at typ under the workload, 0.070% of IR drop and no DRC mar
    * - scan chains
      - 1,986 and 1,985
      - 1,989 and 1,989
+
+Sign-off on commit 3a21f8d's testbench gave
+
+::
+
+   SIGNOFF PASS demod_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same layout figures, record included. The partition's bench and its own bench together catch 27 of
+30 mutants and 15 of 20 in control logic, and cover 98.23% of lines and 98.63% of branches. The top's bench
+alone, which is what a release counts, catches 86.7% and 65.0% in control logic, so the partition's release
+run would miss the control bar of 70%: the intake holds and the coding hold are reached only at the
+partition's ports. ``rtl_simulation_s`` is 39.7 s against the 40 s that the bench is given.
+
