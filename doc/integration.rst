@@ -9,9 +9,9 @@ GDS, the LEF abstract, Liberty for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V
 and the SDC of each mode, and the PLL's LEF, Liberty and behavioural model. ``make handoff`` builds them, and
 Hand-off views below gives how the top's Liberty and SPEF are meant to be read.
 
-Release 1.2 is signed off. One ``make signoff`` from a clean clone gave SIGNOFF PASS at both levels and
-every project check passed (runs part-14 and top-21), and ``make release`` in the same clone passed its
-release runs and wrote the hand-off (run release-04). The weaknesses that remain are listed under Known
+Release 1.3 is signed off. One ``make signoff`` from a clean clone gave SIGNOFF PASS at both levels and
+every project check passed (runs part-16 and top-23). ``make release`` was not run for release 1.3, and the hand-off figures below
+are those of release 1.2 (run release-04). The weaknesses that remain are listed under Known
 misses and weaknesses. Figures that rest on an abstract view are marked as estimates. The ports and registers
 are specified in Gemmiform-DEMOD interface, and the floorplan and power plan are derived in Gemmiform-DEMOD
 specification.
@@ -140,11 +140,11 @@ those straps. The PLL's view gives the analog supply a draw of 4 mA.
      - Power (mW)
      - Run
    * - one partition
-     - 38.38
-     - part-14
+     - 37.83
+     - part-16
    * - the whole block, each partition counted at the figure of its run (estimate)
-     - 188.3
-     - top-21
+     - 186.3
+     - top-23
 
 Clocks
 ------
@@ -197,7 +197,7 @@ and ``stream_clk`` reached its port at 6.201 ns. The ECO therefore places delay 
 output ports (96 cells ahead of 38 ports in the first ECO round of run top-16), and every forwarded port
 meets its budget and hold.
 
-.. list-table:: Forwarded clocks, flat (run top-21)
+.. list-table:: Forwarded clocks, flat (run top-23)
    :header-rows: 1
 
    * - Ports
@@ -210,38 +210,38 @@ meets its budget and hold.
    * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``
      - ``sample_clk``
      - 3.3
-     - +2.345
-     - +0.566
-     - +3.831
-     - +0.174
+     - +2.348
+     - +0.460
+     - +3.816
+     - +0.133
    * - ``smp_ready``
      - ``sample_clk``
      - 3.3
-     - +2.953
-     - +0.636
-     - +4.049
-     - +0.201
+     - +2.835
+     - +0.726
+     - +4.021
+     - +0.219
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
      - ``stream_clk``
      - 4.2
-     - +1.786
-     - +0.738
-     - +3.025
-     - +0.285
+     - +1.741
+     - +0.691
+     - +3.001
+     - +0.235
    * - ``m_axis_tready``
      - ``stream_clk``
      - 4.2
+     - +1.314
+     - +0.615
+     - +2.861
      - +0.191
-     - +1.291
-     - +2.411
-     - +0.468
 
 The clock tree from ``u_pll/CLKOUT`` to every core register, the partitions' included, must have at most
 5.1 ns of insertion delay and 0.8 ns of skew, measured flat with both levels' routed netlists and parasitics.
-Run top-21 meets both. The tree stage and the global route balance the tree on estimates, and the first two rounds of the top's ECO
+Run top-23 meets both. The tree stage and the global route balance the tree on estimates, and the first two rounds of the top's ECO
 balance the routed tree again on sign-off's extraction at slow_1p08V_125C, to a latest sink of 4.95 ns.
 The ECO's repair of slew, capacitance and fanout leaves the nets of the clock network to the tree: the timer
-counts fanout as the sum of the loads' ``fanout_load``, which puts two tree nets at 32 and 11 against 8 while
+counts fanout as the sum of the loads' ``fanout_load``, which put two tree nets at 32 and 11 against 8 in run top-21 while
 sign-off counts their 7 and 6 pins, and a buffer placed there outside the balance took the address lookup's
 registers to 5.641 ns in run top-20.
 
@@ -254,30 +254,30 @@ registers to 5.641 ns in run top-20.
      - Limit
      - Run
    * - insertion from ``u_pll/CLKOUT``
-     - 4.574 to 4.994 ns
-     - 2.029 to 2.277 ns
+     - 4.543 to 5.060 ns
+     - 2.039 to 2.356 ns
      - 5.1 ns
-     - top-21
+     - top-23
    * - skew
-     - 0.420 ns
-     - 0.249 ns
+     - 0.517 ns
+     - 0.317 ns
      - 0.8 ns
-     - top-21
+     - top-23
    * - top's registers
-     - 4.773 to 4.967 ns
-     - 2.097 to 2.233 ns
+     - 4.860 to 5.052 ns
+     - 2.137 to 2.222 ns
      -
-     - top-21
+     - top-23
    * - top's memories
-     - 4.877 to 4.906 ns
-     - 2.122 to 2.147 ns
+     - 4.984 to 5.025 ns
+     - 2.174 to 2.210 ns
      -
-     - top-21
+     - top-23
    * - partitions' registers
-     - 4.574 to 4.994 ns
-     - 2.029 to 2.277 ns
+     - 4.543 to 5.060 ns
+     - 2.039 to 2.356 ns
      -
-     - top-21
+     - top-23
 
 Budgets
 -------
@@ -476,192 +476,192 @@ the databases and ``BUDGETS_PART_RUN`` and ``BUDGETS_TOP_RUN`` their runs. The t
 that it cannot find, on a missing database, view or session, on a port without slack that is not listed as not
 timed, and on a port so listed that has slack. It runs its twelve sessions four at a time, which took 5 min
 15 s on the databases of runs part-10 and top-16 (20 min 45 s one after another). The tables below were
-written three sessions at a time on the databases of runs part-14 and top-21, beside the release runs.
+written four sessions at a time on the databases of runs part-16 and top-23.
 
 .. port budgets begin
 
-.. Written by make budgets (scripts/port_budgets.tcl) from the databases of runs part-14 and top-21.
+.. Written by make budgets (scripts/port_budgets.tcl) from the databases of runs part-16 and top-23.
    Edit the script, not the tables.
 
 .. csv-table:: Functional mode, slow_1p08V_125C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-14)", "Alone, hold (part-14)", "On views, setup (top-21)", "On views, hold (top-21)", "Flat, setup (top-21)", "Flat, hold (top-21)"
-   "sample bus", "``u_part0``", +1.350, +0.381, +4.864, +1.007, +4.834, +1.038
-   "sample bus", "``u_part1``", +1.350, +0.381, +4.564, +1.154, +4.543, +1.179
-   "sample bus", "``u_part2``", +1.350, +0.381, +4.110, +1.473, +4.107, +1.476
-   "sample bus", "``u_part3``", +1.350, +0.381, +4.162, +1.426, +4.157, +1.432
-   "sample credit", "``u_part0``", +1.588, +1.188, +5.867, +0.933, +5.919, +0.889
-   "sample credit", "``u_part1``", +1.588, +1.188, +5.861, +0.919, +5.903, +0.884
-   "sample credit", "``u_part2``", +1.588, +1.188, +5.486, +1.256, +5.478, +1.269
-   "sample credit", "``u_part3``", +1.588, +1.188, +4.910, +1.759, +4.913, +1.762
-   "correction", "``u_part0``", +0.960, +0.946, +4.269, +1.627, +4.240, +1.659
-   "correction", "``u_part1``", +0.960, +0.946, +4.577, +1.645, +4.554, +1.669
-   "correction", "``u_part2``", +0.960, +0.946, +4.119, +2.123, +4.118, +2.131
-   "correction", "``u_part3``", +0.960, +0.946, +4.160, +2.075, +4.158, +2.084
-   "up bus", "``u_part0``", +1.871, +0.474, +5.864, +0.265, +5.929, +0.214
-   "up bus", "``u_part1``", +1.871, +0.474, +5.872, +0.211, +5.937, +0.161
-   "up bus", "``u_part2``", +1.871, +0.474, +5.001, +0.656, +4.983, +0.641
-   "up bus", "``u_part3``", +1.871, +0.474, +5.063, +0.701, +5.102, +0.690
-   "up credit", "``u_part0``", +1.779, +0.650, +5.139, +1.681, +5.111, +1.717
-   "up credit", "``u_part1``", +1.779, +0.650, +5.915, +0.999, +5.892, +1.023
-   "up credit", "``u_part2``", +1.779, +0.650, +5.222, +1.631, +5.220, +1.632
-   "up credit", "``u_part3``", +1.779, +0.650, +3.461, +3.136, +3.455, +3.140
-   "down bus", "``u_part0``", +1.112, +0.613, +4.026, +1.157, +3.986, +1.187
-   "down bus", "``u_part1``", +1.112, +0.613, +4.179, +1.159, +4.146, +1.182
-   "down bus", "``u_part2``", +1.112, +0.613, +3.856, +1.502, +3.845, +1.504
-   "down bus", "``u_part3``", +1.112, +0.613, +3.889, +1.455, +3.877, +1.459
-   "reset", "``u_part0``", +0.724, not timed, +0.939, not timed, +0.909, +4.027
-   "reset", "``u_part1``", +0.724, not timed, +2.014, not timed, +1.992, +3.038
-   "reset", "``u_part2``", +0.724, not timed, +1.849, not timed, +1.850, +3.177
-   "reset", "``u_part3``", +0.724, not timed, +1.893, not timed, +1.892, +3.130
-   "scan in", "``u_part0``", +0.374, +0.458, not timed, not timed, not timed, not timed
-   "scan in", "``u_part1``", +0.374, +0.458, not timed, not timed, not timed, not timed
-   "scan in", "``u_part2``", +0.374, +0.458, not timed, not timed, not timed, not timed
-   "scan in", "``u_part3``", +0.374, +0.458, not timed, not timed, not timed, not timed
-   "scan out", "``u_part0``", +2.003, +0.539, not timed, +5.158, not timed, +5.107
-   "scan out", "``u_part1``", +2.003, +0.539, not timed, +5.304, not timed, +5.258
-   "scan out", "``u_part2``", +2.003, +0.539, not timed, +5.557, not timed, +5.558
-   "scan out", "``u_part3``", +2.003, +0.539, not timed, +6.303, not timed, +6.309
-   "identity", "``u_part0``", +1.552, +0.642, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +1.552, +0.642, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +1.552, +0.642, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +1.552, +0.642, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-16)", "Alone, hold (part-16)", "On views, setup (top-23)", "On views, hold (top-23)", "Flat, setup (top-23)", "Flat, hold (top-23)"
+   "sample bus", "``u_part0``", +1.575, +0.663, +4.771, +1.270, +4.746, +1.295
+   "sample bus", "``u_part1``", +1.575, +0.663, +4.868, +1.298, +4.848, +1.320
+   "sample bus", "``u_part2``", +1.575, +0.663, +4.483, +1.731, +4.472, +1.742
+   "sample bus", "``u_part3``", +1.575, +0.663, +4.519, +1.693, +4.515, +1.696
+   "sample credit", "``u_part0``", +1.779, +1.046, +6.025, +0.803, +6.065, +0.770
+   "sample credit", "``u_part1``", +1.779, +1.046, +6.158, +0.671, +6.190, +0.646
+   "sample credit", "``u_part2``", +1.779, +1.046, +5.891, +0.896, +5.858, +0.937
+   "sample credit", "``u_part3``", +1.779, +1.046, +5.866, +0.923, +5.827, +0.967
+   "correction", "``u_part0``", +1.027, +0.993, +4.361, +1.628, +4.338, +1.655
+   "correction", "``u_part1``", +1.027, +0.993, +4.325, +1.835, +4.306, +1.858
+   "correction", "``u_part2``", +1.027, +0.993, +3.653, +2.152, +3.648, +2.157
+   "correction", "``u_part3``", +1.027, +0.993, +3.681, +2.116, +3.684, +2.113
+   "up bus", "``u_part0``", +2.111, +0.473, +5.608, +0.306, +5.674, +0.253
+   "up bus", "``u_part1``", +2.111, +0.473, +5.847, +0.606, +5.907, +0.555
+   "up bus", "``u_part2``", +2.111, +0.473, +5.119, +0.540, +5.148, +0.521
+   "up bus", "``u_part3``", +2.111, +0.473, +5.073, +0.580, +5.095, +0.559
+   "up credit", "``u_part0``", +1.484, +0.953, +4.725, +1.998, +4.703, +2.027
+   "up credit", "``u_part1``", +1.484, +0.953, +5.449, +1.425, +5.428, +1.448
+   "up credit", "``u_part2``", +1.484, +0.953, +4.913, +1.886, +4.905, +1.896
+   "up credit", "``u_part3``", +1.484, +0.953, +3.583, +3.118, +3.572, +3.129
+   "down bus", "``u_part0``", +1.089, +0.658, +3.962, +1.387, +3.938, +1.415
+   "down bus", "``u_part1``", +1.089, +0.658, +4.098, +1.433, +4.063, +1.459
+   "down bus", "``u_part2``", +1.089, +0.658, +3.881, +1.782, +3.862, +1.789
+   "down bus", "``u_part3``", +1.089, +0.658, +3.916, +1.744, +3.905, +1.742
+   "reset", "``u_part0``", +0.787, not timed, +0.512, not timed, +0.491, +4.431
+   "reset", "``u_part1``", +0.787, not timed, +1.895, not timed, +1.875, +3.202
+   "reset", "``u_part2``", +0.787, not timed, +2.099, not timed, +2.095, +2.984
+   "reset", "``u_part3``", +0.787, not timed, +2.138, not timed, +2.144, +2.935
+   "scan in", "``u_part0``", +0.288, +0.437, not timed, not timed, not timed, not timed
+   "scan in", "``u_part1``", +0.288, +0.437, not timed, not timed, not timed, not timed
+   "scan in", "``u_part2``", +0.288, +0.437, not timed, not timed, not timed, not timed
+   "scan in", "``u_part3``", +0.288, +0.437, not timed, not timed, not timed, not timed
+   "scan out", "``u_part0``", +1.977, +0.635, not timed, +5.332, not timed, +5.280
+   "scan out", "``u_part1``", +1.977, +0.635, not timed, +5.224, not timed, +5.178
+   "scan out", "``u_part2``", +1.977, +0.635, not timed, +5.692, not timed, +5.665
+   "scan out", "``u_part3``", +1.977, +0.635, not timed, +6.529, not timed, +6.505
+   "identity", "``u_part0``", +1.418, +0.821, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +1.418, +0.821, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +1.418, +0.821, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +1.418, +0.821, not timed, not timed, not timed, not timed
 
 .. csv-table:: Functional mode, fast_1p32V_m40C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-14)", "Alone, hold (part-14)", "On views, setup (top-21)", "On views, hold (top-21)", "Flat, setup (top-21)", "Flat, hold (top-21)"
-   "sample bus", "``u_part0``", +2.415, +0.086, +6.850, +0.311, +6.836, +0.324
-   "sample bus", "``u_part1``", +2.415, +0.086, +6.795, +0.338, +6.790, +0.343
-   "sample bus", "``u_part2``", +2.415, +0.086, +6.587, +0.476, +6.587, +0.476
-   "sample bus", "``u_part3``", +2.415, +0.086, +6.595, +0.474, +6.596, +0.473
-   "sample credit", "``u_part0``", +2.546, +0.395, +7.216, +0.302, +7.237, +0.283
-   "sample credit", "``u_part1``", +2.546, +0.395, +7.196, +0.314, +7.208, +0.304
-   "sample credit", "``u_part2``", +2.546, +0.395, +6.957, +0.534, +6.939, +0.553
-   "sample credit", "``u_part3``", +2.546, +0.395, +6.668, +0.789, +6.654, +0.802
-   "correction", "``u_part0``", +2.284, +0.327, +6.624, +0.574, +6.612, +0.588
-   "correction", "``u_part1``", +2.284, +0.327, +6.779, +0.520, +6.773, +0.525
-   "correction", "``u_part2``", +2.284, +0.327, +6.545, +0.713, +6.543, +0.713
-   "correction", "``u_part3``", +2.284, +0.327, +6.547, +0.704, +6.545, +0.704
-   "up bus", "``u_part0``", +2.578, +0.163, +7.157, +0.086, +7.182, +0.065
-   "up bus", "``u_part1``", +2.578, +0.163, +7.152, +0.076, +7.175, +0.059
-   "up bus", "``u_part2``", +2.578, +0.163, +6.719, +0.308, +6.646, +0.300
-   "up bus", "``u_part3``", +2.578, +0.163, +6.742, +0.271, +6.750, +0.289
-   "up credit", "``u_part0``", +2.547, +0.238, +6.956, +0.566, +6.941, +0.579
-   "up credit", "``u_part1``", +2.547, +0.238, +7.232, +0.323, +7.227, +0.328
-   "up credit", "``u_part2``", +2.547, +0.238, +7.008, +0.514, +7.007, +0.515
-   "up credit", "``u_part3``", +2.547, +0.238, +5.843, +1.491, +5.857, +1.481
-   "down bus", "``u_part0``", +2.334, +0.229, +6.646, +0.410, +6.631, +0.423
-   "down bus", "``u_part1``", +2.334, +0.229, +6.765, +0.371, +6.759, +0.377
-   "down bus", "``u_part2``", +2.334, +0.229, +6.590, +0.445, +6.583, +0.446
-   "down bus", "``u_part3``", +2.334, +0.229, +6.585, +0.443, +6.579, +0.444
-   "reset", "``u_part0``", +2.298, not timed, +5.502, not timed, +5.492, +1.287
-   "reset", "``u_part1``", +2.298, not timed, +5.893, not timed, +5.889, +0.922
-   "reset", "``u_part2``", +2.298, not timed, +5.813, not timed, +5.813, +0.980
-   "reset", "``u_part3``", +2.298, not timed, +5.817, not timed, +5.818, +0.975
-   "scan in", "``u_part0``", +1.942, +0.154, not timed, not timed, not timed, not timed
-   "scan in", "``u_part1``", +1.942, +0.154, not timed, not timed, not timed, not timed
-   "scan in", "``u_part2``", +1.942, +0.154, not timed, not timed, not timed, not timed
-   "scan in", "``u_part3``", +1.942, +0.154, not timed, not timed, not timed, not timed
-   "scan out", "``u_part0``", +2.671, +0.187, not timed, +2.214, not timed, +2.196
-   "scan out", "``u_part1``", +2.671, +0.187, not timed, +2.278, not timed, +2.262
-   "scan out", "``u_part2``", +2.671, +0.187, not timed, +2.465, not timed, +2.485
-   "scan out", "``u_part3``", +2.671, +0.187, not timed, +2.795, not timed, +2.820
-   "identity", "``u_part0``", +2.463, +0.236, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +2.463, +0.236, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +2.463, +0.236, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +2.463, +0.236, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-16)", "Alone, hold (part-16)", "On views, setup (top-23)", "On views, hold (top-23)", "Flat, setup (top-23)", "Flat, hold (top-23)"
+   "sample bus", "``u_part0``", +2.473, +0.242, +6.842, +0.412, +6.833, +0.422
+   "sample bus", "``u_part1``", +2.473, +0.242, +6.873, +0.427, +6.869, +0.432
+   "sample bus", "``u_part2``", +2.473, +0.242, +6.778, +0.539, +6.765, +0.550
+   "sample bus", "``u_part3``", +2.473, +0.242, +6.757, +0.562, +6.750, +0.566
+   "sample credit", "``u_part0``", +2.607, +0.348, +7.248, +0.273, +7.261, +0.263
+   "sample credit", "``u_part1``", +2.607, +0.348, +7.314, +0.208, +7.319, +0.206
+   "sample credit", "``u_part2``", +2.607, +0.348, +7.046, +0.449, +7.013, +0.484
+   "sample credit", "``u_part3``", +2.607, +0.348, +7.079, +0.420, +7.041, +0.459
+   "correction", "``u_part0``", +2.305, +0.342, +6.607, +0.546, +6.598, +0.555
+   "correction", "``u_part1``", +2.305, +0.342, +6.682, +0.577, +6.678, +0.581
+   "correction", "``u_part2``", +2.305, +0.342, +6.532, +0.649, +6.523, +0.661
+   "correction", "``u_part3``", +2.305, +0.342, +6.505, +0.675, +6.502, +0.681
+   "up bus", "``u_part0``", +2.719, +0.158, +7.059, +0.105, +7.084, +0.086
+   "up bus", "``u_part1``", +2.719, +0.158, +7.153, +0.242, +7.174, +0.225
+   "up bus", "``u_part2``", +2.719, +0.158, +6.711, +0.310, +6.709, +0.309
+   "up bus", "``u_part3``", +2.719, +0.158, +6.663, +0.285, +6.656, +0.275
+   "up credit", "``u_part0``", +2.452, +0.328, +6.863, +0.627, +6.852, +0.637
+   "up credit", "``u_part1``", +2.452, +0.328, +7.081, +0.457, +7.076, +0.461
+   "up credit", "``u_part2``", +2.452, +0.328, +6.963, +0.536, +6.953, +0.547
+   "up credit", "``u_part3``", +2.452, +0.328, +6.147, +1.266, +6.135, +1.276
+   "down bus", "``u_part0``", +2.328, +0.243, +6.606, +0.449, +6.597, +0.457
+   "down bus", "``u_part1``", +2.328, +0.243, +6.702, +0.476, +6.697, +0.480
+   "down bus", "``u_part2``", +2.328, +0.243, +6.454, +0.515, +6.436, +0.525
+   "down bus", "``u_part3``", +2.328, +0.243, +6.432, +0.540, +6.420, +0.543
+   "reset", "``u_part0``", +2.328, not timed, +5.311, not timed, +5.302, +1.458
+   "reset", "``u_part1``", +2.328, not timed, +5.800, not timed, +5.796, +1.020
+   "reset", "``u_part2``", +2.328, not timed, +5.920, not timed, +5.911, +0.889
+   "reset", "``u_part3``", +2.328, not timed, +5.900, not timed, +5.897, +0.905
+   "scan in", "``u_part0``", +1.880, +0.177, not timed, not timed, not timed, not timed
+   "scan in", "``u_part1``", +1.880, +0.177, not timed, not timed, not timed, not timed
+   "scan in", "``u_part2``", +1.880, +0.177, not timed, not timed, not timed, not timed
+   "scan in", "``u_part3``", +1.880, +0.177, not timed, not timed, not timed, not timed
+   "scan out", "``u_part0``", +2.662, +0.228, not timed, +2.310, not timed, +2.292
+   "scan out", "``u_part1``", +2.662, +0.228, not timed, +2.263, not timed, +2.247
+   "scan out", "``u_part2``", +2.662, +0.228, not timed, +2.590, not timed, +2.582
+   "scan out", "``u_part3``", +2.662, +0.228, not timed, +2.896, not timed, +2.889
+   "identity", "``u_part0``", +2.432, +0.290, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +2.432, +0.290, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +2.432, +0.290, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +2.432, +0.290, not timed, not timed, not timed, not timed
 
 .. csv-table:: Shift mode, slow_1p08V_125C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-14)", "Alone, hold (part-14)", "On views, setup (top-21)", "On views, hold (top-21)", "Flat, setup (top-21)", "Flat, hold (top-21)"
-   "sample bus", "``u_part0``", +14.017, +0.381, +36.531, +1.007, +36.501, +1.038
-   "sample bus", "``u_part1``", +14.017, +0.381, +36.231, +1.154, +36.210, +1.179
-   "sample bus", "``u_part2``", +14.017, +0.381, +35.777, +1.473, +35.774, +1.476
-   "sample bus", "``u_part3``", +14.017, +0.381, +35.829, +1.426, +35.824, +1.431
-   "sample credit", "``u_part0``", +14.255, +1.188, +37.534, +0.933, +37.586, +0.889
-   "sample credit", "``u_part1``", +14.255, +1.188, +37.528, +0.919, +37.570, +0.884
-   "sample credit", "``u_part2``", +14.255, +1.188, +37.153, +1.256, +37.145, +1.269
-   "sample credit", "``u_part3``", +14.255, +1.188, +36.578, +1.759, +36.581, +1.761
-   "correction", "``u_part0``", +13.627, +0.946, +35.936, +1.627, +35.907, +1.659
-   "correction", "``u_part1``", +13.627, +0.946, +36.244, +1.645, +36.221, +1.669
-   "correction", "``u_part2``", +13.627, +0.946, +35.785, +2.123, +35.785, +2.131
-   "correction", "``u_part3``", +13.627, +0.946, +35.827, +2.075, +35.825, +2.084
-   "up bus", "``u_part0``", +14.538, +0.474, +37.531, +0.265, +37.596, +0.214
-   "up bus", "``u_part1``", +14.538, +0.474, +37.539, +0.211, +37.604, +0.161
-   "up bus", "``u_part2``", +14.538, +0.474, +36.668, +0.656, +36.650, +0.641
-   "up bus", "``u_part3``", +14.538, +0.474, +36.730, +0.701, +36.769, +0.690
-   "up credit", "``u_part0``", +14.446, +0.650, +36.806, +1.681, +36.778, +1.717
-   "up credit", "``u_part1``", +14.446, +0.650, +37.581, +0.999, +37.559, +1.023
-   "up credit", "``u_part2``", +14.446, +0.650, +36.889, +1.631, +36.887, +1.632
-   "up credit", "``u_part3``", +14.446, +0.650, +35.128, +3.136, +35.122, +3.140
-   "down bus", "``u_part0``", +13.779, +0.613, +35.693, +1.157, +35.653, +1.187
-   "down bus", "``u_part1``", +13.779, +0.613, +35.846, +1.159, +35.813, +1.182
-   "down bus", "``u_part2``", +13.779, +0.613, +35.523, +1.502, +35.512, +1.504
-   "down bus", "``u_part3``", +13.779, +0.613, +35.556, +1.455, +35.544, +1.459
-   "reset", "``u_part0``", +13.391, not timed, +5.362, not timed, +3.624, not timed
-   "reset", "``u_part1``", +13.391, not timed, +6.408, not timed, +4.665, not timed
-   "reset", "``u_part2``", +13.391, not timed, +6.372, not timed, +4.530, not timed
-   "reset", "``u_part3``", +13.391, not timed, +6.356, not timed, +4.530, not timed
-   "scan in", "``u_part0``", +13.041, +0.458, +23.061, +1.061, +23.208, +0.936
-   "scan in", "``u_part1``", +13.041, +0.458, +22.857, +1.108, +23.011, +0.971
-   "scan in", "``u_part2``", +13.041, +0.458, +24.657, +1.802, +24.833, +1.641
-   "scan in", "``u_part3``", +13.041, +0.458, +24.707, +1.088, +24.880, +0.932
-   "scan out", "``u_part0``", +14.670, +0.539, +28.510, +0.664, +28.411, +0.768
-   "scan out", "``u_part1``", +14.670, +0.539, +28.375, +0.811, +28.270, +0.920
-   "scan out", "``u_part2``", +14.670, +0.539, +27.993, +1.064, +27.857, +1.220
-   "scan out", "``u_part3``", +14.670, +0.539, +27.314, +1.810, +27.182, +1.971
-   "identity", "``u_part0``", +14.219, +0.642, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +14.219, +0.642, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +14.219, +0.642, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +14.219, +0.642, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-16)", "Alone, hold (part-16)", "On views, setup (top-23)", "On views, hold (top-23)", "Flat, setup (top-23)", "Flat, hold (top-23)"
+   "sample bus", "``u_part0``", +14.242, +0.663, +36.438, +1.270, +36.413, +1.295
+   "sample bus", "``u_part1``", +14.242, +0.663, +36.535, +1.298, +36.514, +1.320
+   "sample bus", "``u_part2``", +14.242, +0.663, +36.150, +1.731, +36.139, +1.742
+   "sample bus", "``u_part3``", +14.242, +0.663, +36.186, +1.693, +36.182, +1.696
+   "sample credit", "``u_part0``", +14.446, +1.046, +37.692, +0.803, +37.732, +0.770
+   "sample credit", "``u_part1``", +14.446, +1.046, +37.825, +0.671, +37.857, +0.646
+   "sample credit", "``u_part2``", +14.446, +1.046, +37.558, +0.896, +37.525, +0.937
+   "sample credit", "``u_part3``", +14.446, +1.046, +37.533, +0.923, +37.494, +0.967
+   "correction", "``u_part0``", +13.694, +0.993, +36.028, +1.628, +36.005, +1.655
+   "correction", "``u_part1``", +13.694, +0.993, +35.992, +1.835, +35.973, +1.858
+   "correction", "``u_part2``", +13.694, +0.993, +35.320, +2.151, +35.315, +2.157
+   "correction", "``u_part3``", +13.694, +0.993, +35.348, +2.116, +35.351, +2.113
+   "up bus", "``u_part0``", +14.778, +0.473, +37.275, +0.306, +37.341, +0.253
+   "up bus", "``u_part1``", +14.778, +0.473, +37.514, +0.606, +37.574, +0.555
+   "up bus", "``u_part2``", +14.778, +0.473, +36.786, +0.540, +36.815, +0.521
+   "up bus", "``u_part3``", +14.778, +0.473, +36.740, +0.580, +36.762, +0.559
+   "up credit", "``u_part0``", +14.151, +0.953, +36.392, +1.998, +36.370, +2.027
+   "up credit", "``u_part1``", +14.151, +0.953, +37.116, +1.425, +37.095, +1.448
+   "up credit", "``u_part2``", +14.151, +0.953, +36.581, +1.886, +36.572, +1.896
+   "up credit", "``u_part3``", +14.151, +0.953, +35.250, +3.118, +35.239, +3.129
+   "down bus", "``u_part0``", +13.756, +0.658, +35.629, +1.387, +35.605, +1.415
+   "down bus", "``u_part1``", +13.756, +0.658, +35.765, +1.433, +35.730, +1.459
+   "down bus", "``u_part2``", +13.756, +0.658, +35.548, +1.782, +35.529, +1.788
+   "down bus", "``u_part3``", +13.756, +0.658, +35.583, +1.744, +35.572, +1.742
+   "reset", "``u_part0``", +13.454, not timed, +4.708, not timed, +3.073, not timed
+   "reset", "``u_part1``", +13.454, not timed, +6.208, not timed, +4.567, not timed
+   "reset", "``u_part2``", +13.454, not timed, +6.546, not timed, +4.754, not timed
+   "reset", "``u_part3``", +13.454, not timed, +6.520, not timed, +4.758, not timed
+   "scan in", "``u_part0``", +12.955, +0.437, +23.514, +1.024, +23.686, +0.875
+   "scan in", "``u_part1``", +12.955, +0.437, +22.585, +1.097, +22.761, +0.944
+   "scan in", "``u_part2``", +12.955, +0.437, +25.129, +1.423, +25.318, +1.253
+   "scan in", "``u_part3``", +12.955, +0.437, +25.158, +1.368, +25.356, +1.192
+   "scan out", "``u_part0``", +14.643, +0.635, +28.385, +0.809, +28.265, +0.932
+   "scan out", "``u_part1``", +14.643, +0.635, +28.555, +0.702, +28.432, +0.829
+   "scan out", "``u_part2``", +14.643, +0.635, +27.222, +1.169, +27.064, +1.316
+   "scan out", "``u_part3``", +14.643, +0.635, +26.716, +2.007, +26.548, +2.157
+   "identity", "``u_part0``", +14.085, +0.821, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +14.085, +0.821, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +14.085, +0.821, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +14.085, +0.821, not timed, not timed, not timed, not timed
 
 .. csv-table:: Shift mode, fast_1p32V_m40C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-14)", "Alone, hold (part-14)", "On views, setup (top-21)", "On views, hold (top-21)", "Flat, setup (top-21)", "Flat, hold (top-21)"
-   "sample bus", "``u_part0``", +15.082, +0.086, +38.517, +0.311, +38.503, +0.324
-   "sample bus", "``u_part1``", +15.082, +0.086, +38.462, +0.338, +38.457, +0.343
-   "sample bus", "``u_part2``", +15.082, +0.086, +38.254, +0.476, +38.254, +0.476
-   "sample bus", "``u_part3``", +15.082, +0.086, +38.262, +0.474, +38.263, +0.473
-   "sample credit", "``u_part0``", +15.213, +0.395, +38.883, +0.302, +38.904, +0.283
-   "sample credit", "``u_part1``", +15.213, +0.395, +38.863, +0.314, +38.875, +0.304
-   "sample credit", "``u_part2``", +15.213, +0.395, +38.624, +0.534, +38.606, +0.553
-   "sample credit", "``u_part3``", +15.213, +0.395, +38.335, +0.789, +38.321, +0.802
-   "correction", "``u_part0``", +14.950, +0.327, +38.291, +0.574, +38.279, +0.588
-   "correction", "``u_part1``", +14.950, +0.327, +38.446, +0.520, +38.440, +0.525
-   "correction", "``u_part2``", +14.950, +0.327, +38.212, +0.713, +38.210, +0.713
-   "correction", "``u_part3``", +14.950, +0.327, +38.214, +0.704, +38.212, +0.704
-   "up bus", "``u_part0``", +15.245, +0.163, +38.824, +0.086, +38.849, +0.065
-   "up bus", "``u_part1``", +15.245, +0.163, +38.819, +0.076, +38.842, +0.059
-   "up bus", "``u_part2``", +15.245, +0.163, +38.386, +0.308, +38.313, +0.300
-   "up bus", "``u_part3``", +15.245, +0.163, +38.409, +0.271, +38.417, +0.289
-   "up credit", "``u_part0``", +15.214, +0.238, +38.623, +0.566, +38.608, +0.579
-   "up credit", "``u_part1``", +15.214, +0.238, +38.899, +0.323, +38.894, +0.328
-   "up credit", "``u_part2``", +15.214, +0.238, +38.675, +0.514, +38.674, +0.515
-   "up credit", "``u_part3``", +15.214, +0.238, +37.510, +1.491, +37.524, +1.481
-   "down bus", "``u_part0``", +15.001, +0.229, +38.313, +0.410, +38.298, +0.423
-   "down bus", "``u_part1``", +15.001, +0.229, +38.432, +0.371, +38.426, +0.377
-   "down bus", "``u_part2``", +15.001, +0.229, +38.257, +0.445, +38.250, +0.446
-   "down bus", "``u_part3``", +15.001, +0.229, +38.252, +0.443, +38.246, +0.444
-   "reset", "``u_part0``", +14.965, not timed, +8.491, not timed, +7.686, not timed
-   "reset", "``u_part1``", +14.965, not timed, +8.859, not timed, +8.051, not timed
-   "reset", "``u_part2``", +14.965, not timed, +8.777, not timed, +7.925, not timed
-   "reset", "``u_part3``", +14.965, not timed, +8.769, not timed, +7.926, not timed
-   "scan in", "``u_part0``", +14.609, +0.154, +27.247, +0.323, +27.243, +0.327
-   "scan in", "``u_part1``", +14.609, +0.154, +27.131, +0.310, +27.132, +0.308
-   "scan in", "``u_part2``", +14.609, +0.154, +27.791, +0.473, +27.797, +0.470
-   "scan in", "``u_part3``", +14.609, +0.154, +27.798, +0.315, +27.806, +0.307
-   "scan out", "``u_part0``", +15.337, +0.187, +29.249, +0.257, +29.273, +0.245
-   "scan out", "``u_part1``", +15.337, +0.187, +29.185, +0.321, +29.203, +0.310
-   "scan out", "``u_part2``", +15.337, +0.187, +28.943, +0.509, +28.944, +0.533
-   "scan out", "``u_part3``", +15.337, +0.187, +28.653, +0.839, +28.657, +0.868
-   "identity", "``u_part0``", +15.130, +0.236, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +15.130, +0.236, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +15.130, +0.236, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +15.130, +0.236, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-16)", "Alone, hold (part-16)", "On views, setup (top-23)", "On views, hold (top-23)", "Flat, setup (top-23)", "Flat, hold (top-23)"
+   "sample bus", "``u_part0``", +15.139, +0.242, +38.509, +0.412, +38.500, +0.422
+   "sample bus", "``u_part1``", +15.139, +0.242, +38.540, +0.427, +38.536, +0.432
+   "sample bus", "``u_part2``", +15.139, +0.242, +38.445, +0.539, +38.432, +0.550
+   "sample bus", "``u_part3``", +15.139, +0.242, +38.424, +0.562, +38.417, +0.566
+   "sample credit", "``u_part0``", +15.274, +0.348, +38.915, +0.273, +38.928, +0.263
+   "sample credit", "``u_part1``", +15.274, +0.348, +38.981, +0.208, +38.986, +0.206
+   "sample credit", "``u_part2``", +15.274, +0.348, +38.713, +0.449, +38.680, +0.484
+   "sample credit", "``u_part3``", +15.274, +0.348, +38.746, +0.420, +38.708, +0.459
+   "correction", "``u_part0``", +14.972, +0.342, +38.274, +0.546, +38.265, +0.555
+   "correction", "``u_part1``", +14.972, +0.342, +38.349, +0.577, +38.345, +0.581
+   "correction", "``u_part2``", +14.972, +0.342, +38.199, +0.649, +38.190, +0.661
+   "correction", "``u_part3``", +14.972, +0.342, +38.172, +0.675, +38.169, +0.681
+   "up bus", "``u_part0``", +15.386, +0.158, +38.726, +0.105, +38.751, +0.085
+   "up bus", "``u_part1``", +15.386, +0.158, +38.820, +0.242, +38.841, +0.225
+   "up bus", "``u_part2``", +15.386, +0.158, +38.378, +0.310, +38.376, +0.309
+   "up bus", "``u_part3``", +15.386, +0.158, +38.330, +0.285, +38.323, +0.275
+   "up credit", "``u_part0``", +15.119, +0.328, +38.530, +0.627, +38.519, +0.637
+   "up credit", "``u_part1``", +15.119, +0.328, +38.748, +0.457, +38.743, +0.461
+   "up credit", "``u_part2``", +15.119, +0.328, +38.630, +0.536, +38.620, +0.547
+   "up credit", "``u_part3``", +15.119, +0.328, +37.815, +1.266, +37.802, +1.276
+   "down bus", "``u_part0``", +14.995, +0.243, +38.273, +0.449, +38.264, +0.457
+   "down bus", "``u_part1``", +14.995, +0.243, +38.369, +0.476, +38.364, +0.480
+   "down bus", "``u_part2``", +14.995, +0.243, +38.121, +0.515, +38.103, +0.525
+   "down bus", "``u_part3``", +14.995, +0.243, +38.099, +0.540, +38.087, +0.543
+   "reset", "``u_part0``", +14.995, not timed, +8.159, not timed, +7.419, not timed
+   "reset", "``u_part1``", +14.995, not timed, +8.701, not timed, +7.960, not timed
+   "reset", "``u_part2``", +14.995, not timed, +8.767, not timed, +7.942, not timed
+   "reset", "``u_part3``", +14.995, not timed, +8.748, not timed, +7.944, not timed
+   "scan in", "``u_part0``", +14.546, +0.177, +27.348, +0.272, +27.334, +0.284
+   "scan in", "``u_part1``", +14.546, +0.177, +26.964, +0.311, +26.952, +0.321
+   "scan in", "``u_part2``", +14.546, +0.177, +27.944, +0.412, +27.930, +0.425
+   "scan in", "``u_part3``", +14.546, +0.177, +27.918, +0.367, +27.909, +0.376
+   "scan out", "``u_part0``", +15.329, +0.228, +29.188, +0.331, +29.221, +0.306
+   "scan out", "``u_part1``", +15.329, +0.228, +29.261, +0.283, +29.290, +0.261
+   "scan out", "``u_part2``", +15.329, +0.228, +28.515, +0.611, +28.529, +0.596
+   "scan out", "``u_part3``", +15.329, +0.228, +28.316, +0.916, +28.326, +0.904
+   "identity", "``u_part0``", +15.098, +0.290, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +15.098, +0.290, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +15.098, +0.290, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +15.098, +0.290, not timed, not timed, not timed, not timed
 
 .. csv-table:: Ports that are not timed
    :header-rows: 1
@@ -686,38 +686,38 @@ written three sessions at a time on the databases of runs part-14 and top-21, be
      - Failing endpoints
      - Run
    * - partition's sign-off, every mode and corner
-     - +0.124
-     - +0.086
+     - +0.147
+     - +0.052
      - none
-     - part-14
+     - part-16
    * - top's sign-off, every mode and corner (partition by its views, estimate at its pins)
-     - +0.112 (functional, slow)
-     - +0.061 (fast)
+     - +0.218 (functional, slow)
+     - +0.074 (shift, fast)
      - none
-     - top-21
+     - top-23
    * - flat, functional, slow
-     - +0.112
-     - +0.161
+     - +0.121
+     - +0.200
      - none
-     - top-21
+     - top-23
    * - flat, functional, fast
-     - +2.469
-     - +0.059
+     - +2.889
+     - +0.030
      - none
-     - top-21
+     - top-23
    * - flat, shift, slow
-     - +3.562
-     - +0.161
+     - +3.073
+     - +0.153
      - none
-     - top-21
+     - top-23
    * - flat, shift, fast
-     - +7.687
-     - +0.059
+     - +7.419
+     - +0.030
      - none
-     - top-21
+     - top-23
 
 Flat timing reads the top's and the partitions' routed netlists with each level's extracted parasitics and the
-PLL's views, one corner a session, and found no unconstrained endpoint in run top-21.
+PLL's views, one corner a session, and found no unconstrained endpoint in run top-23.
 
 Clock latency of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -739,30 +739,30 @@ the ECO's router did not keep whole otherwise (runs/top-17). The project's check
      - Transition, top-16 (ns)
      - Transition, top-18 (ns)
      - Latency late and early, top-16 (ns)
-     - Latency late and early, top-21 (ns)
+     - Latency late and early, top-23 (ns)
    * - ``u_part0``
      - 0.086
      - 0.082
      - +0.086, +0.094
-     - +0.024, +0.028
+     - +0.020, +0.024
    * - ``u_part1``
      - 0.088
      - 0.094
      - +0.081, +0.091
-     - +0.015, +0.021
+     - +0.016, +0.020
    * - ``u_part2``
      - 0.456
      - 0.495
      - -0.054, -0.053
-     - -0.006, -0.002
+     - +0.002, +0.004
    * - ``u_part3``
      - 0.215
      - 0.350
      - +0.019, +0.024
-     - -0.003, +0.000
+     - -0.008, -0.004
 
-The partition clock tree, timed alone from its ``clk`` pin, has 2.010 to 2.346 ns of insertion delay and
-0.336 ns of skew at slow_1p08V_125C, and 0.881 to 1.031 ns and 0.150 ns at fast_1p32V_m40C (run part-14).
+The partition clock tree, timed alone from its ``clk`` pin, has 1.872 to 2.260 ns of insertion delay and
+0.387 ns of skew at slow_1p08V_125C, and 0.818 to 0.994 ns and 0.176 ns at fast_1p32V_m40C (run part-16).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -781,36 +781,36 @@ The limit of 3% of 1.2 V per rail is split between the levels as derived in Gemm
    * - VDD
      - partition
      - 1.5%
-     - 0.055%
-     - part-14
+     - 0.070%
+     - part-16
    * - VSS
      - partition
      - 1.5%
-     - 0.074%
-     - part-14
+     - 0.052%
+     - part-16
    * - VDD
      - top (estimate)
      - 1.5%
-     - 0.166%
-     - top-21
+     - 0.164%
+     - top-23
    * - VSS
      - top (estimate)
      - 1.5%
-     - 0.149%
-     - top-21
+     - 0.147%
+     - top-23
    * - VDDA
      - top (estimate)
      - 1.5%
      - 0.148%
-     - top-21
+     - top-23
    * - VSSA
      - top (estimate)
      - 1.5%
      - 0.139%
-     - top-21
+     - top-23
 
 The top's figures count each partition at its pins at the power of its run (see Supplies). The partition's
-figures come from its sign-off in run part-14.
+figures come from its sign-off in run part-16.
 
 Resets
 ------
@@ -866,20 +866,20 @@ its port at slow_1p08V_125C in sign-off, and the PLL's bypass arc takes 0.406 to
      - Run
    * - 0 to 7
      - ``u_part0`` to ``u_part3``, two chains each
-     - 1,986 and 1,985 in each partition
+     - 1,989 and 1,989 in each partition
      - none
-     - part-14, top-21
+     - part-16, top-23
    * - 8, 9
      - the top
      - 1,482 and 1,468
      - two on each chain
-     - top-21
+     - top-23
 
-A full load takes 1,986 shift cycles, 79.44 us at 25 MHz. A lockup latch (``sg13g2_dllrq_1``, open on the low
+A full load takes 1,989 shift cycles, 79.56 us at 25 MHz. A lockup latch (``sg13g2_dllrq_1``, open on the low
 phase) is placed wherever a chain changes clock tree, between the core and reference trees on chain 8 and
 between the core and APB trees on chain 9 (run top-16). The reference and APB trees are aligned to the core
 tree's mean arrival in shift, which brought the port registers' skew in shift from 4.570 ns (run top-08) to
-0.325 ns (run top-16). In run top-21 the scan shift simulation shifted the partition's two chains alone, and
+0.325 ns (run top-16). In run top-23 the scan shift simulation shifted the partition's two chains alone, and
 then all ten chains of the routed top with the routed partition in its four places, each at the length of its
 chain report. Every bit matched on all ten chains.
 
@@ -1062,7 +1062,7 @@ every SRAM. The memories have no -40 C view, so their -55 C view stands in at th
 Known misses and weaknesses
 ---------------------------
 
-Run top-21 meets setup and hold in every mode and corner at sign-off and flat, meets the flat clock
+Run top-23 meets setup and hold in every mode and corner at sign-off and flat, meets the flat clock
 insertion and skew, and its views agree with flat timing at every placement. It passes DRC, LVS and IR drop.
 The items below remain, each with its state.
 
@@ -1074,7 +1074,8 @@ The items below remain, each with its state.
      - Run
      - Cause and state
    * - hold delay cell on a channel net
-     - ``u_part3/up_credit``'s net, 1,660 um through the channels, sees 2.53 ns of transition at slow
+     - ``u_part3/up_credit``'s net, 1,660 um through the channels, saw 2.53 ns of transition at slow; not
+       measured again in top-23
      - top-18, top-21
      - The top's hold repair drives the net with a delay cell. It passes sign-off, whose slew limit applies
        at the partition's pin as a macro input's, and the views' grid now reaches 3.0 ns at slow, so the view
@@ -1082,8 +1083,9 @@ The items below remain, each with its state.
        transition and was not tried.
    * - fanout of two tree nets in the timer
      - ``clkbuf_6_17_0_clk_core_regs`` and ``clkbuf_6_19_0_clk_core_regs`` at 32 and 11 against 8 by the sum of
-       their loads' ``fanout_load``; sign-off counts 7 and 6 pins against 8 and passes
-     - top-21
+       their loads' ``fanout_load`` in top-21; sign-off counted 7 and 6 pins against 8 and passed. In top-23
+       no clock network pin is over the limit.
+     - top-21, top-23
      - The ECO leaves the clock network to the tree (FLW-1147), because a buffer there delays part of the
        tree outside any balance (run top-20).
    * - top's Liberty in the hand-off
@@ -1099,10 +1101,10 @@ The items below remain, each with its state.
        offset field within 64 units of the model's.
    * - offset estimate
      - exact in ``test=acquisition`` and ``test=decisions``, one of the model's listed values in the other
-       runs except 61 packets, which lie 1 to 7 units outside and within 64 units of the model's value
+       runs except 62 packets, which lie 1 to 7 units outside and within 64 units of the model's value
      - testbench
      - With the tracker on, the timing of a correction feeds into later estimates, which the listed values do
-       not follow. Those 61 packets of ``test=workload``, ``test=stalls``, ``test=overflow``,
+       not follow. Those 62 packets of ``test=workload``, ``test=stalls``, ``test=overflow``,
        ``test=contention``, ``test=reset_core``, ``test=reset_hold``, ``test=pll`` and ``test=reset_apb`` are
        printed in every bench log and counted in the run's summary line, and they are verified only to the
        bound of 64 units (Gemmiform-DEMOD specification, Verification).

@@ -461,6 +461,26 @@ their figures at the partition pins are estimates too.
      -
      -
      - `part-15`_
+   * - part-16
+     - partition
+     - closing run of release 1.3, clean clone of 3c52637 (sign-off again on 3a21f8d's testbench): SIGNOFF PASS (30)
+     - +0.147
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 643,308 (55.73%)
+     - `part-16`_
+   * - top-23
+     - top
+     - closing run of release 1.3, clean clone of 3c52637 brought to 3a21f8d before sign-off: SIGNOFF PASS (30), every project check passes
+     - +0.218
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 367,957 (35.06%)
+     - `top-23`_
    * - release-04
      - both
      - make release after the closing run: release runs PASS (29 and 30), hand-off of 30 files with every read-back and the consuming session passing
@@ -510,3 +530,5 @@ their figures at the partition pins are estimates too.
 .. _top-21: top-21.rst
 .. _release-04: release-04.rst
 .. _part-15: part-15.rst
+.. _part-16: part-16.rst
+.. _top-23: top-23.rst
