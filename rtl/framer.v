@@ -1160,7 +1160,8 @@ module framer (
     else
       lk_slot <= lookup_pick;
 
-  // the address is read in place, because the slot's accumulator holds it until block 2 starts
+  // the address is read in place, because the slot's accumulator holds it until block 2 starts, and the slot's
+  // threshold copy waits while the request does
   assign lk_addr = frame_acc[32*lk_slot +: 32];
 
   wire resp_active = lk_resp_valid && (sync_gen[lk_resp_slot] != frame_gen[lk_resp_slot]);
@@ -1239,11 +1240,16 @@ module framer (
       // start value, the idle accumulator the LE soft threshold of the preamble tests, and the length and half
       // registers CRC_INIT for the first PDU bit, so a packet in progress finishes with the values it started with
       wire search_load = a_valid && (a_slot == s) && (cur_state == SYNC_SEARCH);
+      // the lookup request of the slot's last packet reads its address from the accumulator until it leaves, so
+      // the threshold copy waits for it, and is taken when it leaves if the frame engine has no packet of the slot
+      wire lookup_wait = frame_lookup_req[s] || (lk_valid && (lk_slot == s));
+      wire lookup_leave = lk_ready && (lk_slot == s) && (frame_state[4*s +: 4] == FRAME_IDLE);
+      wire copy_load = (search_load && !lookup_wait) || lookup_leave;
       wire white_clk;
       reg [6:0] white;
 
       clock_gate u_white_gate (
-        .enable      (write || search_load),
+        .enable      (write || search_load || lookup_leave),
         .test_enable (scan_en),
         .clk_in      (clk),
         .clk_out     (white_clk)
@@ -1261,10 +1267,13 @@ module framer (
           half <= keep_half ? half_next[15:1] : ev_half;
           length <= nx_length;
         end else begin
-          white <= search_white;
-          acc <= {22'd0, thr_le_soft};
-          half <= crc_init[14:0];
-          length <= crc_init[23:15];
+          if (search_load) begin
+            white <= search_white;
+            half <= crc_init[14:0];
+            length <= crc_init[23:15];
+          end
+          if (copy_load)
+            acc <= {22'd0, thr_le_soft};
         end
 
       assign frame_white[7*s +: 7] = white;
@@ -1342,6 +1351,7 @@ module framer (
       end
       assert (!(beat_push && beat_full && !beat_pop)) else $error("framer: packet beat fifo overrun");
       assert (!(a_valid && beat_hold && intake_quiet)) else $error("framer: sample of slot %0d reached stage b after the intake drained", a_slot);
+      assert (!(a_valid && (cur_state == SYNC_LE_PREAMBLE) && candidate && (frame_lookup_req[a_slot] || (lk_valid && (lk_slot == a_slot))))) else $error("framer: preamble test of slot %0d while its lookup request waits", a_slot);
       assert (!(release_pause && step_valid)) else $error("framer: step of slot %0d waits while decoded bits are paused", step_slot);
       assert (!(ev_write && a_valid && (a_slot == event_slot) && (cur_state == SYNC_SEARCH))) else $error("framer: frame event of slot %0d while it searches", event_slot);
       assert (!(estimate_take && estimate_pending && !estimate_done)) else $error("framer: estimate of slot %0d overruns the context store", est_slot);
