@@ -647,7 +647,8 @@ module framer (
       lookup_spacing <= 3'd4;
     else if (lookup_spacing != 3'd0)
       lookup_spacing <= lookup_spacing - 3'd1;
-  wire       take_nibble = !bit_valid && !lookup_load && (nibble_pending != 6'd0) && !beat_hold;
+  wire [2:0] beat_used;
+  wire       take_nibble = !bit_valid && !lookup_load && (nibble_pending != 6'd0) && (beat_used <= 3'd2);
   wire       event_valid = bit_valid || take_nibble;
   wire [2:0] event_slot = bit_valid ? bit_slot : (lookup_load ? lookup_pick : nibble_slot);
   wire [1:0] event_nibble_bit = frame_nibble_bit[2*nibble_slot +: 2];
@@ -862,7 +863,6 @@ module framer (
   wire        beat_pop;
   wire        beat_empty;
   wire        beat_full;
-  wire [2:0]  beat_used;
   wire [20:0] beat_head;
 
   reg_fifo #(.WIDTH(21), .DEPTH_LOG2(2)) u_beat_fifo (
@@ -878,22 +878,22 @@ module framer (
     .used      (beat_used)
   );
 
-  // beat fifo hold
-  // credits may stay away for any time, so two entries in use stop sample starts and 802.15.4 nibbles. samples
-  // already started reach stage b within 16 cycles, and meanwhile the decoder can push at most three beats (an
-  // end, then two releases of eight bits at least twelve cycles apart), which the other entries hold. once
-  // nothing is in flight, released bits wait while three entries are in use, and the intake stays held until
-  // no slot waits for its bits, so that no step can meet a paused traceback.
+  // beat fifo room
+  // the traceback stops releasing bits while three entries are in use, and 802.15.4 nibbles wait for room, so a bit
+  // already released can take the last entry. the intake is held only when a pause can harm a packet: a slot held
+  // within its packet would meet a paused traceback at its next step, and an 802.15.4 nibble that has waited most
+  // of a symbol would be overrun. the hold lasts while the pause does, and once the pipeline is empty until no
+  // slot within its packet waits for its bits.
   wire intake_drained = intake_quiet && !step_valid;
-  wire beat_room_low = (beat_used >= 3'd2) || ((beat_used == 3'd1) && beat_push);
+  wire nibble_late = a_valid && (cur_state == SYNC_ZB_DATA) && !nibble_free && (samples_next >= 7'd48);
 
-  assign release_pause = beat_hold && intake_drained && (beat_used >= 3'd3);
+  assign release_pause = (beat_used >= 3'd3);
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       beat_hold <= 1'b0;
     else
-      beat_hold <= beat_room_low || (beat_hold && intake_drained && release_wait);
+      beat_hold <= (release_pause && release_wait) || nibble_late || (beat_hold && (release_pause || (intake_drained && release_wait)));
 
   reg [1:0]  end_beat;
   reg        end_offset_ready;
@@ -1352,7 +1352,6 @@ module framer (
       assert (!(beat_push && beat_full && !beat_pop)) else $error("framer: packet beat fifo overrun");
       assert (!(a_valid && beat_hold && intake_quiet)) else $error("framer: sample of slot %0d reached stage b after the intake drained", a_slot);
       assert (!(a_valid && (cur_state == SYNC_LE_PREAMBLE) && candidate && (frame_lookup_req[a_slot] || (lk_valid && (lk_slot == a_slot))))) else $error("framer: preamble test of slot %0d while its lookup request waits", a_slot);
-      assert (!(release_pause && step_valid)) else $error("framer: step of slot %0d waits while decoded bits are paused", step_slot);
       assert (!(ev_write && a_valid && (a_slot == event_slot) && (cur_state == SYNC_SEARCH))) else $error("framer: frame event of slot %0d while it searches", event_slot);
       assert (!(estimate_take && estimate_pending && !estimate_done)) else $error("framer: estimate of slot %0d overruns the context store", est_slot);
       assert (!(freeze && correction_pending && !correction_done)) else $error("framer: correction of slot %0d overruns the context store", a_slot);

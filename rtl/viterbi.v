@@ -54,7 +54,8 @@ module viterbi (
 
   wire take = step_valid & step_ready;
 
-  assign release_wait = hold_all != 6'd0;
+  // only a slot held within its packet has another step coming
+  assign release_wait = (hold_all & ~flush_all) != 6'd0;
 
   reg        acs_valid;
   reg [2:0]  acs_slot;
@@ -336,6 +337,8 @@ module viterbi (
             pending <= pending_step;
             hold <= step_last | (pending_step == 6'd32);
           end
+          if (take_slot && (step_last || (pending_step == 6'd32)))
+            flush <= step_last;
           if (start && pick == s) begin
             pending <= flush ? 6'd0 : 6'd24;
             queued <= 1'b0;
