@@ -243,13 +243,17 @@ until the bits that its traceback releases have left, and the framer has them be
 are all released by step 41, and block 2 has at least 43 steps. Releases wait while packet beats cannot leave,
 so these bounds are in steps, not in time.
 
-The framer holds the sample intake in two cases, and every slot's samples are then only delayed. When two of
-the four entries of its packet beat FIFO are in use (the top holds up-bus credits back), no sample starts and
-802.15.4 nibbles wait. Once the samples in flight have passed the framer, decoded bits wait while three entries
-are in use, and the intake stays held until no slot waits for its bits, so no step meets a paused traceback. At
-most three beats can still arrive after the hold rises, and they fit. The intake is also held while block 2's
-first S=2 step waits for the coding from the 10th sample after block 1's last step, so that the step leaves by
-the 15th.
+The framer paces its outputs by the fill of its four-entry packet beat FIFO. While three entries are in use,
+the traceback releases no bits and 802.15.4 nibbles wait, so the one bit already released can still take the
+last entry. Such a pause only delays outputs, and the sample intake keeps running while credits come back as
+the top returns them. The framer holds the intake only before a pause can harm a packet, and every slot's
+samples are then only delayed. The hold rises when a sample reaches stage a while the pause lasts, and either
+its slot is held within its packet for the bits of its traceback and its next step is at most four samples
+away, or its 802.15.4 nibble still waits at the 48th sample of the next symbol. Three periods empty the
+pipeline, so no step meets a paused traceback from a second slot and no nibble is overrun. The hold lasts while
+the pause does, and once the pipeline is empty until no slot within its packet waits for its bits. The
+intake is also held while block 2's first S=2 step waits for the coding from the 10th sample after block 1's
+last step, so that the step leaves by the 15th.
 
 Round trips
 -----------

@@ -133,7 +133,7 @@ module demod_part #(
   wire        bit_value;
   wire        bit_last;
   wire        release_pause;
-  wire        release_wait;
+  wire [5:0]  release_wait;
 
   // lookup and packet beats
   wire        lk_valid;

@@ -63,7 +63,7 @@ module framer (
   input              bit_value,
   input              bit_last,
   output             release_pause,
-  input              release_wait,
+  input      [5:0]   release_wait,
 
   // access address lookup
   output reg         lk_valid,
@@ -880,12 +880,16 @@ module framer (
 
   // beat fifo room
   // the traceback stops releasing bits while three entries are in use, and 802.15.4 nibbles wait for room, so a bit
-  // already released can take the last entry. the intake is held only when a pause can harm a packet: a slot held
-  // within its packet would meet a paused traceback at its next step, and an 802.15.4 nibble that has waited most
-  // of a symbol would be overrun. the hold lasts while the pause does, and once the pipeline is empty until no
-  // slot within its packet waits for its bits.
+  // already released can take the last entry. a pause only delays outputs, and the intake is held only before it
+  // can harm a packet: a slot held within its packet for its bits would meet the paused traceback at its next
+  // step, and an 802.15.4 nibble would be overrun at the next symbol. either is caught at stage a at least four
+  // samples ahead, and the pipeline empties in three. the hold lasts while the pause does, and once the pipeline
+  // is empty until no slot within its packet waits for its bits.
   wire intake_drained = intake_quiet && !step_valid;
+  wire step_near = ((cur_state == SYNC_LE_BLOCK2) && a_s2) ? (samples_next >= 7'd4) : (samples_next >= 7'd28);
+  wire step_late = a_valid && release_wait[a_slot] && step_near;
   wire nibble_late = a_valid && (cur_state == SYNC_ZB_DATA) && !nibble_free && (samples_next >= 7'd48);
+  wire bits_wait = (release_wait != 6'd0);
 
   assign release_pause = (beat_used >= 3'd3);
 
@@ -893,7 +897,7 @@ module framer (
     if (!rst_n)
       beat_hold <= 1'b0;
     else
-      beat_hold <= (release_pause && release_wait) || nibble_late || (beat_hold && (release_pause || (intake_drained && release_wait)));
+      beat_hold <= (release_pause && (step_late || nibble_late)) || (beat_hold && (release_pause || (intake_drained && bits_wait)));
 
   reg [1:0]  end_beat;
   reg        end_offset_ready;

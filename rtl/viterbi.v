@@ -11,7 +11,7 @@ module viterbi (
   input      [9:0]  step_bm1,
   output            step_ready,
   input             release_pause,
-  output            release_wait,
+  output     [5:0]  release_wait,
 
   output reg        vit_ctx_ce,
   output reg        vit_ctx_we,
@@ -55,7 +55,7 @@ module viterbi (
   wire take = step_valid & step_ready;
 
   // only a slot held within its packet has another step coming
-  assign release_wait = (hold_all & ~flush_all) != 6'd0;
+  assign release_wait = hold_all & ~flush_all;
 
   reg        acs_valid;
   reg [2:0]  acs_slot;
