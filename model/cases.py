@@ -10,7 +10,7 @@ from stimulus import (CHANNELS, HZ_PER_UNIT, LE_S2, LE_S8, SAMPLE_RATE, ZIGBEE, 
                       air_time_samples, frequency_signs_formula, write_cfg, write_evt, write_smp)
 
 CASES = ["workload", "contention", "overflow", "short", "acquisition", "decisions", "inflight", "single", "preamble",
-         "noisy"]
+         "noisy", "aligned"]
 
 
 def random_address(rng, used):
@@ -130,6 +130,23 @@ def contention():
                             header=int(rng.integers(0, 256)), offset_hz=20e3, phase=0.7)
             scenario.add(packet)
             scenario.shared_noise[c] = noise
+    return scenario
+
+
+def aligned(lengths=(0, 1)):
+    gap = 100
+    start = 40.875
+    end = start + sum(air_time_samples(ZIGBEE, length) for length in lengths) + gap * (len(lengths) - 1)
+    scenario = Scenario("aligned", samples=int(end) + 60, seed=11, snr_db=200.0, idle="zero")
+
+    # Every channel carries the same 802.15.4 packet timing in each round, so that the six slots of every
+    # partition finish their frames in consecutive periods. The registers keep their reset values and the
+    # table stays empty.
+    scenario.whitening = [0] * CHANNELS
+    for length in lengths:
+        for c in range(CHANNELS):
+            zigbee_packet(scenario, c, start, length, 0.0)
+        start += air_time_samples(ZIGBEE, length) + gap
     return scenario
 
 
