@@ -539,7 +539,7 @@ that the testbench applied to every run before the values were listed, and it is
 cannot be exact. A marked packet beyond 64 units fails. Every packet with ``TRACK.EN`` at 0, and every packet
 with one listed value that no estimate of the tracker precedes, must equal its value. In the cases every
 packet of a run with ``TRACK.EN`` at 1 is marked, so the exact comparison holds in ``test=acquisition`` and
-``test=decisions``. In the other runs 62 packets of eight runs lie outside their listed values, by 1 to 7
+``test=decisions``. In the other runs 66 packets of eight runs lie outside their listed values, by 1 to 7
 units. The counts below come from ``make bench-top`` and ``make bench-part`` and are the same at both levels.
 ``test=registers`` carries no packet.
 
@@ -590,10 +590,10 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
      - 1 (1 to 6)
    * - ``test=contention``
      - 1
-     - 7
-     - 1
-     - 4
-     - 2 to 7 (22)
+     - 37
+     - 15
+     - 8
+     - 1 to 7 (1 to 22)
    * - ``test=reset_core``
      - 1
      - 0
@@ -653,7 +653,10 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
    * - ``test=contention``
      - contention
      - estimates and lookups of all four partitions in the same cycles and two lookups of one partition close
-       together, under the RTL's 8- and 10-cycle assertions
+       together, under the RTL's 8- and 10-cycle assertions; then (case aligned) 802.15.4 packets with frame
+       lengths 2 and 3 that start and end in the same sample on all 24 channels, in two rounds 100 samples
+       apart, offered at 96 Msps with every register at its reset value, where ``smp_ready`` must stay high
+       from reset to the last sample and every packet and counter must equal the model's
    * - ``test=overflow``
      - overflow
      - 48 packets against 32 pages with the stream stalled, the drop count and every delivered packet whole

@@ -502,6 +502,18 @@ module demod_tb;
     if (!stream_reset_n && smp_ready === 1'b1)
       fail("smp_ready high during a core reset");
 
+  // smp_ready lows while the core runs
+  bit     watch_intake = 1'b0;
+  integer ready_low_cycles = 0;
+  real    ready_low_first_ns = 0.0;
+
+  always @(posedge sample_clk)
+    if (watch_intake && smp_ready !== 1'b1) begin
+      if (ready_low_cycles == 0)
+        ready_low_first_ns = $realtime;
+      ready_low_cycles = ready_low_cycles + 1;
+    end
+
   // random stalls
   always @(posedge stream_clk)
     if (stall_percent > 0)
@@ -920,6 +932,21 @@ module demod_tb;
     begin
       run_case("contention");
       check_registers();
+
+      // every channel ends its 802.15.4 packet in the same sample, round after round, at the nominal rate
+      rule = "smp_ready held high at the nominal rate while packets end together";
+      start_case("aligned");
+      ready_low_cycles = 0;
+      watch_intake = 1'b1;
+      drive_samples(0, sample_count);
+      watch_intake = 1'b0;
+      if (ready_low_cycles != 0)
+        fail($sformatf("smp_ready was low in %0d cycles, first at %0t", ready_low_cycles, ready_low_first_ns));
+      wait_packets(expected_count, 200);
+      check_registers();
+      if (packets_received != packets_matched)
+        fail("a packet differs from the model");
+      rule = "";
     end
   endtask
 
