@@ -539,7 +539,7 @@ that the testbench applied to every run before the values were listed, and it is
 cannot be exact. A marked packet beyond 64 units fails. Every packet with ``TRACK.EN`` at 0, and every packet
 with one listed value that no estimate of the tracker precedes, must equal its value. In the cases every
 packet of a run with ``TRACK.EN`` at 1 is marked, so the exact comparison holds in ``test=acquisition`` and
-``test=decisions``. In the other runs 66 packets of eight runs lie outside their listed values, by 1 to 7
+``test=decisions``. In the other runs 64 packets of eight runs lie outside their listed values, by 1 to 7
 units. The counts below come from ``make bench-top`` and ``make bench-part`` and are the same at both levels.
 ``test=registers`` carries no packet.
 
@@ -590,9 +590,9 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
      - 1 (1 to 6)
    * - ``test=contention``
      - 1
-     - 37
+     - 39
      - 15
-     - 8
+     - 6
      - 1 to 7 (1 to 22)
    * - ``test=reset_core``
      - 1
