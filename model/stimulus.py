@@ -113,6 +113,7 @@ class Packet:
     whitening: int = 0
     crc_init: int = CRC_INIT
     preamble: int = 8
+    ci: int = None
     block2_gain: float = 1.0
     phase: float = None
     chips: dict = field(default_factory=dict)
@@ -128,7 +129,10 @@ def le_symbols(packet):
     if packet.corrupt_crc:
         crc ^= 0x010000
     block1 = bits_lsb_first(packet.access_address, 32)
-    block1 += bits_lsb_first(0 if packet.protocol == LE_S8 else 1, 2) + [0, 0, 0]
+    ci = packet.ci
+    if ci is None:
+        ci = 0 if packet.protocol == LE_S8 else 1
+    block1 += bits_lsb_first(ci, 2) + [0, 0, 0]
     data = bytes_to_bits(pdu) + le_crc_bits(crc)
     white = whitening_sequence(packet.whitening, len(data))
     block2 = [d ^ w for d, w in zip(data, white)] + [0, 0, 0]

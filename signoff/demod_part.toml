@@ -62,9 +62,10 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the plan's port list carries test_mode to each partition, whose reset bypass sits at the top, so nothing inside reads it"
 
-# the partition at its own ports, with up credits withheld from its first packet beat, and a slot whose
-# block 2 waits for its coding behind two other slots' tracebacks (part_coding)
+# the partition at its own ports, with up credits withheld from its first packet beat, a slot whose block 2
+# waits for its coding behind two other slots' tracebacks (part_coding), and six slots whose lookup requests
+# queue while two of them end at a bad CI, answered 1 to 6 cycles late (part_lookup)
 [[extra_bench]]
 top = "part_tb"
 files = ["tb/part_tb.sv"]
-plusargs = ["+hold=20000", "+hold=2000", "+case=part_coding +hold=0"]
+plusargs = ["+hold=20000", "+hold=2000", "+case=part_coding +hold=0", "+case=part_lookup +hold=0 +latest=6"]

@@ -4,13 +4,14 @@ module part_tb;
 
   localparam [1:0] PART = 2'd1;
 
-  localparam integer MAX_SAMPLES = 16384;
+  localparam integer MAX_SAMPLES = 32768;
   localparam integer MAX_CONFIG  = 256;
   localparam integer MAX_WORDS   = 1024;
   localparam integer MAX_PACKETS = 16;
   localparam integer MAX_BEATS   = 1024;
   localparam integer MAX_TABLE   = 64;
   localparam integer MAX_DOWN    = 64;
+  localparam integer MAX_LOOKUPS = 16;
 
   localparam [1:0] TYPE_ESTIMATE = 2'd0;
   localparam [1:0] TYPE_LOOKUP   = 2'd1;
@@ -105,6 +106,13 @@ module part_tb;
   reg [9:0]  table_index [0:MAX_TABLE-1];
   integer    table_count = 0;
 
+  // access address of each LE packet, {slot, address}, in the order of each slot's packets
+  reg [35:0] lookup_words [0:6*MAX_LOOKUPS-1];
+  reg [31:0] lookup_expected [0:5][0:MAX_LOOKUPS-1];
+  integer    lookup_expected_count [0:5];
+  integer    lookup_next [0:5];
+  integer    lookups_expected = 0;
+
   // down-bus configuration beats, {type, part, slot, data}
   reg [22:0] down_beats [0:MAX_DOWN-1];
   integer    down_count = 0;
@@ -151,12 +159,33 @@ module part_tb;
       $readmemh({"tests/cases/", case_name, ".smp"}, samples);
       $readmemh({"tests/cases/", case_name, ".cfg"}, config_writes);
       $readmemh({"tests/cases/", case_name, ".exp"}, expected_words);
+      for (index = 0; index < 6 * MAX_LOOKUPS; index = index + 1)
+        lookup_words[index] = 36'hfffffffff;
+      $readmemh({"tests/cases/", case_name, ".aa"}, lookup_words);
 
       while (sample_count < MAX_SAMPLES && samples[sample_count] !== 24'hffffff) begin
         if (samples[sample_count][17:16] != PART)
           fail($sformatf("sample %0d has tag %0d, not one of partition %0d", sample_count,
                          samples[sample_count][20:16], PART));
         sample_count = sample_count + 1;
+      end
+
+      // access addresses by slot
+      for (slot = 0; slot < 6; slot = slot + 1) begin
+        lookup_expected_count[slot] = 0;
+        lookup_next[slot] = 0;
+      end
+      index = 0;
+      while (index < 6 * MAX_LOOKUPS && lookup_words[index] !== 36'hfffffffff) begin
+        slot = lookup_words[index][35:32];
+        if (slot > 5 || lookup_expected_count[slot] == MAX_LOOKUPS)
+          fail($sformatf("access address %0d of the case is for slot %0d", index, slot));
+        else begin
+          lookup_expected[slot][lookup_expected_count[slot]] = lookup_words[index][31:0];
+          lookup_expected_count[slot] = lookup_expected_count[slot] + 1;
+          lookups_expected = lookups_expected + 1;
+        end
+        index = index + 1;
       end
 
       // register writes as the top passes them on
@@ -226,8 +255,8 @@ module part_tb;
         packet_count[slot] = packet_count[slot] + 1;
         packets_expected = packets_expected + 1;
       end
-      $display("case %s: %0d samples, %0d packets, %0d table entries, %0d down-bus beats", case_name,
-               sample_count, packets_expected, table_count, down_count);
+      $display("case %s: %0d samples, %0d packets, %0d table entries, %0d down-bus beats, %0d LE packets looked up",
+               case_name, sample_count, packets_expected, table_count, down_count, lookups_expected);
     end
   endtask
 
@@ -274,12 +303,14 @@ module part_tb;
     end
 
   // down bus, lookup responses ahead of configuration
-  // a response leaves three cycles after the request's second beat is seen, so it reaches the partition's
-  // input register six cycles after the first beat left, as the top's lookup does
-  reg        response_valid [0:2];
-  reg [2:0]  response_slot [0:2];
-  reg        response_hit [0:2];
-  reg [9:0]  response_index [0:2];
+  // A response leaves three cycles after the request's second beat is seen, so it reaches the partition's
+  // input register six cycles after the first beat left, as the top's lookup does. With +latest=N each
+  // response leaves 1 to N cycles after it instead, and the earliest due goes first when two meet.
+  integer    response_latest = 0;
+  reg        response_pending [0:5];
+  integer    response_due [0:5];
+  reg        response_hit [0:5];
+  reg [9:0]  response_index [0:5];
   integer    down_next = 0;
   integer    lookups = 0;
   integer    lookup_hits = 0;
@@ -287,10 +318,10 @@ module part_tb;
   reg [2:0]  lookup_slot = 3'd0;
   reg [15:0] lookup_high = 16'd0;
 
-  initial begin
-    response_valid[0] = 1'b0;
-    response_valid[1] = 1'b0;
-    response_valid[2] = 1'b0;
+  initial begin : response_start
+    integer slot;
+    for (slot = 0; slot < 6; slot = slot + 1)
+      response_pending[slot] = 1'b0;
   end
 
   always @(posedge clk) begin : down_bus
@@ -298,7 +329,31 @@ module part_tb;
     reg [9:0]  index;
     reg [31:0] address;
     integer    n;
+    integer    slot;
+    integer    chosen;
     if (rst_n) begin
+      // response due first
+      chosen = -1;
+      for (slot = 0; slot < 6; slot = slot + 1)
+        if (response_pending[slot] && response_due[slot] <= cycle &&
+            (chosen < 0 || response_due[slot] < response_due[chosen]))
+          chosen = slot;
+      if (chosen >= 0) begin
+        dn_valid <= 1'b1;
+        dn_type <= DOWN_RESPONSE;
+        dn_part <= PART;
+        dn_slot <= 3'(chosen);
+        dn_data <= {5'd0, response_hit[chosen], response_hit[chosen] ? response_index[chosen] : 10'd0};
+        response_pending[chosen] = 1'b0;
+      end else if (down_next < down_count) begin
+        dn_valid <= 1'b1;
+        {dn_type, dn_part, dn_slot, dn_data} <= down_beats[down_next];
+        down_next <= down_next + 1;
+      end else begin
+        dn_valid <= 1'b0;
+      end
+
+      // request beats, the address checked against the case's
       hit = 1'b0;
       index = 10'd0;
       address = {lookup_high, up_data};
@@ -307,12 +362,28 @@ module part_tb;
           fail($sformatf("lookup request of slot %0d with one beat", up_slot));
         if (lookup_open && (!up_last || up_slot != lookup_slot))
           fail($sformatf("lookup request of slot %0d broken by slot %0d", lookup_slot, up_slot));
-        if (lookup_open) begin
+        if (lookup_open && up_slot > 5)
+          fail($sformatf("lookup request of slot %0d", up_slot));
+        else if (lookup_open) begin
+          slot = up_slot;
+          if (lookup_next[slot] >= lookup_expected_count[slot])
+            fail($sformatf("lookup request of slot %0d for %h, beyond the %0d packets it receives", slot, address,
+                           lookup_expected_count[slot]));
+          else if (address !== lookup_expected[slot][lookup_next[slot]])
+            fail($sformatf("lookup request %0d of slot %0d carries %h, not its packet's access address %h",
+                           lookup_next[slot], slot, address, lookup_expected[slot][lookup_next[slot]]));
+          lookup_next[slot] = lookup_next[slot] + 1;
+          if (response_pending[slot])
+            fail($sformatf("second lookup request of slot %0d before its response", slot));
           for (n = table_count - 1; n >= 0; n = n - 1)
             if (address != 32'd0 && table_address[n] == address && (!hit || table_index[n] < index)) begin
               hit = 1'b1;
               index = table_index[n];
             end
+          response_pending[slot] = 1'b1;
+          response_due[slot] = cycle + (response_latest > 0 ? $urandom_range(response_latest, 1) : 3);
+          response_hit[slot] = hit;
+          response_index[slot] = index;
           lookups <= lookups + 1;
           lookup_hits <= lookup_hits + hit;
         end
@@ -322,31 +393,6 @@ module part_tb;
       end else if (lookup_open) begin
         fail($sformatf("lookup request of slot %0d without its second beat", lookup_slot));
         lookup_open <= 1'b0;
-      end
-
-      response_valid[0] <= up_valid && up_type == TYPE_LOOKUP && lookup_open;
-      response_slot[0] <= up_slot;
-      response_hit[0] <= hit;
-      response_index[0] <= index;
-      for (n = 1; n < 3; n = n + 1) begin
-        response_valid[n] <= response_valid[n - 1];
-        response_slot[n] <= response_slot[n - 1];
-        response_hit[n] <= response_hit[n - 1];
-        response_index[n] <= response_index[n - 1];
-      end
-
-      if (response_valid[2]) begin
-        dn_valid <= 1'b1;
-        dn_type <= DOWN_RESPONSE;
-        dn_part <= PART;
-        dn_slot <= response_slot[2];
-        dn_data <= {5'd0, response_hit[2], response_hit[2] ? response_index[2] : 10'd0};
-      end else if (down_next < down_count) begin
-        dn_valid <= 1'b1;
-        {dn_type, dn_part, dn_slot, dn_data} <= down_beats[down_next];
-        down_next <= down_next + 1;
-      end else begin
-        dn_valid <= 1'b0;
       end
     end
   end
@@ -481,13 +527,16 @@ module part_tb;
     end
 
   initial begin
-    real period_ns;
+    real    period_ns;
+    integer slot;
     if ($value$plusargs("period_ns=%f", period_ns))
       half_period_ns = period_ns / 2.0;
     if ($value$plusargs("hold=%d", hold_cycles))
       $display("up credits withheld for %0d cycles", hold_cycles);
     if ($value$plusargs("case=%s", case_name))
       $display("case %s", case_name);
+    if ($value$plusargs("latest=%d", response_latest))
+      $display("lookup responses 1 to %0d cycles after the request", response_latest);
     load_case();
     cycle_limit = 5 * sample_count + hold_cycles + 40000;
 
@@ -509,6 +558,10 @@ module part_tb;
     repeat (2000) @(posedge clk);
     if (up_valid || beats_taken != credits_returned)
       fail("up bus still busy after the last packet");
+    for (slot = 0; slot < 6; slot = slot + 1)
+      if (lookup_next[slot] != lookup_expected_count[slot])
+        fail($sformatf("slot %0d sent %0d lookup requests for its %0d LE packets", slot, lookup_next[slot],
+                       lookup_expected_count[slot]));
     $display("cycles %0d, %0d estimates, %0d lookups (%0d hits), %0d packet beats", cycle, estimates, lookups,
              lookup_hits, beats_taken);
     $display("longest wait for a sample credit %0d cycles", credit_wait_longest);
