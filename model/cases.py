@@ -10,7 +10,7 @@ from stimulus import (CHANNELS, HZ_PER_UNIT, LE_S2, LE_S8, SAMPLE_RATE, ZIGBEE, 
                       air_time_samples, frequency_signs_formula, write_cfg, write_evt, write_smp)
 
 CASES = ["workload", "contention", "overflow", "short", "acquisition", "decisions", "inflight", "single", "preamble",
-         "noisy"]
+         "noisy", "lookup"]
 
 
 def random_address(rng, used):
@@ -349,6 +349,28 @@ def noisy():
     for c, protocol, length in ((3, LE_S8, 0), (7, LE_S2, 8), (11, LE_S2, 6)):
         le_packet(scenario, c, protocol, 40 + rng.uniform(0, 20), length, rng.uniform(-50e3, 50e3), used,
                   block2_gain=10 ** (-7 / 20))
+    return scenario
+
+
+def lookup():
+    scenario = Scenario("lookup", samples=3860, seed=11, snr_db=200.0, idle="zero")
+    rng = scenario.rng
+    used = set()
+
+    # Channels 0 to 5 start together with the same phase, so that the two slots of partitions 0 and 1 finish
+    # their access addresses in the same sample and one lookup request waits for the other. Channel 0 sends
+    # CI 10 with its address in the table and channel 5 CI 11 with its address missing, so that both end at
+    # the CI and only the second counts as a miss. Four channels send again once the first packets have
+    # ended. The tracker is off so that the offsets are exact.
+    scenario.active = list(range(6))
+    scenario.writes += [(0x010, 0x800)]
+    first = {0: {"ci": 2}, 1: {}, 2: {}, 3: {"placed": False}, 4: {}, 5: {"placed": False, "ci": 3}}
+    for channel, extra in first.items():
+        le_packet(scenario, channel, LE_S2, 40.5, 0, 0.0, used, phase=0.0, **extra)
+    second = {1: {}, 4: {}, 2: {"placed": False}, 3: {"placed": False}}
+    start = 40.5 + air_time_samples(LE_S2, 0) + 60
+    for channel, extra in second.items():
+        le_packet(scenario, channel, LE_S2, start + rng.uniform(0, 1), 0, rng.uniform(-50e3, 50e3), used, **extra)
     return scenario
 
 

@@ -1258,6 +1258,21 @@ module demod_tb;
           apb_write(REG_AA_INDEX, config_writes[index][31:0]);
           apb_expect(REG_AA_DATA, 32'hFFFFFFFF, 32'h0, "entry after the sweep");
         end
+
+      // ten LE Coded packets, two of them with a bad CI, one of which has its address in the table
+      rule = "lookup of an LE packet with a bad CI";
+      start_case("lookup");
+      if (expected_count != 5)
+        fail($sformatf("the case gives %0d packets, not the five that pass", expected_count));
+      full_rate = 1'b1;
+      drive_samples(0, sample_count);
+      wait_packets(expected_count, 200);
+      #20000;
+      check_counter(REG_LOOKUP_MISSES, 4, "LOOKUP_MISSES after four addresses missing from the table");
+      check_registers();
+      if (packets_received != packets_matched)
+        fail("a packet differs from the model, or a packet with a bad CI was emitted");
+      rule = "";
     end
   endtask
 
