@@ -565,8 +565,8 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
      - 0
      -
    * - ``test=table``
-     - 1
-     - 1
+     - 1, then 0 (case lookup)
+     - 6
      - 5
      - 0
      -
@@ -659,7 +659,10 @@ units. The counts below come from ``make bench-top`` and ``make bench-part`` and
      - 48 packets against 32 pages with the stream stalled, the drop count and every delivered packet whole
    * - ``test=table``
      - short
-     - ``AA_DATA`` read-back, writes to the other ways of a bucket while its packets are looked up, the sweep
+     - ``AA_DATA`` read-back, writes to the other ways of a bucket while its packets are looked up, the sweep;
+       then (case lookup) ten LE Coded packets on six channels at one transfer a cycle, six of them starting
+       together, with CI 10 on an address in the table and CI 11 on one missing from it, where
+       ``LOOKUP_MISSES`` must read exactly 4 and no packet with a bad CI may be emitted
    * - ``test=pll``
      - short
      - a PLL write refused while the core runs, a divider change under ``CTRL.CORE_HOLD`` in mid-traffic,
@@ -693,8 +696,13 @@ slots 0, 1 and 2. Slots 1 and 2 take their last block 1 steps in the two periods
 both of their tracebacks run ahead of slot 0's. Slot 0 then has the partition alone, a sample in every period,
 until its block 2 is 32 samples old. Its coding is still unknown at the 10th sample, so the intake is held until
 the coding is known, and without that hold block 2's first step would miss the 15th sample and the packet would
-be lost. Every packet beat and end message must equal the model's (case part_credit or part_coding), every
-credit must come back, and no beat may be sent without a credit.
+be lost. A fourth run (``+case=part_lookup +hold=0 +latest=6``) sends two rounds of LE Coded S=2 packets to all
+six slots with the same start, so that their lookup requests queue, and answers each request 1 to 6 cycles
+after it. One packet of each round has a bad CI (10, then 11) with its address in the table, and one address of
+each round is missing from it. Every packet beat and end message must equal the model's (case part_credit,
+part_coding or part_lookup), every credit must come back, and no beat may be sent without a credit. Every lookup
+request must carry the access address of its slot's next LE packet, as the case lists it, and each slot must
+send exactly one request for each LE packet it receives.
 
 RTL freeze
 ----------
