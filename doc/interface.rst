@@ -474,8 +474,11 @@ messages may come between them. Packet data of different slots may interleave be
 carries its slot. A lookup request therefore leaves at most one cycle after the framer raises it, and an
 estimate at most two cycles after it is ready. Each packet beat (types 2 and 3) uses one credit, the partition
 starts with four, and the top returns one on ``up_credit`` for each beat it takes. The top may hold credits back
-for any time, and the partition loses no beat. Once two of its packet beats wait, it starts no sample, so its
-input FIFO fills and ``smp_credit`` stops, and it resumes when the beats drain. The top takes estimate and
+for any time, and the partition loses no beat. While three entries of its packet beat FIFO wait (a data beat
+or an end message each), its decoded bits and 802.15.4 symbols wait. A partition whose credits are held back
+long enough for that to harm a packet starts no sample, so its input FIFO fills and ``smp_credit`` stops, and it
+resumes when the beats drain. With credits returned as the top returns them, it starts a sample in every
+period. The top takes estimate and
 lookup messages in any cycle. A partition sends at most one lookup request in any five cycles and has at
 most one outstanding for each slot.
 
@@ -527,7 +530,8 @@ sent to each partition separately.
      - 0xC0
 
 A slot takes its channel configuration, the LE soft threshold and the CRC-24 initial value as they stand while
-it searches, and a packet in progress finishes with those values. The detection tests, including the 802.15.4
+it searches, and a packet in progress finishes with those values. While the lookup request of a slot's last
+packet waits to leave, the slot keeps its copy of the LE soft threshold and takes it as the request leaves. The detection tests, including the 802.15.4
 tests of a slot that is still watched for 802.15.4 after an LE detection, use the thresholds as they stand.
 
 Signal processing
