@@ -477,8 +477,9 @@ starts with four, and the top returns one on ``up_credit`` for each beat it take
 for any time, and the partition loses no beat. While three entries of its packet beat FIFO wait (a data beat
 or an end message each), its decoded bits and 802.15.4 symbols wait. A partition whose credits are held back
 long enough for that to harm a packet starts no sample, so its input FIFO fills and ``smp_credit`` stops, and it
-resumes when the beats drain. With credits returned as the top returns them, it starts a sample in every
-period. The top takes estimate and
+resumes when the beats drain. In the top, whose credits come back as it takes the beats, such a pause lasts a
+few cycles and costs no sample period at the nominal rate, also when the six slots of every partition end their
+packets in consecutive periods. The top takes estimate and
 lookup messages in any cycle. A partition sends at most one lookup request in any five cycles and has at
 most one outstanding for each slot.
 
