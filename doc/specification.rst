@@ -706,10 +706,15 @@ the coding is known, and without that hold block 2's first step would miss the 1
 be lost. A fourth run (``+case=part_lookup +hold=0 +latest=6``) sends two rounds of LE Coded S=2 packets to all
 six slots with the same start, so that their lookup requests queue, and answers each request 1 to 6 cycles
 after it. One packet of each round has a bad CI (10, then 11) with its address in the table, and one address of
-each round is missing from it. Every packet beat and end message must equal the model's (case part_credit,
-part_coding or part_lookup), every credit must come back, and no beat may be sent without a credit. Every lookup
-request must carry the access address of its slot's next LE packet, as the case lists it, and each slot must
-send exactly one request for each LE packet it receives.
+each round is missing from it. Two more runs send 802.15.4 packets to all six slots with the same start, in two
+rounds (FCS alone, then one payload byte), so that six end messages reach the beat FIFO in consecutive periods
+(case part_ends). With up credits held back for 200 cycles (``+case=part_ends +hold=200 +most_wait=10``) the
+FIFO fills, the pause must hold the waiting symbols back without overrunning it, and no sample credit may wait
+more than 10 cycles, so the intake is never held. With 3,000 cycles (``+hold=3000``) the waiting symbols reach
+the 48th sample, so the intake is held and no symbol may be lost. Every packet beat and end message must equal
+the model's (case part_credit, part_coding, part_lookup or part_ends), every credit must come back, and no beat
+may be sent without a credit. Every lookup request must carry the access address of its slot's next LE packet,
+as the case lists it, and each slot must send exactly one request for each LE packet it receives.
 
 RTL freeze
 ----------

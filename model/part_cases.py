@@ -110,6 +110,26 @@ def lookup():
     return scenario, scenario.transfers()
 
 
+def ends():
+    # All six slots of the partition receive 802.15.4 packets with the same start, so that their end messages
+    # reach the beat FIFO in consecutive periods, first with the FCS alone and then with one payload byte.
+    # Every register keeps its reset value, whitening included, but for the tracker, which is off because the
+    # partition's bench answers every estimate with a correction of 0.
+    lengths = (0, 1)
+    start = 40.5
+    gap = 100
+    total = start + sum(air_time_samples(ZIGBEE, length) for length in lengths) + gap * (len(lengths) - 1)
+    scenario = Scenario("part_ends", samples=int(total) + 120, seed=45, snr_db=200.0, idle="zero")
+    scenario.active = [PART + 4 * slot for slot in range(6)]
+    scenario.whitening = [0] * CHANNELS
+    scenario.writes += [(0x010, 0x800)]
+    for length in lengths:
+        for channel in scenario.active:
+            zigbee_packet(scenario, channel, start, length, 0.0)
+        start += air_time_samples(ZIGBEE, length) + gap
+    return scenario, scenario.transfers()
+
+
 def lookup_addresses(scenario):
     """Access address of every LE packet, {slot, address} in the order of each slot's packets."""
     addresses = []
@@ -146,7 +166,7 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     command = f"python3 model/part_cases.py --out {args.out}"
-    for scenario, words in (credit(), coding(), lookup()):
+    for scenario, words in (credit(), coding(), lookup(), ends()):
         path = os.path.join(args.out, scenario.name)
         write_smp(path + ".smp", words, command)
         write_cfg(path + ".cfg", scenario.configuration(), command)

@@ -64,8 +64,11 @@ reason = "the plan's port list carries test_mode to each partition, whose reset 
 
 # the partition at its own ports, with up credits withheld from its first packet beat, a slot whose block 2
 # waits for its coding behind two other slots' tracebacks (part_coding), and six slots whose lookup requests
-# queue while two of them end at a bad CI, answered 1 to 6 cycles late (part_lookup)
+# queue while two of them end at a bad CI, answered 1 to 6 cycles late (part_lookup), and six slots whose
+# 802.15.4 packets end together while credits are held back for 200 cycles, which must not hold the intake, or
+# for 3,000, which must (part_ends)
 [[extra_bench]]
 top = "part_tb"
 files = ["tb/part_tb.sv"]
-plusargs = ["+hold=20000", "+hold=2000", "+case=part_coding +hold=0", "+case=part_lookup +hold=0 +latest=6"]
+plusargs = ["+hold=20000", "+hold=2000", "+case=part_coding +hold=0", "+case=part_lookup +hold=0 +latest=6",
+            "+case=part_ends +hold=200 +most_wait=10", "+case=part_ends +hold=3000"]

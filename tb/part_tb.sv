@@ -291,6 +291,7 @@ module part_tb;
   // longest wait for a sample credit with all eight in use, the length of the longest intake hold
   integer credit_wait = 0;
   integer credit_wait_longest = 0;
+  integer credit_wait_most = -1;
 
   always @(posedge clk)
     if (rst_n) begin
@@ -535,6 +536,8 @@ module part_tb;
       $display("up credits withheld for %0d cycles", hold_cycles);
     if ($value$plusargs("case=%s", case_name))
       $display("case %s", case_name);
+    if ($value$plusargs("most_wait=%d", credit_wait_most))
+      $display("no sample credit may wait more than %0d cycles", credit_wait_most);
     if ($value$plusargs("latest=%d", response_latest))
       $display("lookup responses 1 to %0d cycles after the request", response_latest);
     load_case();
@@ -565,6 +568,9 @@ module part_tb;
     $display("cycles %0d, %0d estimates, %0d lookups (%0d hits), %0d packet beats", cycle, estimates, lookups,
              lookup_hits, beats_taken);
     $display("longest wait for a sample credit %0d cycles", credit_wait_longest);
+    if (credit_wait_most >= 0 && credit_wait_longest > credit_wait_most)
+      fail($sformatf("a sample credit waited %0d cycles, more than the %0d allowed, so the intake was held",
+                     credit_wait_longest, credit_wait_most));
     if (errors == 0)
       $display("BENCH PASS");
     else
