@@ -9,9 +9,10 @@ GDS, the LEF abstract, Liberty for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V
 and the SDC of each mode, and the PLL's LEF, Liberty and behavioural model. ``make handoff`` builds them, and
 Hand-off views below gives how the top's Liberty and SPEF are meant to be read.
 
-Release 1.3 is signed off. One ``make signoff`` from a clean clone gave SIGNOFF PASS at both levels and
-every project check passed (runs part-16 and top-23). ``make release`` was not run for release 1.3, and the hand-off figures below
-are those of release 1.2 (run release-04). The weaknesses that remain are listed under Known
+Release 1.4 (runs part-17 and top-24) changes the partition's RTL and is not yet signed off: both levels give
+SIGNOFF PASS, but flat clock insertion at slow (5.126 ns against 5.1) and the partition's utilization (56.37%
+against 56%) miss their limits. Unless a figure names run part-17 or top-24, it comes from release 1.3's layout
+(runs part-16 and top-23), and the hand-off figures from release 1.2 (run release-04). The weaknesses that remain are listed under Known
 misses and weaknesses. Figures that rest on an abstract view are marked as estimates. The ports and registers
 are specified in Gemmiform-DEMOD interface, and the floorplan and power plan are derived in Gemmiform-DEMOD
 specification.
@@ -183,6 +184,13 @@ edge stands near the mean arrival at the block's registers, which is the edge th
 Both are declared as generated clocks on their ports with the core clock's uncertainty (250 ps setup, 50 ps
 hold). A clock from another PLL on the same reference has no defined phase to the core clock and must not be
 used for these ports.
+
+At the channelizer's nominal rate (96 Msps, four transfers in five cycles, tags in round-robin order) and with
+``m_axis_tready`` high, ``smp_ready`` stays high, also when packets on many channels end in the same sample.
+Each partition takes one sample in every five-cycle period and has no spare period. While three entries of a
+partition's packet beat FIFO wait for up-bus credits, it delays its decoded bits and 802.15.4 symbols. It stops
+taking samples only before that delay could cost a packet, when credits stay away for hundreds of cycles, and
+``smp_ready`` can then fall until the beats drain.
 
 The copies add their buffer and the SoC's clock wiring between the mean arrival and the registers of the
 channelizer and the DMA. If the outside's clock arrives later than the mean arrival, the difference is taken

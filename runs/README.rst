@@ -491,6 +491,26 @@ their figures at the partition pins are estimates too.
      -
      -
      - `release-04`_
+   * - part-17
+     - partition
+     - release 1.4's sign-off run, clean clone of 14d4b8d, uninterrupted: SIGNOFF PASS (29), routed utilization over its limit
+     - +0.061
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 650,744 (56.37%)
+     - `part-17`_
+   * - top-24
+     - top
+     - same run on part-17: SIGNOFF PASS (30), flat clock insertion 5.126 ns over 5.1
+     - +0.155
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 365,723 (34.85%)
+     - `top-24`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
@@ -532,3 +552,5 @@ their figures at the partition pins are estimates too.
 .. _part-15: part-15.rst
 .. _part-16: part-16.rst
 .. _top-23: top-23.rst
+.. _part-17: part-17.rst
+.. _top-24: top-24.rst

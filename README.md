@@ -9,59 +9,53 @@ buffer over two 512x32 SRAMs with its AXI4-Stream output, and the APB3 register 
 
 ![routed top](doc/images/top_routed.png)
 
-The routed top of run top-23 (the closing run of `make signoff`, see Status), as the flow's final report
+The routed top of run top-23 (release 1.3's closing run of `make signoff`), as the flow's final report
 draws it: the four partitions above the strip, the PLL in the south-west corner, the top's logic and SRAMs in
 the strip and the east column, and the north partitions' nets along the horizontal channel to the vertical
 one (`make top-picture` writes it from the final report).
 
 ## Status
 
-Release 1.3 repairs faults of release 1.2 found at the ports (commit 4197fbe, on the RTL of commit 87de2f4),
-and release 1.2's flows, constraints and checks are otherwise unchanged. One LE Coded slot whose samples reach
-its partition in consecutive periods lost its packet, because block 2's first S=2 step was chosen before the
-coding was known. A CRC_INIT or THRESH_SOFT write changed a packet in progress. An 802.15.4 packet found on
-its last preamble symbol reported its offset 1024 too high. A partition whose up credits were withheld lost
-packet beats. STATUS.LOCK and SWEEP_BUSY read 0 in the first access after `presetn`. Each fault has a
-testbench run that fails on the frozen RTL and passes on the mended one (the specification's Testbench
-section), and the interface now states the CORDIC behind `phi` and the other rules that a reader had to guess.
-The partition's ECO leaves nets over the Liberty fanout limit to stand (runs/part-15), and every ECO stage of
-release 1.2 still runs in the new layout.
+Release 1.4 is the RTL, flows and checks of commit 14d4b8d. The partition paces its outputs by the fill of
+its packet beat FIFO: it pauses the decoder's bit releases and the 802.15.4 symbols while three entries are in
+use, and holds its sample intake only before a pause could cost a packet. It therefore takes a sample in every
+period at the nominal rate, also when the six slots of every partition end their packets together, and loses
+no beat however long up credits are held. Each lookup request carries its packet's access address whatever the
+CI. The flows and constraints are those of release 1.3, and every ECO stage still runs in the new layout.
 
-**Release 1.3 is signed off.** `make signoff NUM_CORES=8` ran in a clean clone of commit 3c52637, with the
-locked limits beside it, from 03:51 to 06:42 and ended with every sign-off run and check passing (runs
-part-16 and top-23). At 05:33 the clone was brought to commit 3a21f8d, which changes only the testbench,
-cases, model and documents, so the top's sign-off and the checks read 3a21f8d, and the partition's sign-off
-was run again on 3a21f8d's testbench with the same options. **SIGNOFF PASS** for `demod_part` (30 checks on
-3a21f8d, 29 in the command) and for `demod_top` (30), and every project check passed: flat timing of both
-modes at slow and fast with the forwarded clocks' budgets, the views against flat timing at all four
-placements, flat clock insertion and skew, the partition's tree alone, utilization, the four-state reset
-simulation, the scan shift of the partition's chains and of all ten chains on the routed top, and the
-full-load run. The run before it (part-15) found the ECO's fanout repair breaking the reset tree, which commit
-3c52637 fixed. `make release` was not run for release 1.3. Every figure below comes from the run named beside
-it. CI (`.ci/run`, with an empty HOME) passed; see Use.
+**Release 1.4 is not signed off.** `make signoff NUM_CORES=12` ran without interruption in a clean clone of
+commit 14d4b8d, with the locked limits beside it and an empty build folder, from 15:39 (runs part-17 and
+top-24). **SIGNOFF PASS** for `demod_part` (29 checks) and for `demod_top` (30), and flat timing, the views
+against flat timing, the partition's tree alone, the four-state reset simulation and the scan shift of the
+partition's chains passed. Two project checks fail by small margins. Flat clock insertion at slow reaches
+5.126 ns at `u_core_regs.u_access_req_sync.stage1`, 26 ps over the 5.1 ns limit, and the routed partition's
+utilization is 56.37% against 56%, since the repairs placed 787 more cells than in part-16. The full-load run
+and the routed top's ten-chain scan shift were still running when these figures were taken, and the hand-off
+was being built from the same clone. `make release` was not run. Every figure below comes from the run named
+beside it, and later commits change only documents and run records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | sample rate, all 24 channels | at least 96 Msps | 96.000 Msps | testbench `test=workload` |
-| testbench, 12 runs against the model, and the partition's own 3 | all pass | all pass at both levels, and on both levels' netlists from every start (gatesim) | part-16, top-23 |
-| offset estimate against the model | one of the model's listed values, within 64 units where the tracker's feedback leaves them open | exact in `test=acquisition` and `test=decisions`; listed values in the other runs except 62 packets of eight runs, 1 to 7 units outside and within 64 units of the model's, printed in each bench log | top-23 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | top 26 of 30 and 16 of 20, partition 27 of 30 and 15 of 20 (65% in control logic by the top's bench alone, which a release counts) | part-16, top-23 |
-| coverage, lines and branches | 90% | top 98.2% and 97.9%, partition 98.2% and 98.6% | part-16, top-23 |
-| packet buffer at full load | drops only as the drop rule demands | 32 of 32 pages at the peak, 14 drops as the rule demands, 0 it forbids, 10 packets delivered and matched | top-23 (`make check-load`) |
+| testbench, 12 runs against the model, and the partition's own 6 | all pass | all pass at both levels, and on both levels' netlists from every start (gatesim) | part-17, top-24 |
+| offset estimate against the model | one of the model's listed values, within 64 units where the tracker's feedback leaves them open | exact in `test=acquisition` and `test=decisions`; listed values in the other runs except 64 packets of eight runs, 1 to 7 units outside and within 64 units of the model's, printed in each bench log | top-24 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 16 of 20, partition 27 of 30 and 15 of 20 (60% in control logic by the top's bench alone, which a release counts) | part-17, top-24 |
+| coverage, lines and branches | 90% | top 98.2% and 97.9%, partition 98.2% and 98.6% | part-17, top-24 |
+| packet buffer at full load | drops only as the drop rule demands | 32 of 32 pages at the peak, 14 drops as the rule demands, 0 it forbids, 10 packets delivered and matched (release 1.3; running on top-24 when these figures were taken) | top-23 (`make check-load`) |
 | estimate to correction, lookup | 8 and 10 cycles | held by the RTL's assertions in every run | testbench `test=contention` |
-| partition size | about 18,000 cells | 35,336 at synthesis, 42,532 placed | part-16 |
-| top's own size | about 12,000 cells | 15,195 at synthesis, 21,216 placed after the ECO | top-23 |
-| partition outline, utilization | about 1.5:1, at most 56% after the tree | 1451.04 x 967.68 um (1.50:1), 55.73% routed | part-08 (outline), part-16 |
+| partition size | about 18,000 cells | 36,050 at synthesis, 43,319 placed | part-17 |
+| top's own size | about 12,000 cells | 15,195 at synthesis, 21,164 placed after the ECO | top-24 |
+| partition outline, utilization | about 1.5:1, at most 56% after the tree | 1451.04 x 967.68 um (1.50:1), 56.37% routed (**miss**) | part-08 (outline), part-17 |
 | top outline, channels | about 1.3:1, channels at most 40 um | 3141.60 x 2373.84 um (1.32:1), 39.84 and 37.80 um | top-10 (unchanged since) |
-| partition timing, all corners and modes | no setup or hold miss | setup +0.147 ns, hold +0.052 ns | part-16 |
-| top timing, all corners and modes | no setup or hold miss | sign-off setup +0.218 ns, hold +0.074 ns; flat setup +0.121 ns, hold +0.030 ns, forwarded clocks' budgets met (hold +0.133 ns at the sample inputs, the least) | top-23 |
-| partition views against flat timing | latency within 0.05 ns, arrival and required within 0.10 ns, at every placement | latency within 0.024 ns, arrival within 0.072 ns, required within 0.038 ns, at every placement at slow and fast | top-23 |
-| partition port budgets | each group's slack at every placement | positive setup and hold slack for every group at every placement, both modes at slow and fast, alone, on the views and flat (tables in the integration notes) | part-16, top-23 (`make budgets`) |
-| scan chains | 10, at most 2,000 flip-flops each | top's own 1,482 and 1,468, partition's 1,989 and 1,989; all ten shift on the routed top, every bit as in the chain reports | part-16, top-23 |
-| clock insertion, flat | at most 5.1 ns | 4.543 to 5.060 ns at slow, 2.039 to 2.356 ns at fast | top-23 |
-| clock skew, flat | at most 0.8 ns | 0.517 ns at slow, 0.317 ns at fast | top-23 |
-| static IR drop | 1.5% in each level | partition 0.070%; top 0.164% (with each partition at 37.83 mW, estimate) | part-16, top-23 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (30); top SIGNOFF PASS (30) | part-16, top-23 |
+| partition timing, all corners and modes | no setup or hold miss | setup +0.061 ns, hold +0.072 ns | part-17 |
+| top timing, all corners and modes | no setup or hold miss | sign-off setup +0.155 ns, hold +0.065 ns; flat setup +0.061 ns, hold +0.046 ns, forwarded clocks' budgets met (hold +0.091 ns at the sample inputs and setup +0.334 ns at the stream ready, the least) | top-24 |
+| partition views against flat timing | latency within 0.05 ns, arrival and required within 0.10 ns, at every placement | passed at every placement at slow and fast (check-views) | top-24 |
+| partition port budgets | each group's slack at every placement | positive setup and hold slack for every group at every placement in release 1.3's layout (tables in the integration notes); not measured on part-17 and top-24 | part-16, top-23 (`make budgets`) |
+| scan chains | 10, at most 2,000 flip-flops each | top's own 1,482 and 1,468, partition's 1,989 and 1,989; the partition's two shift on the routed partition (part-17); all ten shifted on the routed top in top-23, not yet in top-24 | part-17, top-23 |
+| clock insertion, flat | at most 5.1 ns | 4.603 to 5.126 ns at slow (**miss**, top registers 4.900 to 5.126 ns) | top-24 |
+| clock skew, flat | at most 0.8 ns | 0.523 ns at slow | top-24 |
+| static IR drop | 1.5% in each level | partition 0.074%; top 0.165% (with each partition at 38.14 mW, estimate) | part-17, top-24 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29); top SIGNOFF PASS (30) | part-17, top-24 |
 
 ## Closed
 
@@ -84,12 +78,15 @@ it. CI (`.ci/run`, with an empty HOME) passed; see Use.
   writes during a packet, the 802.15.4 offset found on the last preamble symbol, withheld up credits, STATUS
   after `presetn`), each with a testbench run that fails on the frozen RTL, and the interface's missing
   rules and two false sentences.
-- Sign-off of both levels from a clean clone by `make signoff`: SIGNOFF PASS for `demod_part` and `demod_top`
-  (runs part-16 and top-23).
+- The partition's pacing by its packet beat FIFO, which keeps a sample in every period at the nominal rate
+  when the slots' packets end together, and the lookup request's address kept whatever the CI, each with a
+  testbench run that fails on release 1.3's RTL (`test=contention` case aligned, `test=table` case lookup,
+  partition case part_lookup), and partition case part_ends for the pause and the hold.
+- SIGNOFF PASS for `demod_part` and `demod_top` from one uninterrupted `make signoff` in a clean clone
+  (runs part-17 and top-24).
 - Flat timing of both routed levels in both modes at slow and fast, with the interface's budgets against the
-  forwarded clocks; the partition's views against flat timing at all four placements; flat clock insertion
-  and skew at slow and fast; utilization; the scan shift of every chain; and the four-state reset simulation
-  (run top-23).
+  forwarded clocks; the partition's views against flat timing at all four placements; the partition's tree
+  alone; the four-state reset simulation; the scan shift of the partition's chains (run top-24).
 - The top's hand-off Liberty times the sample, stream and ready interfaces against the forwarded clocks,
   checked in a consuming OpenSTA session against flat timing, and the hand-off carries the SPEF that sign-off
   extracted.
@@ -99,7 +96,15 @@ it. CI (`.ci/run`, with an empty HOME) passed; see Use.
 
 ## Open
 
-- The offset field is compared exactly only where the tracker is off; 62 packets of eight runs lie 1 to 7
+- Flat clock insertion at slow reaches 5.126 ns (top-24) at the top register
+  `u_core_regs.u_access_req_sync.stage1`, 26 ps over the 5.1 ns limit; the ECO's balance estimated 5.055 ns
+  for the latest sink. The routed partition's utilization is 56.37% (part-17) against 56%, after the repairs
+  placed 43,319 cells. Both must be mended in the layout and the sign-off run again before release 1.4 is
+  signed off.
+- The full-load run, the routed top's scan shift of all ten chains and the hand-off of top-24 had not ended
+  when the figures were taken, and `make budgets` was not run on part-17 and top-24, so the integration notes'
+  port budget tables, tree and hand-off figures are those of release 1.3 (part-16 and top-23).
+- The offset field is compared exactly only where the tracker is off; 64 packets of eight runs lie 1 to 7
   units outside the model's listed values, within the 64 units that remain the bound there.
 - The testbench drives the sample and APB inputs from tasks with nonblocking assignments after the clock
   edge, which Verilator (`--timing`) applies at that same edge. The design therefore takes each input one
@@ -113,12 +118,25 @@ it. CI (`.ci/run`, with an empty HOME) passed; see Use.
   are tested through APB at the top, not as writes of partition registers 4 and 5 on the down bus. The
   partition's coding-hold run catches a missing hold with about four periods of margin, and the noisy
   decoder run catches a one-unit cost error through one byte of one packet, with its seed chosen for that.
+- The nominal-rate run with packets ending together (`test=contention`, case aligned) carries 802.15.4
+  packets only, with all ends in the same sample, and checks `smp_ready` up to the last sample. LE Coded
+  packets ending together at the nominal rate (S=8 and S=2, equal and unequal lengths) kept `smp_ready` high
+  in a probe, but did so on the earlier RTL too, so they were not added to the bench, whose time they would
+  raise by 4 to 8 s. The lookup runs (`test=table` case lookup, partition case part_lookup) rely on their
+  built-in timing to make the bad-CI request wait, the top's run sees a wrong address only as a miss, and
+  the partition's run fails the same way with its responses spread over 1 to 6 cycles as with a fixed delay.
+- The beat FIFO pause holds the intake only when a slot held within its packet reaches stage a within four
+  samples of its next step, or a symbol still waits at the 48th sample. That this leaves no step meeting a
+  paused traceback from a second slot rests on each slot's steps being at least eight samples apart; the
+  RTL's assertions (a step issued while one waits, a beat FIFO overrun, a symbol overrun) check it in every
+  run, and no formal proof was made.
+- The top's bench runs take 42 to 49 s together on this machine under load, over the 40 s that sign-off
+  asks for; sign-off notes it, and gate-level simulation and mutants take longer.
 - With a slot's samples in consecutive periods, a new `f_slot` reaches the derotator up to three samples
   (hypothesis) or four (block 1's estimate) after its decision, which the interface gives as a range.
-- `make release` was not run for release 1.3, and its partition run would miss the control mutant bar: the
-  top's bench alone catches 13 of 20 (65%), since the intake and coding holds are reached only by the
-  partition's own bench. The hand-off and `make budgets`' tables were not rewritten from part-16 and top-23
-  unless the integration notes say so.
+- `make release` was not run for release 1.4, and its partition run would miss the control mutant bar: the
+  top's bench alone catches 12 of 20 (60%), since the intake and coding holds are reached only by the
+  partition's own bench.
 - The hand-off's interface arcs are measured from flat timing, so the consuming session checks their form
   and currency rather than an independent characterization. The scan ports, `test_mode` and the unread
   `s_apb_paddr[1:0]` have no arc (the shift mode is timed on the netlist and SPEF with its own constraints),
@@ -154,9 +172,10 @@ kit, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy
 | `make model-check` | the reference model against the packets the generator sent |
 | `make cases` | regenerates tests/cases from the generator |
 
-From a clean clone of commit fe26771 (release 1.3's code, testbench and model) with an empty HOME, `.ci/run`
-took 15 min 53 s and exited 0 on this machine, beside the running `make signoff`. Later commits change only
-documents, run records, runs/signoff.csv and the README's picture.
+From a clean clone of commit 14d4b8d (release 1.4's code, testbench and model) with an empty HOME, `.ci/run`
+exited 0 on this machine in 20 min 25 s, run at the lowest priority beside the running `make signoff` on 12
+cores; the landed CI of release 1.3 took 13 min on its own. Later commits change only documents, run records,
+runs/signoff.csv and the README's picture.
 
 The documents are in doc/: the specification, the interface (ports, buses, registers), the design review and
 the integration notes.
