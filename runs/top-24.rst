@@ -74,7 +74,11 @@ Project checks
    * - reset-X, scan shift of the partition's two chains
      - pass
    * - full load, scan shift of all ten chains on the routed top
-     - running when this record was written
+     - pass; full load: 14 drops for want of a free page, 0 the rule forbids, 10 packets delivered and
+       matched; every chain as in its chain report
+
+The command ended at 18:07 (2 h 28 min), with every sign-off run at exit 0 but the base runs, which fail by
+design, and the two checks above at exit 2.
 
 The second round's balance estimated 5.055 ns for the latest sink at slow, and flat timing on the extracted
 routes puts a top register 71 ps later. The partition placed 787 more cells than part-16 (43,319), which takes its

@@ -27,11 +27,11 @@ CI. The flows and constraints are those of release 1.3, and every ECO stage stil
 commit 14d4b8d, with the locked limits beside it and an empty build folder, from 15:39 (runs part-17 and
 top-24). **SIGNOFF PASS** for `demod_part` (29 checks) and for `demod_top` (30), and flat timing, the views
 against flat timing, the partition's tree alone, the four-state reset simulation and the scan shift of the
-partition's chains passed. Two project checks fail by small margins. Flat clock insertion at slow reaches
+partition's chains and of all ten chains on the routed top and the full-load run passed. The command ended at
+18:07 with two project checks failing by small margins. Flat clock insertion at slow reaches
 5.126 ns at `u_core_regs.u_access_req_sync.stage1`, 26 ps over the 5.1 ns limit, and the routed partition's
-utilization is 56.37% against 56%, since the repairs placed 787 more cells than in part-16. The full-load run
-and the routed top's ten-chain scan shift were still running when these figures were taken, and the hand-off
-was being built from the same clone. `make release` was not run. Every figure below comes from the run named
+utilization is 56.37% against 56%, since the repairs placed 787 more cells than in part-16. The hand-off was
+still being built from the same clone when these figures were taken. `make release` was not run. Every figure below comes from the run named
 beside it, and later commits change only documents and run records.
 
 | Target | Specification | Measured | Run |
@@ -41,7 +41,7 @@ beside it, and later commits change only documents and run records.
 | offset estimate against the model | one of the model's listed values, within 64 units where the tracker's feedback leaves them open | exact in `test=acquisition` and `test=decisions`; listed values in the other runs except 64 packets of eight runs, 1 to 7 units outside and within 64 units of the model's, printed in each bench log | top-24 |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 16 of 20, partition 27 of 30 and 15 of 20 (60% in control logic by the top's bench alone, which a release counts) | part-17, top-24 |
 | coverage, lines and branches | 90% | top 98.2% and 97.9%, partition 98.2% and 98.6% | part-17, top-24 |
-| packet buffer at full load | drops only as the drop rule demands | 32 of 32 pages at the peak, 14 drops as the rule demands, 0 it forbids, 10 packets delivered and matched (release 1.3; running on top-24 when these figures were taken) | top-23 (`make check-load`) |
+| packet buffer at full load | drops only as the drop rule demands | 32 of 32 pages at the peak, 14 drops as the rule demands, 0 it forbids, 10 packets delivered and matched | top-24 (`make check-load`) |
 | estimate to correction, lookup | 8 and 10 cycles | held by the RTL's assertions in every run | testbench `test=contention` |
 | partition size | about 18,000 cells | 36,050 at synthesis, 43,319 placed | part-17 |
 | top's own size | about 12,000 cells | 15,195 at synthesis, 21,164 placed after the ECO | top-24 |
@@ -51,7 +51,7 @@ beside it, and later commits change only documents and run records.
 | top timing, all corners and modes | no setup or hold miss | sign-off setup +0.155 ns, hold +0.065 ns; flat setup +0.061 ns, hold +0.046 ns, forwarded clocks' budgets met (hold +0.091 ns at the sample inputs and setup +0.334 ns at the stream ready, the least) | top-24 |
 | partition views against flat timing | latency within 0.05 ns, arrival and required within 0.10 ns, at every placement | passed at every placement at slow and fast (check-views) | top-24 |
 | partition port budgets | each group's slack at every placement | positive setup and hold slack for every group at every placement in release 1.3's layout (tables in the integration notes); not measured on part-17 and top-24 | part-16, top-23 (`make budgets`) |
-| scan chains | 10, at most 2,000 flip-flops each | top's own 1,482 and 1,468, partition's 1,989 and 1,989; the partition's two shift on the routed partition (part-17); all ten shifted on the routed top in top-23, not yet in top-24 | part-17, top-23 |
+| scan chains | 10, at most 2,000 flip-flops each | top's own 1,482 and 1,468, partition's 1,989 and 1,989; all ten shift on the routed top, every bit as in the chain reports | part-17, top-24 |
 | clock insertion, flat | at most 5.1 ns | 4.603 to 5.126 ns at slow (**miss**, top registers 4.900 to 5.126 ns) | top-24 |
 | clock skew, flat | at most 0.8 ns | 0.523 ns at slow | top-24 |
 | static IR drop | 1.5% in each level | partition 0.074%; top 0.165% (with each partition at 38.14 mW, estimate) | part-17, top-24 |
@@ -86,7 +86,7 @@ beside it, and later commits change only documents and run records.
   (runs part-17 and top-24).
 - Flat timing of both routed levels in both modes at slow and fast, with the interface's budgets against the
   forwarded clocks; the partition's views against flat timing at all four placements; the partition's tree
-  alone; the four-state reset simulation; the scan shift of the partition's chains (run top-24).
+  alone; the four-state reset simulation; the scan shift of every chain; the full-load run (run top-24).
 - The top's hand-off Liberty times the sample, stream and ready interfaces against the forwarded clocks,
   checked in a consuming OpenSTA session against flat timing, and the hand-off carries the SPEF that sign-off
   extracted.
@@ -101,8 +101,7 @@ beside it, and later commits change only documents and run records.
   for the latest sink. The routed partition's utilization is 56.37% (part-17) against 56%, after the repairs
   placed 43,319 cells. Both must be mended in the layout and the sign-off run again before release 1.4 is
   signed off.
-- The full-load run, the routed top's scan shift of all ten chains and the hand-off of top-24 had not ended
-  when the figures were taken, and `make budgets` was not run on part-17 and top-24, so the integration notes'
+- The hand-off of top-24 had not ended when the figures were taken, and `make budgets` was not run on part-17 and top-24, so the integration notes'
   port budget tables, tree and hand-off figures are those of release 1.3 (part-16 and top-23).
 - The offset field is compared exactly only where the tracker is off; 64 packets of eight runs lie 1 to 7
   units outside the model's listed values, within the 64 units that remain the bound there.
