@@ -30,7 +30,7 @@ against flat timing, the partition's tree alone, the four-state reset simulation
 partition's chains and of all ten chains on the routed top and the full-load run passed. The command ended at
 18:07 with two project checks failing by small margins. Flat clock insertion at slow reaches
 5.126 ns at `u_core_regs.u_access_req_sync.stage1`, 26 ps over the 5.1 ns limit, and the routed partition's
-utilization is 56.37% against 56%, since the repairs placed 787 more cells than in part-16. The hand-off was
+utilization is 56.37% against 56%, with 787 more cells placed than in part-16. The hand-off was
 still being built from the same clone when these figures were taken. `make release` was not run. Every figure below comes from the run named
 beside it, and later commits change only documents and run records.
 
@@ -99,7 +99,7 @@ beside it, and later commits change only documents and run records.
 - Flat clock insertion at slow reaches 5.126 ns (top-24) at the top register
   `u_core_regs.u_access_req_sync.stage1`, 26 ps over the 5.1 ns limit; the ECO's balance estimated 5.055 ns
   for the latest sink. The routed partition's utilization is 56.37% (part-17) against 56%, after the repairs
-  placed 43,319 cells. Both must be mended in the layout and the sign-off run again before release 1.4 is
+  placed 43,319 cells (787 more than part-16). Both must be mended in the layout and the sign-off run again before release 1.4 is
   signed off.
 - The hand-off of top-24 had not ended when the figures were taken, and `make budgets` was not run on part-17 and top-24, so the integration notes'
   port budget tables, tree and hand-off figures are those of release 1.3 (part-16 and top-23).
