@@ -59,6 +59,9 @@ export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(PART_DIR)/post_resize.tcl
+# ties share a cell within squares of this side (flow/part/post_resize.tcl); in run part-17 one tie cell for
+# each constant input took 11,380 um2, 1.0% of the free area
+export PART_TIE_SQUARE = 40
 # Sign-off reads the routed partition about 0.3 ns slower than the flow (its slow corner takes the extraction
 # rules' capacitance times 1.12) and hold at the memories' inputs 0.13 ns worse at the fast corner (run
 # part-06), so the repairs aim that far beyond zero, and keep slew and load that far inside the limits.

@@ -82,8 +82,12 @@ TOP_ECO_SPEF ?= $(SIGNOFF_OUT)/demod_top-base/parasitics
 TOP_ECO2_SPEF ?= $(SIGNOFF_OUT)/demod_top-eco/parasitics
 TOP_ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/top/, eco.tcl eco_util.tcl eco_clock.tcl eco_forwarded.tcl eco_route.tcl) \
 	$(PROJECT_DIR)/scripts/forwarded_budgets.tcl $(PROJECT_DIR)/scripts/view_latency.tcl
+# The tree session aims the latest sink at ECO_CLOCK_TARGET. In run top-24 its new delay cells, once placed,
+# took the latest sink 0.093 ns past the estimate it balanced on and the routes another 0.071 ns, so that a
+# target of 4.95 ns gave 5.126 ns in flat timing against the limit of 5.1 ns. On top-24's first round, a
+# target of 4.80 ns gives 4.905 ns after placement and 4.85 ns gives 4.936 ns.
 TOP_ECO_ARGS = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_ESTIMATE_HOLD_MARGIN=0.2 \
-	ECO_FORWARD_HOLD_MARGIN=0.15 ECO_LOAD_BUFFER=sg13g2_buf_4 ECO_ROW_REACH=20 ECO_CLOCK_TARGET=4.95 \
+	ECO_FORWARD_HOLD_MARGIN=0.15 ECO_LOAD_BUFFER=sg13g2_buf_4 ECO_ROW_REACH=20 ECO_CLOCK_TARGET=4.80 \
 	ECO_MACRO_CAP_FRACTION=0.95
 
 # call: $(eval $(call top_eco_rules,VARIANT,DATABASE,SPEF)) gives the rules that repair DATABASE against
