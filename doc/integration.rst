@@ -9,13 +9,12 @@ GDS, the LEF abstract, Liberty for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V
 and the SDC of each mode, and the PLL's LEF, Liberty and behavioural model. ``make handoff`` builds them, and
 Hand-off views below gives how the top's Liberty and SPEF are meant to be read.
 
-Release 1.4 (runs part-17 and top-24) changes the partition's RTL and is not yet signed off: both levels give
-SIGNOFF PASS, but flat clock insertion at slow (5.126 ns against 5.1) and the partition's utilization (56.37%
-against 56%) miss their limits. Unless a figure names run part-17 or top-24, it comes from release 1.3's layout
-(runs part-16 and top-23), and the hand-off figures from release 1.2 (run release-04). The weaknesses that remain are listed under Known
-misses and weaknesses. Figures that rest on an abstract view are marked as estimates. The ports and registers
-are specified in Gemmiform-DEMOD interface, and the floorplan and power plan are derived in Gemmiform-DEMOD
-specification.
+Release 1.4 is signed off (runs part-18 and top-25): both levels give SIGNOFF PASS, and every project check
+passes. The figures come from those runs unless a figure names another, and the hand-off figures from
+``make handoff`` on the same databases (manifest run top-25). The weaknesses that remain are listed under
+Known misses and weaknesses. Figures that rest on an abstract view are marked as estimates. The ports and
+registers are specified in Gemmiform-DEMOD interface, and the floorplan and power plan are derived in
+Gemmiform-DEMOD specification.
 
 Floorplan and pins
 ------------------
@@ -141,11 +140,11 @@ those straps. The PLL's view gives the analog supply a draw of 4 mA.
      - Power (mW)
      - Run
    * - one partition
-     - 37.83
-     - part-16
+     - 38.14
+     - part-18
    * - the whole block, each partition counted at the figure of its run (estimate)
-     - 186.3
-     - top-23
+     - 187.2
+     - top-25
 
 Clocks
 ------
@@ -205,7 +204,7 @@ and ``stream_clk`` reached its port at 6.201 ns. The ECO therefore places delay 
 output ports (96 cells ahead of 38 ports in the first ECO round of run top-16), and every forwarded port
 meets its budget and hold.
 
-.. list-table:: Forwarded clocks, flat (run top-23)
+.. list-table:: Forwarded clocks, flat (run top-25)
    :header-rows: 1
 
    * - Ports
@@ -218,36 +217,39 @@ meets its budget and hold.
    * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``
      - ``sample_clk``
      - 3.3
-     - +2.348
-     - +0.460
-     - +3.816
-     - +0.133
+     - +2.241
+     - +0.833
+     - +3.813
+     - +0.236
    * - ``smp_ready``
      - ``sample_clk``
      - 3.3
-     - +2.835
-     - +0.726
-     - +4.021
-     - +0.219
+     - +3.114
+     - +0.536
+     - +4.127
+     - +0.149
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
      - ``stream_clk``
      - 4.2
-     - +1.741
-     - +0.691
-     - +3.001
-     - +0.235
+     - +1.863
+     - +0.524
+     - +3.058
+     - +0.148
    * - ``m_axis_tready``
      - ``stream_clk``
      - 4.2
-     - +1.314
-     - +0.615
-     - +2.861
-     - +0.191
+     - +0.549
+     - +0.751
+     - +2.538
+     - +0.272
 
 The clock tree from ``u_pll/CLKOUT`` to every core register, the partitions' included, must have at most
 5.1 ns of insertion delay and 0.8 ns of skew, measured flat with both levels' routed netlists and parasitics.
-Run top-23 meets both. The tree stage and the global route balance the tree on estimates, and the first two rounds of the top's ECO
-balance the routed tree again on sign-off's extraction at slow_1p08V_125C, to a latest sink of 4.95 ns.
+Run top-25 meets both. The tree stage and the global route balance the tree on estimates, and the first two
+rounds of the top's ECO balance the routed tree again on sign-off's extraction at slow_1p08V_125C, to a latest
+sink of 4.80 ns. Their new delay cells are timed on estimates, and placing them and routing their nets takes the
+latest sink later (by 0.101 ns in top-25's second round, to 4.908 ns flat), which the 0.30 ns between the target
+and the limit absorbs.
 The ECO's repair of slew, capacitance and fanout leaves the nets of the clock network to the tree: the timer
 counts fanout as the sum of the loads' ``fanout_load``, which put two tree nets at 32 and 11 against 8 in run top-21 while
 sign-off counts their 7 and 6 pins, and a buffer placed there outside the balance took the address lookup's
@@ -262,30 +264,30 @@ registers to 5.641 ns in run top-20.
      - Limit
      - Run
    * - insertion from ``u_pll/CLKOUT``
-     - 4.543 to 5.060 ns
-     - 2.039 to 2.356 ns
+     - 4.367 to 4.908 ns
+     - 1.955 to 2.274 ns
      - 5.1 ns
-     - top-23
+     - top-25
    * - skew
-     - 0.517 ns
-     - 0.317 ns
+     - 0.540 ns
+     - 0.319 ns
      - 0.8 ns
-     - top-23
+     - top-25
    * - top's registers
-     - 4.860 to 5.052 ns
-     - 2.137 to 2.222 ns
+     - 4.619 to 4.804 ns
+     - 2.018 to 2.100 ns
      -
-     - top-23
+     - top-25
    * - top's memories
-     - 4.984 to 5.025 ns
-     - 2.174 to 2.210 ns
+     - 4.623 to 4.724 ns
+     - 2.023 to 2.057 ns
      -
-     - top-23
+     - top-25
    * - partitions' registers
-     - 4.543 to 5.060 ns
-     - 2.039 to 2.356 ns
+     - 4.367 to 4.908 ns
+     - 1.955 to 2.274 ns
      -
-     - top-23
+     - top-25
 
 Budgets
 -------
@@ -484,192 +486,192 @@ the databases and ``BUDGETS_PART_RUN`` and ``BUDGETS_TOP_RUN`` their runs. The t
 that it cannot find, on a missing database, view or session, on a port without slack that is not listed as not
 timed, and on a port so listed that has slack. It runs its twelve sessions four at a time, which took 5 min
 15 s on the databases of runs part-10 and top-16 (20 min 45 s one after another). The tables below were
-written four sessions at a time on the databases of runs part-16 and top-23.
+written four sessions at a time on the databases of runs part-18 and top-25.
 
 .. port budgets begin
 
-.. Written by make budgets (scripts/port_budgets.tcl) from the databases of runs part-16 and top-23.
+.. Written by make budgets (scripts/port_budgets.tcl) from the databases of runs part-18 and top-25.
    Edit the script, not the tables.
 
 .. csv-table:: Functional mode, slow_1p08V_125C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-16)", "Alone, hold (part-16)", "On views, setup (top-23)", "On views, hold (top-23)", "Flat, setup (top-23)", "Flat, hold (top-23)"
-   "sample bus", "``u_part0``", +1.575, +0.663, +4.771, +1.270, +4.746, +1.295
-   "sample bus", "``u_part1``", +1.575, +0.663, +4.868, +1.298, +4.848, +1.320
-   "sample bus", "``u_part2``", +1.575, +0.663, +4.483, +1.731, +4.472, +1.742
-   "sample bus", "``u_part3``", +1.575, +0.663, +4.519, +1.693, +4.515, +1.696
-   "sample credit", "``u_part0``", +1.779, +1.046, +6.025, +0.803, +6.065, +0.770
-   "sample credit", "``u_part1``", +1.779, +1.046, +6.158, +0.671, +6.190, +0.646
-   "sample credit", "``u_part2``", +1.779, +1.046, +5.891, +0.896, +5.858, +0.937
-   "sample credit", "``u_part3``", +1.779, +1.046, +5.866, +0.923, +5.827, +0.967
-   "correction", "``u_part0``", +1.027, +0.993, +4.361, +1.628, +4.338, +1.655
-   "correction", "``u_part1``", +1.027, +0.993, +4.325, +1.835, +4.306, +1.858
-   "correction", "``u_part2``", +1.027, +0.993, +3.653, +2.152, +3.648, +2.157
-   "correction", "``u_part3``", +1.027, +0.993, +3.681, +2.116, +3.684, +2.113
-   "up bus", "``u_part0``", +2.111, +0.473, +5.608, +0.306, +5.674, +0.253
-   "up bus", "``u_part1``", +2.111, +0.473, +5.847, +0.606, +5.907, +0.555
-   "up bus", "``u_part2``", +2.111, +0.473, +5.119, +0.540, +5.148, +0.521
-   "up bus", "``u_part3``", +2.111, +0.473, +5.073, +0.580, +5.095, +0.559
-   "up credit", "``u_part0``", +1.484, +0.953, +4.725, +1.998, +4.703, +2.027
-   "up credit", "``u_part1``", +1.484, +0.953, +5.449, +1.425, +5.428, +1.448
-   "up credit", "``u_part2``", +1.484, +0.953, +4.913, +1.886, +4.905, +1.896
-   "up credit", "``u_part3``", +1.484, +0.953, +3.583, +3.118, +3.572, +3.129
-   "down bus", "``u_part0``", +1.089, +0.658, +3.962, +1.387, +3.938, +1.415
-   "down bus", "``u_part1``", +1.089, +0.658, +4.098, +1.433, +4.063, +1.459
-   "down bus", "``u_part2``", +1.089, +0.658, +3.881, +1.782, +3.862, +1.789
-   "down bus", "``u_part3``", +1.089, +0.658, +3.916, +1.744, +3.905, +1.742
-   "reset", "``u_part0``", +0.787, not timed, +0.512, not timed, +0.491, +4.431
-   "reset", "``u_part1``", +0.787, not timed, +1.895, not timed, +1.875, +3.202
-   "reset", "``u_part2``", +0.787, not timed, +2.099, not timed, +2.095, +2.984
-   "reset", "``u_part3``", +0.787, not timed, +2.138, not timed, +2.144, +2.935
-   "scan in", "``u_part0``", +0.288, +0.437, not timed, not timed, not timed, not timed
-   "scan in", "``u_part1``", +0.288, +0.437, not timed, not timed, not timed, not timed
-   "scan in", "``u_part2``", +0.288, +0.437, not timed, not timed, not timed, not timed
-   "scan in", "``u_part3``", +0.288, +0.437, not timed, not timed, not timed, not timed
-   "scan out", "``u_part0``", +1.977, +0.635, not timed, +5.332, not timed, +5.280
-   "scan out", "``u_part1``", +1.977, +0.635, not timed, +5.224, not timed, +5.178
-   "scan out", "``u_part2``", +1.977, +0.635, not timed, +5.692, not timed, +5.665
-   "scan out", "``u_part3``", +1.977, +0.635, not timed, +6.529, not timed, +6.505
-   "identity", "``u_part0``", +1.418, +0.821, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +1.418, +0.821, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +1.418, +0.821, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +1.418, +0.821, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-18)", "Alone, hold (part-18)", "On views, setup (top-25)", "On views, hold (top-25)", "Flat, setup (top-25)", "Flat, hold (top-25)"
+   "sample bus", "``u_part0``", +1.461, +0.585, +4.768, +1.036, +4.739, +1.066
+   "sample bus", "``u_part1``", +1.461, +0.585, +5.027, +0.959, +5.003, +0.986
+   "sample bus", "``u_part2``", +1.461, +0.585, +4.328, +1.585, +4.327, +1.585
+   "sample bus", "``u_part3``", +1.461, +0.585, +4.413, +1.496, +4.410, +1.499
+   "sample credit", "``u_part0``", +2.062, +0.816, +6.412, +0.526, +6.463, +0.483
+   "sample credit", "``u_part1``", +2.062, +0.816, +6.117, +0.790, +6.163, +0.751
+   "sample credit", "``u_part2``", +2.062, +0.816, +5.900, +0.971, +5.915, +0.960
+   "sample credit", "``u_part3``", +2.062, +0.816, +5.227, +1.569, +5.243, +1.558
+   "correction", "``u_part0``", +1.207, +0.472, +4.495, +1.125, +4.468, +1.155
+   "correction", "``u_part1``", +1.207, +0.472, +4.763, +0.935, +4.736, +0.961
+   "correction", "``u_part2``", +1.207, +0.472, +4.588, +1.524, +4.582, +1.524
+   "correction", "``u_part3``", +1.207, +0.472, +4.678, +1.431, +4.670, +1.433
+   "up bus", "``u_part0``", +1.667, +0.561, +5.849, +0.527, +5.922, +0.467
+   "up bus", "``u_part1``", +1.667, +0.561, +5.776, +0.410, +5.836, +0.354
+   "up bus", "``u_part2``", +1.667, +0.561, +4.856, +0.813, +4.870, +0.810
+   "up bus", "``u_part3``", +1.667, +0.561, +4.212, +0.855, +4.231, +0.841
+   "up credit", "``u_part0``", +1.435, +0.980, +4.682, +2.092, +4.654, +2.124
+   "up credit", "``u_part1``", +1.435, +0.980, +5.543, +1.331, +5.516, +1.358
+   "up credit", "``u_part2``", +1.435, +0.980, +4.903, +1.931, +4.903, +1.932
+   "up credit", "``u_part3``", +1.435, +0.980, +3.835, +2.878, +3.821, +2.888
+   "down bus", "``u_part0``", +1.434, +0.616, +4.704, +1.323, +4.677, +1.353
+   "down bus", "``u_part1``", +1.434, +0.616, +4.930, +1.086, +4.903, +1.115
+   "down bus", "``u_part2``", +1.434, +0.616, +4.550, +1.652, +4.547, +1.652
+   "down bus", "``u_part3``", +1.434, +0.616, +4.631, +1.558, +4.627, +1.559
+   "reset", "``u_part0``", +0.284, not timed, +0.497, not timed, +0.472, +4.334
+   "reset", "``u_part1``", +0.284, not timed, +1.490, not timed, +1.468, +3.401
+   "reset", "``u_part2``", +0.284, not timed, +1.406, not timed, +1.411, +3.466
+   "reset", "``u_part3``", +0.284, not timed, +1.499, not timed, +1.502, +3.366
+   "scan in", "``u_part0``", +0.303, +0.537, not timed, not timed, not timed, not timed
+   "scan in", "``u_part1``", +0.303, +0.537, not timed, not timed, not timed, not timed
+   "scan in", "``u_part2``", +0.303, +0.537, not timed, not timed, not timed, not timed
+   "scan in", "``u_part3``", +0.303, +0.537, not timed, not timed, not timed, not timed
+   "scan out", "``u_part0``", +1.863, +0.834, not timed, +5.293, not timed, +5.243
+   "scan out", "``u_part1``", +1.863, +0.834, not timed, +5.407, not timed, +5.357
+   "scan out", "``u_part2``", +1.863, +0.834, not timed, +5.704, not timed, +5.670
+   "scan out", "``u_part3``", +1.863, +0.834, not timed, +6.474, not timed, +6.444
+   "identity", "``u_part0``", +1.804, +0.609, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +1.804, +0.609, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +1.804, +0.609, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +1.804, +0.609, not timed, not timed, not timed, not timed
 
 .. csv-table:: Functional mode, fast_1p32V_m40C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-16)", "Alone, hold (part-16)", "On views, setup (top-23)", "On views, hold (top-23)", "Flat, setup (top-23)", "Flat, hold (top-23)"
-   "sample bus", "``u_part0``", +2.473, +0.242, +6.842, +0.412, +6.833, +0.422
-   "sample bus", "``u_part1``", +2.473, +0.242, +6.873, +0.427, +6.869, +0.432
-   "sample bus", "``u_part2``", +2.473, +0.242, +6.778, +0.539, +6.765, +0.550
-   "sample bus", "``u_part3``", +2.473, +0.242, +6.757, +0.562, +6.750, +0.566
-   "sample credit", "``u_part0``", +2.607, +0.348, +7.248, +0.273, +7.261, +0.263
-   "sample credit", "``u_part1``", +2.607, +0.348, +7.314, +0.208, +7.319, +0.206
-   "sample credit", "``u_part2``", +2.607, +0.348, +7.046, +0.449, +7.013, +0.484
-   "sample credit", "``u_part3``", +2.607, +0.348, +7.079, +0.420, +7.041, +0.459
-   "correction", "``u_part0``", +2.305, +0.342, +6.607, +0.546, +6.598, +0.555
-   "correction", "``u_part1``", +2.305, +0.342, +6.682, +0.577, +6.678, +0.581
-   "correction", "``u_part2``", +2.305, +0.342, +6.532, +0.649, +6.523, +0.661
-   "correction", "``u_part3``", +2.305, +0.342, +6.505, +0.675, +6.502, +0.681
-   "up bus", "``u_part0``", +2.719, +0.158, +7.059, +0.105, +7.084, +0.086
-   "up bus", "``u_part1``", +2.719, +0.158, +7.153, +0.242, +7.174, +0.225
-   "up bus", "``u_part2``", +2.719, +0.158, +6.711, +0.310, +6.709, +0.309
-   "up bus", "``u_part3``", +2.719, +0.158, +6.663, +0.285, +6.656, +0.275
-   "up credit", "``u_part0``", +2.452, +0.328, +6.863, +0.627, +6.852, +0.637
-   "up credit", "``u_part1``", +2.452, +0.328, +7.081, +0.457, +7.076, +0.461
-   "up credit", "``u_part2``", +2.452, +0.328, +6.963, +0.536, +6.953, +0.547
-   "up credit", "``u_part3``", +2.452, +0.328, +6.147, +1.266, +6.135, +1.276
-   "down bus", "``u_part0``", +2.328, +0.243, +6.606, +0.449, +6.597, +0.457
-   "down bus", "``u_part1``", +2.328, +0.243, +6.702, +0.476, +6.697, +0.480
-   "down bus", "``u_part2``", +2.328, +0.243, +6.454, +0.515, +6.436, +0.525
-   "down bus", "``u_part3``", +2.328, +0.243, +6.432, +0.540, +6.420, +0.543
-   "reset", "``u_part0``", +2.328, not timed, +5.311, not timed, +5.302, +1.458
-   "reset", "``u_part1``", +2.328, not timed, +5.800, not timed, +5.796, +1.020
-   "reset", "``u_part2``", +2.328, not timed, +5.920, not timed, +5.911, +0.889
-   "reset", "``u_part3``", +2.328, not timed, +5.900, not timed, +5.897, +0.905
-   "scan in", "``u_part0``", +1.880, +0.177, not timed, not timed, not timed, not timed
-   "scan in", "``u_part1``", +1.880, +0.177, not timed, not timed, not timed, not timed
-   "scan in", "``u_part2``", +1.880, +0.177, not timed, not timed, not timed, not timed
-   "scan in", "``u_part3``", +1.880, +0.177, not timed, not timed, not timed, not timed
-   "scan out", "``u_part0``", +2.662, +0.228, not timed, +2.310, not timed, +2.292
-   "scan out", "``u_part1``", +2.662, +0.228, not timed, +2.263, not timed, +2.247
-   "scan out", "``u_part2``", +2.662, +0.228, not timed, +2.590, not timed, +2.582
-   "scan out", "``u_part3``", +2.662, +0.228, not timed, +2.896, not timed, +2.889
-   "identity", "``u_part0``", +2.432, +0.290, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +2.432, +0.290, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +2.432, +0.290, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +2.432, +0.290, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-18)", "Alone, hold (part-18)", "On views, setup (top-25)", "On views, hold (top-25)", "Flat, setup (top-25)", "Flat, hold (top-25)"
+   "sample bus", "``u_part0``", +2.450, +0.209, +6.905, +0.324, +6.894, +0.337
+   "sample bus", "``u_part1``", +2.450, +0.209, +6.825, +0.263, +6.815, +0.274
+   "sample bus", "``u_part2``", +2.450, +0.209, +6.637, +0.503, +6.635, +0.507
+   "sample bus", "``u_part3``", +2.450, +0.209, +6.671, +0.470, +6.670, +0.472
+   "sample credit", "``u_part0``", +2.701, +0.275, +7.378, +0.189, +7.400, +0.169
+   "sample credit", "``u_part1``", +2.701, +0.275, +7.241, +0.314, +7.259, +0.298
+   "sample credit", "``u_part2``", +2.701, +0.275, +7.053, +0.480, +7.059, +0.476
+   "sample credit", "``u_part3``", +2.701, +0.275, +6.737, +0.764, +6.741, +0.762
+   "correction", "``u_part0``", +2.366, +0.110, +6.716, +0.334, +6.704, +0.349
+   "correction", "``u_part1``", +2.366, +0.110, +6.884, +0.235, +6.875, +0.245
+   "correction", "``u_part2``", +2.366, +0.110, +6.707, +0.410, +6.705, +0.412
+   "correction", "``u_part3``", +2.366, +0.110, +6.745, +0.371, +6.744, +0.370
+   "up bus", "``u_part0``", +2.512, +0.194, +7.127, +0.186, +7.158, +0.159
+   "up bus", "``u_part1``", +2.512, +0.194, +7.091, +0.179, +7.115, +0.156
+   "up bus", "``u_part2``", +2.512, +0.194, +6.569, +0.389, +6.556, +0.406
+   "up bus", "``u_part3``", +2.512, +0.194, +6.293, +0.393, +6.274, +0.411
+   "up credit", "``u_part0``", +2.438, +0.335, +6.843, +0.670, +6.828, +0.685
+   "up credit", "``u_part1``", +2.438, +0.335, +7.145, +0.393, +7.136, +0.404
+   "up credit", "``u_part2``", +2.438, +0.335, +6.891, +0.626, +6.890, +0.627
+   "up credit", "``u_part3``", +2.438, +0.335, +6.210, +1.194, +6.200, +1.200
+   "down bus", "``u_part0``", +2.441, +0.217, +6.849, +0.407, +6.837, +0.421
+   "down bus", "``u_part1``", +2.441, +0.217, +6.959, +0.302, +6.949, +0.312
+   "down bus", "``u_part2``", +2.441, +0.217, +6.730, +0.508, +6.728, +0.510
+   "down bus", "``u_part3``", +2.441, +0.217, +6.761, +0.471, +6.761, +0.471
+   "reset", "``u_part0``", +2.182, not timed, +5.402, not timed, +5.392, +1.339
+   "reset", "``u_part1``", +2.182, not timed, +5.778, not timed, +5.771, +0.981
+   "reset", "``u_part2``", +2.182, not timed, +5.733, not timed, +5.733, +1.009
+   "reset", "``u_part3``", +2.182, not timed, +5.773, not timed, +5.774, +0.965
+   "scan in", "``u_part0``", +1.934, +0.144, not timed, not timed, not timed, not timed
+   "scan in", "``u_part1``", +1.934, +0.144, not timed, not timed, not timed, not timed
+   "scan in", "``u_part2``", +1.934, +0.144, not timed, not timed, not timed, not timed
+   "scan in", "``u_part3``", +1.934, +0.144, not timed, not timed, not timed, not timed
+   "scan out", "``u_part0``", +2.630, +0.302, not timed, +2.277, not timed, +2.262
+   "scan out", "``u_part1``", +2.630, +0.302, not timed, +2.337, not timed, +2.321
+   "scan out", "``u_part2``", +2.630, +0.302, not timed, +2.487, not timed, +2.478
+   "scan out", "``u_part3``", +2.630, +0.302, not timed, +2.840, not timed, +2.834
+   "identity", "``u_part0``", +2.566, +0.215, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +2.566, +0.215, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +2.566, +0.215, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +2.566, +0.215, not timed, not timed, not timed, not timed
 
 .. csv-table:: Shift mode, slow_1p08V_125C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-16)", "Alone, hold (part-16)", "On views, setup (top-23)", "On views, hold (top-23)", "Flat, setup (top-23)", "Flat, hold (top-23)"
-   "sample bus", "``u_part0``", +14.242, +0.663, +36.438, +1.270, +36.413, +1.295
-   "sample bus", "``u_part1``", +14.242, +0.663, +36.535, +1.298, +36.514, +1.320
-   "sample bus", "``u_part2``", +14.242, +0.663, +36.150, +1.731, +36.139, +1.742
-   "sample bus", "``u_part3``", +14.242, +0.663, +36.186, +1.693, +36.182, +1.696
-   "sample credit", "``u_part0``", +14.446, +1.046, +37.692, +0.803, +37.732, +0.770
-   "sample credit", "``u_part1``", +14.446, +1.046, +37.825, +0.671, +37.857, +0.646
-   "sample credit", "``u_part2``", +14.446, +1.046, +37.558, +0.896, +37.525, +0.937
-   "sample credit", "``u_part3``", +14.446, +1.046, +37.533, +0.923, +37.494, +0.967
-   "correction", "``u_part0``", +13.694, +0.993, +36.028, +1.628, +36.005, +1.655
-   "correction", "``u_part1``", +13.694, +0.993, +35.992, +1.835, +35.973, +1.858
-   "correction", "``u_part2``", +13.694, +0.993, +35.320, +2.151, +35.315, +2.157
-   "correction", "``u_part3``", +13.694, +0.993, +35.348, +2.116, +35.351, +2.113
-   "up bus", "``u_part0``", +14.778, +0.473, +37.275, +0.306, +37.341, +0.253
-   "up bus", "``u_part1``", +14.778, +0.473, +37.514, +0.606, +37.574, +0.555
-   "up bus", "``u_part2``", +14.778, +0.473, +36.786, +0.540, +36.815, +0.521
-   "up bus", "``u_part3``", +14.778, +0.473, +36.740, +0.580, +36.762, +0.559
-   "up credit", "``u_part0``", +14.151, +0.953, +36.392, +1.998, +36.370, +2.027
-   "up credit", "``u_part1``", +14.151, +0.953, +37.116, +1.425, +37.095, +1.448
-   "up credit", "``u_part2``", +14.151, +0.953, +36.581, +1.886, +36.572, +1.896
-   "up credit", "``u_part3``", +14.151, +0.953, +35.250, +3.118, +35.239, +3.129
-   "down bus", "``u_part0``", +13.756, +0.658, +35.629, +1.387, +35.605, +1.415
-   "down bus", "``u_part1``", +13.756, +0.658, +35.765, +1.433, +35.730, +1.459
-   "down bus", "``u_part2``", +13.756, +0.658, +35.548, +1.782, +35.529, +1.788
-   "down bus", "``u_part3``", +13.756, +0.658, +35.583, +1.744, +35.572, +1.742
-   "reset", "``u_part0``", +13.454, not timed, +4.708, not timed, +3.073, not timed
-   "reset", "``u_part1``", +13.454, not timed, +6.208, not timed, +4.567, not timed
-   "reset", "``u_part2``", +13.454, not timed, +6.546, not timed, +4.754, not timed
-   "reset", "``u_part3``", +13.454, not timed, +6.520, not timed, +4.758, not timed
-   "scan in", "``u_part0``", +12.955, +0.437, +23.514, +1.024, +23.686, +0.875
-   "scan in", "``u_part1``", +12.955, +0.437, +22.585, +1.097, +22.761, +0.944
-   "scan in", "``u_part2``", +12.955, +0.437, +25.129, +1.423, +25.318, +1.253
-   "scan in", "``u_part3``", +12.955, +0.437, +25.158, +1.368, +25.356, +1.192
-   "scan out", "``u_part0``", +14.643, +0.635, +28.385, +0.809, +28.265, +0.932
-   "scan out", "``u_part1``", +14.643, +0.635, +28.555, +0.702, +28.432, +0.829
-   "scan out", "``u_part2``", +14.643, +0.635, +27.222, +1.169, +27.064, +1.316
-   "scan out", "``u_part3``", +14.643, +0.635, +26.716, +2.007, +26.548, +2.157
-   "identity", "``u_part0``", +14.085, +0.821, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +14.085, +0.821, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +14.085, +0.821, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +14.085, +0.821, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-18)", "Alone, hold (part-18)", "On views, setup (top-25)", "On views, hold (top-25)", "Flat, setup (top-25)", "Flat, hold (top-25)"
+   "sample bus", "``u_part0``", +14.128, +0.585, +36.434, +1.036, +36.406, +1.065
+   "sample bus", "``u_part1``", +14.128, +0.585, +36.694, +0.959, +36.670, +0.986
+   "sample bus", "``u_part2``", +14.128, +0.585, +35.995, +1.585, +35.993, +1.585
+   "sample bus", "``u_part3``", +14.128, +0.585, +36.080, +1.496, +36.077, +1.499
+   "sample credit", "``u_part0``", +14.729, +0.816, +38.079, +0.526, +38.130, +0.483
+   "sample credit", "``u_part1``", +14.729, +0.816, +37.784, +0.790, +37.830, +0.751
+   "sample credit", "``u_part2``", +14.729, +0.816, +37.567, +0.971, +37.582, +0.960
+   "sample credit", "``u_part3``", +14.729, +0.816, +36.894, +1.569, +36.910, +1.558
+   "correction", "``u_part0``", +13.873, +0.472, +36.162, +1.125, +36.135, +1.155
+   "correction", "``u_part1``", +13.873, +0.472, +36.430, +0.935, +36.403, +0.961
+   "correction", "``u_part2``", +13.873, +0.472, +36.255, +1.524, +36.248, +1.524
+   "correction", "``u_part3``", +13.873, +0.472, +36.345, +1.431, +36.337, +1.432
+   "up bus", "``u_part0``", +14.334, +0.561, +37.517, +0.527, +37.589, +0.467
+   "up bus", "``u_part1``", +14.334, +0.561, +37.443, +0.410, +37.503, +0.354
+   "up bus", "``u_part2``", +14.334, +0.561, +36.523, +0.813, +36.537, +0.810
+   "up bus", "``u_part3``", +14.334, +0.561, +35.879, +0.855, +35.898, +0.841
+   "up credit", "``u_part0``", +14.102, +0.980, +36.349, +2.092, +36.321, +2.124
+   "up credit", "``u_part1``", +14.102, +0.980, +37.210, +1.331, +37.183, +1.358
+   "up credit", "``u_part2``", +14.102, +0.980, +36.570, +1.931, +36.570, +1.932
+   "up credit", "``u_part3``", +14.102, +0.980, +35.502, +2.878, +35.488, +2.888
+   "down bus", "``u_part0``", +14.101, +0.616, +36.371, +1.323, +36.344, +1.353
+   "down bus", "``u_part1``", +14.101, +0.616, +36.597, +1.086, +36.570, +1.115
+   "down bus", "``u_part2``", +14.101, +0.616, +36.217, +1.652, +36.214, +1.652
+   "down bus", "``u_part3``", +14.101, +0.616, +36.298, +1.558, +36.294, +1.559
+   "reset", "``u_part0``", +12.951, not timed, +5.467, not timed, +3.764, not timed
+   "reset", "``u_part1``", +12.951, not timed, +6.309, not timed, +4.603, not timed
+   "reset", "``u_part2``", +12.951, not timed, +6.425, not timed, +4.610, not timed
+   "reset", "``u_part3``", +12.951, not timed, +6.416, not timed, +4.615, not timed
+   "scan in", "``u_part0``", +12.970, +0.537, +23.021, +0.888, +23.132, +0.800
+   "scan in", "``u_part1``", +12.970, +0.537, +23.297, +0.966, +23.407, +0.871
+   "scan in", "``u_part2``", +12.970, +0.537, +24.724, +1.143, +24.863, +1.024
+   "scan in", "``u_part3``", +12.970, +0.537, +24.814, +0.944, +24.951, +0.826
+   "scan out", "``u_part0``", +14.530, +0.834, +28.360, +0.947, +28.301, +1.018
+   "scan out", "``u_part1``", +14.530, +0.834, +28.232, +1.061, +28.170, +1.132
+   "scan out", "``u_part2``", +14.530, +0.834, +27.897, +1.358, +27.772, +1.445
+   "scan out", "``u_part3``", +14.530, +0.834, +26.656, +2.128, +26.542, +2.219
+   "identity", "``u_part0``", +14.470, +0.609, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +14.470, +0.609, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +14.470, +0.609, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +14.470, +0.609, not timed, not timed, not timed, not timed
 
 .. csv-table:: Shift mode, fast_1p32V_m40C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-16)", "Alone, hold (part-16)", "On views, setup (top-23)", "On views, hold (top-23)", "Flat, setup (top-23)", "Flat, hold (top-23)"
-   "sample bus", "``u_part0``", +15.139, +0.242, +38.509, +0.412, +38.500, +0.422
-   "sample bus", "``u_part1``", +15.139, +0.242, +38.540, +0.427, +38.536, +0.432
-   "sample bus", "``u_part2``", +15.139, +0.242, +38.445, +0.539, +38.432, +0.550
-   "sample bus", "``u_part3``", +15.139, +0.242, +38.424, +0.562, +38.417, +0.566
-   "sample credit", "``u_part0``", +15.274, +0.348, +38.915, +0.273, +38.928, +0.263
-   "sample credit", "``u_part1``", +15.274, +0.348, +38.981, +0.208, +38.986, +0.206
-   "sample credit", "``u_part2``", +15.274, +0.348, +38.713, +0.449, +38.680, +0.484
-   "sample credit", "``u_part3``", +15.274, +0.348, +38.746, +0.420, +38.708, +0.459
-   "correction", "``u_part0``", +14.972, +0.342, +38.274, +0.546, +38.265, +0.555
-   "correction", "``u_part1``", +14.972, +0.342, +38.349, +0.577, +38.345, +0.581
-   "correction", "``u_part2``", +14.972, +0.342, +38.199, +0.649, +38.190, +0.661
-   "correction", "``u_part3``", +14.972, +0.342, +38.172, +0.675, +38.169, +0.681
-   "up bus", "``u_part0``", +15.386, +0.158, +38.726, +0.105, +38.751, +0.085
-   "up bus", "``u_part1``", +15.386, +0.158, +38.820, +0.242, +38.841, +0.225
-   "up bus", "``u_part2``", +15.386, +0.158, +38.378, +0.310, +38.376, +0.309
-   "up bus", "``u_part3``", +15.386, +0.158, +38.330, +0.285, +38.323, +0.275
-   "up credit", "``u_part0``", +15.119, +0.328, +38.530, +0.627, +38.519, +0.637
-   "up credit", "``u_part1``", +15.119, +0.328, +38.748, +0.457, +38.743, +0.461
-   "up credit", "``u_part2``", +15.119, +0.328, +38.630, +0.536, +38.620, +0.547
-   "up credit", "``u_part3``", +15.119, +0.328, +37.815, +1.266, +37.802, +1.276
-   "down bus", "``u_part0``", +14.995, +0.243, +38.273, +0.449, +38.264, +0.457
-   "down bus", "``u_part1``", +14.995, +0.243, +38.369, +0.476, +38.364, +0.480
-   "down bus", "``u_part2``", +14.995, +0.243, +38.121, +0.515, +38.103, +0.525
-   "down bus", "``u_part3``", +14.995, +0.243, +38.099, +0.540, +38.087, +0.543
-   "reset", "``u_part0``", +14.995, not timed, +8.159, not timed, +7.419, not timed
-   "reset", "``u_part1``", +14.995, not timed, +8.701, not timed, +7.960, not timed
-   "reset", "``u_part2``", +14.995, not timed, +8.767, not timed, +7.942, not timed
-   "reset", "``u_part3``", +14.995, not timed, +8.748, not timed, +7.944, not timed
-   "scan in", "``u_part0``", +14.546, +0.177, +27.348, +0.272, +27.334, +0.284
-   "scan in", "``u_part1``", +14.546, +0.177, +26.964, +0.311, +26.952, +0.321
-   "scan in", "``u_part2``", +14.546, +0.177, +27.944, +0.412, +27.930, +0.425
-   "scan in", "``u_part3``", +14.546, +0.177, +27.918, +0.367, +27.909, +0.376
-   "scan out", "``u_part0``", +15.329, +0.228, +29.188, +0.331, +29.221, +0.306
-   "scan out", "``u_part1``", +15.329, +0.228, +29.261, +0.283, +29.290, +0.261
-   "scan out", "``u_part2``", +15.329, +0.228, +28.515, +0.611, +28.529, +0.596
-   "scan out", "``u_part3``", +15.329, +0.228, +28.316, +0.916, +28.326, +0.904
-   "identity", "``u_part0``", +15.098, +0.290, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +15.098, +0.290, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +15.098, +0.290, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +15.098, +0.290, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-18)", "Alone, hold (part-18)", "On views, setup (top-25)", "On views, hold (top-25)", "Flat, setup (top-25)", "Flat, hold (top-25)"
+   "sample bus", "``u_part0``", +15.116, +0.209, +38.572, +0.324, +38.561, +0.337
+   "sample bus", "``u_part1``", +15.116, +0.209, +38.492, +0.263, +38.482, +0.274
+   "sample bus", "``u_part2``", +15.116, +0.209, +38.304, +0.503, +38.302, +0.507
+   "sample bus", "``u_part3``", +15.116, +0.209, +38.338, +0.470, +38.337, +0.472
+   "sample credit", "``u_part0``", +15.368, +0.275, +39.045, +0.189, +39.067, +0.169
+   "sample credit", "``u_part1``", +15.368, +0.275, +38.908, +0.314, +38.926, +0.298
+   "sample credit", "``u_part2``", +15.368, +0.275, +38.720, +0.480, +38.726, +0.476
+   "sample credit", "``u_part3``", +15.368, +0.275, +38.404, +0.764, +38.408, +0.761
+   "correction", "``u_part0``", +15.033, +0.110, +38.383, +0.334, +38.371, +0.349
+   "correction", "``u_part1``", +15.033, +0.110, +38.551, +0.235, +38.542, +0.245
+   "correction", "``u_part2``", +15.033, +0.110, +38.374, +0.410, +38.371, +0.412
+   "correction", "``u_part3``", +15.033, +0.110, +38.412, +0.371, +38.411, +0.370
+   "up bus", "``u_part0``", +15.179, +0.194, +38.794, +0.186, +38.825, +0.159
+   "up bus", "``u_part1``", +15.179, +0.194, +38.758, +0.179, +38.782, +0.156
+   "up bus", "``u_part2``", +15.179, +0.194, +38.236, +0.389, +38.223, +0.406
+   "up bus", "``u_part3``", +15.179, +0.194, +37.960, +0.393, +37.941, +0.411
+   "up credit", "``u_part0``", +15.105, +0.335, +38.510, +0.670, +38.495, +0.685
+   "up credit", "``u_part1``", +15.105, +0.335, +38.812, +0.393, +38.803, +0.404
+   "up credit", "``u_part2``", +15.105, +0.335, +38.558, +0.626, +38.557, +0.627
+   "up credit", "``u_part3``", +15.105, +0.335, +37.877, +1.194, +37.867, +1.200
+   "down bus", "``u_part0``", +15.107, +0.217, +38.516, +0.407, +38.504, +0.421
+   "down bus", "``u_part1``", +15.107, +0.217, +38.626, +0.302, +38.616, +0.312
+   "down bus", "``u_part2``", +15.107, +0.217, +38.397, +0.508, +38.395, +0.510
+   "down bus", "``u_part3``", +15.107, +0.217, +38.428, +0.471, +38.428, +0.471
+   "reset", "``u_part0``", +14.848, not timed, +8.500, not timed, +7.715, not timed
+   "reset", "``u_part1``", +14.848, not timed, +8.801, not timed, +8.015, not timed
+   "reset", "``u_part2``", +14.848, not timed, +8.783, not timed, +7.946, not timed
+   "reset", "``u_part3``", +14.848, not timed, +8.780, not timed, +7.950, not timed
+   "scan in", "``u_part0``", +14.601, +0.144, +27.249, +0.205, +27.217, +0.239
+   "scan in", "``u_part1``", +14.601, +0.144, +27.339, +0.252, +27.309, +0.278
+   "scan in", "``u_part2``", +14.601, +0.144, +27.823, +0.252, +27.800, +0.274
+   "scan in", "``u_part3``", +14.601, +0.144, +27.860, +0.155, +27.839, +0.176
+   "scan out", "``u_part0``", +15.297, +0.302, +29.197, +0.377, +29.251, +0.342
+   "scan out", "``u_part1``", +15.297, +0.302, +29.128, +0.437, +29.178, +0.401
+   "scan out", "``u_part2``", +15.297, +0.302, +28.874, +0.587, +28.873, +0.558
+   "scan out", "``u_part3``", +15.297, +0.302, +28.334, +0.940, +28.340, +0.914
+   "identity", "``u_part0``", +15.232, +0.215, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +15.232, +0.215, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +15.232, +0.215, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +15.232, +0.215, not timed, not timed, not timed, not timed
 
 .. csv-table:: Ports that are not timed
    :header-rows: 1
@@ -694,38 +696,38 @@ written four sessions at a time on the databases of runs part-16 and top-23.
      - Failing endpoints
      - Run
    * - partition's sign-off, every mode and corner
-     - +0.147
+     - +0.073
+     - +0.104
+     - none
+     - part-18
+   * - top's sign-off, every mode and corner (partition by its views, estimate at its pins)
+     - +0.204 (functional, slow)
+     - +0.052 (shift, fast)
+     - none
+     - top-25
+   * - flat, functional, slow
+     - +0.073
+     - +0.240
+     - none
+     - top-25
+   * - flat, functional, fast
+     - +2.649
+     - +0.056
+     - none
+     - top-25
+   * - flat, shift, slow
+     - +3.764
+     - +0.189
+     - none
+     - top-25
+   * - flat, shift, fast
+     - +7.716
      - +0.052
      - none
-     - part-16
-   * - top's sign-off, every mode and corner (partition by its views, estimate at its pins)
-     - +0.218 (functional, slow)
-     - +0.074 (shift, fast)
-     - none
-     - top-23
-   * - flat, functional, slow
-     - +0.121
-     - +0.200
-     - none
-     - top-23
-   * - flat, functional, fast
-     - +2.889
-     - +0.030
-     - none
-     - top-23
-   * - flat, shift, slow
-     - +3.073
-     - +0.153
-     - none
-     - top-23
-   * - flat, shift, fast
-     - +7.419
-     - +0.030
-     - none
-     - top-23
+     - top-25
 
 Flat timing reads the top's and the partitions' routed netlists with each level's extracted parasitics and the
-PLL's views, one corner a session, and found no unconstrained endpoint in run top-23.
+PLL's views, one corner a session, and found no unconstrained endpoint in run top-25.
 
 Clock latency of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -747,30 +749,30 @@ the ECO's router did not keep whole otherwise (runs/top-17). The project's check
      - Transition, top-16 (ns)
      - Transition, top-18 (ns)
      - Latency late and early, top-16 (ns)
-     - Latency late and early, top-23 (ns)
+     - Latency late and early, top-25 (ns)
    * - ``u_part0``
      - 0.086
      - 0.082
      - +0.086, +0.094
-     - +0.020, +0.024
+     - +0.024, +0.027
    * - ``u_part1``
      - 0.088
      - 0.094
      - +0.081, +0.091
-     - +0.016, +0.020
+     - +0.020, +0.023
    * - ``u_part2``
      - 0.456
      - 0.495
      - -0.054, -0.053
-     - +0.002, +0.004
+     - -0.007, -0.002
    * - ``u_part3``
      - 0.215
      - 0.350
      - +0.019, +0.024
-     - -0.008, -0.004
+     - -0.005, -0.001
 
-The partition clock tree, timed alone from its ``clk`` pin, has 1.872 to 2.260 ns of insertion delay and
-0.387 ns of skew at slow_1p08V_125C, and 0.818 to 0.994 ns and 0.176 ns at fast_1p32V_m40C (run part-16).
+The partition clock tree, timed alone from its ``clk`` pin, has 1.991 to 2.324 ns of insertion delay and
+0.333 ns of skew at slow_1p08V_125C, and 0.862 to 1.019 ns and 0.157 ns at fast_1p32V_m40C (run part-18).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -789,36 +791,36 @@ The limit of 3% of 1.2 V per rail is split between the levels as derived in Gemm
    * - VDD
      - partition
      - 1.5%
-     - 0.070%
-     - part-16
+     - 0.057%
+     - part-18
    * - VSS
      - partition
      - 1.5%
-     - 0.052%
-     - part-16
+     - 0.054%
+     - part-18
    * - VDD
      - top (estimate)
      - 1.5%
-     - 0.164%
-     - top-23
+     - 0.165%
+     - top-25
    * - VSS
      - top (estimate)
      - 1.5%
-     - 0.147%
-     - top-23
+     - 0.148%
+     - top-25
    * - VDDA
      - top (estimate)
      - 1.5%
      - 0.148%
-     - top-23
+     - top-25
    * - VSSA
      - top (estimate)
      - 1.5%
      - 0.139%
-     - top-23
+     - top-25
 
 The top's figures count each partition at its pins at the power of its run (see Supplies). The partition's
-figures come from its sign-off in run part-16.
+figures come from its sign-off in run part-18.
 
 Resets
 ------
@@ -876,18 +878,18 @@ its port at slow_1p08V_125C in sign-off, and the PLL's bypass arc takes 0.406 to
      - ``u_part0`` to ``u_part3``, two chains each
      - 1,989 and 1,989 in each partition
      - none
-     - part-16, top-23
+     - part-18, top-25
    * - 8, 9
      - the top
      - 1,482 and 1,468
      - two on each chain
-     - top-23
+     - top-25
 
 A full load takes 1,989 shift cycles, 79.56 us at 25 MHz. A lockup latch (``sg13g2_dllrq_1``, open on the low
 phase) is placed wherever a chain changes clock tree, between the core and reference trees on chain 8 and
 between the core and APB trees on chain 9 (run top-16). The reference and APB trees are aligned to the core
 tree's mean arrival in shift, which brought the port registers' skew in shift from 4.570 ns (run top-08) to
-0.325 ns (run top-16). In run top-23 the scan shift simulation shifted the partition's two chains alone, and
+0.325 ns (run top-16). In run top-25 the scan shift simulation shifted the partition's two chains alone, and
 then all ten chains of the routed top with the routed partition in its four places, each at the length of its
 chain report. Every bit matched on all ten chains.
 
@@ -992,8 +994,8 @@ slow_1p08V_125C and fast_1p32V_m40C and holds each group's worst slack to flat t
 check-timing``) within 0.10 ns, the limit of the partition's views check on arrival and required times.
 It fails when flat timing is older than either level's database, and when a port of the block without an
 arc is not in the list above. Flat timing has no typical corner, so the arcs at typ_1p20V_25C, which are
-written the same way, are not compared. On the databases of runs part-14 and top-21 the check gave the
-following, against flat timing of run top-21 (run release-04).
+written the same way, are not compared. On the databases of runs part-18 and top-25 the check gave the
+following, against flat timing of run top-25.
 
 .. list-table:: Wrapper on the hand-off Liberty against flat timing (ns)
    :header-rows: 1
@@ -1004,32 +1006,32 @@ following, against flat timing of run top-21 (run release-04).
      - Setup, fast
      - Hold, fast
    * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``
-     - +2.345 (flat +2.345)
-     - +0.566 (flat +0.566)
-     - +3.831 (flat +3.831)
-     - +0.175 (flat +0.174)
+     - +2.241 (flat +2.241)
+     - +0.833 (flat +0.833)
+     - +3.813 (flat +3.813)
+     - +0.236 (flat +0.236)
    * - ``smp_ready``
-     - +2.953 (flat +2.953)
-     - +0.636 (flat +0.636)
-     - +4.049 (flat +4.049)
-     - +0.201 (flat +0.201)
+     - +3.114 (flat +3.114)
+     - +0.536 (flat +0.536)
+     - +4.127 (flat +4.127)
+     - +0.149 (flat +0.149)
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
-     - +1.786 (flat +1.786)
-     - +0.738 (flat +0.738)
-     - +3.025 (flat +3.025)
-     - +0.285 (flat +0.285)
+     - +1.863 (flat +1.863)
+     - +0.524 (flat +0.524)
+     - +3.058 (flat +3.058)
+     - +0.148 (flat +0.148)
    * - ``m_axis_tready``
-     - +0.191 (flat +0.191)
-     - +1.291 (flat +1.291)
-     - +2.411 (flat +2.411)
-     - +0.468 (flat +0.468)
+     - +0.549 (flat +0.549)
+     - +0.751 (flat +0.751)
+     - +2.538 (flat +2.538)
+     - +0.272 (flat +0.272)
 
 The agreement follows from the arcs being taken from flat timing under the same derates, so the check
 guards the model's form (pin directions, arcs from output pins, late and early files, loads and
 transitions) and its currency against the databases, not an independent characterization. With the
 stream data 0.2 ns later in the late file (tests/cases/handoff_late_stream_output.tcl, ``make
 check-case-handoff-sta``) it fails at ``stream_outputs`` setup. In the wrapper ``stream_reset_n`` has
-+5.916 ns at slow and +7.265 ns at fast against one period from ``stream_clk``, which flat timing does not
++6.127 ns at slow and +7.331 ns at fast against one period from ``stream_clk``, which flat timing does not
 time in this form.
 
 The scan ports have no arc, because a Liberty cell holds one set of arcs and OpenSTA has no command that
@@ -1070,7 +1072,7 @@ every SRAM. The memories have no -40 C view, so their -55 C view stands in at th
 Known misses and weaknesses
 ---------------------------
 
-Run top-23 meets setup and hold in every mode and corner at sign-off and flat, meets the flat clock
+Run top-25 meets setup and hold in every mode and corner at sign-off and flat, meets the flat clock
 insertion and skew, and its views agree with flat timing at every placement. It passes DRC, LVS and IR drop.
 The items below remain, each with its state.
 
@@ -1083,7 +1085,7 @@ The items below remain, each with its state.
      - Cause and state
    * - hold delay cell on a channel net
      - ``u_part3/up_credit``'s net, 1,660 um through the channels, saw 2.53 ns of transition at slow; not
-       measured again in top-23
+       measured again since
      - top-18, top-21
      - The top's hold repair drives the net with a delay cell. It passes sign-off, whose slew limit applies
        at the partition's pin as a macro input's, and the views' grid now reaches 3.0 ns at slow, so the view
@@ -1091,14 +1093,15 @@ The items below remain, each with its state.
        transition and was not tried.
    * - fanout of two tree nets in the timer
      - ``clkbuf_6_17_0_clk_core_regs`` and ``clkbuf_6_19_0_clk_core_regs`` at 32 and 11 against 8 by the sum of
-       their loads' ``fanout_load`` in top-21; sign-off counted 7 and 6 pins against 8 and passed. In top-23
-       no clock network pin is over the limit.
-     - top-21, top-23
+       their loads' ``fanout_load`` in top-21; sign-off counted 7 and 6 pins against 8 and passed. In top-25
+       the timer finds ``clkbuf_6_56_0_clk_core_regs/X`` over the limit in the second and third ECO rounds,
+       and sign-off counts its 5 pins against 8.
+     - top-21, top-25
      - The ECO leaves the clock network to the tree (FLW-1147), because a buffer there delays part of the
        tree outside any balance (run top-20).
    * - top's Liberty in the hand-off
      - 23 signal ports without an arc (``scan_in``, ``scan_out``, ``test_mode``, ``s_apb_paddr[1:0]``)
-     - release-04
+     - release-04, top-25
      - The shift mode is timed on the netlist and SPEF with its own constraints (see Hand-off views). The
        release-02 hand-off, written before the interface's arcs, left 86 ports without an arc.
    * - full buffer load

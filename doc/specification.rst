@@ -394,10 +394,14 @@ run part-07 and take 54.88% in run part-08.
    * - standard cells after the tree (part-08)
      -
      - 633,496 (54.88%)
+   * - standard cells routed, constant inputs sharing tie cells (part-18)
+     -
+     - 641,846 (55.60%)
 
 Utilization is the standard-cell area (without fill, decap and taps) over the core area less the macro
 footprints and halos, measured by the project scripts ``make part-check`` (at placement) and
-``make check-utilization`` (on the routed levels).
+``make check-utilization`` (on the routed levels). Constant inputs share their tie cells within squares of 40 um, up to the
+Liberty's default fanout of 8 a tie, which in part-18 leaves 355 ties for 1,577 constant inputs.
 
 Signals use Metal1 to Metal5. The grid uses Metal5 stripes over the SRAMs, which cross their Metal4 supply pins, a second grid of Metal5
 stripes over the core (2.0 um wide, 37.8 um pitch, set between the rows' rails because Metal5 runs parallel to

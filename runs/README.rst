@@ -511,6 +511,26 @@ their figures at the partition pins are estimates too.
      - 0
      - 365,723 (34.85%)
      - `top-24`_
+   * - part-18
+     - partition
+     - release 1.4's closing sign-off run, clean clone of fadcd73, uninterrupted: SIGNOFF PASS (29), ties shared, routed utilization within its limit
+     - +0.073
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 641,846 (55.60%)
+     - `part-18`_
+   * - top-25
+     - top
+     - same run on part-18, ECO clock target 4.80 ns: SIGNOFF PASS (30), every project check passes, flat clock insertion 4.908 ns
+     - +0.204
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 365,337 (34.81%)
+     - `top-25`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
@@ -554,3 +574,5 @@ their figures at the partition pins are estimates too.
 .. _top-23: top-23.rst
 .. _part-17: part-17.rst
 .. _top-24: top-24.rst
+.. _part-18: part-18.rst
+.. _top-25: top-25.rst
