@@ -133,15 +133,16 @@ records.
 - The top's bench runs took 42.8 s together in top-25 (46.6 s in top-24) on this machine under load, over
   the 40 s that sign-off asks for; sign-off notes it, and gate-level simulation and mutants take longer.
 - The partition's hold repair after the tree keeps its worst endpoint at `u_surv/u_macro/B_ADDR[4]`, 0.108
-  ns inside its margin, for about 1,100 iterations while it adds delay cells elsewhere (from 0.6% to 2.5% of
-  the area), and part-18 holds 1,468 hold delay cells after global routing. Whether fewer would meet the same
-  margin was not tried.
+  ns short of its margin, for about 1,100 iterations while it adds delay cells elsewhere (the area it adds
+  grows from 0.6% to 2.5%), and part-18's routed database holds 1,468 delay cells (23,972 um2). Whether fewer
+  would meet the same margin was not tried.
 - The top's ECO tree session times its new delay cells on estimates: in top-25 their placement took the
   latest sink 0.062 ns past the session's figure and the routes 0.039 ns further (0.093 and 0.071 ns in
   top-24). The 4.80 ns target leaves 0.30 ns to the limit for this, and top-25's latest sink is 0.192 ns
   inside it.
 - Global routing's estimate of the partition reads -0.119 ns of setup slack in part-18 after its repair,
-  where sign-off of the routed database reads +0.071 ns; the partition's ECO stands ready for a real miss.
+  where sign-off of the routed database reads +0.071 ns; the cause of the gap was not traced, and the
+  partition's ECO, which repairs against sign-off's extraction, found nothing to repair.
 - With a slot's samples in consecutive periods, a new `f_slot` reaches the derotator up to three samples
   (hypothesis) or four (block 1's estimate) after its decision, which the interface gives as a range.
 - `make release` was not run for release 1.4, and its partition run would miss the control mutant bar: the
