@@ -185,7 +185,8 @@ kit, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy
 
 From a clean clone of commit fadcd73 (release 1.4's code, testbench and model) with an empty HOME, `.ci/run`
 exited 0 on this machine in 21 min 22 s, run at the lowest priority beside the running `make signoff` on 12
-cores; CI's own run of commit 430341d took 14 min 36 s. Later commits change only documents, run records,
+cores, and from a clean clone of commit cfb388f (the same code with the documents of the closing run) in
+15 min 6 s on its own. Later commits change only documents, run records,
 runs/signoff.csv (written by `make signoff` in the same clone) and the README's picture.
 
 The documents are in doc/: the specification, the interface (ports, buses, registers), the design review and
