@@ -127,7 +127,7 @@ uses these feed points.
    * - VSSA
      - TopMetal2, west
      - 1
-     - y = 285.36
+     - y = 287.36
 
 VDDA and VSSA of the PLL leave its north edge on TopMetal1 and each run on a separate TopMetal2 strap to a feed
 point on the west edge. They must never be tied to the digital grid, which is blocked over the PLL, its ring and

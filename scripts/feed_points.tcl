@@ -58,7 +58,19 @@ foreach {name points} $sources {
   }
   append table "sources.$name = \[\n[join $lines \n]\n\]\n"
 }
+# The [power] table ends where the next table begins, less the blank and comment lines that lead into it,
+# which are kept with the tables after it.
+set next [string first "\n\[" $text [expr {$start + 1}]]
+set after ""
+if {$next >= 0} {
+  set lines [split [string range $text [expr {$start + 1}] $next] \n]
+  set keep [llength $lines]
+  while {$keep > 0 && [regexp {^\s*(#.*)?$} [lindex $lines [expr {$keep - 1}]]]} {
+    incr keep -1
+  }
+  set after "[join [lrange $lines $keep end] \n][string range $text [expr {$next + 1}] end]"
+}
 set channel [open $::env(FEEDS_TOML) w]
-puts -nonewline $channel "[string range $text 0 $start]$table"
+puts -nonewline $channel "[string range $text 0 $start]$table$after"
 close $channel
 puts "feed points of [dict keys $sources] written to $::env(FEEDS_TOML)"

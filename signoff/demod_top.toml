@@ -151,7 +151,7 @@ sources.VDDA = [
   ["TopMetal2", 1.00, 275.36],
 ]
 sources.VSSA = [
-  ["TopMetal2", 1.00, 285.36],
+  ["TopMetal2", 1.00, 287.36],
 ]
 
 # scan

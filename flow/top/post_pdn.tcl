@@ -13,7 +13,8 @@ foreach obstruction [$block getObstructions] {
 # analog feed
 # VDDA and VSSA each leave the PLL's north edge on TopMetal1, cross the ring and turn west on a
 # TopMetal2 strap of their own to a feed point on the west edge. The straps stay inside the ring, so the
-# digital grid keeps clear of them.
+# digital grid keeps clear of them. Their centres lie 12 um apart, so the 6 um straps keep the 5 um that
+# the kit asks beside a TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR).
 set strap_width 6.0
 set cut 0.9
 set cut_space 1.06
@@ -34,7 +35,7 @@ foreach i {0 1 2} {
 set pll [find_macro demod_pll *u_pll]
 lassign [die_box] die_x0
 lassign [inst_box $pll] pll_x0 pll_y0 pll_x1 pll_y1
-foreach {name offset} {VDDA 10.0 VSSA 20.0} {
+foreach {name offset} {VDDA 10.0 VSSA 22.0} {
   set net [$block findNet $name]
   set pin [[$pll findITerm $name] getBBox]
   set pin_x0 [$pin xMin]

@@ -66,7 +66,31 @@ foreach index {0 1 2 3} {
     }
   }
 }
-utl::info FLW 981 "$::diodes antenna diodes at the partitions' pins and the gates they drive"
+set partition_diodes $::diodes
+
+# antenna diodes at the memories' inputs
+# The memories' views carry no metal area of their own wires, which take up to two fifths of the limit,
+# so a diode goes just outside the memory's edge beside each input that no tie cell drives.
+set diode_block [ord::get_db_block]
+foreach inst [$diode_block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [driven_by_tie $net]} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+      set y [expr {[$box yMin] - $diode_height}]
+    } else {
+      set y [$box yMax]
+    }
+    add_diode $net $x $y
+  }
+}
+utl::info FLW 981 "$partition_diodes antenna diodes at the partitions' pins and the gates they drive,\
+  [expr {$::diodes - $partition_diodes}] at the memories' inputs"
 
 global_connect
 set_placement_padding -global \
