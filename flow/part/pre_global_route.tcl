@@ -35,12 +35,74 @@ proc driven_by_tie {net} {
   return 0
 }
 
-set port_diodes 0
+# The diode at a port takes the site in the edge row nearest its pin and is fixed there, so that the
+# router joins it to the pin's own Metal2 stub. Left to the legalizer, diodes landed up to 33 um away, and
+# the router joined some only on Metal4 or Metal5, which leaves a top wire on Metal3 with the gate alone.
+proc edge_row {x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x && $x < [$box xMax]} {
+      return $row
+    }
+  }
+  return NULL
+}
+
+proc site_free {x0 y0 x1 y1} {
+  foreach box $::fixed_boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$box_x0 < $x1 && $x0 < $box_x1 && $box_y0 < $y1 && $y0 < $box_y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set ::fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+  set box [$inst getBBox]
+  lappend ::fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set diode_width [$::diode_master getWidth]
+set pinned 0
+set port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK}} continue
   set pin [$bterm getBBox]
-  add_diode $net [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMin] port
+  lappend port_nets [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMin] $net]
+}
+foreach entry [lsort -integer -index 0 $port_nets] {
+  lassign $entry pin_x pin_y net
+  set row [edge_row $pin_x $pin_y]
+  set placed 0
+  if {$row ne "NULL"} {
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_box [$row getBBox]
+    set base [expr {$origin_x + round(double($pin_x - $diode_width / 2 - $origin_x) / $site) * $site}]
+    for {set step 0} {$step <= 60} {incr step} {
+      set x [expr {$base + ($step % 2 ? ($step + 1) / 2 : -$step / 2) * $site}]
+      if {$x < [$row_box xMin] || $x + $diode_width > [$row_box xMax]} continue
+      if {![site_free $x $origin_y [expr {$x + $diode_width}] [expr {$origin_y + $diode_height}]]} continue
+      add_diode $net $x $origin_y port
+      set diode [$block findInst "port_antenna_[expr {$::diodes - 1}]"]
+      $diode setOrient [$row getOrient]
+      $diode setPlacementStatus FIRM
+      lappend ::fixed_boxes [list $x $origin_y [expr {$x + $diode_width}] [expr {$origin_y + $diode_height}]]
+      set placed 1
+      incr pinned
+      break
+    }
+  }
+  if {!$placed} {
+    add_diode $net $pin_x $pin_y port
+  }
+}
+utl::info FLW 1161 "$pinned of [llength $port_nets] port diodes fixed in the edge row at their pins"
+foreach entry $port_nets {
+  set net [lindex $entry 2]
   foreach load [$net getITerms] {
     set inst [$load getInst]
     if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [string match *_antenna_* [$inst getName]]} continue
