@@ -9,9 +9,9 @@ GDS, the LEF abstract, Liberty for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V
 and the SDC of each mode, and the PLL's LEF, Liberty and behavioural model. ``make handoff`` builds them, and
 Hand-off views below gives how the top's Liberty and SPEF are meant to be read.
 
-Release 1.4 is signed off (runs part-18 and top-25): both levels give SIGNOFF PASS, and every project check
+Release 1.5 is signed off (runs part-19 and top-26): both levels give SIGNOFF PASS, and every project check
 passes. The figures come from those runs unless a figure names another, and the hand-off figures from
-``make handoff`` on the same databases (manifest run top-25). The weaknesses that remain are listed under
+``make handoff`` on the same databases (manifest run top-26). The weaknesses that remain are listed under
 Known misses and weaknesses. Figures that rest on an abstract view are marked as estimates. The ports and
 registers are specified in Gemmiform-DEMOD interface, and the floorplan and power plan are derived in
 Gemmiform-DEMOD specification.
@@ -80,6 +80,14 @@ the DMA and the APB master on the east edge.
      - in the east column, from 220 um above the bottom of the partitions' array
      - y = 606.06 to 674.94
 
+The partition's abstract and the memories' views carry no antenna areas, so a router that reads them counts
+no gate behind a partition input and no metal of a memory's own pins. Each partition therefore carries an
+antenna diode beside each input pin, beside each gate that an input drives and beside each memory input that
+no tie cell drives, and the top places one beside each gate that a partition output drives and beside each
+of its memories' inputs. A wire that is added at chip level to a partition input meets a diode inside the
+partition only where the partition's router joined that diode to the pin below the wire's layer, which the
+flow does not control (see Known misses and weaknesses).
+
 Supplies
 --------
 
@@ -140,11 +148,11 @@ those straps. The PLL's view gives the analog supply a draw of 4 mA.
      - Power (mW)
      - Run
    * - one partition
-     - 38.14
-     - part-18
+     - 38.15
+     - part-19
    * - the whole block, each partition counted at the figure of its run (estimate)
-     - 187.2
-     - top-25
+     - 187.3
+     - top-26
 
 Clocks
 ------
@@ -204,7 +212,7 @@ and ``stream_clk`` reached its port at 6.201 ns. The ECO therefore places delay 
 output ports (96 cells ahead of 38 ports in the first ECO round of run top-16), and every forwarded port
 meets its budget and hold.
 
-.. list-table:: Forwarded clocks, flat (run top-25)
+.. list-table:: Forwarded clocks, flat (run top-26)
    :header-rows: 1
 
    * - Ports
@@ -217,39 +225,39 @@ meets its budget and hold.
    * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``
      - ``sample_clk``
      - 3.3
-     - +2.241
-     - +0.833
-     - +3.813
-     - +0.236
+     - +2.417
+     - +0.554
+     - +3.861
+     - +0.138
    * - ``smp_ready``
      - ``sample_clk``
      - 3.3
-     - +3.114
-     - +0.536
-     - +4.127
-     - +0.149
+     - +2.999
+     - +0.647
+     - +4.077
+     - +0.197
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
      - ``stream_clk``
      - 4.2
-     - +1.863
-     - +0.524
-     - +3.058
-     - +0.148
+     - +1.664
+     - +0.729
+     - +2.955
+     - +0.281
    * - ``m_axis_tready``
      - ``stream_clk``
      - 4.2
-     - +0.549
-     - +0.751
-     - +2.538
-     - +0.272
+     - +0.529
+     - +0.823
+     - +2.568
+     - +0.268
 
 The clock tree from ``u_pll/CLKOUT`` to every core register, the partitions' included, must have at most
 5.1 ns of insertion delay and 0.8 ns of skew, measured flat with both levels' routed netlists and parasitics.
-Run top-25 meets both. The tree stage and the global route balance the tree on estimates, and the first two
+Run top-26 meets both. The tree stage and the global route balance the tree on estimates, and the first two
 rounds of the top's ECO balance the routed tree again on sign-off's extraction at slow_1p08V_125C, to a latest
-sink of 4.80 ns. Their new delay cells are timed on estimates, and placing them and routing their nets takes the
-latest sink later (by 0.101 ns in top-25's second round, to 4.908 ns flat), which the 0.30 ns between the target
-and the limit absorbs.
+sink of 4.80 ns. Their new delay cells are timed on estimates, and placing them and routing their nets can take
+the latest sink later than the session's estimate (4.806 ns in top-26's second round, 4.819 ns after placement
+and 4.806 ns flat), which the 0.30 ns between the target and the limit absorbs.
 The ECO's repair of slew, capacitance and fanout leaves the nets of the clock network to the tree: the timer
 counts fanout as the sum of the loads' ``fanout_load``, which put two tree nets at 32 and 11 against 8 in run top-21 while
 sign-off counts their 7 and 6 pins, and a buffer placed there outside the balance took the address lookup's
@@ -264,30 +272,30 @@ registers to 5.641 ns in run top-20.
      - Limit
      - Run
    * - insertion from ``u_pll/CLKOUT``
-     - 4.367 to 4.908 ns
-     - 1.955 to 2.274 ns
+     - 4.430 to 4.806 ns
+     - 1.979 to 2.203 ns
      - 5.1 ns
-     - top-25
+     - top-26
    * - skew
-     - 0.540 ns
-     - 0.319 ns
+     - 0.376 ns
+     - 0.224 ns
      - 0.8 ns
-     - top-25
+     - top-26
    * - top's registers
-     - 4.619 to 4.804 ns
-     - 2.018 to 2.100 ns
+     - 4.495 to 4.735 ns
+     - 1.979 to 2.081 ns
      -
-     - top-25
+     - top-26
    * - top's memories
-     - 4.623 to 4.724 ns
-     - 2.023 to 2.057 ns
+     - 4.636 to 4.693 ns
+     - 2.025 to 2.047 ns
      -
-     - top-25
+     - top-26
    * - partitions' registers
-     - 4.367 to 4.908 ns
-     - 1.955 to 2.274 ns
+     - 4.430 to 4.806 ns
+     - 1.981 to 2.203 ns
      -
-     - top-25
+     - top-26
 
 Budgets
 -------
@@ -486,192 +494,192 @@ the databases and ``BUDGETS_PART_RUN`` and ``BUDGETS_TOP_RUN`` their runs. The t
 that it cannot find, on a missing database, view or session, on a port without slack that is not listed as not
 timed, and on a port so listed that has slack. It runs its twelve sessions four at a time, which took 5 min
 15 s on the databases of runs part-10 and top-16 (20 min 45 s one after another). The tables below were
-written four sessions at a time on the databases of runs part-18 and top-25.
+written four sessions at a time on the databases of runs part-19 and top-26.
 
 .. port budgets begin
 
-.. Written by make budgets (scripts/port_budgets.tcl) from the databases of runs part-18 and top-25.
+.. Written by make budgets (scripts/port_budgets.tcl) from the databases of runs part-19 and top-26.
    Edit the script, not the tables.
 
 .. csv-table:: Functional mode, slow_1p08V_125C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-18)", "Alone, hold (part-18)", "On views, setup (top-25)", "On views, hold (top-25)", "Flat, setup (top-25)", "Flat, hold (top-25)"
-   "sample bus", "``u_part0``", +1.461, +0.585, +4.768, +1.036, +4.739, +1.066
-   "sample bus", "``u_part1``", +1.461, +0.585, +5.027, +0.959, +5.003, +0.986
-   "sample bus", "``u_part2``", +1.461, +0.585, +4.328, +1.585, +4.327, +1.585
-   "sample bus", "``u_part3``", +1.461, +0.585, +4.413, +1.496, +4.410, +1.499
-   "sample credit", "``u_part0``", +2.062, +0.816, +6.412, +0.526, +6.463, +0.483
-   "sample credit", "``u_part1``", +2.062, +0.816, +6.117, +0.790, +6.163, +0.751
-   "sample credit", "``u_part2``", +2.062, +0.816, +5.900, +0.971, +5.915, +0.960
-   "sample credit", "``u_part3``", +2.062, +0.816, +5.227, +1.569, +5.243, +1.558
-   "correction", "``u_part0``", +1.207, +0.472, +4.495, +1.125, +4.468, +1.155
-   "correction", "``u_part1``", +1.207, +0.472, +4.763, +0.935, +4.736, +0.961
-   "correction", "``u_part2``", +1.207, +0.472, +4.588, +1.524, +4.582, +1.524
-   "correction", "``u_part3``", +1.207, +0.472, +4.678, +1.431, +4.670, +1.433
-   "up bus", "``u_part0``", +1.667, +0.561, +5.849, +0.527, +5.922, +0.467
-   "up bus", "``u_part1``", +1.667, +0.561, +5.776, +0.410, +5.836, +0.354
-   "up bus", "``u_part2``", +1.667, +0.561, +4.856, +0.813, +4.870, +0.810
-   "up bus", "``u_part3``", +1.667, +0.561, +4.212, +0.855, +4.231, +0.841
-   "up credit", "``u_part0``", +1.435, +0.980, +4.682, +2.092, +4.654, +2.124
-   "up credit", "``u_part1``", +1.435, +0.980, +5.543, +1.331, +5.516, +1.358
-   "up credit", "``u_part2``", +1.435, +0.980, +4.903, +1.931, +4.903, +1.932
-   "up credit", "``u_part3``", +1.435, +0.980, +3.835, +2.878, +3.821, +2.888
-   "down bus", "``u_part0``", +1.434, +0.616, +4.704, +1.323, +4.677, +1.353
-   "down bus", "``u_part1``", +1.434, +0.616, +4.930, +1.086, +4.903, +1.115
-   "down bus", "``u_part2``", +1.434, +0.616, +4.550, +1.652, +4.547, +1.652
-   "down bus", "``u_part3``", +1.434, +0.616, +4.631, +1.558, +4.627, +1.559
-   "reset", "``u_part0``", +0.284, not timed, +0.497, not timed, +0.472, +4.334
-   "reset", "``u_part1``", +0.284, not timed, +1.490, not timed, +1.468, +3.401
-   "reset", "``u_part2``", +0.284, not timed, +1.406, not timed, +1.411, +3.466
-   "reset", "``u_part3``", +0.284, not timed, +1.499, not timed, +1.502, +3.366
-   "scan in", "``u_part0``", +0.303, +0.537, not timed, not timed, not timed, not timed
-   "scan in", "``u_part1``", +0.303, +0.537, not timed, not timed, not timed, not timed
-   "scan in", "``u_part2``", +0.303, +0.537, not timed, not timed, not timed, not timed
-   "scan in", "``u_part3``", +0.303, +0.537, not timed, not timed, not timed, not timed
-   "scan out", "``u_part0``", +1.863, +0.834, not timed, +5.293, not timed, +5.243
-   "scan out", "``u_part1``", +1.863, +0.834, not timed, +5.407, not timed, +5.357
-   "scan out", "``u_part2``", +1.863, +0.834, not timed, +5.704, not timed, +5.670
-   "scan out", "``u_part3``", +1.863, +0.834, not timed, +6.474, not timed, +6.444
-   "identity", "``u_part0``", +1.804, +0.609, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +1.804, +0.609, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +1.804, +0.609, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +1.804, +0.609, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-19)", "Alone, hold (part-19)", "On views, setup (top-26)", "On views, hold (top-26)", "Flat, setup (top-26)", "Flat, hold (top-26)"
+   "sample bus", "``u_part0``", +1.497, +0.605, +4.762, +1.128, +4.738, +1.157
+   "sample bus", "``u_part1``", +1.497, +0.605, +4.424, +1.199, +4.403, +1.225
+   "sample bus", "``u_part2``", +1.497, +0.605, +4.119, +1.607, +4.107, +1.610
+   "sample bus", "``u_part3``", +1.497, +0.605, +4.138, +1.589, +4.126, +1.591
+   "sample credit", "``u_part0``", +2.051, +0.823, +5.694, +1.207, +5.743, +1.165
+   "sample credit", "``u_part1``", +2.051, +0.823, +6.237, +0.672, +6.282, +0.634
+   "sample credit", "``u_part2``", +2.051, +0.823, +5.302, +1.496, +5.315, +1.486
+   "sample credit", "``u_part3``", +2.051, +0.823, +5.493, +1.332, +5.511, +1.317
+   "correction", "``u_part0``", +1.412, +0.428, +5.070, +1.109, +5.044, +1.138
+   "correction", "``u_part1``", +1.412, +0.428, +4.996, +1.088, +4.973, +1.116
+   "correction", "``u_part2``", +1.412, +0.428, +4.393, +1.449, +4.393, +1.454
+   "correction", "``u_part3``", +1.412, +0.428, +4.409, +1.438, +4.409, +1.443
+   "up bus", "``u_part0``", +1.735, +0.591, +5.653, +0.689, +5.725, +0.645
+   "up bus", "``u_part1``", +1.735, +0.591, +5.509, +0.581, +5.569, +0.527
+   "up bus", "``u_part2``", +1.735, +0.591, +5.039, +0.812, +5.048, +0.801
+   "up bus", "``u_part3``", +1.735, +0.591, +4.239, +0.771, +4.246, +0.748
+   "up credit", "``u_part0``", +1.435, +0.983, +4.841, +1.942, +4.817, +1.973
+   "up credit", "``u_part1``", +1.435, +0.983, +5.435, +1.445, +5.413, +1.472
+   "up credit", "``u_part2``", +1.435, +0.983, +4.834, +2.013, +4.834, +2.015
+   "up credit", "``u_part3``", +1.435, +0.983, +4.672, +2.152, +4.668, +2.154
+   "down bus", "``u_part0``", +1.389, +0.640, +4.840, +1.170, +4.814, +1.200
+   "down bus", "``u_part1``", +1.389, +0.640, +4.794, +1.159, +4.771, +1.184
+   "down bus", "``u_part2``", +1.389, +0.640, +4.473, +1.843, +4.468, +1.846
+   "down bus", "``u_part3``", +1.389, +0.640, +4.488, +1.828, +4.484, +1.835
+   "reset", "``u_part0``", +0.367, not timed, +0.676, not timed, +0.652, +4.141
+   "reset", "``u_part1``", +0.367, not timed, +1.649, not timed, +1.626, +3.259
+   "reset", "``u_part2``", +0.367, not timed, +1.562, not timed, +1.560, +3.325
+   "reset", "``u_part3``", +0.367, not timed, +1.576, not timed, +1.575, +3.310
+   "scan in", "``u_part0``", +0.266, +0.536, not timed, not timed, not timed, not timed
+   "scan in", "``u_part1``", +0.266, +0.536, not timed, not timed, not timed, not timed
+   "scan in", "``u_part2``", +0.266, +0.536, not timed, not timed, not timed, not timed
+   "scan in", "``u_part3``", +0.266, +0.536, not timed, not timed, not timed, not timed
+   "scan out", "``u_part0``", +1.800, +0.857, not timed, +5.402, not timed, +5.354
+   "scan out", "``u_part1``", +1.800, +0.857, not timed, +5.363, not timed, +5.316
+   "scan out", "``u_part2``", +1.800, +0.857, not timed, +5.834, not timed, +5.846
+   "scan out", "``u_part3``", +1.800, +0.857, not timed, +6.327, not timed, +6.295
+   "identity", "``u_part0``", +1.780, +0.632, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +1.780, +0.632, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +1.780, +0.632, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +1.780, +0.632, not timed, not timed, not timed, not timed
 
 .. csv-table:: Functional mode, fast_1p32V_m40C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-18)", "Alone, hold (part-18)", "On views, setup (top-25)", "On views, hold (top-25)", "Flat, setup (top-25)", "Flat, hold (top-25)"
-   "sample bus", "``u_part0``", +2.450, +0.209, +6.905, +0.324, +6.894, +0.337
-   "sample bus", "``u_part1``", +2.450, +0.209, +6.825, +0.263, +6.815, +0.274
-   "sample bus", "``u_part2``", +2.450, +0.209, +6.637, +0.503, +6.635, +0.507
-   "sample bus", "``u_part3``", +2.450, +0.209, +6.671, +0.470, +6.670, +0.472
-   "sample credit", "``u_part0``", +2.701, +0.275, +7.378, +0.189, +7.400, +0.169
-   "sample credit", "``u_part1``", +2.701, +0.275, +7.241, +0.314, +7.259, +0.298
-   "sample credit", "``u_part2``", +2.701, +0.275, +7.053, +0.480, +7.059, +0.476
-   "sample credit", "``u_part3``", +2.701, +0.275, +6.737, +0.764, +6.741, +0.762
-   "correction", "``u_part0``", +2.366, +0.110, +6.716, +0.334, +6.704, +0.349
-   "correction", "``u_part1``", +2.366, +0.110, +6.884, +0.235, +6.875, +0.245
-   "correction", "``u_part2``", +2.366, +0.110, +6.707, +0.410, +6.705, +0.412
-   "correction", "``u_part3``", +2.366, +0.110, +6.745, +0.371, +6.744, +0.370
-   "up bus", "``u_part0``", +2.512, +0.194, +7.127, +0.186, +7.158, +0.159
-   "up bus", "``u_part1``", +2.512, +0.194, +7.091, +0.179, +7.115, +0.156
-   "up bus", "``u_part2``", +2.512, +0.194, +6.569, +0.389, +6.556, +0.406
-   "up bus", "``u_part3``", +2.512, +0.194, +6.293, +0.393, +6.274, +0.411
-   "up credit", "``u_part0``", +2.438, +0.335, +6.843, +0.670, +6.828, +0.685
-   "up credit", "``u_part1``", +2.438, +0.335, +7.145, +0.393, +7.136, +0.404
-   "up credit", "``u_part2``", +2.438, +0.335, +6.891, +0.626, +6.890, +0.627
-   "up credit", "``u_part3``", +2.438, +0.335, +6.210, +1.194, +6.200, +1.200
-   "down bus", "``u_part0``", +2.441, +0.217, +6.849, +0.407, +6.837, +0.421
-   "down bus", "``u_part1``", +2.441, +0.217, +6.959, +0.302, +6.949, +0.312
-   "down bus", "``u_part2``", +2.441, +0.217, +6.730, +0.508, +6.728, +0.510
-   "down bus", "``u_part3``", +2.441, +0.217, +6.761, +0.471, +6.761, +0.471
-   "reset", "``u_part0``", +2.182, not timed, +5.402, not timed, +5.392, +1.339
-   "reset", "``u_part1``", +2.182, not timed, +5.778, not timed, +5.771, +0.981
-   "reset", "``u_part2``", +2.182, not timed, +5.733, not timed, +5.733, +1.009
-   "reset", "``u_part3``", +2.182, not timed, +5.773, not timed, +5.774, +0.965
-   "scan in", "``u_part0``", +1.934, +0.144, not timed, not timed, not timed, not timed
-   "scan in", "``u_part1``", +1.934, +0.144, not timed, not timed, not timed, not timed
-   "scan in", "``u_part2``", +1.934, +0.144, not timed, not timed, not timed, not timed
-   "scan in", "``u_part3``", +1.934, +0.144, not timed, not timed, not timed, not timed
-   "scan out", "``u_part0``", +2.630, +0.302, not timed, +2.277, not timed, +2.262
-   "scan out", "``u_part1``", +2.630, +0.302, not timed, +2.337, not timed, +2.321
-   "scan out", "``u_part2``", +2.630, +0.302, not timed, +2.487, not timed, +2.478
-   "scan out", "``u_part3``", +2.630, +0.302, not timed, +2.840, not timed, +2.834
-   "identity", "``u_part0``", +2.566, +0.215, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +2.566, +0.215, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +2.566, +0.215, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +2.566, +0.215, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-19)", "Alone, hold (part-19)", "On views, setup (top-26)", "On views, hold (top-26)", "Flat, setup (top-26)", "Flat, hold (top-26)"
+   "sample bus", "``u_part0``", +2.452, +0.214, +6.896, +0.378, +6.883, +0.393
+   "sample bus", "``u_part1``", +2.452, +0.214, +6.842, +0.357, +6.834, +0.367
+   "sample bus", "``u_part2``", +2.452, +0.214, +6.456, +0.527, +6.447, +0.529
+   "sample bus", "``u_part3``", +2.452, +0.214, +6.459, +0.525, +6.450, +0.527
+   "sample credit", "``u_part0``", +2.702, +0.274, +7.090, +0.454, +7.112, +0.435
+   "sample credit", "``u_part1``", +2.702, +0.274, +7.294, +0.261, +7.312, +0.245
+   "sample credit", "``u_part2``", +2.702, +0.274, +6.757, +0.737, +6.757, +0.738
+   "sample credit", "``u_part3``", +2.702, +0.274, +6.867, +0.647, +6.871, +0.643
+   "correction", "``u_part0``", +2.433, +0.100, +6.907, +0.351, +6.893, +0.364
+   "correction", "``u_part1``", +2.433, +0.100, +6.961, +0.287, +6.952, +0.298
+   "correction", "``u_part2``", +2.433, +0.100, +6.593, +0.472, +6.586, +0.472
+   "correction", "``u_part3``", +2.433, +0.100, +6.594, +0.473, +6.587, +0.472
+   "up bus", "``u_part0``", +2.520, +0.200, +7.075, +0.234, +7.107, +0.213
+   "up bus", "``u_part1``", +2.520, +0.200, +7.008, +0.234, +7.030, +0.211
+   "up bus", "``u_part2``", +2.520, +0.200, +6.674, +0.379, +6.644, +0.370
+   "up bus", "``u_part3``", +2.520, +0.200, +6.299, +0.332, +6.268, +0.334
+   "up credit", "``u_part0``", +2.435, +0.341, +6.895, +0.622, +6.880, +0.637
+   "up credit", "``u_part1``", +2.435, +0.341, +7.115, +0.428, +7.105, +0.438
+   "up credit", "``u_part2``", +2.435, +0.341, +6.846, +0.676, +6.846, +0.676
+   "up credit", "``u_part3``", +2.435, +0.341, +6.764, +0.751, +6.760, +0.754
+   "down bus", "``u_part0``", +2.422, +0.222, +6.895, +0.376, +6.882, +0.389
+   "down bus", "``u_part1``", +2.422, +0.222, +6.924, +0.340, +6.914, +0.351
+   "down bus", "``u_part2``", +2.422, +0.222, +6.707, +0.609, +6.707, +0.611
+   "down bus", "``u_part3``", +2.422, +0.222, +6.706, +0.613, +6.705, +0.614
+   "reset", "``u_part0``", +2.212, not timed, +5.423, not timed, +5.414, +1.293
+   "reset", "``u_part1``", +2.212, not timed, +5.792, not timed, +5.785, +0.950
+   "reset", "``u_part2``", +2.212, not timed, +5.717, not timed, +5.718, +1.006
+   "reset", "``u_part3``", +2.212, not timed, +5.717, not timed, +5.718, +1.007
+   "scan in", "``u_part0``", +1.921, +0.158, not timed, not timed, not timed, not timed
+   "scan in", "``u_part1``", +1.921, +0.158, not timed, not timed, not timed, not timed
+   "scan in", "``u_part2``", +1.921, +0.158, not timed, not timed, not timed, not timed
+   "scan in", "``u_part3``", +1.921, +0.158, not timed, not timed, not timed, not timed
+   "scan out", "``u_part0``", +2.610, +0.312, not timed, +2.312, not timed, +2.290
+   "scan out", "``u_part1``", +2.610, +0.312, not timed, +2.326, not timed, +2.312
+   "scan out", "``u_part2``", +2.610, +0.312, not timed, +2.580, not timed, +2.576
+   "scan out", "``u_part3``", +2.610, +0.312, not timed, +2.763, not timed, +2.755
+   "identity", "``u_part0``", +2.560, +0.221, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +2.560, +0.221, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +2.560, +0.221, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +2.560, +0.221, not timed, not timed, not timed, not timed
 
 .. csv-table:: Shift mode, slow_1p08V_125C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-18)", "Alone, hold (part-18)", "On views, setup (top-25)", "On views, hold (top-25)", "Flat, setup (top-25)", "Flat, hold (top-25)"
-   "sample bus", "``u_part0``", +14.128, +0.585, +36.434, +1.036, +36.406, +1.065
-   "sample bus", "``u_part1``", +14.128, +0.585, +36.694, +0.959, +36.670, +0.986
-   "sample bus", "``u_part2``", +14.128, +0.585, +35.995, +1.585, +35.993, +1.585
-   "sample bus", "``u_part3``", +14.128, +0.585, +36.080, +1.496, +36.077, +1.499
-   "sample credit", "``u_part0``", +14.729, +0.816, +38.079, +0.526, +38.130, +0.483
-   "sample credit", "``u_part1``", +14.729, +0.816, +37.784, +0.790, +37.830, +0.751
-   "sample credit", "``u_part2``", +14.729, +0.816, +37.567, +0.971, +37.582, +0.960
-   "sample credit", "``u_part3``", +14.729, +0.816, +36.894, +1.569, +36.910, +1.558
-   "correction", "``u_part0``", +13.873, +0.472, +36.162, +1.125, +36.135, +1.155
-   "correction", "``u_part1``", +13.873, +0.472, +36.430, +0.935, +36.403, +0.961
-   "correction", "``u_part2``", +13.873, +0.472, +36.255, +1.524, +36.248, +1.524
-   "correction", "``u_part3``", +13.873, +0.472, +36.345, +1.431, +36.337, +1.432
-   "up bus", "``u_part0``", +14.334, +0.561, +37.517, +0.527, +37.589, +0.467
-   "up bus", "``u_part1``", +14.334, +0.561, +37.443, +0.410, +37.503, +0.354
-   "up bus", "``u_part2``", +14.334, +0.561, +36.523, +0.813, +36.537, +0.810
-   "up bus", "``u_part3``", +14.334, +0.561, +35.879, +0.855, +35.898, +0.841
-   "up credit", "``u_part0``", +14.102, +0.980, +36.349, +2.092, +36.321, +2.124
-   "up credit", "``u_part1``", +14.102, +0.980, +37.210, +1.331, +37.183, +1.358
-   "up credit", "``u_part2``", +14.102, +0.980, +36.570, +1.931, +36.570, +1.932
-   "up credit", "``u_part3``", +14.102, +0.980, +35.502, +2.878, +35.488, +2.888
-   "down bus", "``u_part0``", +14.101, +0.616, +36.371, +1.323, +36.344, +1.353
-   "down bus", "``u_part1``", +14.101, +0.616, +36.597, +1.086, +36.570, +1.115
-   "down bus", "``u_part2``", +14.101, +0.616, +36.217, +1.652, +36.214, +1.652
-   "down bus", "``u_part3``", +14.101, +0.616, +36.298, +1.558, +36.294, +1.559
-   "reset", "``u_part0``", +12.951, not timed, +5.467, not timed, +3.764, not timed
-   "reset", "``u_part1``", +12.951, not timed, +6.309, not timed, +4.603, not timed
-   "reset", "``u_part2``", +12.951, not timed, +6.425, not timed, +4.610, not timed
-   "reset", "``u_part3``", +12.951, not timed, +6.416, not timed, +4.615, not timed
-   "scan in", "``u_part0``", +12.970, +0.537, +23.021, +0.888, +23.132, +0.800
-   "scan in", "``u_part1``", +12.970, +0.537, +23.297, +0.966, +23.407, +0.871
-   "scan in", "``u_part2``", +12.970, +0.537, +24.724, +1.143, +24.863, +1.024
-   "scan in", "``u_part3``", +12.970, +0.537, +24.814, +0.944, +24.951, +0.826
-   "scan out", "``u_part0``", +14.530, +0.834, +28.360, +0.947, +28.301, +1.018
-   "scan out", "``u_part1``", +14.530, +0.834, +28.232, +1.061, +28.170, +1.132
-   "scan out", "``u_part2``", +14.530, +0.834, +27.897, +1.358, +27.772, +1.445
-   "scan out", "``u_part3``", +14.530, +0.834, +26.656, +2.128, +26.542, +2.219
-   "identity", "``u_part0``", +14.470, +0.609, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +14.470, +0.609, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +14.470, +0.609, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +14.470, +0.609, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-19)", "Alone, hold (part-19)", "On views, setup (top-26)", "On views, hold (top-26)", "Flat, setup (top-26)", "Flat, hold (top-26)"
+   "sample bus", "``u_part0``", +14.164, +0.605, +36.429, +1.128, +36.405, +1.157
+   "sample bus", "``u_part1``", +14.164, +0.605, +36.091, +1.199, +36.070, +1.225
+   "sample bus", "``u_part2``", +14.164, +0.605, +35.786, +1.607, +35.774, +1.610
+   "sample bus", "``u_part3``", +14.164, +0.605, +35.805, +1.589, +35.793, +1.591
+   "sample credit", "``u_part0``", +14.717, +0.823, +37.361, +1.207, +37.410, +1.165
+   "sample credit", "``u_part1``", +14.717, +0.823, +37.904, +0.672, +37.949, +0.633
+   "sample credit", "``u_part2``", +14.717, +0.823, +36.969, +1.496, +36.982, +1.486
+   "sample credit", "``u_part3``", +14.717, +0.823, +37.160, +1.332, +37.178, +1.317
+   "correction", "``u_part0``", +14.079, +0.428, +36.737, +1.109, +36.711, +1.138
+   "correction", "``u_part1``", +14.079, +0.428, +36.663, +1.087, +36.640, +1.116
+   "correction", "``u_part2``", +14.079, +0.428, +36.060, +1.449, +36.060, +1.454
+   "correction", "``u_part3``", +14.079, +0.428, +36.076, +1.438, +36.076, +1.443
+   "up bus", "``u_part0``", +14.401, +0.591, +37.320, +0.689, +37.392, +0.645
+   "up bus", "``u_part1``", +14.401, +0.591, +37.176, +0.581, +37.236, +0.527
+   "up bus", "``u_part2``", +14.401, +0.591, +36.706, +0.812, +36.715, +0.801
+   "up bus", "``u_part3``", +14.401, +0.591, +35.907, +0.771, +35.913, +0.748
+   "up credit", "``u_part0``", +14.101, +0.983, +36.508, +1.942, +36.484, +1.973
+   "up credit", "``u_part1``", +14.101, +0.983, +37.102, +1.445, +37.080, +1.472
+   "up credit", "``u_part2``", +14.101, +0.983, +36.501, +2.013, +36.501, +2.015
+   "up credit", "``u_part3``", +14.101, +0.983, +36.339, +2.152, +36.335, +2.154
+   "down bus", "``u_part0``", +14.056, +0.640, +36.508, +1.170, +36.480, +1.200
+   "down bus", "``u_part1``", +14.056, +0.640, +36.461, +1.159, +36.438, +1.184
+   "down bus", "``u_part2``", +14.056, +0.640, +36.140, +1.843, +36.135, +1.846
+   "down bus", "``u_part3``", +14.056, +0.640, +36.155, +1.828, +36.151, +1.835
+   "reset", "``u_part0``", +13.034, not timed, +5.333, not timed, +3.636, not timed
+   "reset", "``u_part1``", +13.034, not timed, +6.306, not timed, +4.604, not timed
+   "reset", "``u_part2``", +13.034, not timed, +6.363, not timed, +4.576, not timed
+   "reset", "``u_part3``", +13.034, not timed, +6.368, not timed, +4.577, not timed
+   "scan in", "``u_part0``", +12.933, +0.536, +22.878, +0.857, +22.963, +0.787
+   "scan in", "``u_part1``", +12.933, +0.536, +22.996, +0.870, +23.082, +0.796
+   "scan in", "``u_part2``", +12.933, +0.536, +24.586, +1.137, +24.697, +1.034
+   "scan in", "``u_part3``", +12.933, +0.536, +24.600, +1.258, +24.711, +1.163
+   "scan out", "``u_part0``", +14.467, +0.857, +28.174, +1.118, +28.137, +1.170
+   "scan out", "``u_part1``", +14.467, +0.857, +28.197, +1.079, +28.157, +1.131
+   "scan out", "``u_part2``", +14.467, +0.857, +27.658, +1.550, +27.589, +1.661
+   "scan out", "``u_part3``", +14.467, +0.857, +27.122, +2.043, +27.023, +2.111
+   "identity", "``u_part0``", +14.446, +0.632, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +14.446, +0.632, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +14.446, +0.632, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +14.446, +0.632, not timed, not timed, not timed, not timed
 
 .. csv-table:: Shift mode, fast_1p32V_m40C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-18)", "Alone, hold (part-18)", "On views, setup (top-25)", "On views, hold (top-25)", "Flat, setup (top-25)", "Flat, hold (top-25)"
-   "sample bus", "``u_part0``", +15.116, +0.209, +38.572, +0.324, +38.561, +0.337
-   "sample bus", "``u_part1``", +15.116, +0.209, +38.492, +0.263, +38.482, +0.274
-   "sample bus", "``u_part2``", +15.116, +0.209, +38.304, +0.503, +38.302, +0.507
-   "sample bus", "``u_part3``", +15.116, +0.209, +38.338, +0.470, +38.337, +0.472
-   "sample credit", "``u_part0``", +15.368, +0.275, +39.045, +0.189, +39.067, +0.169
-   "sample credit", "``u_part1``", +15.368, +0.275, +38.908, +0.314, +38.926, +0.298
-   "sample credit", "``u_part2``", +15.368, +0.275, +38.720, +0.480, +38.726, +0.476
-   "sample credit", "``u_part3``", +15.368, +0.275, +38.404, +0.764, +38.408, +0.761
-   "correction", "``u_part0``", +15.033, +0.110, +38.383, +0.334, +38.371, +0.349
-   "correction", "``u_part1``", +15.033, +0.110, +38.551, +0.235, +38.542, +0.245
-   "correction", "``u_part2``", +15.033, +0.110, +38.374, +0.410, +38.371, +0.412
-   "correction", "``u_part3``", +15.033, +0.110, +38.412, +0.371, +38.411, +0.370
-   "up bus", "``u_part0``", +15.179, +0.194, +38.794, +0.186, +38.825, +0.159
-   "up bus", "``u_part1``", +15.179, +0.194, +38.758, +0.179, +38.782, +0.156
-   "up bus", "``u_part2``", +15.179, +0.194, +38.236, +0.389, +38.223, +0.406
-   "up bus", "``u_part3``", +15.179, +0.194, +37.960, +0.393, +37.941, +0.411
-   "up credit", "``u_part0``", +15.105, +0.335, +38.510, +0.670, +38.495, +0.685
-   "up credit", "``u_part1``", +15.105, +0.335, +38.812, +0.393, +38.803, +0.404
-   "up credit", "``u_part2``", +15.105, +0.335, +38.558, +0.626, +38.557, +0.627
-   "up credit", "``u_part3``", +15.105, +0.335, +37.877, +1.194, +37.867, +1.200
-   "down bus", "``u_part0``", +15.107, +0.217, +38.516, +0.407, +38.504, +0.421
-   "down bus", "``u_part1``", +15.107, +0.217, +38.626, +0.302, +38.616, +0.312
-   "down bus", "``u_part2``", +15.107, +0.217, +38.397, +0.508, +38.395, +0.510
-   "down bus", "``u_part3``", +15.107, +0.217, +38.428, +0.471, +38.428, +0.471
-   "reset", "``u_part0``", +14.848, not timed, +8.500, not timed, +7.715, not timed
-   "reset", "``u_part1``", +14.848, not timed, +8.801, not timed, +8.015, not timed
-   "reset", "``u_part2``", +14.848, not timed, +8.783, not timed, +7.946, not timed
-   "reset", "``u_part3``", +14.848, not timed, +8.780, not timed, +7.950, not timed
-   "scan in", "``u_part0``", +14.601, +0.144, +27.249, +0.205, +27.217, +0.239
-   "scan in", "``u_part1``", +14.601, +0.144, +27.339, +0.252, +27.309, +0.278
-   "scan in", "``u_part2``", +14.601, +0.144, +27.823, +0.252, +27.800, +0.274
-   "scan in", "``u_part3``", +14.601, +0.144, +27.860, +0.155, +27.839, +0.176
-   "scan out", "``u_part0``", +15.297, +0.302, +29.197, +0.377, +29.251, +0.342
-   "scan out", "``u_part1``", +15.297, +0.302, +29.128, +0.437, +29.178, +0.401
-   "scan out", "``u_part2``", +15.297, +0.302, +28.874, +0.587, +28.873, +0.558
-   "scan out", "``u_part3``", +15.297, +0.302, +28.334, +0.940, +28.340, +0.914
-   "identity", "``u_part0``", +15.232, +0.215, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +15.232, +0.215, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +15.232, +0.215, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +15.232, +0.215, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-19)", "Alone, hold (part-19)", "On views, setup (top-26)", "On views, hold (top-26)", "Flat, setup (top-26)", "Flat, hold (top-26)"
+   "sample bus", "``u_part0``", +15.119, +0.214, +38.563, +0.378, +38.550, +0.393
+   "sample bus", "``u_part1``", +15.119, +0.214, +38.509, +0.357, +38.501, +0.367
+   "sample bus", "``u_part2``", +15.119, +0.214, +38.123, +0.527, +38.114, +0.529
+   "sample bus", "``u_part3``", +15.119, +0.214, +38.126, +0.525, +38.117, +0.527
+   "sample credit", "``u_part0``", +15.369, +0.274, +38.757, +0.454, +38.779, +0.435
+   "sample credit", "``u_part1``", +15.369, +0.274, +38.961, +0.261, +38.979, +0.245
+   "sample credit", "``u_part2``", +15.369, +0.274, +38.424, +0.737, +38.424, +0.738
+   "sample credit", "``u_part3``", +15.369, +0.274, +38.533, +0.647, +38.538, +0.643
+   "correction", "``u_part0``", +15.100, +0.100, +38.574, +0.351, +38.560, +0.364
+   "correction", "``u_part1``", +15.100, +0.100, +38.628, +0.287, +38.619, +0.298
+   "correction", "``u_part2``", +15.100, +0.100, +38.260, +0.472, +38.253, +0.472
+   "correction", "``u_part3``", +15.100, +0.100, +38.261, +0.473, +38.254, +0.472
+   "up bus", "``u_part0``", +15.187, +0.200, +38.742, +0.234, +38.774, +0.213
+   "up bus", "``u_part1``", +15.187, +0.200, +38.675, +0.234, +38.697, +0.211
+   "up bus", "``u_part2``", +15.187, +0.200, +38.341, +0.379, +38.311, +0.370
+   "up bus", "``u_part3``", +15.187, +0.200, +37.966, +0.332, +37.935, +0.334
+   "up credit", "``u_part0``", +15.102, +0.341, +38.562, +0.622, +38.547, +0.637
+   "up credit", "``u_part1``", +15.102, +0.341, +38.782, +0.428, +38.772, +0.438
+   "up credit", "``u_part2``", +15.102, +0.341, +38.513, +0.676, +38.513, +0.676
+   "up credit", "``u_part3``", +15.102, +0.341, +38.431, +0.751, +38.427, +0.754
+   "down bus", "``u_part0``", +15.089, +0.222, +38.562, +0.376, +38.549, +0.389
+   "down bus", "``u_part1``", +15.089, +0.222, +38.591, +0.340, +38.581, +0.351
+   "down bus", "``u_part2``", +15.089, +0.222, +38.374, +0.609, +38.374, +0.611
+   "down bus", "``u_part3``", +15.089, +0.222, +38.373, +0.613, +38.372, +0.614
+   "reset", "``u_part0``", +14.879, not timed, +8.446, not timed, +7.687, not timed
+   "reset", "``u_part1``", +14.879, not timed, +8.787, not timed, +8.027, not timed
+   "reset", "``u_part2``", +14.879, not timed, +8.737, not timed, +7.936, not timed
+   "reset", "``u_part3``", +14.879, not timed, +8.740, not timed, +7.936, not timed
+   "scan in", "``u_part0``", +14.588, +0.158, +27.195, +0.199, +27.171, +0.227
+   "scan in", "``u_part1``", +14.588, +0.158, +27.235, +0.171, +27.212, +0.195
+   "scan in", "``u_part2``", +14.588, +0.158, +27.760, +0.304, +27.747, +0.318
+   "scan in", "``u_part3``", +14.588, +0.158, +27.760, +0.325, +27.746, +0.339
+   "scan out", "``u_part0``", +15.277, +0.312, +29.145, +0.430, +29.191, +0.394
+   "scan out", "``u_part1``", +15.277, +0.312, +29.120, +0.444, +29.163, +0.416
+   "scan out", "``u_part2``", +15.277, +0.312, +28.835, +0.697, +28.823, +0.680
+   "scan out", "``u_part3``", +15.277, +0.312, +28.586, +0.881, +28.569, +0.859
+   "identity", "``u_part0``", +15.226, +0.221, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +15.226, +0.221, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +15.226, +0.221, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +15.226, +0.221, not timed, not timed, not timed, not timed
 
 .. csv-table:: Ports that are not timed
    :header-rows: 1
@@ -696,38 +704,38 @@ written four sessions at a time on the databases of runs part-18 and top-25.
      - Failing endpoints
      - Run
    * - partition's sign-off, every mode and corner
-     - +0.073
-     - +0.104
+     - +0.146
+     - +0.100
      - none
-     - part-18
+     - part-19
    * - top's sign-off, every mode and corner (partition by its views, estimate at its pins)
-     - +0.204 (functional, slow)
-     - +0.052 (shift, fast)
+     - +0.266 (functional, slow)
+     - +0.058 (functional and shift, fast)
      - none
-     - top-25
+     - top-26
    * - flat, functional, slow
-     - +0.073
-     - +0.240
+     - +0.140
+     - +0.243
      - none
-     - top-25
+     - top-26
    * - flat, functional, fast
-     - +2.649
-     - +0.056
+     - +2.625
+     - +0.058
      - none
-     - top-25
+     - top-26
    * - flat, shift, slow
-     - +3.764
-     - +0.189
+     - +3.636
+     - +0.243
      - none
-     - top-25
+     - top-26
    * - flat, shift, fast
-     - +7.716
-     - +0.052
+     - +7.687
+     - +0.058
      - none
-     - top-25
+     - top-26
 
 Flat timing reads the top's and the partitions' routed netlists with each level's extracted parasitics and the
-PLL's views, one corner a session, and found no unconstrained endpoint in run top-25.
+PLL's views, one corner a session, and found no unconstrained endpoint in run top-26.
 
 Clock latency of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -749,12 +757,12 @@ the ECO's router did not keep whole otherwise (runs/top-17). The project's check
      - Transition, top-16 (ns)
      - Transition, top-18 (ns)
      - Latency late and early, top-16 (ns)
-     - Latency late and early, top-25 (ns)
+     - Latency late and early, top-26 (ns)
    * - ``u_part0``
      - 0.086
      - 0.082
      - +0.086, +0.094
-     - +0.024, +0.027
+     - +0.024, +0.026
    * - ``u_part1``
      - 0.088
      - 0.094
@@ -764,15 +772,15 @@ the ECO's router did not keep whole otherwise (runs/top-17). The project's check
      - 0.456
      - 0.495
      - -0.054, -0.053
-     - -0.007, -0.002
+     - -0.004, -0.004
    * - ``u_part3``
      - 0.215
      - 0.350
      - +0.019, +0.024
-     - -0.005, -0.001
+     - -0.004, -0.004
 
-The partition clock tree, timed alone from its ``clk`` pin, has 1.991 to 2.324 ns of insertion delay and
-0.333 ns of skew at slow_1p08V_125C, and 0.862 to 1.019 ns and 0.157 ns at fast_1p32V_m40C (run part-18).
+The partition clock tree, timed alone from its ``clk`` pin, has 1.987 to 2.321 ns of insertion delay and
+0.334 ns of skew at slow_1p08V_125C, and 0.858 to 1.018 ns and 0.160 ns at fast_1p32V_m40C (run part-19).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -792,35 +800,35 @@ The limit of 3% of 1.2 V per rail is split between the levels as derived in Gemm
      - partition
      - 1.5%
      - 0.057%
-     - part-18
+     - part-19
    * - VSS
      - partition
      - 1.5%
      - 0.054%
-     - part-18
+     - part-19
    * - VDD
      - top (estimate)
      - 1.5%
      - 0.165%
-     - top-25
+     - top-26
    * - VSS
      - top (estimate)
      - 1.5%
      - 0.148%
-     - top-25
+     - top-26
    * - VDDA
      - top (estimate)
      - 1.5%
      - 0.148%
-     - top-25
+     - top-26
    * - VSSA
      - top (estimate)
      - 1.5%
-     - 0.139%
-     - top-25
+     - 0.140%
+     - top-26
 
 The top's figures count each partition at its pins at the power of its run (see Supplies). The partition's
-figures come from its sign-off in run part-18.
+figures come from its sign-off in run part-19.
 
 Resets
 ------
@@ -878,18 +886,18 @@ its port at slow_1p08V_125C in sign-off, and the PLL's bypass arc takes 0.406 to
      - ``u_part0`` to ``u_part3``, two chains each
      - 1,989 and 1,989 in each partition
      - none
-     - part-18, top-25
+     - part-19, top-26
    * - 8, 9
      - the top
      - 1,482 and 1,468
      - two on each chain
-     - top-25
+     - top-26
 
 A full load takes 1,989 shift cycles, 79.56 us at 25 MHz. A lockup latch (``sg13g2_dllrq_1``, open on the low
 phase) is placed wherever a chain changes clock tree, between the core and reference trees on chain 8 and
 between the core and APB trees on chain 9 (run top-16). The reference and APB trees are aligned to the core
 tree's mean arrival in shift, which brought the port registers' skew in shift from 4.570 ns (run top-08) to
-0.325 ns (run top-16). In run top-25 the scan shift simulation shifted the partition's two chains alone, and
+0.325 ns (run top-16). In run top-26 the scan shift simulation shifted the partition's two chains alone, and
 then all ten chains of the routed top with the routed partition in its four places, each at the length of its
 chain report. Every bit matched on all ten chains.
 
@@ -994,8 +1002,8 @@ slow_1p08V_125C and fast_1p32V_m40C and holds each group's worst slack to flat t
 check-timing``) within 0.10 ns, the limit of the partition's views check on arrival and required times.
 It fails when flat timing is older than either level's database, and when a port of the block without an
 arc is not in the list above. Flat timing has no typical corner, so the arcs at typ_1p20V_25C, which are
-written the same way, are not compared. On the databases of runs part-18 and top-25 the check gave the
-following, against flat timing of run top-25.
+written the same way, are not compared. On the databases of runs part-19 and top-26 the check gave the
+following, against flat timing of run top-26.
 
 .. list-table:: Wrapper on the hand-off Liberty against flat timing (ns)
    :header-rows: 1
@@ -1006,32 +1014,32 @@ following, against flat timing of run top-25.
      - Setup, fast
      - Hold, fast
    * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``
-     - +2.241 (flat +2.241)
-     - +0.833 (flat +0.833)
-     - +3.813 (flat +3.813)
-     - +0.236 (flat +0.236)
+     - +2.417 (flat +2.417)
+     - +0.554 (flat +0.554)
+     - +3.860 (flat +3.861)
+     - +0.138 (flat +0.138)
    * - ``smp_ready``
-     - +3.114 (flat +3.114)
-     - +0.536 (flat +0.536)
-     - +4.127 (flat +4.127)
-     - +0.149 (flat +0.149)
+     - +2.999 (flat +2.999)
+     - +0.647 (flat +0.647)
+     - +4.077 (flat +4.077)
+     - +0.197 (flat +0.197)
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
-     - +1.863 (flat +1.863)
-     - +0.524 (flat +0.524)
-     - +3.058 (flat +3.058)
-     - +0.148 (flat +0.148)
+     - +1.664 (flat +1.664)
+     - +0.729 (flat +0.729)
+     - +2.955 (flat +2.955)
+     - +0.281 (flat +0.281)
    * - ``m_axis_tready``
-     - +0.549 (flat +0.549)
-     - +0.751 (flat +0.751)
-     - +2.538 (flat +2.538)
-     - +0.272 (flat +0.272)
+     - +0.529 (flat +0.529)
+     - +0.823 (flat +0.823)
+     - +2.568 (flat +2.568)
+     - +0.268 (flat +0.268)
 
 The agreement follows from the arcs being taken from flat timing under the same derates, so the check
 guards the model's form (pin directions, arcs from output pins, late and early files, loads and
 transitions) and its currency against the databases, not an independent characterization. With the
 stream data 0.2 ns later in the late file (tests/cases/handoff_late_stream_output.tcl, ``make
 check-case-handoff-sta``) it fails at ``stream_outputs`` setup. In the wrapper ``stream_reset_n`` has
-+6.127 ns at slow and +7.331 ns at fast against one period from ``stream_clk``, which flat timing does not
++6.313 ns at slow and +7.374 ns at fast against one period from ``stream_clk``, which flat timing does not
 time in this form.
 
 The scan ports have no arc, because a Liberty cell holds one set of arcs and OpenSTA has no command that
@@ -1072,7 +1080,7 @@ every SRAM. The memories have no -40 C view, so their -55 C view stands in at th
 Known misses and weaknesses
 ---------------------------
 
-Run top-25 meets setup and hold in every mode and corner at sign-off and flat, meets the flat clock
+Run top-26 meets setup and hold in every mode and corner at sign-off and flat, meets the flat clock
 insertion and skew, and its views agree with flat timing at every placement. It passes DRC, LVS and IR drop.
 The items below remain, each with its state.
 
@@ -1093,15 +1101,23 @@ The items below remain, each with its state.
        transition and was not tried.
    * - fanout of two tree nets in the timer
      - ``clkbuf_6_17_0_clk_core_regs`` and ``clkbuf_6_19_0_clk_core_regs`` at 32 and 11 against 8 by the sum of
-       their loads' ``fanout_load`` in top-21; sign-off counted 7 and 6 pins against 8 and passed. In top-25
-       the timer finds ``clkbuf_6_56_0_clk_core_regs/X`` over the limit in the second and third ECO rounds,
+       their loads' ``fanout_load`` in top-21; sign-off counted 7 and 6 pins against 8 and passed. In top-26
+       the timer finds ``clkbuf_6_62_0_clk_core_regs/X`` over the limit in the third ECO round,
        and sign-off counts its 5 pins against 8.
-     - top-21, top-25
+     - top-21, top-26
      - The ECO leaves the clock network to the tree (FLW-1147), because a buffer there delays part of the
        tree outside any balance (run top-20).
+   * - antenna ratio at a north partition input
+     - ``u_part2/smp_q[2]`` and ``u_part3/smp_q[2]``, cumulative ratio 585 from Metal3 up against 200 at the
+       gates of ``hold16936``, in the GDS
+     - top-26
+     - The partition's router joined the port's two diodes only on Metal4 and Metal5, and the top's Metal3 wire
+       in the horizontal channel reaches the pin's Metal2 stub. The kit's antenna deck, changed so that a diode
+       or a driver counts only from the metal that joins it, shows it; ``signoff`` and the flow's check do not.
+       A later commit fixes each port's diode in the edge row at its pin, and is not signed off.
    * - top's Liberty in the hand-off
      - 23 signal ports without an arc (``scan_in``, ``scan_out``, ``test_mode``, ``s_apb_paddr[1:0]``)
-     - release-04, top-25
+     - release-04, top-26
      - The shift mode is timed on the netlist and SPEF with its own constraints (see Hand-off views). The
        release-02 hand-off, written before the interface's arcs, left 86 ports without an arc.
    * - full buffer load

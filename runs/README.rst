@@ -531,6 +531,26 @@ their figures at the partition pins are estimates too.
      - 0
      - 365,337 (34.81%)
      - `top-25`_
+   * - part-19
+     - partition
+     - release 1.5's closing sign-off run, clean clone of fd1cf42, uninterrupted: SIGNOFF PASS (29), antenna diodes at the input ports, the gates they drive and the memory inputs
+     - +0.146
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 644,669 (55.84%)
+     - `part-19`_
+   * - top-26
+     - top
+     - same run on part-19, diodes at the memory inputs, the PLL's feed straps 6 um apart: SIGNOFF PASS (30), every project check passes
+     - +0.266
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 368,771 (35.14%)
+     - `top-26`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
@@ -576,3 +596,5 @@ their figures at the partition pins are estimates too.
 .. _top-24: top-24.rst
 .. _part-18: part-18.rst
 .. _top-25: top-25.rst
+.. _part-19: part-19.rst
+.. _top-26: top-26.rst
