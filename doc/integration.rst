@@ -9,9 +9,11 @@ GDS, the LEF abstract, Liberty for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V
 and the SDC of each mode, and the PLL's LEF, Liberty and behavioural model. ``make handoff`` builds them, and
 Hand-off views below gives how the top's Liberty and SPEF are meant to be read.
 
-Release 1.5 is signed off (runs part-19 and top-26): both levels give SIGNOFF PASS, and every project check
-passes. The figures come from those runs unless a figure names another, and the hand-off figures from
-``make handoff`` on the same databases (manifest run top-26). The weaknesses that remain are listed under
+Release 1.6 is signed off (runs part-20 and top-27): both levels give SIGNOFF PASS, and every project check
+passes. It differs from release 1.5 (runs part-19 and top-26) only in the place of each partition port's
+antenna diode. The figures below come from release 1.5's runs unless a figure names another, and the hand-off
+figures from ``make handoff`` on release 1.5's databases (manifest run top-26); release 1.6's own figures are
+in its run records. The weaknesses that remain are listed under
 Known misses and weaknesses. Figures that rest on an abstract view are marked as estimates. The ports and
 registers are specified in Gemmiform-DEMOD interface, and the floorplan and power plan are derived in
 Gemmiform-DEMOD specification.
@@ -84,9 +86,11 @@ The partition's abstract and the memories' views carry no antenna areas, so a ro
 no gate behind a partition input and no metal of a memory's own pins. Each partition therefore carries an
 antenna diode beside each input pin, beside each gate that an input drives and beside each memory input that
 no tie cell drives, and the top places one beside each gate that a partition output drives and beside each
-of its memories' inputs. A wire that is added at chip level to a partition input meets a diode inside the
-partition only where the partition's router joined that diode to the pin below the wire's layer, which the
-flow does not control (see Known misses and weaknesses).
+of its memories' inputs. The diode of each port is fixed in the partition's edge row at its pin, so that the
+router joins it to the pin on low metal. In top-27's GDS, checked with the kit's antenna deck changed so that
+a diode or a driver counts only from the metal that joins it, no net breaks a ratio. A wire that is added at
+chip level to a partition input is protected only where the partition's router joined the diode below the
+wire's layer, which the flow favours but does not force.
 
 Supplies
 --------
@@ -1107,14 +1111,14 @@ The items below remain, each with its state.
      - top-21, top-26
      - The ECO leaves the clock network to the tree (FLW-1147), because a buffer there delays part of the
        tree outside any balance (run top-20).
-   * - antenna ratio at a north partition input
-     - ``u_part2/smp_q[2]`` and ``u_part3/smp_q[2]``, cumulative ratio 585 from Metal3 up against 200 at the
-       gates of ``hold16936``, in the GDS
-     - top-26
-     - The partition's router joined the port's two diodes only on Metal4 and Metal5, and the top's Metal3 wire
-       in the horizontal channel reaches the pin's Metal2 stub. The kit's antenna deck, changed so that a diode
-       or a driver counts only from the metal that joins it, shows it; ``signoff`` and the flow's check do not.
-       A later commit fixes each port's diode in the edge row at its pin, and is not signed off.
+   * - antenna ratio at a partition input
+     - ``u_part2/smp_q[2]`` and ``u_part3/smp_q[2]`` at 585 from Metal3 up against 200 in top-26; no net over
+       the ratio in top-27
+     - top-26, top-27
+     - The partition's router had joined that port's diodes only on Metal4 and Metal5, 26 and 30 um from the
+       pin. Each port's diode is now fixed in the edge row at its pin. In part-20 one port (``fc_value[14]``)
+       still joins a gate to its pin on Metal2 before its diode, which joins on Metal3; the changed deck finds
+       no fault there.
    * - top's Liberty in the hand-off
      - 23 signal ports without an arc (``scan_in``, ``scan_out``, ``test_mode``, ``s_apb_paddr[1:0]``)
      - release-04, top-26

@@ -394,20 +394,21 @@ run part-07 and take 54.88% in run part-08.
    * - standard cells after the tree (part-08)
      -
      - 633,496 (54.88%)
-   * - standard cells routed, with shared tie cells and antenna diodes (part-19)
+   * - standard cells routed, with shared tie cells and antenna diodes (part-20)
      -
-     - 644,669 (55.84%)
+     - 644,665 (55.84%)
 
 Utilization is the standard-cell area (without fill, decap and taps) over the core area less the macro
 footprints and halos, measured by the project scripts ``make part-check`` (at placement) and
 ``make check-utilization`` (on the routed levels). Constant inputs share their tie cells within squares of 40 um, up to the
-Liberty's default fanout of 8 a tie, which in part-19 leaves 355 ties for 1,577 constant inputs.
+Liberty's default fanout of 8 a tie, which in part-20 leaves 355 ties for 1,577 constant inputs.
 
 The partition's abstract and the memories' views carry no antenna areas, so neither the top's router nor its
 antenna check counts the gates behind a partition input or the metal of a memory's own pins. Before global
 routing, an antenna diode (sg13g2_antennanp) is therefore placed beside each input port, beside each gate that
-a port drives, and beside each memory input that no tie cell drives: 144 and 301 diodes in part-19, 2,422 um2.
-A top wire that reaches an input pin on any layer then meets a diode on that layer or below.
+a port drives, and beside each memory input that no tie cell drives: 144 and 301 diodes in part-20, 2,422 um2.
+The diode of each port is fixed in the edge row at its pin before legalization, so that the router joins it
+to the pin on the pin's layer or close above it, below the layer of a top wire that reaches the pin.
 
 Signals use Metal1 to Metal5. The grid uses Metal5 stripes over the SRAMs, which cross their Metal4 supply pins, a second grid of Metal5
 stripes over the core (2.0 um wide, 37.8 um pitch, set between the rows' rails because Metal5 runs parallel to
@@ -475,7 +476,7 @@ run of more than 50 um.
 
 Before global routing the top places an antenna diode beside each gate that a partition output drives,
 and one on each partition input that no tie cell drives, just south of the array in line with the pin (384
-in all in top-26), and one beside each memory input that no tie cell drives (434). The partitions carry
+in all in top-27), and one beside each memory input that no tie cell drives (434). The partitions carry
 their own diodes at their inputs.
 
 The grid of the top is TopMetal1 and TopMetal2. TopMetal2 stripes join the partitions' TopMetal1 pins and, by via stacks, the top SRAMs' Metal4

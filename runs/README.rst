@@ -551,6 +551,26 @@ their figures at the partition pins are estimates too.
      - 0
      - 368,771 (35.14%)
      - `top-26`_
+   * - part-20
+     - partition
+     - release 1.6's closing sign-off run, clean clone of 018e118, uninterrupted: SIGNOFF PASS (29), each port's antenna diode fixed in the edge row at its pin
+     - +0.100
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 644,665 (55.84%)
+     - `part-20`_
+   * - top-27
+     - top
+     - same run on part-20: SIGNOFF PASS (30), every project check passes, no antenna ratio over the limit in the GDS
+     - +0.196
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 368,309 (35.10%)
+     - `top-27`_
 
 .. _model-01: model-01.rst
 .. _part-01: part-01.rst
@@ -598,3 +618,5 @@ their figures at the partition pins are estimates too.
 .. _top-25: top-25.rst
 .. _part-19: part-19.rst
 .. _top-26: top-26.rst
+.. _part-20: part-20.rst
+.. _top-27: top-27.rst
