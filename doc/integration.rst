@@ -11,9 +11,9 @@ Hand-off views below gives how the top's Liberty and SPEF are meant to be read.
 
 Release 1.6 is signed off (runs part-20 and top-27): both levels give SIGNOFF PASS, and every project check
 passes. It differs from release 1.5 (runs part-19 and top-26) only in the place of each partition port's
-antenna diode. The figures below come from release 1.5's runs unless a figure names another, and the hand-off
-figures from ``make handoff`` on release 1.5's databases (manifest run top-26); release 1.6's own figures are
-in its run records. The weaknesses that remain are listed under
+antenna diode. The figures below come from runs part-20 and top-27 unless a figure names another run, and the
+hand-off figures from ``make handoff`` on the same databases (manifest run top-27). The weaknesses
+that remain are listed under
 Known misses and weaknesses. Figures that rest on an abstract view are marked as estimates. The ports and
 registers are specified in Gemmiform-DEMOD interface, and the floorplan and power plan are derived in
 Gemmiform-DEMOD specification.
@@ -153,10 +153,10 @@ those straps. The PLL's view gives the analog supply a draw of 4 mA.
      - Run
    * - one partition
      - 38.15
-     - part-19
+     - part-20
    * - the whole block, each partition counted at the figure of its run (estimate)
      - 187.3
-     - top-26
+     - top-27
 
 Clocks
 ------
@@ -216,7 +216,7 @@ and ``stream_clk`` reached its port at 6.201 ns. The ECO therefore places delay 
 output ports (96 cells ahead of 38 ports in the first ECO round of run top-16), and every forwarded port
 meets its budget and hold.
 
-.. list-table:: Forwarded clocks, flat (run top-26)
+.. list-table:: Forwarded clocks, flat (run top-27)
    :header-rows: 1
 
    * - Ports
@@ -229,39 +229,39 @@ meets its budget and hold.
    * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``
      - ``sample_clk``
      - 3.3
-     - +2.417
-     - +0.554
-     - +3.861
-     - +0.138
+     - +2.404
+     - +0.666
+     - +3.841
+     - +0.171
    * - ``smp_ready``
      - ``sample_clk``
      - 3.3
-     - +2.999
-     - +0.647
-     - +4.077
-     - +0.197
+     - +3.043
+     - +0.608
+     - +4.101
+     - +0.175
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
      - ``stream_clk``
      - 4.2
-     - +1.664
-     - +0.729
-     - +2.955
-     - +0.281
+     - +1.883
+     - +0.641
+     - +3.060
+     - +0.209
    * - ``m_axis_tready``
      - ``stream_clk``
      - 4.2
-     - +0.529
-     - +0.823
-     - +2.568
-     - +0.268
+     - +0.015
+     - +1.256
+     - +2.319
+     - +0.464
 
 The clock tree from ``u_pll/CLKOUT`` to every core register, the partitions' included, must have at most
 5.1 ns of insertion delay and 0.8 ns of skew, measured flat with both levels' routed netlists and parasitics.
-Run top-26 meets both. The tree stage and the global route balance the tree on estimates, and the first two
+Run top-27 meets both. The tree stage and the global route balance the tree on estimates, and the first two
 rounds of the top's ECO balance the routed tree again on sign-off's extraction at slow_1p08V_125C, to a latest
 sink of 4.80 ns. Their new delay cells are timed on estimates, and placing them and routing their nets can take
-the latest sink later than the session's estimate (4.806 ns in top-26's second round, 4.819 ns after placement
-and 4.806 ns flat), which the 0.30 ns between the target and the limit absorbs.
+the latest sink later than the session's estimate (4.801 ns in top-27's second round, 4.803 ns after placement
+and 4.915 ns flat), which the 0.30 ns between the target and the limit absorbs.
 The ECO's repair of slew, capacitance and fanout leaves the nets of the clock network to the tree: the timer
 counts fanout as the sum of the loads' ``fanout_load``, which put two tree nets at 32 and 11 against 8 in run top-21 while
 sign-off counts their 7 and 6 pins, and a buffer placed there outside the balance took the address lookup's
@@ -276,30 +276,30 @@ registers to 5.641 ns in run top-20.
      - Limit
      - Run
    * - insertion from ``u_pll/CLKOUT``
-     - 4.430 to 4.806 ns
-     - 1.979 to 2.203 ns
+     - 4.465 to 4.915 ns
+     - 2.028 to 2.281 ns
      - 5.1 ns
-     - top-26
+     - top-27
    * - skew
-     - 0.376 ns
-     - 0.224 ns
+     - 0.450 ns
+     - 0.253 ns
      - 0.8 ns
-     - top-26
+     - top-27
    * - top's registers
-     - 4.495 to 4.735 ns
-     - 1.979 to 2.081 ns
+     - 4.587 to 4.840 ns
+     - 2.028 to 2.167 ns
      -
-     - top-26
+     - top-27
    * - top's memories
-     - 4.636 to 4.693 ns
-     - 2.025 to 2.047 ns
+     - 4.757 to 4.816 ns
+     - 2.117 to 2.138 ns
      -
-     - top-26
+     - top-27
    * - partitions' registers
-     - 4.430 to 4.806 ns
-     - 1.981 to 2.203 ns
+     - 4.465 to 4.915 ns
+     - 2.033 to 2.281 ns
      -
-     - top-26
+     - top-27
 
 Budgets
 -------
@@ -498,192 +498,192 @@ the databases and ``BUDGETS_PART_RUN`` and ``BUDGETS_TOP_RUN`` their runs. The t
 that it cannot find, on a missing database, view or session, on a port without slack that is not listed as not
 timed, and on a port so listed that has slack. It runs its twelve sessions four at a time, which took 5 min
 15 s on the databases of runs part-10 and top-16 (20 min 45 s one after another). The tables below were
-written four sessions at a time on the databases of runs part-19 and top-26.
+written four sessions at a time on the databases of runs part-20 and top-27.
 
 .. port budgets begin
 
-.. Written by make budgets (scripts/port_budgets.tcl) from the databases of runs part-19 and top-26.
+.. Written by make budgets (scripts/port_budgets.tcl) from the databases of runs part-20 and top-27.
    Edit the script, not the tables.
 
 .. csv-table:: Functional mode, slow_1p08V_125C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-19)", "Alone, hold (part-19)", "On views, setup (top-26)", "On views, hold (top-26)", "Flat, setup (top-26)", "Flat, hold (top-26)"
-   "sample bus", "``u_part0``", +1.497, +0.605, +4.762, +1.128, +4.738, +1.157
-   "sample bus", "``u_part1``", +1.497, +0.605, +4.424, +1.199, +4.403, +1.225
-   "sample bus", "``u_part2``", +1.497, +0.605, +4.119, +1.607, +4.107, +1.610
-   "sample bus", "``u_part3``", +1.497, +0.605, +4.138, +1.589, +4.126, +1.591
-   "sample credit", "``u_part0``", +2.051, +0.823, +5.694, +1.207, +5.743, +1.165
-   "sample credit", "``u_part1``", +2.051, +0.823, +6.237, +0.672, +6.282, +0.634
-   "sample credit", "``u_part2``", +2.051, +0.823, +5.302, +1.496, +5.315, +1.486
-   "sample credit", "``u_part3``", +2.051, +0.823, +5.493, +1.332, +5.511, +1.317
-   "correction", "``u_part0``", +1.412, +0.428, +5.070, +1.109, +5.044, +1.138
-   "correction", "``u_part1``", +1.412, +0.428, +4.996, +1.088, +4.973, +1.116
-   "correction", "``u_part2``", +1.412, +0.428, +4.393, +1.449, +4.393, +1.454
-   "correction", "``u_part3``", +1.412, +0.428, +4.409, +1.438, +4.409, +1.443
-   "up bus", "``u_part0``", +1.735, +0.591, +5.653, +0.689, +5.725, +0.645
-   "up bus", "``u_part1``", +1.735, +0.591, +5.509, +0.581, +5.569, +0.527
-   "up bus", "``u_part2``", +1.735, +0.591, +5.039, +0.812, +5.048, +0.801
-   "up bus", "``u_part3``", +1.735, +0.591, +4.239, +0.771, +4.246, +0.748
-   "up credit", "``u_part0``", +1.435, +0.983, +4.841, +1.942, +4.817, +1.973
-   "up credit", "``u_part1``", +1.435, +0.983, +5.435, +1.445, +5.413, +1.472
-   "up credit", "``u_part2``", +1.435, +0.983, +4.834, +2.013, +4.834, +2.015
-   "up credit", "``u_part3``", +1.435, +0.983, +4.672, +2.152, +4.668, +2.154
-   "down bus", "``u_part0``", +1.389, +0.640, +4.840, +1.170, +4.814, +1.200
-   "down bus", "``u_part1``", +1.389, +0.640, +4.794, +1.159, +4.771, +1.184
-   "down bus", "``u_part2``", +1.389, +0.640, +4.473, +1.843, +4.468, +1.846
-   "down bus", "``u_part3``", +1.389, +0.640, +4.488, +1.828, +4.484, +1.835
-   "reset", "``u_part0``", +0.367, not timed, +0.676, not timed, +0.652, +4.141
-   "reset", "``u_part1``", +0.367, not timed, +1.649, not timed, +1.626, +3.259
-   "reset", "``u_part2``", +0.367, not timed, +1.562, not timed, +1.560, +3.325
-   "reset", "``u_part3``", +0.367, not timed, +1.576, not timed, +1.575, +3.310
-   "scan in", "``u_part0``", +0.266, +0.536, not timed, not timed, not timed, not timed
-   "scan in", "``u_part1``", +0.266, +0.536, not timed, not timed, not timed, not timed
-   "scan in", "``u_part2``", +0.266, +0.536, not timed, not timed, not timed, not timed
-   "scan in", "``u_part3``", +0.266, +0.536, not timed, not timed, not timed, not timed
-   "scan out", "``u_part0``", +1.800, +0.857, not timed, +5.402, not timed, +5.354
-   "scan out", "``u_part1``", +1.800, +0.857, not timed, +5.363, not timed, +5.316
-   "scan out", "``u_part2``", +1.800, +0.857, not timed, +5.834, not timed, +5.846
-   "scan out", "``u_part3``", +1.800, +0.857, not timed, +6.327, not timed, +6.295
-   "identity", "``u_part0``", +1.780, +0.632, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +1.780, +0.632, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +1.780, +0.632, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +1.780, +0.632, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-20)", "Alone, hold (part-20)", "On views, setup (top-27)", "On views, hold (top-27)", "Flat, setup (top-27)", "Flat, hold (top-27)"
+   "sample bus", "``u_part0``", +1.501, +0.609, +4.718, +1.147, +4.691, +1.178
+   "sample bus", "``u_part1``", +1.501, +0.609, +4.733, +1.226, +4.708, +1.253
+   "sample bus", "``u_part2``", +1.501, +0.609, +3.665, +1.517, +3.650, +1.525
+   "sample bus", "``u_part3``", +1.501, +0.609, +3.668, +1.521, +3.656, +1.527
+   "sample credit", "``u_part0``", +2.059, +0.818, +6.312, +0.605, +6.364, +0.561
+   "sample credit", "``u_part1``", +2.059, +0.818, +5.449, +1.373, +5.495, +1.333
+   "sample credit", "``u_part2``", +2.059, +0.818, +5.321, +1.473, +5.337, +1.460
+   "sample credit", "``u_part3``", +2.059, +0.818, +5.368, +1.410, +5.384, +1.397
+   "correction", "``u_part0``", +1.342, +0.426, +4.647, +1.170, +4.620, +1.202
+   "correction", "``u_part1``", +1.342, +0.426, +4.787, +1.215, +4.762, +1.242
+   "correction", "``u_part2``", +1.342, +0.426, +4.340, +1.520, +4.338, +1.527
+   "correction", "``u_part3``", +1.342, +0.426, +4.335, +1.514, +4.334, +1.519
+   "up bus", "``u_part0``", +1.739, +0.589, +5.743, +0.579, +5.816, +0.517
+   "up bus", "``u_part1``", +1.739, +0.589, +5.638, +0.787, +5.702, +0.734
+   "up bus", "``u_part2``", +1.739, +0.589, +4.943, +0.988, +4.959, +0.971
+   "up bus", "``u_part3``", +1.739, +0.589, +3.983, +0.729, +3.998, +0.719
+   "up credit", "``u_part0``", +1.388, +1.022, +4.438, +2.275, +4.396, +2.310
+   "up credit", "``u_part1``", +1.388, +1.022, +5.306, +1.559, +5.280, +1.589
+   "up credit", "``u_part2``", +1.388, +1.022, +4.891, +1.915, +4.885, +1.922
+   "up credit", "``u_part3``", +1.388, +1.022, +4.645, +2.133, +4.646, +2.133
+   "down bus", "``u_part0``", +1.413, +0.639, +4.718, +1.204, +4.677, +1.239
+   "down bus", "``u_part1``", +1.413, +0.639, +4.290, +1.179, +4.267, +1.207
+   "down bus", "``u_part2``", +1.413, +0.639, +4.559, +1.649, +4.552, +1.653
+   "down bus", "``u_part3``", +1.413, +0.639, +4.560, +1.653, +4.556, +1.655
+   "reset", "``u_part0``", +0.398, not timed, +0.787, not timed, +0.760, +4.071
+   "reset", "``u_part1``", +0.398, not timed, +1.610, not timed, +1.589, +3.333
+   "reset", "``u_part2``", +0.398, not timed, +1.683, not timed, +1.683, +3.228
+   "reset", "``u_part3``", +0.398, not timed, +1.684, not timed, +1.688, +3.223
+   "scan in", "``u_part0``", +0.285, +0.558, not timed, not timed, not timed, not timed
+   "scan in", "``u_part1``", +0.285, +0.558, not timed, not timed, not timed, not timed
+   "scan in", "``u_part2``", +0.285, +0.558, not timed, not timed, not timed, not timed
+   "scan in", "``u_part3``", +0.285, +0.558, not timed, not timed, not timed, not timed
+   "scan out", "``u_part0``", +1.832, +0.845, not timed, +5.469, not timed, +5.421
+   "scan out", "``u_part1``", +1.832, +0.845, not timed, +5.354, not timed, +5.307
+   "scan out", "``u_part2``", +1.832, +0.845, not timed, +5.894, not timed, +5.863
+   "scan out", "``u_part3``", +1.832, +0.845, not timed, +6.668, not timed, +6.648
+   "identity", "``u_part0``", +1.792, +0.627, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +1.792, +0.627, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +1.792, +0.627, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +1.792, +0.627, not timed, not timed, not timed, not timed
 
 .. csv-table:: Functional mode, fast_1p32V_m40C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-19)", "Alone, hold (part-19)", "On views, setup (top-26)", "On views, hold (top-26)", "Flat, setup (top-26)", "Flat, hold (top-26)"
-   "sample bus", "``u_part0``", +2.452, +0.214, +6.896, +0.378, +6.883, +0.393
-   "sample bus", "``u_part1``", +2.452, +0.214, +6.842, +0.357, +6.834, +0.367
-   "sample bus", "``u_part2``", +2.452, +0.214, +6.456, +0.527, +6.447, +0.529
-   "sample bus", "``u_part3``", +2.452, +0.214, +6.459, +0.525, +6.450, +0.527
-   "sample credit", "``u_part0``", +2.702, +0.274, +7.090, +0.454, +7.112, +0.435
-   "sample credit", "``u_part1``", +2.702, +0.274, +7.294, +0.261, +7.312, +0.245
-   "sample credit", "``u_part2``", +2.702, +0.274, +6.757, +0.737, +6.757, +0.738
-   "sample credit", "``u_part3``", +2.702, +0.274, +6.867, +0.647, +6.871, +0.643
-   "correction", "``u_part0``", +2.433, +0.100, +6.907, +0.351, +6.893, +0.364
-   "correction", "``u_part1``", +2.433, +0.100, +6.961, +0.287, +6.952, +0.298
-   "correction", "``u_part2``", +2.433, +0.100, +6.593, +0.472, +6.586, +0.472
-   "correction", "``u_part3``", +2.433, +0.100, +6.594, +0.473, +6.587, +0.472
-   "up bus", "``u_part0``", +2.520, +0.200, +7.075, +0.234, +7.107, +0.213
-   "up bus", "``u_part1``", +2.520, +0.200, +7.008, +0.234, +7.030, +0.211
-   "up bus", "``u_part2``", +2.520, +0.200, +6.674, +0.379, +6.644, +0.370
-   "up bus", "``u_part3``", +2.520, +0.200, +6.299, +0.332, +6.268, +0.334
-   "up credit", "``u_part0``", +2.435, +0.341, +6.895, +0.622, +6.880, +0.637
-   "up credit", "``u_part1``", +2.435, +0.341, +7.115, +0.428, +7.105, +0.438
-   "up credit", "``u_part2``", +2.435, +0.341, +6.846, +0.676, +6.846, +0.676
-   "up credit", "``u_part3``", +2.435, +0.341, +6.764, +0.751, +6.760, +0.754
-   "down bus", "``u_part0``", +2.422, +0.222, +6.895, +0.376, +6.882, +0.389
-   "down bus", "``u_part1``", +2.422, +0.222, +6.924, +0.340, +6.914, +0.351
-   "down bus", "``u_part2``", +2.422, +0.222, +6.707, +0.609, +6.707, +0.611
-   "down bus", "``u_part3``", +2.422, +0.222, +6.706, +0.613, +6.705, +0.614
-   "reset", "``u_part0``", +2.212, not timed, +5.423, not timed, +5.414, +1.293
-   "reset", "``u_part1``", +2.212, not timed, +5.792, not timed, +5.785, +0.950
-   "reset", "``u_part2``", +2.212, not timed, +5.717, not timed, +5.718, +1.006
-   "reset", "``u_part3``", +2.212, not timed, +5.717, not timed, +5.718, +1.007
-   "scan in", "``u_part0``", +1.921, +0.158, not timed, not timed, not timed, not timed
-   "scan in", "``u_part1``", +1.921, +0.158, not timed, not timed, not timed, not timed
-   "scan in", "``u_part2``", +1.921, +0.158, not timed, not timed, not timed, not timed
-   "scan in", "``u_part3``", +1.921, +0.158, not timed, not timed, not timed, not timed
-   "scan out", "``u_part0``", +2.610, +0.312, not timed, +2.312, not timed, +2.290
-   "scan out", "``u_part1``", +2.610, +0.312, not timed, +2.326, not timed, +2.312
-   "scan out", "``u_part2``", +2.610, +0.312, not timed, +2.580, not timed, +2.576
-   "scan out", "``u_part3``", +2.610, +0.312, not timed, +2.763, not timed, +2.755
-   "identity", "``u_part0``", +2.560, +0.221, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +2.560, +0.221, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +2.560, +0.221, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +2.560, +0.221, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-20)", "Alone, hold (part-20)", "On views, setup (top-27)", "On views, hold (top-27)", "Flat, setup (top-27)", "Flat, hold (top-27)"
+   "sample bus", "``u_part0``", +2.453, +0.219, +6.889, +0.360, +6.877, +0.375
+   "sample bus", "``u_part1``", +2.453, +0.219, +6.818, +0.374, +6.806, +0.383
+   "sample bus", "``u_part2``", +2.453, +0.219, +6.122, +0.499, +6.111, +0.502
+   "sample bus", "``u_part3``", +2.453, +0.219, +6.136, +0.489, +6.125, +0.491
+   "sample credit", "``u_part0``", +2.704, +0.273, +7.322, +0.231, +7.345, +0.212
+   "sample credit", "``u_part1``", +2.704, +0.273, +6.988, +0.530, +7.003, +0.519
+   "sample credit", "``u_part2``", +2.704, +0.273, +6.781, +0.710, +6.783, +0.709
+   "sample credit", "``u_part3``", +2.704, +0.273, +6.824, +0.668, +6.829, +0.665
+   "correction", "``u_part0``", +2.409, +0.098, +6.811, +0.316, +6.799, +0.330
+   "correction", "``u_part1``", +2.409, +0.098, +6.841, +0.321, +6.832, +0.331
+   "correction", "``u_part2``", +2.409, +0.098, +6.533, +0.479, +6.525, +0.479
+   "correction", "``u_part3``", +2.409, +0.098, +6.541, +0.462, +6.533, +0.462
+   "up bus", "``u_part0``", +2.525, +0.202, +7.067, +0.221, +7.098, +0.195
+   "up bus", "``u_part1``", +2.525, +0.202, +7.047, +0.344, +7.073, +0.324
+   "up bus", "``u_part2``", +2.525, +0.202, +6.630, +0.440, +6.616, +0.454
+   "up bus", "``u_part3``", +2.525, +0.202, +6.159, +0.346, +6.141, +0.356
+   "up credit", "``u_part0``", +2.422, +0.350, +6.778, +0.705, +6.765, +0.721
+   "up credit", "``u_part1``", +2.422, +0.350, +7.059, +0.473, +7.051, +0.482
+   "up credit", "``u_part2``", +2.422, +0.350, +6.885, +0.625, +6.883, +0.627
+   "up credit", "``u_part3``", +2.422, +0.350, +6.783, +0.717, +6.782, +0.718
+   "down bus", "``u_part0``", +2.430, +0.226, +6.880, +0.362, +6.868, +0.375
+   "down bus", "``u_part1``", +2.430, +0.226, +6.749, +0.339, +6.740, +0.349
+   "down bus", "``u_part2``", +2.430, +0.226, +6.709, +0.520, +6.707, +0.520
+   "down bus", "``u_part3``", +2.430, +0.226, +6.722, +0.510, +6.720, +0.510
+   "reset", "``u_part0``", +2.215, not timed, +5.472, not timed, +5.463, +1.240
+   "reset", "``u_part1``", +2.215, not timed, +5.765, not timed, +5.758, +0.977
+   "reset", "``u_part2``", +2.215, not timed, +5.757, not timed, +5.758, +0.962
+   "reset", "``u_part3``", +2.215, not timed, +5.769, not timed, +5.770, +0.949
+   "scan in", "``u_part0``", +1.923, +0.151, not timed, not timed, not timed, not timed
+   "scan in", "``u_part1``", +1.923, +0.151, not timed, not timed, not timed, not timed
+   "scan in", "``u_part2``", +1.923, +0.151, not timed, not timed, not timed, not timed
+   "scan in", "``u_part3``", +1.923, +0.151, not timed, not timed, not timed, not timed
+   "scan out", "``u_part0``", +2.619, +0.302, not timed, +2.376, not timed, +2.355
+   "scan out", "``u_part1``", +2.619, +0.302, not timed, +2.337, not timed, +2.322
+   "scan out", "``u_part2``", +2.619, +0.302, not timed, +2.559, not timed, +2.558
+   "scan out", "``u_part3``", +2.619, +0.302, not timed, +2.937, not timed, +2.941
+   "identity", "``u_part0``", +2.560, +0.223, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +2.560, +0.223, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +2.560, +0.223, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +2.560, +0.223, not timed, not timed, not timed, not timed
 
 .. csv-table:: Shift mode, slow_1p08V_125C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-19)", "Alone, hold (part-19)", "On views, setup (top-26)", "On views, hold (top-26)", "Flat, setup (top-26)", "Flat, hold (top-26)"
-   "sample bus", "``u_part0``", +14.164, +0.605, +36.429, +1.128, +36.405, +1.157
-   "sample bus", "``u_part1``", +14.164, +0.605, +36.091, +1.199, +36.070, +1.225
-   "sample bus", "``u_part2``", +14.164, +0.605, +35.786, +1.607, +35.774, +1.610
-   "sample bus", "``u_part3``", +14.164, +0.605, +35.805, +1.589, +35.793, +1.591
-   "sample credit", "``u_part0``", +14.717, +0.823, +37.361, +1.207, +37.410, +1.165
-   "sample credit", "``u_part1``", +14.717, +0.823, +37.904, +0.672, +37.949, +0.633
-   "sample credit", "``u_part2``", +14.717, +0.823, +36.969, +1.496, +36.982, +1.486
-   "sample credit", "``u_part3``", +14.717, +0.823, +37.160, +1.332, +37.178, +1.317
-   "correction", "``u_part0``", +14.079, +0.428, +36.737, +1.109, +36.711, +1.138
-   "correction", "``u_part1``", +14.079, +0.428, +36.663, +1.087, +36.640, +1.116
-   "correction", "``u_part2``", +14.079, +0.428, +36.060, +1.449, +36.060, +1.454
-   "correction", "``u_part3``", +14.079, +0.428, +36.076, +1.438, +36.076, +1.443
-   "up bus", "``u_part0``", +14.401, +0.591, +37.320, +0.689, +37.392, +0.645
-   "up bus", "``u_part1``", +14.401, +0.591, +37.176, +0.581, +37.236, +0.527
-   "up bus", "``u_part2``", +14.401, +0.591, +36.706, +0.812, +36.715, +0.801
-   "up bus", "``u_part3``", +14.401, +0.591, +35.907, +0.771, +35.913, +0.748
-   "up credit", "``u_part0``", +14.101, +0.983, +36.508, +1.942, +36.484, +1.973
-   "up credit", "``u_part1``", +14.101, +0.983, +37.102, +1.445, +37.080, +1.472
-   "up credit", "``u_part2``", +14.101, +0.983, +36.501, +2.013, +36.501, +2.015
-   "up credit", "``u_part3``", +14.101, +0.983, +36.339, +2.152, +36.335, +2.154
-   "down bus", "``u_part0``", +14.056, +0.640, +36.508, +1.170, +36.480, +1.200
-   "down bus", "``u_part1``", +14.056, +0.640, +36.461, +1.159, +36.438, +1.184
-   "down bus", "``u_part2``", +14.056, +0.640, +36.140, +1.843, +36.135, +1.846
-   "down bus", "``u_part3``", +14.056, +0.640, +36.155, +1.828, +36.151, +1.835
-   "reset", "``u_part0``", +13.034, not timed, +5.333, not timed, +3.636, not timed
-   "reset", "``u_part1``", +13.034, not timed, +6.306, not timed, +4.604, not timed
-   "reset", "``u_part2``", +13.034, not timed, +6.363, not timed, +4.576, not timed
-   "reset", "``u_part3``", +13.034, not timed, +6.368, not timed, +4.577, not timed
-   "scan in", "``u_part0``", +12.933, +0.536, +22.878, +0.857, +22.963, +0.787
-   "scan in", "``u_part1``", +12.933, +0.536, +22.996, +0.870, +23.082, +0.796
-   "scan in", "``u_part2``", +12.933, +0.536, +24.586, +1.137, +24.697, +1.034
-   "scan in", "``u_part3``", +12.933, +0.536, +24.600, +1.258, +24.711, +1.163
-   "scan out", "``u_part0``", +14.467, +0.857, +28.174, +1.118, +28.137, +1.170
-   "scan out", "``u_part1``", +14.467, +0.857, +28.197, +1.079, +28.157, +1.131
-   "scan out", "``u_part2``", +14.467, +0.857, +27.658, +1.550, +27.589, +1.661
-   "scan out", "``u_part3``", +14.467, +0.857, +27.122, +2.043, +27.023, +2.111
-   "identity", "``u_part0``", +14.446, +0.632, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +14.446, +0.632, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +14.446, +0.632, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +14.446, +0.632, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-20)", "Alone, hold (part-20)", "On views, setup (top-27)", "On views, hold (top-27)", "Flat, setup (top-27)", "Flat, hold (top-27)"
+   "sample bus", "``u_part0``", +14.168, +0.609, +36.385, +1.147, +36.358, +1.178
+   "sample bus", "``u_part1``", +14.168, +0.609, +36.400, +1.226, +36.375, +1.253
+   "sample bus", "``u_part2``", +14.168, +0.609, +35.332, +1.517, +35.317, +1.525
+   "sample bus", "``u_part3``", +14.168, +0.609, +35.335, +1.521, +35.323, +1.527
+   "sample credit", "``u_part0``", +14.725, +0.818, +37.979, +0.605, +38.031, +0.561
+   "sample credit", "``u_part1``", +14.725, +0.818, +37.116, +1.373, +37.161, +1.333
+   "sample credit", "``u_part2``", +14.725, +0.818, +36.988, +1.473, +37.004, +1.460
+   "sample credit", "``u_part3``", +14.725, +0.818, +37.035, +1.410, +37.051, +1.397
+   "correction", "``u_part0``", +14.009, +0.426, +36.314, +1.170, +36.286, +1.202
+   "correction", "``u_part1``", +14.009, +0.426, +36.454, +1.215, +36.429, +1.242
+   "correction", "``u_part2``", +14.009, +0.426, +36.007, +1.520, +36.005, +1.527
+   "correction", "``u_part3``", +14.009, +0.426, +36.002, +1.514, +36.001, +1.519
+   "up bus", "``u_part0``", +14.405, +0.589, +37.410, +0.579, +37.483, +0.517
+   "up bus", "``u_part1``", +14.405, +0.589, +37.305, +0.787, +37.369, +0.734
+   "up bus", "``u_part2``", +14.405, +0.589, +36.610, +0.988, +36.626, +0.971
+   "up bus", "``u_part3``", +14.405, +0.589, +35.650, +0.729, +35.665, +0.719
+   "up credit", "``u_part0``", +14.055, +1.022, +36.105, +2.275, +36.063, +2.310
+   "up credit", "``u_part1``", +14.055, +1.022, +36.973, +1.558, +36.947, +1.589
+   "up credit", "``u_part2``", +14.055, +1.022, +36.558, +1.915, +36.552, +1.922
+   "up credit", "``u_part3``", +14.055, +1.022, +36.312, +2.133, +36.313, +2.133
+   "down bus", "``u_part0``", +14.080, +0.639, +36.385, +1.204, +36.344, +1.239
+   "down bus", "``u_part1``", +14.080, +0.639, +35.957, +1.179, +35.934, +1.207
+   "down bus", "``u_part2``", +14.080, +0.639, +36.226, +1.649, +36.219, +1.653
+   "down bus", "``u_part3``", +14.080, +0.639, +36.227, +1.653, +36.223, +1.655
+   "reset", "``u_part0``", +13.064, not timed, +5.585, not timed, +3.850, not timed
+   "reset", "``u_part1``", +13.064, not timed, +6.476, not timed, +4.740, not timed
+   "reset", "``u_part2``", +13.064, not timed, +6.538, not timed, +4.734, not timed
+   "reset", "``u_part3``", +13.064, not timed, +6.567, not timed, +4.736, not timed
+   "scan in", "``u_part0``", +12.951, +0.558, +23.753, +0.902, +23.848, +0.823
+   "scan in", "``u_part1``", +12.951, +0.558, +23.840, +0.850, +23.938, +0.770
+   "scan in", "``u_part2``", +12.951, +0.558, +24.091, +1.147, +24.212, +1.041
+   "scan in", "``u_part3``", +12.951, +0.558, +24.096, +1.139, +24.221, +1.029
+   "scan out", "``u_part0``", +14.499, +0.845, +28.232, +1.090, +28.187, +1.151
+   "scan out", "``u_part1``", +14.499, +0.845, +28.314, +0.975, +28.265, +1.037
+   "scan out", "``u_part2``", +14.499, +0.845, +27.285, +1.515, +27.155, +1.594
+   "scan out", "``u_part3``", +14.499, +0.845, +26.286, +2.289, +26.157, +2.379
+   "identity", "``u_part0``", +14.459, +0.627, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +14.459, +0.627, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +14.459, +0.627, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +14.459, +0.627, not timed, not timed, not timed, not timed
 
 .. csv-table:: Shift mode, fast_1p32V_m40C, slack (ns)
    :header-rows: 1
 
-   "Group", "Instance", "Alone, setup (part-19)", "Alone, hold (part-19)", "On views, setup (top-26)", "On views, hold (top-26)", "Flat, setup (top-26)", "Flat, hold (top-26)"
-   "sample bus", "``u_part0``", +15.119, +0.214, +38.563, +0.378, +38.550, +0.393
-   "sample bus", "``u_part1``", +15.119, +0.214, +38.509, +0.357, +38.501, +0.367
-   "sample bus", "``u_part2``", +15.119, +0.214, +38.123, +0.527, +38.114, +0.529
-   "sample bus", "``u_part3``", +15.119, +0.214, +38.126, +0.525, +38.117, +0.527
-   "sample credit", "``u_part0``", +15.369, +0.274, +38.757, +0.454, +38.779, +0.435
-   "sample credit", "``u_part1``", +15.369, +0.274, +38.961, +0.261, +38.979, +0.245
-   "sample credit", "``u_part2``", +15.369, +0.274, +38.424, +0.737, +38.424, +0.738
-   "sample credit", "``u_part3``", +15.369, +0.274, +38.533, +0.647, +38.538, +0.643
-   "correction", "``u_part0``", +15.100, +0.100, +38.574, +0.351, +38.560, +0.364
-   "correction", "``u_part1``", +15.100, +0.100, +38.628, +0.287, +38.619, +0.298
-   "correction", "``u_part2``", +15.100, +0.100, +38.260, +0.472, +38.253, +0.472
-   "correction", "``u_part3``", +15.100, +0.100, +38.261, +0.473, +38.254, +0.472
-   "up bus", "``u_part0``", +15.187, +0.200, +38.742, +0.234, +38.774, +0.213
-   "up bus", "``u_part1``", +15.187, +0.200, +38.675, +0.234, +38.697, +0.211
-   "up bus", "``u_part2``", +15.187, +0.200, +38.341, +0.379, +38.311, +0.370
-   "up bus", "``u_part3``", +15.187, +0.200, +37.966, +0.332, +37.935, +0.334
-   "up credit", "``u_part0``", +15.102, +0.341, +38.562, +0.622, +38.547, +0.637
-   "up credit", "``u_part1``", +15.102, +0.341, +38.782, +0.428, +38.772, +0.438
-   "up credit", "``u_part2``", +15.102, +0.341, +38.513, +0.676, +38.513, +0.676
-   "up credit", "``u_part3``", +15.102, +0.341, +38.431, +0.751, +38.427, +0.754
-   "down bus", "``u_part0``", +15.089, +0.222, +38.562, +0.376, +38.549, +0.389
-   "down bus", "``u_part1``", +15.089, +0.222, +38.591, +0.340, +38.581, +0.351
-   "down bus", "``u_part2``", +15.089, +0.222, +38.374, +0.609, +38.374, +0.611
-   "down bus", "``u_part3``", +15.089, +0.222, +38.373, +0.613, +38.372, +0.614
-   "reset", "``u_part0``", +14.879, not timed, +8.446, not timed, +7.687, not timed
-   "reset", "``u_part1``", +14.879, not timed, +8.787, not timed, +8.027, not timed
-   "reset", "``u_part2``", +14.879, not timed, +8.737, not timed, +7.936, not timed
-   "reset", "``u_part3``", +14.879, not timed, +8.740, not timed, +7.936, not timed
-   "scan in", "``u_part0``", +14.588, +0.158, +27.195, +0.199, +27.171, +0.227
-   "scan in", "``u_part1``", +14.588, +0.158, +27.235, +0.171, +27.212, +0.195
-   "scan in", "``u_part2``", +14.588, +0.158, +27.760, +0.304, +27.747, +0.318
-   "scan in", "``u_part3``", +14.588, +0.158, +27.760, +0.325, +27.746, +0.339
-   "scan out", "``u_part0``", +15.277, +0.312, +29.145, +0.430, +29.191, +0.394
-   "scan out", "``u_part1``", +15.277, +0.312, +29.120, +0.444, +29.163, +0.416
-   "scan out", "``u_part2``", +15.277, +0.312, +28.835, +0.697, +28.823, +0.680
-   "scan out", "``u_part3``", +15.277, +0.312, +28.586, +0.881, +28.569, +0.859
-   "identity", "``u_part0``", +15.226, +0.221, not timed, not timed, not timed, not timed
-   "identity", "``u_part1``", +15.226, +0.221, not timed, not timed, not timed, not timed
-   "identity", "``u_part2``", +15.226, +0.221, not timed, not timed, not timed, not timed
-   "identity", "``u_part3``", +15.226, +0.221, not timed, not timed, not timed, not timed
+   "Group", "Instance", "Alone, setup (part-20)", "Alone, hold (part-20)", "On views, setup (top-27)", "On views, hold (top-27)", "Flat, setup (top-27)", "Flat, hold (top-27)"
+   "sample bus", "``u_part0``", +15.120, +0.219, +38.556, +0.360, +38.544, +0.375
+   "sample bus", "``u_part1``", +15.120, +0.219, +38.485, +0.374, +38.473, +0.383
+   "sample bus", "``u_part2``", +15.120, +0.219, +37.789, +0.499, +37.778, +0.502
+   "sample bus", "``u_part3``", +15.120, +0.219, +37.803, +0.489, +37.792, +0.491
+   "sample credit", "``u_part0``", +15.371, +0.273, +38.989, +0.231, +39.011, +0.212
+   "sample credit", "``u_part1``", +15.371, +0.273, +38.655, +0.530, +38.670, +0.519
+   "sample credit", "``u_part2``", +15.371, +0.273, +38.448, +0.710, +38.450, +0.709
+   "sample credit", "``u_part3``", +15.371, +0.273, +38.491, +0.668, +38.496, +0.665
+   "correction", "``u_part0``", +15.076, +0.098, +38.478, +0.316, +38.466, +0.330
+   "correction", "``u_part1``", +15.076, +0.098, +38.508, +0.321, +38.499, +0.331
+   "correction", "``u_part2``", +15.076, +0.098, +38.200, +0.479, +38.192, +0.479
+   "correction", "``u_part3``", +15.076, +0.098, +38.208, +0.462, +38.200, +0.462
+   "up bus", "``u_part0``", +15.192, +0.202, +38.734, +0.221, +38.765, +0.195
+   "up bus", "``u_part1``", +15.192, +0.202, +38.714, +0.344, +38.740, +0.324
+   "up bus", "``u_part2``", +15.192, +0.202, +38.297, +0.440, +38.283, +0.454
+   "up bus", "``u_part3``", +15.192, +0.202, +37.826, +0.346, +37.808, +0.355
+   "up credit", "``u_part0``", +15.089, +0.350, +38.445, +0.705, +38.432, +0.721
+   "up credit", "``u_part1``", +15.089, +0.350, +38.727, +0.473, +38.718, +0.482
+   "up credit", "``u_part2``", +15.089, +0.350, +38.552, +0.625, +38.550, +0.627
+   "up credit", "``u_part3``", +15.089, +0.350, +38.450, +0.717, +38.449, +0.718
+   "down bus", "``u_part0``", +15.097, +0.226, +38.547, +0.362, +38.535, +0.375
+   "down bus", "``u_part1``", +15.097, +0.226, +38.416, +0.339, +38.407, +0.349
+   "down bus", "``u_part2``", +15.097, +0.226, +38.376, +0.520, +38.374, +0.520
+   "down bus", "``u_part3``", +15.097, +0.226, +38.389, +0.510, +38.387, +0.510
+   "reset", "``u_part0``", +14.882, not timed, +8.510, not timed, +7.745, not timed
+   "reset", "``u_part1``", +14.882, not timed, +8.824, not timed, +8.057, not timed
+   "reset", "``u_part2``", +14.882, not timed, +8.787, not timed, +7.989, not timed
+   "reset", "``u_part3``", +14.882, not timed, +8.802, not timed, +7.989, not timed
+   "scan in", "``u_part0``", +14.590, +0.151, +27.492, +0.190, +27.473, +0.213
+   "scan in", "``u_part1``", +14.590, +0.151, +27.487, +0.175, +27.469, +0.193
+   "scan in", "``u_part2``", +14.590, +0.151, +27.575, +0.312, +27.566, +0.322
+   "scan in", "``u_part3``", +14.590, +0.151, +27.589, +0.260, +27.580, +0.270
+   "scan out", "``u_part0``", +15.286, +0.302, +29.144, +0.432, +29.184, +0.402
+   "scan out", "``u_part1``", +15.286, +0.302, +29.170, +0.394, +29.207, +0.370
+   "scan out", "``u_part2``", +15.286, +0.302, +28.634, +0.616, +28.597, +0.606
+   "scan out", "``u_part3``", +15.286, +0.302, +28.185, +0.993, +28.146, +0.988
+   "identity", "``u_part0``", +15.226, +0.223, not timed, not timed, not timed, not timed
+   "identity", "``u_part1``", +15.226, +0.223, not timed, not timed, not timed, not timed
+   "identity", "``u_part2``", +15.226, +0.223, not timed, not timed, not timed, not timed
+   "identity", "``u_part3``", +15.226, +0.223, not timed, not timed, not timed, not timed
 
 .. csv-table:: Ports that are not timed
    :header-rows: 1
@@ -708,38 +708,38 @@ written four sessions at a time on the databases of runs part-19 and top-26.
      - Failing endpoints
      - Run
    * - partition's sign-off, every mode and corner
-     - +0.146
      - +0.100
+     - +0.098
      - none
-     - part-19
+     - part-20
    * - top's sign-off, every mode and corner (partition by its views, estimate at its pins)
-     - +0.266 (functional, slow)
-     - +0.058 (functional and shift, fast)
+     - +0.196 (functional, slow)
+     - +0.056 (shift, fast)
      - none
-     - top-26
+     - top-27
    * - flat, functional, slow
-     - +0.140
-     - +0.243
+     - +0.091
+     - +0.256
      - none
-     - top-26
+     - top-27
    * - flat, functional, fast
-     - +2.625
-     - +0.058
+     - +2.404
+     - +0.060
      - none
-     - top-26
+     - top-27
    * - flat, shift, slow
-     - +3.636
-     - +0.243
+     - +3.850
+     - +0.207
      - none
-     - top-26
+     - top-27
    * - flat, shift, fast
-     - +7.687
-     - +0.058
+     - +7.745
+     - +0.056
      - none
-     - top-26
+     - top-27
 
 Flat timing reads the top's and the partitions' routed netlists with each level's extracted parasitics and the
-PLL's views, one corner a session, and found no unconstrained endpoint in run top-26.
+PLL's views, one corner a session, and found no unconstrained endpoint in run top-27.
 
 Clock latency of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -761,30 +761,30 @@ the ECO's router did not keep whole otherwise (runs/top-17). The project's check
      - Transition, top-16 (ns)
      - Transition, top-18 (ns)
      - Latency late and early, top-16 (ns)
-     - Latency late and early, top-26 (ns)
+     - Latency late and early, top-27 (ns)
    * - ``u_part0``
      - 0.086
      - 0.082
      - +0.086, +0.094
-     - +0.024, +0.026
+     - +0.025, +0.025
    * - ``u_part1``
      - 0.088
      - 0.094
      - +0.081, +0.091
-     - +0.020, +0.023
+     - +0.021, +0.021
    * - ``u_part2``
      - 0.456
      - 0.495
      - -0.054, -0.053
-     - -0.004, -0.004
+     - -0.001, -0.001
    * - ``u_part3``
      - 0.215
      - 0.350
      - +0.019, +0.024
-     - -0.004, -0.004
+     - -0.005, -0.005
 
-The partition clock tree, timed alone from its ``clk`` pin, has 1.987 to 2.321 ns of insertion delay and
-0.334 ns of skew at slow_1p08V_125C, and 0.858 to 1.018 ns and 0.160 ns at fast_1p32V_m40C (run part-19).
+The partition clock tree, timed alone from its ``clk`` pin, has 1.980 to 2.316 ns of insertion delay and
+0.336 ns of skew at slow_1p08V_125C, and 0.855 to 1.015 ns and 0.159 ns at fast_1p32V_m40C (run part-20).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -803,36 +803,36 @@ The limit of 3% of 1.2 V per rail is split between the levels as derived in Gemm
    * - VDD
      - partition
      - 1.5%
-     - 0.057%
-     - part-19
+     - 0.058%
+     - part-20
    * - VSS
      - partition
      - 1.5%
      - 0.054%
-     - part-19
+     - part-20
    * - VDD
      - top (estimate)
      - 1.5%
      - 0.165%
-     - top-26
+     - top-27
    * - VSS
      - top (estimate)
      - 1.5%
      - 0.148%
-     - top-26
+     - top-27
    * - VDDA
      - top (estimate)
      - 1.5%
      - 0.148%
-     - top-26
+     - top-27
    * - VSSA
      - top (estimate)
      - 1.5%
      - 0.140%
-     - top-26
+     - top-27
 
 The top's figures count each partition at its pins at the power of its run (see Supplies). The partition's
-figures come from its sign-off in run part-19.
+figures come from its sign-off in run part-20.
 
 Resets
 ------
@@ -890,18 +890,18 @@ its port at slow_1p08V_125C in sign-off, and the PLL's bypass arc takes 0.406 to
      - ``u_part0`` to ``u_part3``, two chains each
      - 1,989 and 1,989 in each partition
      - none
-     - part-19, top-26
+     - part-20, top-27
    * - 8, 9
      - the top
      - 1,482 and 1,468
      - two on each chain
-     - top-26
+     - top-27
 
 A full load takes 1,989 shift cycles, 79.56 us at 25 MHz. A lockup latch (``sg13g2_dllrq_1``, open on the low
 phase) is placed wherever a chain changes clock tree, between the core and reference trees on chain 8 and
 between the core and APB trees on chain 9 (run top-16). The reference and APB trees are aligned to the core
 tree's mean arrival in shift, which brought the port registers' skew in shift from 4.570 ns (run top-08) to
-0.325 ns (run top-16). In run top-26 the scan shift simulation shifted the partition's two chains alone, and
+0.325 ns (run top-16). In run top-27 the scan shift simulation shifted the partition's two chains alone, and
 then all ten chains of the routed top with the routed partition in its four places, each at the length of its
 chain report. Every bit matched on all ten chains.
 
@@ -1006,8 +1006,8 @@ slow_1p08V_125C and fast_1p32V_m40C and holds each group's worst slack to flat t
 check-timing``) within 0.10 ns, the limit of the partition's views check on arrival and required times.
 It fails when flat timing is older than either level's database, and when a port of the block without an
 arc is not in the list above. Flat timing has no typical corner, so the arcs at typ_1p20V_25C, which are
-written the same way, are not compared. On the databases of runs part-19 and top-26 the check gave the
-following, against flat timing of run top-26.
+written the same way, are not compared. On the databases of runs part-20 and top-27 the check gave the
+following, against flat timing of run top-27.
 
 .. list-table:: Wrapper on the hand-off Liberty against flat timing (ns)
    :header-rows: 1
@@ -1018,32 +1018,32 @@ following, against flat timing of run top-26.
      - Setup, fast
      - Hold, fast
    * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``
-     - +2.417 (flat +2.417)
-     - +0.554 (flat +0.554)
-     - +3.860 (flat +3.861)
-     - +0.138 (flat +0.138)
+     - +2.404 (flat +2.404)
+     - +0.666 (flat +0.666)
+     - +3.841 (flat +3.841)
+     - +0.171 (flat +0.171)
    * - ``smp_ready``
-     - +2.999 (flat +2.999)
-     - +0.647 (flat +0.647)
-     - +4.077 (flat +4.077)
-     - +0.197 (flat +0.197)
+     - +3.043 (flat +3.043)
+     - +0.608 (flat +0.608)
+     - +4.101 (flat +4.101)
+     - +0.175 (flat +0.175)
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
-     - +1.664 (flat +1.664)
-     - +0.729 (flat +0.729)
-     - +2.955 (flat +2.955)
-     - +0.281 (flat +0.281)
+     - +1.883 (flat +1.883)
+     - +0.641 (flat +0.641)
+     - +3.060 (flat +3.060)
+     - +0.209 (flat +0.209)
    * - ``m_axis_tready``
-     - +0.529 (flat +0.529)
-     - +0.823 (flat +0.823)
-     - +2.568 (flat +2.568)
-     - +0.268 (flat +0.268)
+     - +0.015 (flat +0.015)
+     - +1.256 (flat +1.256)
+     - +2.319 (flat +2.319)
+     - +0.464 (flat +0.464)
 
 The agreement follows from the arcs being taken from flat timing under the same derates, so the check
 guards the model's form (pin directions, arcs from output pins, late and early files, loads and
 transitions) and its currency against the databases, not an independent characterization. With the
 stream data 0.2 ns later in the late file (tests/cases/handoff_late_stream_output.tcl, ``make
 check-case-handoff-sta``) it fails at ``stream_outputs`` setup. In the wrapper ``stream_reset_n`` has
-+6.313 ns at slow and +7.374 ns at fast against one period from ``stream_clk``, which flat timing does not
++6.222 ns at slow and +7.361 ns at fast against one period from ``stream_clk``, which flat timing does not
 time in this form.
 
 The scan ports have no arc, because a Liberty cell holds one set of arcs and OpenSTA has no command that
@@ -1084,7 +1084,7 @@ every SRAM. The memories have no -40 C view, so their -55 C view stands in at th
 Known misses and weaknesses
 ---------------------------
 
-Run top-26 meets setup and hold in every mode and corner at sign-off and flat, meets the flat clock
+Run top-27 meets setup and hold in every mode and corner at sign-off and flat, meets the flat clock
 insertion and skew, and its views agree with flat timing at every placement. It passes DRC, LVS and IR drop.
 The items below remain, each with its state.
 
@@ -1105,10 +1105,11 @@ The items below remain, each with its state.
        transition and was not tried.
    * - fanout of two tree nets in the timer
      - ``clkbuf_6_17_0_clk_core_regs`` and ``clkbuf_6_19_0_clk_core_regs`` at 32 and 11 against 8 by the sum of
-       their loads' ``fanout_load`` in top-21; sign-off counted 7 and 6 pins against 8 and passed. In top-26
-       the timer finds ``clkbuf_6_62_0_clk_core_regs/X`` over the limit in the third ECO round,
-       and sign-off counts its 5 pins against 8.
-     - top-21, top-26
+       their loads' ``fanout_load`` in top-21; sign-off counted 7 and 6 pins against 8 and passed. In top-27
+       the timer finds ``clkbuf_6_50_0_clk_core_regs/X`` (14) and ``clkbuf_6_56_0_clk_core_regs/X`` (9) over
+       the limit in the third ECO round. Nine and four of their loads are antenna diodes that the ECO's repair
+       added, five of each are delay cells, and sign-off's fanout check passes.
+     - top-21, top-27
      - The ECO leaves the clock network to the tree (FLW-1147), because a buffer there delays part of the
        tree outside any balance (run top-20).
    * - antenna ratio at a partition input
@@ -1121,7 +1122,7 @@ The items below remain, each with its state.
        no fault there.
    * - top's Liberty in the hand-off
      - 23 signal ports without an arc (``scan_in``, ``scan_out``, ``test_mode``, ``s_apb_paddr[1:0]``)
-     - release-04, top-26
+     - release-04, top-27
      - The shift mode is timed on the netlist and SPEF with its own constraints (see Hand-off views). The
        release-02 hand-off, written before the interface's arcs, left 86 ports without an arc.
    * - full buffer load

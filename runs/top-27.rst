@@ -107,6 +107,17 @@ runs, which fail by design.
 The forwarded stream ready keeps only +0.015 ns of setup at slow in flat timing (+0.529 ns in top-26). The
 check passes; the path was not traced.
 
+Hand-off and budgets
+--------------------
+
+In the same clone after the command, ``make handoff PART_FINAL_VARIANT=eco TOP_FINAL_VARIANT=eco3
+HANDOFF_RUN=top-27 HANDOFF_THREADS=3`` wrote 30 files (ended at 03:56) with every read-back passing. The
+consuming session of the top's Liberty gave each interface group the slack of flat timing to the printed
+0.001 ns at slow and fast, and the top's Liberty leaves 23 signal ports without an arc, as before. ``make
+budgets`` with ``PART_FINAL`` and ``TOP_FINAL`` at the ECO databases found positive setup and hold slack for
+every port group at every placement, alone, on the views and flat, the least +0.098 ns (hold of the
+correction group alone at fast).
+
 Layout checks outside sign-off
 ------------------------------
 

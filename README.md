@@ -34,13 +34,11 @@ top-27). **SIGNOFF PASS** for `demod_part` (29 checks) and for `demod_top` (30),
 flat timing of both modes and corners with the forwarded clocks' budgets, the views against flat timing, flat
 clock insertion and skew, the partition's tree alone, utilization, the four-state reset simulation, the scan
 shift of the partition's chains and of all ten chains on the routed top, and the full-load run. The hand-off
-of release 1.5 (commit fd1cf42, runs part-19 and top-26, the same but for the port diodes' place) was built
-in that release's clone after its own `make signoff` (`make handoff HANDOFF_RUN=top-26`, ended at 01:23): 30 files, every
-read-back passing, and the consuming session of the top's Liberty equal to flat timing to the printed 0.001 ns
-at slow and fast. `make budgets` ran on the same databases. The integration notes' figures, port budgets and
-hand-off tables come from part-19 and top-26; release 1.6's hand-off was started in its clone after the
-command and its figures are not in the documents. `make release` was not run. Every figure below comes from
-the run named beside it, and later commits change only documents, run records and runs/signoff.csv.
+was built from the same clone after the command (`make handoff HANDOFF_RUN=top-27`, ended at 03:56): 30
+files, every read-back passing, and the consuming session of the top's Liberty equal to flat timing to the
+printed 0.001 ns at slow and fast. `make budgets` ran on the same databases. Release 1.5 (commit fd1cf42,
+runs part-19 and top-26) differs only in the place of each partition port's diode. `make release` was not
+run. Every figure below comes from the run named beside it, and later commits change only documents, run records and runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,7 +56,7 @@ the run named beside it, and later commits change only documents, run records an
 | partition timing, all corners and modes | no setup or hold miss | setup +0.100 ns, hold +0.098 ns | part-20 |
 | top timing, all corners and modes | no setup or hold miss | sign-off setup +0.196 ns, hold +0.056 ns; flat setup +0.091 ns, hold +0.056 ns, forwarded clocks' budgets met (hold +0.171 ns at the sample inputs and setup +0.015 ns at the stream ready, the least) | top-27 |
 | partition views against flat timing | latency within 0.05 ns, arrival and required within 0.10 ns, at every placement | passed at every placement at slow and fast (check-views; at most +0.025, +0.078 and +0.043 ns) | top-27 |
-| partition port budgets | each group's slack at every placement | positive setup and hold slack for every group at every placement, alone, on the views and flat (the least +0.100 ns, hold of the correction group alone at fast; tables in the integration notes) | part-19, top-26 (`make budgets`) |
+| partition port budgets | each group's slack at every placement | positive setup and hold slack for every group at every placement, alone, on the views and flat (the least +0.098 ns, hold of the correction group alone at fast; tables in the integration notes) | part-20, top-27 (`make budgets`) |
 | scan chains | 10, at most 2,000 flip-flops each | top's own 1,482 and 1,468, partition's 1,989 and 1,989; all ten shift on the routed top, every bit as in the chain reports | part-20, top-27 |
 | clock insertion, flat | at most 5.1 ns | 4.465 to 4.915 ns at slow, 2.028 to 2.281 ns at fast | top-27 |
 | clock skew, flat | at most 0.8 ns | 0.450 ns at slow, 0.253 ns at fast | top-27 |
@@ -171,8 +169,9 @@ the run named beside it, and later commits change only documents, run records an
   measured again in top-27, whose sign-off and views check pass. In top-26 the timer found one tree net over
   its fanout limit of 8 (`clkbuf_6_62_0_clk_core_regs`, 10 loads, five of them antenna diodes that the ECO's
   repair added), which the ECO leaves to the tree, and sign-off's fanout check passed. In top-27 the timer finds two (`clkbuf_6_50_0_clk_core_regs` at 14 and
-  `clkbuf_6_56_0_clk_core_regs` at 9 against 8), left to the tree in the same way, and sign-off's fanout check
-  passes; their loads were not counted by kind.
+  `clkbuf_6_56_0_clk_core_regs` at 9 against 8), left to the tree in the same way. Nine and four of their loads
+  are antenna diodes that the ECO's repair added, five of each are delay cells, and sign-off's fanout check
+  passes.
 - The north partitions' clock drivers stand at the vertical channel's mouth, since the channels hold no rows
   and no supply, so their pins see more transition than the south pins; the views follow each pin's
   transition.
